@@ -56,8 +56,10 @@ rst_n       Clears the whole core domain: slot scheduler, register file,
             The ADC side sees the core reset through a synchronizer and clears
             its write pointer, so both FIFO sides restart empty. AWREADY,
             WREADY and ARREADY are held low while the core is in reset and for
-            at most 8 axi_clk cycles after release. A read or write that was
-            accepted before the core reset and has not yet responded ends with
+            at most 8 axi_clk cycles after release. The slave sees the core
+            reset through a synchronizer, up to two axi_clk cycles late. A read
+            or write accepted before it has seen the reset and not yet answered
+            ends with
             RRESP or BRESP = SLVERR (2'b10) and RDATA = 0. m_axis_tvalid is
             low during reset and the first cycle after.
 axi_rst_n   Clears the AXI4-Lite slave and its outstanding transfer, without a
@@ -69,13 +71,14 @@ adc_rst_n   Clears the write side of the ADC FIFO. The read side sees the ADC
             reset through a synchronizer, stops reading, and restarts empty
             once the write side runs again. Samples are dropped while either
             side is in reset. Because samples are lost, STATUS.ALIGNED is
-            cleared and every record is marked invalid (header bit VALID = 0)
+            cleared when the FIFO restarts, and every record is marked invalid (header bit VALID = 0)
             until the host writes FRAME_PHASE (section 4.1).
 =========== =================================================================
 
 A reset of one domain never clears a register of another domain
 asynchronously. Every register that another domain reads is driven from a
-flip-flop of its own domain.
+flip-flop of its own domain. The mechanism is given in the design
+specification, section 2.4.
 
 2.2 Modes
 ---------
@@ -146,7 +149,8 @@ are ignored.
 
 Scan chains: scan_in[4n+3:4n] and scan_out[4n+3:4n] belong to channel n
 (n = 0 to 3). Chains 16 to 19 hold top flip-flops on clk, chain 20 those on
-axi_clk and chain 21 those on adc_clk. In function mode scan_out is 0.
+axi_clk and chain 21 those on adc_clk. In function mode scan_out carries the
+last flip-flop of each chain and has no meaning.
 
 3.2 bb_channel
 --------------
@@ -221,6 +225,8 @@ is written.
 4.1 Global registers (0x0000 to 0x00FF)
 ---------------------------------------
 
+The global registers are listed below.
+
 ========= ============= ==== =============================================================
 Address   Name          Type Fields
 ========= ============= ==== =============================================================
@@ -244,7 +250,7 @@ Address   Name          Type Fields
 0x0020    KF_STATUS     RO   [15:0] measurement updates done; [16] S clamp seen; [17]
                              diagonal floor seen; [18] rebase seen. Reading clears
                              [18:16].
-0x0024    KF_COMMIT     RW   write [0] = 1: the next update samples the other copy of the
+0x0024    KF_COMMIT     RW   write [0] = 1: the next operation samples the other copy of the
                              geometry and noise parameters. Read: [0] copy in use by the
                              next update, [1] commit pending
 0x0028    KF_MAXCYC     RO   [15:0] longest measurement update so far, in clk cycles,
@@ -259,9 +265,9 @@ boundary. FRAME_PHASE takes effect at once.
 4.2 Slot table (0x0100 to 0x01BF)
 ---------------------------------
 
-Slot s (0 to 11) has three registers at 0x0100 + 16 s. Writes go to a shadow
-copy that replaces the active table at the next frame boundary; reads return
-the shadow copy.
+Slot s (0 to 11) has the three registers below at 0x0100 + 16 s. Writes go
+to a shadow copy that replaces the active table at the next frame boundary;
+reads return the shadow copy.
 
 ======= =========== ==== =================================================
 Offset  Name        Type Fields
@@ -281,7 +287,8 @@ counted missed samples, not to a hang.
 --------------------------------------
 
 Channel n has a 256-byte window at 0x0400 + 0x100 n, passed to its
-configuration port with the low 8 address bits.
+configuration port with the low 8 address bits. Its registers are listed
+below.
 
 ======= ============ ==== ================================================================
 Offset  Name         Type Fields
@@ -316,10 +323,10 @@ is 1 replaces the first.
 4.4 Kalman windows (0x1000 to 0x38FF)
 -------------------------------------
 
-Two windows reach the Kalman memories. Every access to them waits until the
-engine is between operations (section 7 of the design specification), so a
-host access never meets a running update. The wait is at most one
-operation, and KF_HOSTWAIT records the longest.
+Two windows, listed below, reach the Kalman memories. Every access to them
+waits until the engine is between operations (section 7 of the design
+specification), so a host access never meets a running update. The wait is at
+most one operation, and KF_HOSTWAIT records the longest.
 
 ============== ============================ ==================================
 Address        Window                       Value n
@@ -341,6 +348,8 @@ m_axis; tlast marks the last word.
 5.1 Header
 ----------
 
+The header word holds the fields below.
+
 ======= ==========================================================
 Bits    Field
 ======= ==========================================================
@@ -356,7 +365,12 @@ Bits    Field
 5.2 Measurement record (TYPE 1, 8 words)
 ----------------------------------------
 
-One record per channel and correlation window.
+A channel sends one measurement record for each correlation window, with the
+words below. The carrier phase in words 1 and 2 is referred to the frame
+epoch, the first sample (index 0) of the frame that holds the window. The
+channel's loop extrapolates it there with the transmitter's carrier frequency
+(design specification, section 5.3), so the phases of all windows of one
+frame refer to one instant.
 
 ==== ================================================================
 Word Content
@@ -397,7 +411,9 @@ the previous measurement record has not left, the new record is dropped and
 CH_LOST counts it. The carrier phase still goes to the filter: the
 measurement port to the filter does not wait for the stream. The top merges
 the channels and the filter round-robin at record boundaries and never drops a
-record itself; LOST_RECORDS sums the channels' drops.
+record itself; LOST_RECORDS sums the channels' drops. The filter holds one
+state record and never waits for the stream: when a time update ends while
+the previous state record has not left, the new one is not sent.
 
 6 Memories
 ==========
@@ -405,7 +421,7 @@ record itself; LOST_RECORDS sums the channels' drops.
 6.1 Channel state (u_chstate, 64 x 64)
 --------------------------------------
 
-Transmitter j holds words 5j to 5j+4.
+Transmitter j holds words 5j to 5j+4, laid out as below.
 
 ==== ==================================== ====================================
 Word Bits [63:32]                         Bits [31:0]
@@ -422,7 +438,8 @@ Word Bits [63:32]                         Bits [31:0]
 6.2 Kalman state memory (u_kfstate, 256 x 64)
 ---------------------------------------------
 
-Values are FP32 unless stated. Value n is word n/2, low half for even n.
+Values are FP32 unless stated. Value n is word n/2, low half for even n. The
+values are assigned as below.
 
 =========== ================================================================
 Values      Content

@@ -6,6 +6,340 @@
 aback-BB baseband: design specification
 =========================================
 
+1 Design
+========
+
+aback-BB is the digital baseband of a pseudolite carrier-phase positioning
+receiver with four antennas. Site transmitters pulse in turn inside a 1 ms
+frame, each with a 10.23 Mcps code, and up to 12 of them are tracked. Each
+antenna has a channel that correlates its own samples against the transmitter
+of the current slot and carries that transmitter's carrier phase across the
+gap to its next pulse. A shared top brings the four ADC buses into the core
+clock, schedules the slots, merges the channels' records onto one 32-bit
+stream and runs a float-ambiguity Kalman filter on the carrier phases. A host
+configures the block over AXI4-Lite. The kit is IHP SG13G2.
+
+What is seen at the ports and in the registers is given in the interface
+specification, which this document cites by section.
+
+1.1 Levels
+----------
+
+The design has two levels, which are listed below.
+
+=========== ================================================== ================
+Level       Contents                                           Placed as
+=========== ================================================== ================
+bb_channel  one antenna channel with its three SRAMs           u_ch0 to u_ch3
+bb_top      ADC capture, slot scheduler, AXI4-Lite slave,      top level
+            register file, record merge, Kalman engine, its
+            five SRAMs and the four channels
+=========== ================================================== ================
+
+Antenna n is served by u_ch<n>. The channel is hardened once and placed four
+times in four orientations (section 10.3).
+
+1.2 Data flow
+-------------
+
+The four ADC buses enter one asynchronous FIFO, so the four antennas stay
+aligned sample for sample. The slot scheduler gives each sample set its index
+in the frame and the flags of the current slot's windows, and presents it to
+all four channels in the same cycle.
+
+In each channel the blanker zeroes the samples of the blanking window, the
+carrier NCO mixes each sample to baseband, and TAPS complex accumulators
+correlate it against the code delay line. At the window's last sample the
+dump adds the tap sums into the transmitter's sums in the tap-sum SRAMs, and
+the loop runs once on the early, prompt and late taps. The loop writes the
+transmitter's NCO and code state back, sends a measurement record towards the
+stream and the carrier phase towards the filter, and may request a frame
+adjustment. At the end of an integration period the channel also sends the
+transmitter's tap-sum profile.
+
+The record merge passes the channels' records and the filter's state records
+to m_axis. The Kalman engine takes the carrier phases of all four channels,
+one measurement update at a time, and makes one time update a frame. The host
+reaches the register file, the slot table, the channels' configuration and
+the Kalman memories through the AXI4-Lite slave.
+
+1.3 Channel units
+-----------------
+
+The channel's units are listed below in data-flow order.
+
+====================== ============== ==================================================
+Instance               Module         Function
+====================== ============== ==================================================
+u_blanker              ch_blanker     zeroes samples in the blanking window, counts them
+u_carrier              ch_carrier_nco 32-bit carrier NCO, sine and cosine table, mixer
+u_code_nco             ch_code_nco    32-bit code NCO at four samples a chip
+u_code_gen             ch_code_gen    transmitter code, code delay line of TAPS samples
+u_corr                 ch_correlator  TAPS complex tap accumulators
+u_dump                 ch_dump        adds each window's sums into the tap-sum SRAMs
+u_loop                 ch_loop        one time-shared tracking loop for all transmitters
+u_ctrl                 ch_ctrl        window sequencing, state load and write-back,
+                                      records, configuration registers
+u_tapsum0, u_tapsum1   sram_256x48    per-transmitter tap sums
+u_chstate              sram_64x64     NCO, code and loop state of each transmitter
+====================== ============== ==================================================
+
+The mixed sample and the code delay line fan out to every tap. Both are
+distributed as a spine with one register stage per tap group, so no stage
+drives more than one group.
+
+1.4 Top units
+-------------
+
+The top's units are listed below.
+
+============================== ============== ==========================================
+Instance                       Module         Function
+============================== ============== ==========================================
+u_adc                          adc_capture    asynchronous FIFO from adc_clk to clk
+u_sched                        slot_sched     sample counter, frame and slot timing,
+                                              slot table, frame adjustment
+u_regs                         axi_regs       AXI4-Lite slave, register file, bridge to
+                                              the channels and the Kalman memories
+u_merge                        rec_merge      record merge onto m_axis, measurement
+                                              registers for the filter
+u_kf                           kf_seq         fixed sequencer of the Kalman updates
+u_kf.u_fma                     kf_fma         FP32 fused multiply-add, four stages
+u_cov0 to u_cov3               sram_256x64    covariance banks
+u_kfstate                      sram_256x64    state, gain, geometry, noise, references
+u_rst_core, u_rst_axi,         lib_reset_sync reset synchronizers of clk, axi_clk and
+u_rst_adc                                     adc_clk
+============================== ============== ==========================================
+
+1.5 Wrappers
+------------
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers below, so that a change of kit touches these modules alone.
+
+================ =========================================== ===========================
+Module           Contents                                    Used for
+================ =========================================== ===========================
+sram_256x48,     one RM_IHPSG13_1P macro (u_macro) with its  every SRAM
+sram_64x64,      BIST inputs tied off and A_DLY = 1, and the
+sram_256x64      register that captures its output
+lib_clock_gate   one sg13g2_slgcp_1 (u_cell), test enable    wide register banks loaded
+                 on scan_en                                  under an enable
+lib_sync2        two flip-flops                              single-bit signals between
+                                                             asynchronous domains
+lib_reset_sync   two flip-flops, asynchronous assertion,     each domain's reset
+                 synchronous release, bypass when
+                 scan_mode = 1
+================ =========================================== ===========================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The three clocks are derived from the 10.23 MHz chip rate as the table below
+shows.
+
+========= ============ =========== ================ ================================
+Clock     Frequency    SDC period  Ratio            Source
+========= ============ =========== ================ ================================
+clk       132.99 MHz   7.519 ns    13 x 10.23 MHz   chip clock generator
+axi_clk   66.495 MHz   15.038 ns   clk / 2          chip clock generator, divided
+                                                    from clk, rising edges aligned
+adc_clk   40.92 MHz    24.437 ns   4 x 10.23 MHz    ADC front end, asynchronous
+========= ============ =========== ================ ================================
+
+The core clock makes 13 / 4 = 3.25 cycles per sample, so a new sample set
+reaches the channels every 3 or 4 cycles. A frame of 40,920 samples lasts
+132,990 core cycles. The adc_clk period is constrained as 24.437 ns, just
+below 1 / 40.92 MHz = 24.438 ns, so the constraint is never looser than the
+clock.
+
+Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is
+also closed at the fast corner. Every clock carries 225 ps of setup
+uncertainty and 50 ps of hold uncertainty. The port budgets are given in the
+integration notes, section 4.
+
+2.2 Core and AXI clocks
+-----------------------
+
+Because axi_clk is divided from clk and its rising edges coincide with every
+second rising edge of clk, the two are timed as related clocks. A path between
+them is a single-cycle path of one clk period (7.519 ns) in either direction,
+and no synchronizer is used for data. No signal crosses as a one-cycle pulse.
+Every crossing is a level that holds until the other side has answered, so it
+is taken correctly whichever clk edge samples it first.
+
+A host access crosses by a toggle handshake between the registers below.
+
+=========== ========= =======================================================
+Register    Domain    Function
+=========== ========= =======================================================
+a_req       axi_clk   request toggle, inverted once for each transfer that
+                      the slave hands to the core
+a_write,    axi_clk   request fields, loaded when the slave accepts AR, AW or
+a_addr,               W, and held until the response
+a_wdata,
+a_strb_ok
+c_done      clk       completion toggle, set equal to a_req when the core has
+                      answered
+c_error,    clk       response fields, loaded before c_done changes and held
+c_rdata               until the next request
+=========== ========= =======================================================
+
+An access proceeds in three steps:
+
+1. The slave accepts AR, or AW and W, loads the request fields and inverts
+   a_req. It accepts nothing more until the transfer has responded.
+2. The core sees a_req differ from c_done, copies the request fields,
+   executes the request once, loads c_error and c_rdata, and then sets c_done
+   equal to a_req.
+3. The slave sees c_done equal to a_req, takes c_error and c_rdata one cycle
+   later and raises BVALID or RVALID.
+
+A request is pending exactly while the two toggles differ, so each request is
+executed once, whichever clk phase it starts on (review R10).
+
+2.3 ADC clock
+-------------
+
+The ADC capture unit is one asynchronous FIFO of 8 words of 32 bits. A word
+holds one sample set, the 4-bit I and Q of all four antennas, so the antennas
+never slip against each other. The write pointer is a 3-bit Gray count that
+reaches the read side through two-stage synchronizers, and the read side
+reads one word a cycle while the two pointers differ.
+
+A word becomes visible to the read side two or three clk edges (at most
+22.6 ns) after it is written, which is less than one adc_clk period. The FIFO
+therefore holds one or two words in operation. The write side has no full
+check and never sees the read pointer, because the read side empties the FIFO
+faster than it fills.
+
+Paths from adc_clk registers into the clk domain, and back, are held to a
+data-path delay of one clk period (7.519 ns). This exception bounds the skew
+between the Gray bits and the age of a FIFO word when it is read. The reset
+pins are not timed into their synchronizers, and every synchronized reset is
+timed (recovery and removal) in its own domain.
+
+2.4 Resets
+----------
+
+Each domain has its own active-low reset pin and synchronizer, as listed
+below.
+
+=========== ========= ===============
+Pin         Domain    Synchronizer
+=========== ========= ===============
+rst_n       clk       u_rst_core
+axi_rst_n   axi_clk   u_rst_axi
+adc_rst_n   adc_clk   u_rst_adc
+=========== ========= ===============
+
+A synchronizer asserts its output as soon as the pin falls and releases it on
+the second rising edge of its clock after the pin rises. Every register of a
+domain, the channels' included, is reset by that domain's synchronized reset.
+The effect of each reset alone, as seen at the ports, is given in the
+interface specification, section 2.1.
+
+A reset of one domain never asynchronously clears a register that a running
+domain samples. A register that the other domain samples as data (the FIFO
+words and write pointer, the AXI request fields and a_req, the response
+fields and c_done) has no asynchronous reset. It is cleared synchronously in
+its own domain after the other side has stopped looking at it. Each side
+tells the other that it runs by a single-bit flag, which a reset clears
+asynchronously and which the other side reads through a two-stage
+synchronizer, because a synchronizer is made for an input that changes at
+any time. The flags are listed below.
+
+========== ========= ============================================================
+Flag       Domain    Meaning
+========== ========= ============================================================
+wr_run     adc_clk   the FIFO's write side writes
+core_up    clk       the FIFO's read side is out of reset and has seen wr_run low
+rd_run     clk       the FIFO's read side reads (STATUS.ADC_RUN)
+a_run      axi_clk   the AXI slave is out of reset and has cleared its request
+core_ready clk       the core is out of reset and may take requests
+========== ========= ============================================================
+
+2.4.1 ADC FIFO
+~~~~~~~~~~~~~~
+
+The FIFO restarts empty after either reset, by the following rules:
+
+* wr_run is cleared asynchronously by the ADC reset, and synchronously when
+  core_up is seen low. It is set again when core_up is seen high and wr_run
+  has been low for three adc_clk edges.
+* The write pointer is cleared on the third adc_clk edge after wr_run has
+  fallen, at least two adc_clk periods (48.9 ns) later. The read side has
+  stopped reading by then, because it does so within three clk edges
+  (22.6 ns) of wr_run falling.
+* The write side writes a sample set at each adc_clk edge while wr_run is 1,
+  and drops it otherwise.
+* core_up is cleared asynchronously by the core reset. After the reset it is
+  set only once wr_run has been seen low, three cycles after the release, so
+  that the synchronizer's own reset value is not taken for a stopped write
+  side.
+* rd_run is cleared when wr_run is seen low. It is set when core_up is 1 and
+  wr_run is seen to rise. The read pointer stays in the core domain and is
+  cleared while rd_run is 0.
+
+After an ADC reset alone, wr_run falls at once, the read side clears rd_run,
+and the write pointer is cleared after the release. wr_run rises again, the
+read side sees it rise and sets rd_run, and reading resumes from an empty
+FIFO. Every rise of rd_run except the first after a core reset clears
+STATUS.ALIGNED and increments ADC_RESTARTS.
+
+After a core reset alone, core_up falls at once. The write side sees it,
+clears wr_run and then its pointer. When the core reset has been released,
+core_up waits until wr_run is seen low, so even a short core reset restarts
+the write side, and the FIFO starts again as above.
+
+2.4.2 AXI bridge
+~~~~~~~~~~~~~~~~
+
+The toggle handshake of section 2.2 behaves as follows under reset:
+
+* AXI reset alone. The slave's own state is cleared at once, and a transfer
+  in progress is dropped without a response. a_run falls with it, but a_req
+  and the request fields keep their values. The core sees a_run low through
+  a two-stage synchronizer and detaches. A request that it has already begun
+  is completed, and while detached it keeps c_done equal to a_req, so that no
+  request is taken later. The slave clears a_req and the request fields on
+  the second axi_clk edge after its reset ends, when the core has stopped
+  looking, and sets a_run on the third. The core attaches again when it sees
+  a_run high and has no request in progress. So an interrupted request is
+  executed whole or not at all.
+* Core reset alone. The core's logic is cleared at once, and so is
+  core_ready. c_done and the response fields hold their values during the
+  reset. The slave sees core_ready low through a two-stage synchronizer. It
+  then holds AWREADY, WREADY and ARREADY low and ends an outstanding transfer
+  itself with SLVERR and read data 0. A transfer accepted after the core
+  reset began, but before the slave saw it, ends the same way. After the
+  release the core stays detached until it sees a_run, keeps c_done equal to
+  a_req meanwhile, and sets core_ready four cycles after the release. The
+  slave accepts transfers again once it sees core_ready high, within the
+  8 axi_clk cycles that the interface specification allows.
+
+2.5 Modes
+---------
+
+Two modes are timed, as the table below shows.
+
+====== ========== ======== ============================================= ==================
+Mode   scan_mode  scan_en  Clocks                                        Reset pins
+====== ========== ======== ============================================= ==================
+func   0          0        clk 132.99 MHz, axi_clk 66.495 MHz,           driven by the
+                           adc_clk 40.92 MHz                             system
+shift  1          1        every clock port at 20 MHz (50 ns)            held inactive
+====== ========== ======== ============================================= ==================
+
+In shift mode each reset synchronizer passes its pin around its two stages,
+and the tester holds the pin inactive, so shifting never clears a chain
+(review R4). No chain ends on a synchronizer's first stage, so that no chain
+output follows a flip-flop that samples an asynchronous input. Clock gates
+take scan_en as their test enable, so every gated clock runs during shift.
+
 3 Frame and slot timing
 =======================
 
@@ -23,16 +357,107 @@ l, blank start b and blank length m, a sample is:
 * first when o = c, and last when o = c + l - 1.
 
 The active table, the adjustment a and the frame-valid flag are taken at the
-frame's first sample. The adjustment is the host's FRAME_ADJ value when
-CTRL.ADJ_HOST = 1 and one was written during the previous frame, else the
-last request made during the previous frame by the loop of channel
-CTRL.ADJ_CH for slot CTRL.ADJ_SLOT, else 0. Each request or write replaces the
-previous one. Every channel receives the applied value as frame_adj with each
+frame's first sample. When CTRL.ADJ_HOST = 1 the host alone steers the
+frame: the adjustment is the FRAME_ADJ value written during the previous
+frame, else 0. When ADJ_HOST = 0 it is the last request made during the
+previous frame by the loop of channel CTRL.ADJ_CH for slot CTRL.ADJ_SLOT, else
+0. Each request or write replaces the previous one. Every channel receives the applied value as frame_adj with each
 window's first sample and uses it in its loop, so all channels follow one
 frame.
 
 Samples are counted only while CTRL.RUN is 1. Setting RUN starts frame 0 at
 the next sample with i = 0. FRAME_PHASE sets i for the next sample.
+
+4 Top data flow
+===============
+
+4.1 ADC capture
+---------------
+
+The FIFO of section 2.3 hands at most one sample set a cycle to the slot
+scheduler. The antenna buses arrive in the front end's pin order (section
+10.5), not in channel order, and the wiring into the FIFO sends the bits of
+antenna n to u_ch<n>.
+
+4.2 Slot scheduler
+------------------
+
+The slot scheduler counts samples while CTRL.RUN is 1 and derives the frame,
+slot and window flags of section 3 for every sample set. One register stage
+drives the smp, win and frame inputs of all four channels, so every channel
+sees a sample in the same cycle. The scheduler holds the active slot table and
+the host's shadow copy, and makes the shadow copy active at the frame
+boundary.
+
+The frame adjustment has one owner, chosen in CTRL as section 3 states. The
+host owns it through FRAME_ADJ when ADJ_HOST is 1, and otherwise the loop of
+channel ADJ_CH for slot ADJ_SLOT owns it. Requests from other channels and
+slots are ignored. The scheduler applies the owner's last request at the next
+frame boundary and sends the applied value to every channel as frame_adj with
+each window's first sample. Every loop uses that value for the frame length
+and the code phase step (section 5.3), so the scheduler and the four channels
+always agree on the length of each frame. An applied +1 lengthens slot 11 by
+one sample, so every window of the next frame starts one sample (a quarter
+chip) later against the transmitters.
+
+4.3 AXI slave and register file
+-------------------------------
+
+The slave takes one transfer at a time and hands it to the core by the
+handshake of section 2.2. In the core the register file serves the global
+registers and the slot table. An access to a channel window is passed to that
+channel's configuration port, which answers a read three cycles later. An
+access to a Kalman window is passed to the engine as a held request, which the
+engine serves between operations. The AXI transfer stays open until then,
+for at most one operation. A measurement update takes at most 2,100 cycles
+(15.8 us, section 9).
+
+4.4 Record merge
+----------------
+
+The merge takes records from five sources, the four channels and the filter.
+It grants m_axis round-robin at record boundaries, passes each record whole
+with tlast on its last word, and never drops a record itself. While m_axis
+stalls, it takes no words, and the sources hold theirs. The sources follow
+the rules of the interface specification, sections 5.3 and 5.5:
+
+* A channel holds one measurement record. A record finished while the
+  previous one has not left is dropped whole and counted.
+* A profile is read from the tap-sum SRAMs while it is sent. If the
+  transmitter's next window ends before the profile has left, its sums are
+  about to be reused, so the profile is ended with an abort word and counted.
+
+The stream is lightly loaded, as the table below shows for an integration
+period of one frame, the heaviest case.
+
+============================== ========== ========== ==========
+Words a frame                  TAPS = 16  TAPS = 24  TAPS = 32
+============================== ========== ========== ==========
+Measurement records, 48 x 8    384        384        384
+Profiles, 48 x (1 + 2 TAPS)    1,584      2,352      3,120
+Filter state record            10         10         10
+Total                          1,978      2,746      3,514
+Share of 132,990 cycles        1.5%       2.1%       2.6%
+============================== ========== ========== ==========
+
+Records are therefore lost only when the sink holds m_axis_tready low.
+
+4.5 Measurement path to the filter
+----------------------------------
+
+The carrier phase reaches the filter on its own path, which never waits for
+the stream. When its loop ends, a channel sends meas_valid with meas_tx,
+meas_phase and meas_ok. The merge holds one measurement per channel, and the
+engine takes them round-robin (section 7.1). A stalled stream therefore costs
+records but never filter updates.
+
+The windows of one frame start up to about 0.92 ms apart (slot 11 starts
+37,510 samples after slot 0). Phases taken at each window's own start would
+differ by the carrier's advance in that time, which the filter would read as
+range. Each loop therefore refers the phase that it sends to the frame epoch,
+the frame's first sample (index 0), by removing f s0 (section 5.3). The 48
+measurements of a frame then refer to one instant, and the measurement record
+carries the same phase.
 
 5 Channel algorithm
 ===================
@@ -130,7 +555,7 @@ Discriminators:
 * (e_phi, A) = cordic(P_I, P_Q),
 * A_E = magnitude of cordic(E_I, E_Q), A_L = magnitude of cordic(L_I, L_Q),
 * e_tau = ((A_E - A_L) * 2^15) / (A_E + A_L), computed without overflow and
-  truncated toward zero, or 0 when A_E + A_L = 0 (so |e_tau| <= 2^15),
+  truncated toward zero, or 0 when A_E + A_L = 0 (so \|e_tau| <= 2^15),
 * lock = (A >= CH_LOCKMIN).
 
 Measurement. With Phi0 = {Phi0_int, phi0} as 64-bit 32.32 cycles:
@@ -138,6 +563,10 @@ Measurement. With Phi0 = {Phi0_int, phi0} as 64-bit 32.32 cycles:
 * Phi_m = Phi0 + sext64(e_phi) - sext64(f * s0), where f * s0 is the 48-bit
   signed product of f and the unsigned 16-bit s0,
 * meas_phase = Phi_m, meas_ok = lock and frame_valid.
+
+Phi_m is the carrier phase extrapolated back to the frame epoch, the frame's
+first sample, so the phases that all windows of one frame send refer to one
+instant (section 4.5).
 
 Update. When lock is 1, df = e_phi >>> K2, dphi = e_phi >>> K1, dp = e_tau
 >>> KC and dr = e_tau >>> KR; otherwise all four are 0. Then:
@@ -210,7 +639,8 @@ measurement with meas_ok = 0 is dropped without an update.
 
 With the reference ref of (a, j), d = meas_phase - {ref, 32'b0} as a
 signed 64-bit 32.32 value, and D = d[63:32] as a signed integer. When ref has
-not been set since the last reset or host write of it, ref = meas_phase[63:32]
+not been set since the last core reset, and the host has not written it
+since then, ref = meas_phase[63:32]
 first, so D = 0. When D >= 2^15 or D < -2^15 the engine rebases: ref = ref +
 D, x_c4 = fma(-D', 1.0, x_c4) with D' = D as FP32 (exact), and d = {32'b0,
 d[31:0]}. z is d rounded to FP32, nearest even.
@@ -272,3 +702,456 @@ banks; reads fall on even cycles and writes on odd ones, so a bank is never
 read and written in one cycle. An assertion in the RTL checks that no word is
 written later than 8 cycles after its read. Host accesses wait until the
 engine is idle between operations.
+
+8 Memories and their timing
+===========================
+
+8.1 Macros
+----------
+
+The block holds 17 single-port SRAM macros, three in each channel and five in
+the top, as listed below.
+
+===================== ================================= ======= ============== ================================
+Instances             Macro                             Level   Words used     Contents
+===================== ================================= ======= ============== ================================
+u_tapsum0, u_tapsum1  RM_IHPSG13_1P_256x48_c2_bm_bist   channel 6 TAPS of 256  tap sums, 24-bit I and Q a word,
+                                                                               half of the taps in each
+u_chstate             RM_IHPSG13_1P_64x64_c2_bm_bist    channel 60 of 64       NCO, code and loop state,
+                                                                               5 words for each of 12
+                                                                               transmitters
+u_cov0 to u_cov3      RM_IHPSG13_1P_256x64_c2_bm_bist   top     200 of 256     upper triangle of P, two
+                                                                               values a word
+u_kfstate             RM_IHPSG13_1P_256x64_c2_bm_bist   top     152 of 256     x, u, K, geometry and noise in
+                                                                               two copies, phase references
+===================== ================================= ======= ============== ================================
+
+A tap-sum macro holds 12 transmitters of TAPS / 2 taps, 144 words at
+TAPS = 24 and 192 at TAPS = 32. The covariance uses 798 words, so banks 0 and
+1 hold 200 words and banks 2 and 3 hold 199. The state memory uses 304
+values, two a word. The memory maps are given in the interface
+specification, section 6.
+
+Each macro sits in a wrapper that ties the BIST inputs off, ties A_DLY to 1
+and drives the bit mask. The address is sampled at edge t, and the wrapper's
+register captures the read data at edge t + 1.
+
+8.2 Timing at the macro pins
+----------------------------
+
+The kit's Liberty gives the figures below at the slow corner (1.08 V, 125 C).
+Output delays span the tables' slew and load range, and hold times are those
+at the sharpest slews (8 ps at both pins).
+
+=========== ================ =========== ============== ===================
+Macro       Clock to A_DOUT  A_ADDR hold A_DIN, A_BM    A_MEN, A_WEN,
+                                         hold           A_REN hold
+=========== ================ =========== ============== ===================
+256 x 64    5.04 to 5.46 ns  0.85 ns     1.05 ns        0.37 to 0.41 ns
+256 x 48    5.15 to 5.57 ns  0.85 ns     1.08 ns        0.37 to 0.41 ns
+64 x 64     5.04 to 5.46 ns  0.85 ns     1.05 ns        0.37 to 0.41 ns
+=========== ================ =========== ============== ===================
+
+A read leaves 7.519 - 0.225 - 5.57 = 1.72 ns of the cycle at worst for the
+wire to the capturing register, its setup and the OCV derate. Every SRAM
+output is therefore captured by a register next to the macro's pin edge, with
+no logic in that cycle.
+
+Hold into the macros is set by the slow corner, not the fast one. At the fast
+corner (1.32 V) the same pins need only 0.34 ns (address) and 0.41 ns (data).
+The slow-corner hold also grows with the slew at the macro's clock pin, to
+0.94 ns (address) and 1.08 ns (data, 256 x 64) at 107 ps. Hold repair on the
+SRAM inputs is therefore planned from the first run, with the delay cells
+next to the macro pins, and the clock slew at the macro clock pins is kept
+small.
+
+8.3 Covariance bank rotation
+----------------------------
+
+Covariance word w lies in bank w mod 4 at address floor(w / 4) (interface
+specification, section 6.3). In step 6 of the measurement update the words
+are taken in increasing order, one every two cycles, so consecutive words
+fall in consecutive banks. The first words of a step go as the table below
+shows, with t the first read edge.
+
+====== ===== ========== ============== ================ ===========
+Word   Bank  Read edge  Data captured  FMA issues       Write edge
+====== ===== ========== ============== ================ ===========
+0      0     t          t + 1          t + 1, t + 2     t + 7
+1      1     t + 2      t + 3          t + 3, t + 4     t + 9
+2      2     t + 4      t + 5          t + 5, t + 6     t + 11
+3      3     t + 6      t + 7          t + 7, t + 8     t + 13
+4      0     t + 8      t + 9          t + 9, t + 10    t + 15
+====== ===== ========== ============== ================ ===========
+
+Reads fall on even edges and writes on odd ones, so no bank is read and
+written in one cycle. A word is written 7 cycles after its read, within the
+8-cycle bound that an assertion in the RTL checks.
+
+If the FMA needs five stages, a word is written 8 cycles after its read, on
+the edge of the read of word w + 4. The bank of word w then becomes
+(w + floor(w / 4)) mod 4, which moves the rotation one bank every four words,
+so that word w + 4 never lies in the bank of word w. The host does not see
+this mapping, because it reaches the covariance by value index.
+
+9 Kalman update budget
+======================
+
+A measurement update must take at most 2,100 cycles, counted from its first
+FMA issue to its last covariance write. With one FMA issue a cycle and a
+four-stage FMA, the steps of section 7.3 take the cycles below.
+
+============ ======= ======= ============================================================
+Steps        Issues  Cycles  Derivation
+============ ======= ======= ============================================================
+1            280     280     56 sums of 5 terms, eight sums interleaved so that each
+                             sum's next term waits 8 cycles, more than the FMA latency
+2 and 3      10      24      two interleaved chains of 5 dependent issues, 5 x 4 = 20,
+                             and 4 cycles for the clamp of S
+4            4       18      2 cycles of seed table, then two Newton-Raphson steps of
+                             2 dependent issues each, 4 x 4 = 16
+5            113     113     g, then K_i and x_i for 56 values
+6            1,596   1,596   one issue for each of the 56 x 57 / 2 values of the upper
+                             triangle
+fill, drain  0       20      four cycles at each of five step boundaries
+Total        2,003   2,051
+============ ======= ======= ============================================================
+
+The budget leaves 49 cycles, a margin of 2,100 / 2,051 = 1.024, or 2.4%.
+
+If the FMA needs five stages, every dependent chain waits one more cycle a
+link. Steps 2 and 3 grow by 5 cycles, step 4 by 4, the step boundaries by 5,
+the wait for g by 1 and the last write by 1, which gives 2,067 cycles (1.6%
+margin). Step 1 does not grow because eight interleaved sums still hide a
+latency of 5. With only four interleaved sums it would grow to
+14 x 5 x 5 = 350 cycles and the update to 2,137, so eight are used (review
+R11).
+
+The engine's load follows from the frame. A frame brings 48 measurements
+(4 antennas x 12 transmitters) and one time update of 296 FMA issues
+(1 + 4 + 30 + 208 + 53 for the five steps of section 7.4). At the planned
+2,051 cycles the updates take 48 x 2,051 = 98,448 of the frame's 132,990
+cycles (74.0%), and at the 2,100-cycle limit 100,800 (75.8%). The four
+measurements of a slot arrive together when the loops end, and take
+4 x 2,051 = 8,204 of the slot's 3,410 x 3.25 = 11,082.5 cycles. The time update
+and host accesses fit in the rest, so each channel's single measurement
+register is free again before the next slot's measurement arrives.
+
+The covariance holds the 56 x 57 / 2 = 1,596 values of the upper triangle,
+two a word, in 798 words over four banks of 256 words.
+
+A host access to a Kalman window waits for at most one operation, and
+KF_HOSTWAIT records the longest wait.
+
+10 Floorplan
+============
+
+10.1 Block outline
+------------------
+
+The first floorplan is about 3,250 x 1,650 um, long side south. A column 900 um
+wide runs from the south edge to the north edge and holds the top. Two
+channels stand on each side of it, one above the other, against the column.
+The regions are listed below, with x from the block's west edge and y from
+the core's south edge.
+
+==================== ================ ================ ============
+Region               x (um)           y (um)           Orientation
+==================== ================ ================ ============
+South-west channel   0 to 1,170       0 to 810         R0
+North-west channel   0 to 1,170       840 to 1,650     MX
+Column               1,170 to 2,070   0 to 1,650
+South-east channel   2,070 to 3,240   0 to 810         MY
+North-east channel   2,070 to 3,240   840 to 1,650     R180
+==================== ================ ================ ============
+
+The width is 2 x 1,170 + 900 = 3,240 um. The core's height is
+2 x 810 + 30 = 1,650 um, rounded down to whole rows, and two rows are kept
+free at the north and south edges. The plain channel between the two
+channels on each side is 30 um, or up to one row less, within the 30 um limit
+for plain channels. The final outline follows from the channel's measured
+cell area (section 13) and is fixed at RTL freeze.
+
+10.2 Channel outline
+--------------------
+
+The channel holds 16,000 cells at about 17.6 um2 a cell at a starting
+utilization of 53%, counted as standard-cell area over the core less the
+macros and their halos. The three SRAMs stand in three rows along the west
+edge, the lowest in the south-west corner, with 40 um halos except where a
+macro meets the core edge. The outline is derived below.
+
+=========================================================== ====================
+Item                                                        Area (um2)
+=========================================================== ====================
+Cell area, 16,000 x 17.6                                    281,600
+Placeable area needed at 53%, 281,600 / 0.53                531,321
+Core of a 1,170 x 810 outline with 17.5 um margins,         879,625
+1,135 x 775
+256 x 48 in the corner, halo north and east,                101,060
+(596.48 + 40) x (118.78 + 40)
+256 x 48 on the west edge, halo north, south and east,      126,519
+(596.48 + 40) x (118.78 + 80)
+64 x 64 on the west edge, halo north, south and east,       119,022
+(784.48 + 40) x (64.36 + 80)
+Placeable area, 879,625 - 346,602                           533,023
+=========================================================== ====================
+
+The outline holds the planned cells with 0.3% to spare, so it is refined from
+the first synthesis. The macro sizes are those of the kit's LEF files
+(256 x 48 is 596.48 x 118.78 um, 64 x 64 is 784.48 x 64.36 um). Every signal
+pin of a macro lies on one long edge, on Metal2. The two tap-sum macros face
+each other across a band that holds the dump logic and their capture
+registers, and the state macro faces north into the loop and control logic.
+Their halos do not overlap, so the blockage above holds for this
+arrangement. A soft blockage keeps global placement out of the gap behind
+the macros, where only buffers are placed.
+
+The channel's 269 signal pins lie on Metal3 in the northern 320 um of its
+east edge, at an average pitch of 1.19 um. Once the channel is placed, that
+end of the edge lies next to the block's horizontal centre line.
+
+10.3 Channel orientations
+-------------------------
+
+One hardened channel serves all four places. It is mirrored so that every pin
+group faces the column next to the block's horizontal centre line, and every
+SRAM stack stands at the block's outer edge, as the table below shows.
+
+==================== ============ ================================ ==========================
+Place                Orientation  Pin group                        SRAM stack
+==================== ============ ================================ ==========================
+South-west           R0           east edge, north end             west edge, south corner
+North-west           MX           east edge, south end             west edge, north corner
+South-east           MY           west edge, north end             east edge, south corner
+North-east           R180         west edge, south end             east edge, north corner
+==================== ============ ================================ ==========================
+
+The four pin groups thus meet the channel hub at equal distances, and no
+channel's SRAMs lie next to the column, where the top's wide buses run. The
+kit's SRAM views allow every orientation, so the mirrored channels need no
+second layout.
+
+10.4 Column
+-----------
+
+The column's height is budgeted from north to south as listed below, with the
+hub centred on the centre line of the core (825 um).
+
+=================== ======== ============== ===============================================
+Band                Height   y (um)         Contents
+=================== ======== ============== ===============================================
+Covariance strip    720 um   915 to 1,650   u_cov0 to u_cov3 as two facing pairs, each
+                                            pair around an 80 um register band
+Channel hub         180 um   735 to 915     slot scheduler, channel bridge, record merge,
+                                            at the four pin groups
+Kalman datapath     170 um   565 to 735     FMA and sequencer
+State memory        200 um   365 to 565     u_kfstate, pin edge toward the FMA
+Interface           365 um   0 to 365       ADC FIFO at the ADC pins, AXI slave and stream
+                                            output at theirs
+=================== ======== ============== ===============================================
+
+The bands are derived as follows:
+
+* A facing pair takes 2 x 118.78 + 80 = 317.6 um. Two pairs, a 40 um halo
+  above the hub and a gap of 40 um or less between the pairs take at most
+  715.1 um of the 735 um above the hub.
+* A 256 x 64 macro is 784.48 um wide, which leaves (900 - 784.48) / 2 =
+  57.8 um on each side of the strip for the corridors, against at least 50 um
+  needed.
+* The state memory takes 118.78 + 2 x 40 = 198.8 um of its 200 um.
+* The interface band keeps the remaining 1,650 - 735 - 180 - 170 - 200 =
+  365 um.
+* The pin groups of the two channels on one side reach from 472 to 1,178 um,
+  wider than the hub. The outer pins therefore enter the column beside the
+  Kalman band and beside the covariance strip, where the corridors carry them
+  to the hub.
+
+Each register band holds its two banks' capture, address and write-data
+registers and the hold delay on their inputs, and merges its pair onto one
+read word and one write word. Those buses reach the Kalman datapath through
+the corridors. The far register band lies about 720 um above the datapath,
+and the FMA's first stage allows about 1.5 ns for read data that travels up
+to 1 mm.
+
+The top's 13,000 cells take about 13,000 x 17.6 = 228,800 um2. The column
+offers about 870,000 um2 outside the macros, their halos and the state band,
+so the top starts at about 26% utilization.
+
+10.5 Pins
+---------
+
+Every wide interface lies on the south edge, within the column. From west to
+east the groups follow the interface specification, section 3.1, as listed
+below.
+
+====== ======================================================= =====
+Order  Group                                                   Pins
+====== ======================================================= =====
+1      adc_clk                                                 1
+2      ADC buses in the front end's order, ant2, ant0, ant3,   32
+       ant1, each I then Q, bit 3 first
+3      axi_clk                                                 1
+4      AXI4-Lite, AW, W, B, AR and R channels, LSB first       114
+5      stream, m_axis_tdata LSB first, tlast, tvalid, tready   35
+====== ======================================================= =====
+
+The pins lie on Metal4, eight tracks (3.84 um) apart, with three pitches
+between groups. The 183 south pins in nine groups take
+(183 + 8 x 3) x 3.84 = 795 um of the column's 900 um. The clock, the three
+resets, scan_en, scan_mode and the 44 scan ports, 50 pins in five groups, take
+(50 + 4 x 3) x 3.84 = 238 um of the north edge of the column.
+
+11 Power grid and layers
+========================
+
+Both levels route signals on Metal1 to Metal5. The grids are listed below.
+
+=========== ====================== ========================================= ===========
+Level       Grid                   Over the SRAMs                            Supply pins
+=========== ====================== ========================================= ===========
+bb_channel  Metal5 and TopMetal1   Metal5 straps across the Metal4 supply    TopMetal1
+                                   pins
+bb_top      TopMetal1 and          a Metal5 grid over each SRAM              TopMetal2
+            TopMetal2
+=========== ====================== ========================================= ===========
+
+The top's horizontal TopMetal2 straps cross the channels and join the
+channels' vertical TopMetal1 supply pins by vias, so the top uses TopMetal1
+only over the column. The SRAMs bring VDD!, VDDARRAY! and VSS! on Metal4
+stripes across the macro, and VDD! and VDDARRAY! are joined to VDD.
+
+The static IR drop limit is 3% per rail (VDD and VSS each). A cell in a
+channel sees the top's drop at the channel's supply pins plus the channel's
+own drop, so the limit is shared as listed below.
+
+=========== =========
+Level       IR drop
+=========== =========
+bb_channel  2.0%
+bb_top      1.0%
+Sum         3.0%
+=========== =========
+
+Current density in every strap and via is held to the kit's DC
+electromigration limits, which a project script checks on the extracted grid.
+
+12 Test and scan
+================
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). Chains hold at most
+1,200 flip-flops each and stay within one clock domain. The 22 chains are
+listed below with their bits of scan_in and scan_out.
+
+======== ==================== ========== =======================
+Chains   Port bits            Domain     Flip-flops at most
+======== ==================== ========== =======================
+0 to 3   [3:0]                clk        4,800 in u_ch0
+4 to 7   [7:4]                clk        4,800 in u_ch1
+8 to 11  [11:8]               clk        4,800 in u_ch2
+12 to 15 [15:12]              clk        4,800 in u_ch3
+16 to 19 [19:16]              clk        4,800 in the top
+20       [20]                 axi_clk    1,200
+21       [21]                 adc_clk    1,200
+======== ==================== ========== =======================
+
+Each channel brings its four chains to its own scan ports, and the top takes
+them to top ports unchanged. The chains are stitched by location after the
+first global placement. A full load at 20 MHz takes 1,200 x 50 ns = 60 us.
+
+Clock gates are sg13g2_slgcp_1 cells behind lib_clock_gate, with their test
+enable on scan_en. The reset synchronizers are bypassed in shift mode
+(section 2.5). The final flip-flop count of each domain is measured at the
+first synthesis, and a domain that exceeds its figure above needs another
+chain and a change of the interface.
+
+13 Sizes
+========
+
+The planned sizes and their measured values are listed below.
+
+=================== ============= =========== ============ =====================================
+Level               Cells, each   Instances   Cells, all   Measured
+=================== ============= =========== ============ =====================================
+bb_channel          16,000        4           64,000       to be measured at first synthesis
+bb_top, own logic   13,000        1           13,000       to be measured at first synthesis
+Block                                         77,000       to be measured at first synthesis
+=================== ============= =========== ============ =====================================
+
+The correlator taps move the channel's size most. TAPS is planned at 24, and
+16 to 32 (even) are accepted. The code window follows TAPS at one sample, a
+quarter chip, a tap, as the table below shows.
+
+====== ============ ========================== =====================
+TAPS   Code window  Early, prompt and late tap Tap-sum words a macro
+====== ============ ========================== =====================
+16     4 chips      6, 8, 10                   96
+24     6 chips      10, 12, 14                 144
+32     8 chips      14, 16, 18                 192
+====== ============ ========================== =====================
+
+TAPS is set after the first synthesis to the value that comes nearest to
+16,000 cells a channel, and the ID register reports it.
+
+14 Verification
+===============
+
+14.1 Reference model
+--------------------
+
+The reference model in model/ is written in SystemVerilog as three packages,
+for the channel (section 5), the FP32 multiply-add (section 6) and the Kalman
+engine (section 7), each bit for bit. The testbenches drive it with the same
+windows, samples and host writes as the RTL and compare the records,
+measurements and register values that both produce.
+
+14.2 Benches
+------------
+
+The channel has its own testbench, and the top's testbench runs the whole
+design. Both are self-checking against the model. The runs are listed below.
+
+======== ============ ========================================================================
+Bench    Run          Checks
+======== ============ ========================================================================
+channel  workload     sustained frames, every record and measurement against the model,
+                      missed samples
+channel  reset        core reset in a window, an access in the first cycle after release
+channel  seeds        seeds committed while the loop runs on the same transmitter
+channel  stall        rec_ready held low, dropped records, aborted profiles
+channel  adjust       frame_adj of -1, 0 and +1, and the loop's requests
+channel  edges        windows at slot edges, slot 11 with either adjustment, zero blanking,
+                      TAPS boundaries
+top      workload     full frames on all antennas, updates per frame, longest update,
+                      activity for power
+top      reset_core   rst_n alone in mid-traffic, an AXI transfer in flight, an access in the
+                      first cycle after release
+top      reset_axi    axi_rst_n alone with a read and a write in flight, an access in the first
+                      cycle after release
+top      reset_adc    adc_rst_n alone in mid-traffic, a sample in the first cycle after release
+top      commit       geometry commits, P and x writes and channel seeds during updates
+top      clamp        variance ratios at and beyond the bound, S and floor clamps
+top      drift        a sample clock offset that needs several frame adjustments
+top      phase        AXI accesses that start on both clk phases
+top      stall        m_axis stalled for several frames, filter updates continue
+======== ============ ========================================================================
+
+The workload runs print ``FIGURE missed_samples N`` (channel) and
+``FIGURE update_cycles N`` (top, the value of KF_MAXCYC at the end). The
+channel's workload must report 0 missed samples, and the top's must report at
+most 2,100 cycles.
+
+14.3 Other checks
+-----------------
+
+The RTL asserts that no covariance word is written later than 8 cycles after
+its read. Short project scripts cover what the sign-off command does not:
+
+* a scan shift simulation through every chain with a 0011 flush,
+* a four-state simulation in which no control output is unknown after reset,
+* flat timing across the hierarchy,
+* the floorplan check, which holds the placed design to the utilization,
+  keep-outs, pin sides, macro orientations, chains and routing layers above.
+
+The sign-off configurations are signoff/bb_channel.toml and
+signoff/bb_top.toml, each with the modes func and shift.

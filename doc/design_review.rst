@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan and their cover
+.. ===========================================================================
+
+===================================
+aback-BB baseband: design review
+===================================
+
+1 Review
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only the faults that they
+could show, R1 to R12 below. A second review of the plan raised four more
+cases, S1 to S4, which the design specification settles. The plan was fixed
+for every finding.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix and
+the bench run or flow run that covers it. The last column is kept up to date
+as the covering tests and runs land. None of them has run yet.
+
+==== ========================================== ========= ============================================ ==========================
+ID   Failing case                               Severity  Fix                                          Covered by
+==== ========================================== ========= ============================================ ==========================
+R1   With both FIFO pointers at 6, adc_rst_n    serious   Either reset restarts both FIFO sides        top reset_adc and
+     alone cleared the write pointer, Gray 0101           through the wr_run and core_up handshake.    reset_core
+     to 0000 in two bits. The read side could             Samples are dropped until both sides run,
+     count 10 words in an 8-word FIFO and feed            and records are marked invalid after an ADC
+     stale samples to all four channels.                  reset until FRAME_PHASE is written (design
+                                                          specification, section 2.4.1).
+
+R2   An AR to a Kalman word accepted just       serious   A core reset holds the ready outputs low and top reset_core and
+     before rst_n never got RVALID, and writes            answers an outstanding transfer with SLVERR. reset_axi
+     into a core in reset returned OKAY. An               An AXI reset drops a request that the core
+     asynchronous axi_rst_n clear could hand              has not begun, and the request fields have
+     the core a request with some address bits            no asynchronous reset (design specification,
+     cleared.                                             section 2.4.2).
+
+R3   A line-of-sight vector written as three    serious   Geometry and noise are held in two copies    top commit, channel seeds
+     AXI writes could be sampled half old by an           switched by KF_COMMIT at an operation's
+     update, 13% too long in the worked case. A           start. Kalman host accesses wait until the
+     host write to a covariance word between              engine is between operations, and seeds take
+     the engine's read and its write-back was             effect at the transmitter's next state load.
+     lost, and a channel seed written during
+     the loop was overwritten.
+
+R4   With every flip-flop in a chain, the       serious   In shift mode the synchronizers pass the     scan shift simulation with
+     second stage of the core reset                       reset pin around their stages, and the       a 0011 flush
+     synchronizer was shifted too and reset               tester holds it inactive. No chain ends on a
+     every clk flip-flop, so a 0011 flush                 synchronizer's first stage.
+     cleared all chains within two shift edges.
+
+R5   With R = 2^-13 and a prior variance of     serious   Host variances are bounded so that the prior top clamp, model cases at
+     2^12 along h, S rounded to 2^12 and the              variance along a row stays within 2^16 of R. and beyond the bound
+     posterior came out as 0, -2^-11 or 2^-12             S is clamped to at least R, each updated
+     instead of about 1.2e-4. One frame later S           diagonal to p_floor, and a clamped update is
+     could be negative, and P turned to NaN.              flagged.
+
+R6   A fixed frame of 40,920 samples against a  serious   A signed frame adjustment of one sample,     top drift, channel adjust
+     receiver clock 2 ppm off moved each pulse            steered by a loop, is applied at a frame
+     by 0.082 samples a frame. The 64-sample              boundary with the slot table, and the loops
+     gap was gone after 0.78 s, and a moved               carry phase over the adjusted frame.
+     window loaded its state a quarter chip
+     off.
+
+R7   The column's north half, 745 um above the  serious   A height budget puts the four covariance     first floorplan and global
+     centre line, had to hold five stacked                banks in a 720 um north strip as two facing  route of bb_top with no
+     256x64 macros (594 um), two register bands           pairs, the hub at the centre line, the FMA   overflow, floorplan check
+     (about 160 um) and the FMA (about 170 um),           below it and u_kfstate in the south half
+     924 um in all.                                       (design specification, section 10.4).
+
+R8   A 1,040 x 730 um channel lost 346,600 um2  serious   The channel grows to 1,170 x 810 um and the  first placement of
+     to three macro rows with halos, which left           block to 3,250 x 1,650 um, refined from the  bb_channel, utilization
+     13.7 um2 a cell at 53% (11.7 with the core           first synthesis (design specification,       measured by the project's
+     margin) against about 17.6 um2 needed.               section 10.2).                               script
+
+R9   The plan kept x in the covariance banks,   minor     x, u and K are held in u_kfstate, two values memory map (interface
+     while the requirements put the state in              a word.                                      specification, section
+     the fifth macro.                                                                                  6.2), top workload
+
+R10  A request on axi_clk was seen on two clk   minor     A toggle handshake keeps a request pending   top phase, timing of the
+     edges and could execute twice, and a one-            while the toggles differ, and no one-cycle   related paths at sign-off
+     cycle core pulse between axi_clk edges was           pulse crosses the boundary (design
+     missed.                                              specification, section 2.2).
+
+R11  With a five-stage FMA and four interleaved minor     Eight sums are interleaved, which gives      top workload, goal on
+     sums, the u step grew to 350 cycles and              about 2,067 cycles at five stages (design    update_cycles
+     the update to 2,137, above the 2,100                 specification, section 9).
+     limit.
+
+R12  The plan gave 0.85 ns of hold for the SRAM minor     Both figures are stated, and hold repair on  sign-off hold at the slow
+     inputs, but the data inputs need 1.05 ns             SRAM inputs is planned from the first run    and fast corners
+     at the slow corner.                                  (design specification, section 8.2).
+
+S1   The phases of one frame are taken up to    serious   Each loop refers the phase that it sends to  channel workload, top
+     0.92 ms apart. At a residual carrier of 1            the frame's first sample, with its carrier   drift
+     kHz two of them differ by 0.92 cycles,               frequency and the window's first-sample
+     which the filter would read as range.                index (design specification, sections 4.5
+                                                          and 5.3).
+
+S2   rst_n asserted just before an axi_clk edge serious   Registers sampled across a boundary have no  top reset_core, reset_axi
+     cleared the core's acknowledge and read-             asynchronous reset and are cleared in their  and reset_adc
+     data registers while the slave sampled               own domain once the other side has stopped
+     them, so the slave could answer OKAY with            looking, by the FIFO handshake, the AXI
+     part of the word cleared.                            toggles and SLVERR on a core reset (design
+                                                          specification, section 2.4).
+
+S3   With m_axis_tready held low for five       serious   The filter takes measurements on a path of   channel stall, top stall
+     frames, a filter fed from the stream's               its own. A channel drops whole measurement
+     records got no measurement for 5 ms, and a           records while its one-record buffer is busy
+     channel whose record could not leave held            and counts them, and a profile whose sums
+     its loop.                                            would be reused ends with an abort word
+                                                          (interface specification, sections 5.3 and
+                                                          5.5).
+
+S4   With four channels tracking the same       serious   The adjustment has one owner, the loop       channel adjust, top drift
+     transmitters, the loops could request +1,            selected by CTRL.ADJ_CH and ADJ_SLOT or the
+     0 and -1 in one frame. Applied per                   host with ADJ_HOST. The slot scheduler
+     channel, loops and scheduler would                   applies it and sends the applied value to
+     disagree on the frame length by one                  every loop (design specification, sections 3
+     sample, a quarter-chip code error in the             and 4.2).
+     next window.
+==== ========================================== ========= ============================================ ==========================
