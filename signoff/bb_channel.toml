@@ -20,6 +20,32 @@ sdc  = ["constraints/bb_channel.func.sdc"]
 name = "shift"
 sdc  = ["constraints/bb_channel.shift.sdc"]
 
+# Port budgets
+
+# The channel's ports are registered at both ends. The top's wires take 60% of
+# the period on ordinary ports and 30% on the reset, whose tree is deeper.
+[[timing.port]]
+name     = ["rst_n", "scan_en"]
+modes    = ["func"]
+input_ns = [0.0, 2.256]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.511]
+output_ns = [0.0, 4.511]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
 # Memories
 
 [[macro]]

@@ -20,6 +20,15 @@ sdc  = ["constraints/bb_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/bb_top.shift.sdc"]
 
+# Port budgets
+
+# Scan ports are static in function mode and get half the period there.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.76]
+output_ns = [0.0, 3.76]
+
 # Memories and partitions
 
 [[macro]]

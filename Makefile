@@ -1,0 +1,313 @@
+# ===========================================================================
+# Makefile : aback-BB implementation flow
+# ===========================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place-channel
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+NUM_CORES ?= 4
+BUILD     := $(abspath build)
+ROOT      := $(abspath .)
+
+# ===========================================================================
+# Platform
+# ===========================================================================
+PLATFORM_DIR  := $(BUILD)/platform/ihp-sg13g2
+PLATFORM_LIST := $(PLATFORM_DIR)/cell_lists.mk
+
+.PHONY: platform
+platform: $(PLATFORM_LIST)
+
+$(PLATFORM_LIST): flow/common/make_platform.py
+	python3 flow/common/make_platform.py \
+	    --stock $(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell \
+	    --out $(PLATFORM_DIR)
+
+cell_list = $$(sed -n 's/^export $(1) [+]*= //p' $(PLATFORM_LIST))
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+              $(foreach m,$(2),$(PLATFORM_DIR)/lib/$(m)_$(subst m40C,m55C,$(1)).lib)
+
+# Each level's sources are those that its sign-off design file lists.
+design_files = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(*json.load(open("$(1)"))["files"])' 2>/dev/null))
+
+SETTING_NAMES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO CORE_MARGIN DIE_AREA CORE_AREA
+
+# ===========================================================================
+# Levels
+# ===========================================================================
+# level_flow SHORT DESIGN
+#   SHORT_MACROS, SHORT_SOURCES, SHORT_BLACKBOXES, SHORT_EXTRA_LIBS (slow,
+#   for synthesis), SHORT_EXTRA_LEFS and the hook lists by stage are set
+#   before the call.
+define level_flow
+$(1)_DIR      := $(BUILD)/$(2)
+$(1)_CONFIG   := $(ROOT)/flow/$(2)/config.mk
+$(1)_SYNTH    := $(BUILD)/$(2)/synth/$(2).v
+$(1)_FLOW_SDC := $(BUILD)/$(2)/synth/$(2).flow.sdc
+$(1)_RESULTS  := $(BUILD)/$(2)/results/ihp-sg13g2/$(2)/base
+$(1)_SLOW     := $$(call corner_libs,slow_1p08V_125C,$$($(1)_MACROS)) $$($(1)_EXTRA_LIBS)
+$(1)_FAST     := $$(call corner_libs,fast_1p32V_m40C,$$($(1)_MACROS)) $$($(1)_EXTRA_FAST_LIBS)
+$(1)_TYP      := $$(call corner_libs,typ_1p20V_25C,$$($(1)_MACROS)) $$($(1)_EXTRA_TYP_LIBS)
+$(1)_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef) $$($(1)_EXTRA_LEFS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+.PHONY: synth-$(1)
+synth-$(1): $$($(1)_SYNTH)
+
+$$($(1)_SYNTH): $$($(1)_SOURCES) constraints/$(2).func.sdc $(SYNTH_SCRIPT) $(PLATFORM_LIST) $$($(1)_EXTRA_LIBS)
+	@if [ -z "$$($(1)_SOURCES)" ]; then echo "synth-$(1): designs/$(2).json lists no sources"; exit 1; fi
+	mkdir -p $$(dir $$@)
+	DESIGN_NAME=$(2) \
+	SYNTH_SOURCES="$$($(1)_SOURCES)" \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	SYNTH_NETLIST=$$@ \
+	SYNTH_REPORTS_DIR=$$($(1)_DIR)/synth \
+	SYNTH_SDC=$(ROOT)/constraints/$(2).func.sdc \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIB_FILES="$$($(1)_SLOW)" \
+	SYNTH_DONT_USE_CELLS="$$(call cell_list,SYNTH_DONT_USE_CELLS)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	ADDITIONAL_LEFS="$$(filter-out $(PLATFORM_DIR)/lef/sg13g2_%,$$($(1)_LEFS))" \
+	NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) 2>&1 | tee $$($(1)_DIR)/synth/synth.log
+
+# Place and route times scan paths too, so scan_en stays free there.
+$$($(1)_FLOW_SDC): constraints/$(2).func.sdc
+	mkdir -p $$(dir $$@)
+	printf 'set flow_scan_free 1\nsource %s\n' $(ROOT)/constraints/$(2).func.sdc > $$@
+
+# ---------------------------------------------------------------------------
+# Place and route stages
+# ---------------------------------------------------------------------------
+ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$$($(1)_CONFIG) \
+    FLOW_HOME=$(FLOW_HOME) \
+    WORK_HOME=$$($(1)_DIR) \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
+    NUM_CORES=$(NUM_CORES) \
+    OPENROAD_EXE=$(PNR_EXE) \
+    SYNTH_NETLIST_FILES=$$($(1)_SYNTH) \
+    SDC_FILE=$$($(1)_FLOW_SDC)
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH) $$($(1)_FLOW_SDC) $$($(1)_CONFIG) $$($(1)_OUTLINE)
+	$$(ORFS_$(1)) do-yosys do-1_synth
+
+$$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN_HOOKS)
+	$$(ORFS_$(1)) do-2_1_floorplan
+
+$$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_MACRO_HOOKS)
+	$$(ORFS_$(1)) do-2_2_floorplan_macro
+
+$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro.odb $$($(1)_TAP_HOOKS)
+	$$(ORFS_$(1)) do-2_3_floorplan_tapcell
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $$($(1)_GRID_HOOKS)
+	$$(ORFS_$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_HOOKS)
+	$$(ORFS_$(1)) do-3_1_place_gp_skip_io
+
+$$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb
+	$$(ORFS_$(1)) do-3_2_place_iop
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb $$($(1)_GLOBAL_HOOKS)
+	$$(ORFS_$(1)) do-3_3_place_gp
+
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$(ORFS_$(1)) do-3_4_place_resized
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb
+	$$(ORFS_$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ---------------------------------------------------------------------------
+# Layout exports
+# ---------------------------------------------------------------------------
+# The router's databases leave it as DEF and Verilog for the other tools.
+$$($(1)_DIR)/$(2).floorplan.def: $$($(1)_RESULTS)/2_floorplan.odb flow/common/export.tcl
+$$($(1)_DIR)/$(2).global.def:    $$($(1)_RESULTS)/3_3_place_gp.odb flow/common/export.tcl
+$$($(1)_DIR)/$(2).placed.def:    $$($(1)_RESULTS)/3_place.odb flow/common/export.tcl
+$$($(1)_DIR)/$(2).floorplan.def $$($(1)_DIR)/$(2).global.def $$($(1)_DIR)/$(2).placed.def:
+	DESIGN_ODB=$$< DESIGN_DEF=$$@ DESIGN_NETLIST=$$(@:.def=.v) \
+	$(PNR_EXE) -exit -no_splash flow/common/export.tcl > $$(@:.def=.export.log) 2>&1
+
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1)
+floorplan-$(1):    $$($(1)_DIR)/$(2).floorplan.def
+global-place-$(1): $$($(1)_DIR)/$(2).global.def
+place-$(1):        $$($(1)_DIR)/$(2).placed.def
+
+# ---------------------------------------------------------------------------
+# Reports and checks
+# ---------------------------------------------------------------------------
+.PHONY: report-$(1)
+report-$(1): $$($(1)_RESULTS)/3_place.odb
+	mkdir -p $$($(1)_DIR)/reports
+	DESIGN_ODB=$$< DESIGN_SDC=$$($(1)_RESULTS)/3_place.sdc REPORT_DIR=$$($(1)_DIR)/reports \
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER_LIBS_slow="$$($(1)_SLOW)" CORNER_LIBS_fast="$$($(1)_FAST)" \
+	$(PNR_EXE) -exit -no_splash flow/common/report_timing.tcl 2>&1 | tee $$($(1)_DIR)/reports/placed_timing.log
+
+.PHONY: check-flow-$(1)
+check-flow-$(1): $$($(1)_RESULTS)/3_place.odb
+	mkdir -p $$($(1)_DIR)/reports
+	for mode in func shift; do \
+	    DESIGN_ODB=$$< DESIGN_SDC=constraints/$(2).$$$$mode.sdc REPORT_DIR=$$($(1)_DIR)/reports \
+	    CHECK_LAYOUT=$$$$([ $$$$mode = func ] && echo 1 || echo 0) CHECK_LIBS="$$($(1)_SLOW)" \
+	    $(PNR_EXE) -exit -no_splash flow/common/check_flow.tcl 2>&1 | tee $$($(1)_DIR)/reports/check_flow.$$$$mode.log \
+	    || exit 1; \
+	done
+
+$$($(1)_DIR)/flow_settings.txt: $$($(1)_CONFIG) $(PLATFORM_LIST) $$($(1)_OUTLINE)
+	mkdir -p $$(dir $$@)
+	$$(ORFS_$(1)) $(addprefix print-,$(SETTING_NAMES)) > $$@
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $$($(1)_DIR)/$(2).floorplan.def $$($(1)_DIR)/$(2).placed.def $$($(1)_DIR)/flow_settings.txt
+	mkdir -p $$($(1)_DIR)/reports
+	for stage in $$($(1)_CHECK_STAGES); do \
+	    CHECK_LEFS="$$($(1)_LEFS)" CHECK_DEF=$$($(1)_DIR)/$(2).$$$$stage.def CHECK_STAGE=$$$$stage \
+	    CHECK_SETTINGS=$$($(1)_DIR)/flow_settings.txt CHECK_TARGETS=flow/$(2)/floorplan_targets.tcl \
+	    $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/check_floorplan.tcl 2>&1 \
+	    | tee $$($(1)_DIR)/reports/check_floorplan.$$$$stage.log || exit 1; \
+	done
+
+# Sign-off's early run holds the committed constraints to the limits.
+.PHONY: early-$(1)
+early-$(1): $$($(1)_DIR)/$(2).placed.def
+	signoff run signoff/$(2).toml --early $$< --out $(BUILD)/signoff/$(2).early
+
+# ---------------------------------------------------------------------------
+# Abstract views
+# ---------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, so that the
+# fast view does not take the slow corner's clock-to-output. The views come
+# from constraints without driving cells.
+$(1)_ABSTRACT := $(BUILD)/$(2)/abstract
+
+.PHONY: abstract-$(1)
+abstract-$(1): $$($(1)_ABSTRACT)/$(2).lef $$(foreach c,slow typ fast,$$($(1)_ABSTRACT)/$(2)_$$(c).lib)
+
+$$($(1)_ABSTRACT)/$(2).sdc: $$($(1)_RESULTS)/3_place.odb
+	mkdir -p $$(dir $$@)
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/3_place.sdc > $$@
+
+$$($(1)_ABSTRACT)/$(2)_%.lib: $$($(1)_RESULTS)/3_place.odb $$($(1)_ABSTRACT)/$(2).sdc flow/common/abstract.tcl
+	DESIGN_ODB=$$< DESIGN_SDC=$$($(1)_ABSTRACT)/$(2).sdc ABSTRACT_CORNER=$$* ABSTRACT_LIB=$$@ \
+	CORNER_LIBS="$$(if $$(filter slow,$$*),$$($(1)_SLOW),$$(if $$(filter fast,$$*),$$($(1)_FAST),$$($(1)_TYP)))" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_splash flow/common/abstract.tcl > $$(@:.lib=.log) 2>&1
+
+$$($(1)_ABSTRACT)/$(2).lef: $$($(1)_RESULTS)/3_place.odb flow/common/abstract.tcl
+	mkdir -p $$(dir $$@)
+	DESIGN_ODB=$$< ABSTRACT_LEF=$$@ $(PNR_EXE) -exit -no_splash flow/common/abstract.tcl > $$(@:.lef=.lef.log) 2>&1
+endef
+
+# ===========================================================================
+# bb_channel
+# ===========================================================================
+channel_MACROS          := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+channel_SOURCES         := $(call design_files,designs/bb_channel.json)
+channel_FLOORPLAN_HOOKS := flow/bb_channel/scan_swap.tcl flow/common/scan.tcl flow/bb_channel/pins.tcl \
+                           flow/common/fastroute.tcl
+channel_MACRO_HOOKS     := flow/bb_channel/macro_place.tcl flow/bb_channel/macro_blockages.tcl flow/common/floorplan_util.tcl
+channel_TAP_HOOKS       := flow/common/tapcell.tcl
+channel_GRID_HOOKS      := flow/bb_channel/pdn.tcl
+channel_PLACE_HOOKS     := flow/bb_channel/scan_stitch.tcl flow/common/scan.tcl
+channel_GLOBAL_HOOKS    := flow/bb_channel/capture_place.tcl flow/common/capture_place.tcl
+channel_CHECK_STAGES    := floorplan placed
+channel_OUTLINE         := $(BUILD)/bb_channel/outline.mk
+
+# Outline at 53% starting utilization. The three SRAM rows and their 40 um
+# halos block 346,602 um2 of the core whatever its size. The core keeps the
+# planned 1,135 x 775 um shape, and holds the SRAM stack (542 um) and the
+# widest SRAM (784 um) with their halos and a band of logic.
+$(channel_OUTLINE): $(BUILD)/bb_channel/synth/bb_channel.v flow/common/size_outline.py
+	python3 flow/common/size_outline.py --cells $(BUILD)/bb_channel/synth/synth_cells.txt \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --blocked 346602 --utilization 0.53 --aspect 1.4645 \
+	    --least-width 864.48 --least-height 622.0 --margin 17.5 --out $@
+
+$(eval $(call level_flow,channel,bb_channel))
+$(eval $(call equivalence_check,channel,bb_channel,'clk'))
+
+# ===========================================================================
+# bb_top
+# ===========================================================================
+# The channel enters the top as its abstract views. Every hook of the top
+# counts for every stage from the floorplan on.
+CHANNEL_VIEWS         := $(channel_ABSTRACT)
+top_MACROS            := RM_IHPSG13_1P_256x64_c2_bm_bist
+top_SOURCES           := $(call design_files,designs/bb_top.json)
+top_BLACKBOXES        := bb_channel
+top_EXTRA_LIBS        := $(CHANNEL_VIEWS)/bb_channel_slow.lib
+top_EXTRA_FAST_LIBS   := $(CHANNEL_VIEWS)/bb_channel_fast.lib
+top_EXTRA_TYP_LIBS    := $(CHANNEL_VIEWS)/bb_channel_typ.lib
+top_EXTRA_LEFS        := $(CHANNEL_VIEWS)/bb_channel.lef
+top_HOOKS             := $(wildcard flow/bb_top/*.tcl) flow/common/scan.tcl flow/common/floorplan_util.tcl \
+                         flow/common/fastroute.tcl
+top_FLOORPLAN_HOOKS   := $(top_HOOKS) $(top_EXTRA_LEFS)
+top_MACRO_HOOKS       := $(top_HOOKS)
+top_TAP_HOOKS         := $(top_HOOKS)
+top_GRID_HOOKS        := $(top_HOOKS)
+top_PLACE_HOOKS       := $(top_HOOKS)
+top_CHECK_STAGES      := placed
+
+$(eval $(call level_flow,top,bb_top))
+
+$(CHANNEL_VIEWS)/bb_channel_slow.lib $(CHANNEL_VIEWS)/bb_channel_fast.lib $(CHANNEL_VIEWS)/bb_channel_typ.lib \
+$(CHANNEL_VIEWS)/bb_channel.lef: | $(channel_RESULTS)/3_place.odb
+
+# ===========================================================================
+# Floorplan check on a bad case
+# ===========================================================================
+# The case must fail, and on each of its planted faults.
+CASE_DIR := tests/cases/check_floorplan
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(PLATFORM_LIST)
+	mkdir -p $(BUILD)/selftest
+	for stage in floorplan placed; do \
+	    if CHECK_LEFS="$(channel_LEFS)" CHECK_DEF=$(CASE_DIR)/bad_placed.def CHECK_STAGE=$$stage \
+	        CHECK_SETTINGS=$(CASE_DIR)/bad_settings.txt CHECK_TARGETS=flow/bb_channel/floorplan_targets.tcl \
+	        $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/check_floorplan.tcl \
+	        > $(BUILD)/selftest/check_floorplan.$$stage.log 2>&1; then \
+	        echo "check_floorplan passed the bad $$stage case"; exit 1; \
+	    fi; \
+	done
+	cat $(BUILD)/selftest/check_floorplan.*.log | grep '^FAIL' > $(BUILD)/selftest/faults.txt
+	while read -r fault; do \
+	    grep -qF "$$fault" $(BUILD)/selftest/faults.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done < $(CASE_DIR)/expected_faults.txt
+	@echo "check_floorplan failed the bad case on all $$(wc -l < $(CASE_DIR)/expected_faults.txt) planted faults"
+
+# ===========================================================================
+# CI
+# ===========================================================================
+.PHONY: ci-flow
+ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
+         equivalence-channel early-channel
+
+.PHONY: clean-channel clean-top
+clean-channel:
+	rm -rf $(channel_DIR)
+clean-top:
+	rm -rf $(top_DIR)
+
+# ===========================================================================
+# Pictures
+# ===========================================================================
+.PHONY: picture-channel
+picture-channel: $(channel_DIR)/bb_channel.placed.png
+
+$(channel_DIR)/bb_channel.placed.png: $(channel_DIR)/bb_channel.placed.def flow/common/picture.tcl
+	PICTURE_LEFS="$(channel_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD_VIEW_EXE) -no_splash -exit flow/common/picture.tcl > $(@:.png=.log) 2>&1

@@ -1,0 +1,67 @@
+# ===========================================================================
+# bb_top.shift.sdc : top constraints, scan shift mode
+# ===========================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+# The tester drives every clock port at 20 MHz, in phase, in shift mode.
+set shift_period 50.0
+create_clock -name clk     -period $shift_period [get_ports clk]
+create_clock -name axi_clk -period $shift_period [get_ports axi_clk]
+create_clock -name adc_clk -period $shift_period [get_ports adc_clk]
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold  0.050 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+# Shift mode holds scan_mode and scan_en high for the whole test.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset pin inactive while it shifts, and the reset
+# synchronizers pass the pins straight to the registers.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n adc_rst_n}]
+
+# ---------------------------------------------------------------------------
+# Port electrical environment
+# ---------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# The tester applies and strobes within 20 ns of the clock edge. Each port
+# counts from the clock of the registers behind it.
+set tester_delay 20.0
+set clk_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+set adc_outside [at_mean_arrival adc_clk]
+
+set clk_inputs  [get_ports {scan_in* m_axis_tready}]
+set clk_outputs [get_ports {scan_out* m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set axi_inputs  [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+                            s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready
+                            s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set adc_inputs  [get_ports {ant0_* ant1_* ant2_* ant3_*}]
+
+set_input_delay  {*}$clk_outside -max $tester_delay $clk_inputs
+set_input_delay  {*}$clk_outside -min 0.0 $clk_inputs
+set_output_delay {*}$clk_outside -max $tester_delay $clk_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
+set_input_delay  {*}$axi_outside -max $tester_delay $axi_inputs
+set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
+set_output_delay {*}$axi_outside -max $tester_delay $axi_outputs
+set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+set_input_delay  {*}$adc_outside -max $tester_delay $adc_inputs
+set_input_delay  {*}$adc_outside -min 0.0 $adc_inputs

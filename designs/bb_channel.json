@@ -1,0 +1,40 @@
+{
+  "top": "bb_channel",
+  "files": [
+    "rtl/lib_clock_gate.sv",
+    "rtl/sram_256x48.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/ch_blanker.sv",
+    "rtl/ch_carrier_nco.sv",
+    "rtl/ch_code_nco.sv",
+    "rtl/ch_code_gen.sv",
+    "rtl/ch_correlator.sv",
+    "rtl/ch_dump.sv",
+    "rtl/ch_loop.sv",
+    "rtl/ch_ctrl.sv",
+    "rtl/bb_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.519, "target_ns": 7.519}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "bb_channel_tb",
+    "files": ["model/ch_model_pkg.sv", "tb/ch_stim_pkg.sv", "tb/bb_channel_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ch_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/bb_channel/config.mk", "sdc": ["constraints/bb_channel.func.sdc"]},
+  "goal": {"figure": "missed_samples", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

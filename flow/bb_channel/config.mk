@@ -1,0 +1,72 @@
+# ===========================================================================
+# config.mk : bb_channel place-and-route settings
+# ===========================================================================
+
+export DESIGN_NAME     = bb_channel
+export DESIGN_NICKNAME = bb_channel
+export PLATFORM        = ihp-sg13g2
+
+CHANNEL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW  := $(abspath $(CHANNEL_FLOW)/../common)
+export COMMON_FLOW_DIR = $(COMMON_FLOW)
+
+# ---------------------------------------------------------------------------
+# Views and corners
+# ---------------------------------------------------------------------------
+CHANNEL_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS              = slow fast
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The outline follows from the synthesized cell area at 53% starting
+# utilization (outline.mk, written by size_outline.py before the floorplan).
+-include $(WORK_HOME)/outline.mk
+export CORE_MARGIN = 17.5
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(COMMON_FLOW)/fastroute.tcl
+
+export POST_FLOORPLAN_TCL   = $(CHANNEL_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(CHANNEL_FLOW)/pins.tcl
+export MACRO_HALO_UM        = 40
+export MACRO_PLACE_HALO     = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export MACRO_PLACEMENT_TCL  = $(CHANNEL_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(CHANNEL_FLOW)/macro_blockages.tcl
+export TAPCELL_TCL          = $(COMMON_FLOW)/tapcell.tcl
+export PDN_TCL              = $(CHANNEL_FLOW)/pdn.tcl
+
+# Synthesis buffers are removed before placement, which buffers anew.
+export REMOVE_ABC_BUFFERS = 1
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHANNEL_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(CHANNEL_FLOW)/capture_place.tcl
+export IO_PLACER_H                   = Metal3
+export IO_PLACER_V                   = Metal2
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the clock tree too. Hold into the SRAMs
+# (up to 1.05 ns on address and data) needs the 0.1 ns margin.
+export CTS_CLUSTER_SIZE   = 8
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

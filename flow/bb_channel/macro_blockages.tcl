@@ -1,0 +1,30 @@
+# ===========================================================================
+# macro_blockages.tcl : channel blockages after macro placement
+# ===========================================================================
+
+source $::env(COMMON_FLOW_DIR)/floorplan_util.tcl
+
+# The macro placer covers each halo and the dump band between the tap-sum
+# macros with soft blockages. The halos are kept by cutting the rows, and
+# the dump band must take the capture and adder registers of both macros,
+# so those blockages are removed.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+
+# The back-to-back gap between u_tapsum0 and u_chstate faces no pins. A soft
+# blockage keeps global placement out of it, so that it does not fill with
+# logic that crowds the gap's mouth, while repair buffers may still use it.
+set halo $::env(MACRO_HALO_UM)
+set tapsum0 [fp::macro_of u_tapsum0 RM_IHPSG13_1P_256x48_c2_bm_bist]
+set chstate [fp::macro_of u_chstate RM_IHPSG13_1P_64x64_c2_bm_bist]
+set core_x  [fp::um [[$block getCoreArea] xMin]]
+set gap_low  [expr {[fp::top $tapsum0] + $halo}]
+set gap_high [expr {[fp::bottom $chstate] - $halo}]
+set gap_east [expr {[fp::right $tapsum0] + $halo}]
+if {$gap_high <= $gap_low} {
+    utl::error FLW 912 "no gap left between u_tapsum0 and u_chstate"
+}
+fp::soft_blockage $core_x $gap_low $gap_east $gap_high
+utl::info FLW 913 "soft blockage $core_x $gap_low $gap_east $gap_high"

@@ -1,0 +1,40 @@
+# ===========================================================================
+# macro_place.tcl : channel SRAM rows
+# ===========================================================================
+
+source $::env(COMMON_FLOW_DIR)/floorplan_util.tcl
+
+set core   [[ord::get_db_block] getCoreArea]
+set core_x [fp::um [$core xMin]]
+set core_y [fp::um [$core yMin]]
+
+# ---------------------------------------------------------------------------
+# Macros by wrapper
+# ---------------------------------------------------------------------------
+set tapsum0 [fp::macro_of u_tapsum0 RM_IHPSG13_1P_256x48_c2_bm_bist]
+set tapsum1 [fp::macro_of u_tapsum1 RM_IHPSG13_1P_256x48_c2_bm_bist]
+set chstate [fp::macro_of u_chstate RM_IHPSG13_1P_64x64_c2_bm_bist]
+
+# ---------------------------------------------------------------------------
+# Rows from the south-west corner
+# ---------------------------------------------------------------------------
+# The pins lie on the east edge near the north end, so the macros take the
+# south-west. The tap-sum macros face each other across the dump band, and
+# the state macro faces north into the loop and control logic. The pins of
+# these macros are on their bottom edge, so MX turns them north. The dump
+# band holds two halos and 60 um of rows, and the back-to-back gap two halos
+# and 20 um that a soft blockage covers.
+set dump_band 140.0
+set back_gap  100.0
+
+set row_y $core_y
+fp::place $tapsum1 $core_x $row_y MX
+set row_y [expr {$row_y + [fp::height $tapsum1] + $dump_band}]
+fp::place $tapsum0 $core_x $row_y R0
+set row_y [expr {$row_y + [fp::height $tapsum0] + $back_gap}]
+fp::place $chstate $core_x $row_y MX
+
+foreach inst [list $tapsum1 $tapsum0 $chstate] {
+    $inst setPlacementStatus FIRM
+    utl::info FLW 910 "[$inst getName] at [fp::left $inst] [fp::bottom $inst] [$inst getOrient]"
+}

@@ -1,0 +1,189 @@
+# ===========================================================================
+# macro_place.tcl : bb_top channels, SRAMs, keep-outs and regions
+# ===========================================================================
+
+source $::env(COMMON_FLOW_DIR)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set site  [[lindex [$block getRows] 0] getSite]
+
+set die_width   [fp::um [$die xMax]]
+set die_height  [fp::um [$die yMax]]
+set core_bottom [fp::um [$core yMin]]
+set core_top    [fp::um [$core yMax]]
+set site_width  [fp::um [$site getWidth]]
+set row_height  [fp::um [$site getHeight]]
+
+proc snap_down {value origin pitch} {
+    expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
+}
+
+proc clip {low high value} {
+    expr {min($high, max($low, $value))}
+}
+
+# ---------------------------------------------------------------------------
+# Channels
+# ---------------------------------------------------------------------------
+# Antenna n is on u_ch<n>. The abstract's pins lie on its east edge near its
+# north end, so these orientations turn all four pin groups to the column
+# next to the die's horizontal centre line.
+set channel_places {
+    u_ch0  south  west  R0
+    u_ch1  north  west  MX
+    u_ch2  south  east  MY
+    u_ch3  north  east  R180
+}
+
+set channel_width  [fp::width  [$block findInst u_ch0]]
+set channel_height [fp::height [$block findInst u_ch0]]
+
+foreach {name side end orient} $channel_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "macro_place.tcl: channel $name is not in the netlist"
+    }
+    set x 0.0
+    if {$end eq "east"} {
+        set x [snap_down [expr {$die_width - $channel_width}] 0.0 $site_width]
+    }
+    set y $core_bottom
+    if {$side eq "north"} {
+        set y [snap_down [expr {$core_top - $channel_height}] $core_bottom $row_height]
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+set column_left  [fp::right [$block findInst u_ch0]]
+set column_right [fp::left  [$block findInst u_ch2]]
+set channel_gap  [expr {[fp::bottom [$block findInst u_ch1]] - [fp::top [$block findInst u_ch0]]}]
+puts [format "bb_top: channels %.2f x %.2f um, plain channel %.2f um, column %.2f um" \
+    $channel_width $channel_height $channel_gap [expr {$column_right - $column_left}]]
+
+# ---------------------------------------------------------------------------
+# Column bands
+# ---------------------------------------------------------------------------
+# The hub is centred on the die's horizontal centre line, where the four
+# channel pin groups meet. The covariance strip takes the column above it,
+# and the Kalman datapath, the state memory and the interface band follow
+# below it.
+set hub_height    180.0
+set kalman_height 170.0
+set state_height  200.0
+
+set centre_line   [expr {$die_height / 2.0}]
+set column_centre [expr {($column_left + $column_right) / 2.0}]
+set hub_top       [expr {$centre_line + $hub_height / 2.0}]
+set hub_bottom    [expr {$centre_line - $hub_height / 2.0}]
+set kalman_bottom [expr {$hub_bottom - $kalman_height}]
+set state_bottom  [expr {$kalman_bottom - $state_height}]
+
+# ---------------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------------
+# Every SRAM pin lies on the bottom edge of the macro, so R0 faces the pins
+# south and MX faces them north. Each covariance pair faces one register
+# band, and the two pairs stand back to back.
+set sram_cell   RM_IHPSG13_1P_256x64_c2_bm_bist
+set halo_back   40.0
+set halo_end    40.0
+set halo_pins   10.0
+set band_height 80.0
+set pair_gap    20.0
+
+set sram_width  [fp::width  [fp::macro_of u_cov0 $sram_cell]]
+set sram_height [fp::height [fp::macro_of u_cov0 $sram_cell]]
+set sram_x      [snap_down [expr {$column_centre - $sram_width / 2.0}] 0.0 $site_width]
+set pair_height [expr {2 * $sram_height + $band_height}]
+set south_pair  [expr {$hub_top + $halo_back}]
+set north_pair  [expr {$south_pair + $pair_height + $pair_gap}]
+
+# wrapper     bottom edge                                            orientation
+set sram_places [list \
+    u_cov0    $south_pair                                            MX \
+    u_cov1    [expr {$south_pair + $sram_height + $band_height}]     R0 \
+    u_cov2    $north_pair                                            MX \
+    u_cov3    [expr {$north_pair + $sram_height + $band_height}]     R0 \
+    u_kfstate [expr {$state_bottom + $halo_back}]                    MX \
+]
+
+set strip_top [expr {$north_pair + $pair_height}]
+puts [format "bb_top: corridors beside the SRAMs %.2f um, covariance strip %.2f to %.2f um" \
+    [expr {$sram_x - $column_left}] $south_pair $strip_top]
+if {$strip_top > $core_top} {
+    error "macro_place.tcl: the covariance strip ends at $strip_top um, beyond the core"
+}
+
+foreach {wrapper bottom orient} $sram_places {
+    set inst [fp::macro_of $wrapper $sram_cell]
+    set y [snap_down $bottom $core_bottom $row_height]
+    place_macro -macro_name [$inst getName] -location [list $sram_x $y] -orientation $orient -exact
+}
+
+# ---------------------------------------------------------------------------
+# SRAM keep-outs
+# ---------------------------------------------------------------------------
+# The pin edge keeps only a narrow keep-out, because the capture, address and
+# write-data registers must sit against it inside the 80 um band. Keep-outs
+# are clipped to the column, and the back keep-outs cover the gap between
+# the pairs.
+foreach {wrapper bottom orient} $sram_places {
+    set inst  [fp::macro_of $wrapper $sram_cell]
+    set left  [expr {[fp::left $inst] - $halo_end}]
+    set right [expr {[fp::right $inst] + $halo_end}]
+    if {$orient eq "R0"} {
+        set low  [expr {[fp::bottom $inst] - $halo_pins}]
+        set high [expr {[fp::top $inst] + $halo_back}]
+    } else {
+        set low  [expr {[fp::bottom $inst] - $halo_back}]
+        set high [expr {[fp::top $inst] + $halo_pins}]
+    }
+    create_blockage -inst [$inst getName] -region [list \
+        [clip $column_left $column_right $left]  [clip $core_bottom $core_top $low] \
+        [clip $column_left $column_right $right] [clip $core_bottom $core_top $high]]
+}
+
+# ---------------------------------------------------------------------------
+# Channel keep-outs
+# ---------------------------------------------------------------------------
+# Rows cross the plain channels between stacked channels, so they are
+# blocked there, as is a strip along each channel's inner edge where the
+# top's wires reach the channel pins.
+set channel_space 10.08
+
+foreach {left right} [list 0.0 $column_left $column_right $die_width] {
+    create_blockage -region [list $left [fp::top [$block findInst u_ch0]] \
+        $right [fp::bottom [$block findInst u_ch1]]]
+}
+create_blockage -region [list $column_left $core_bottom [expr {$column_left + $channel_space}] $core_top]
+create_blockage -region [list [expr {$column_right - $channel_space}] $core_bottom $column_right $core_top]
+
+foreach inst [fp::macros] {
+    $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Core reset synchronizer region
+# ---------------------------------------------------------------------------
+# The core reset reaches every clk register of the column and all four
+# channels, so its synchronizer is held at the hub centre, which about halves
+# its longest wire compared with a place near the rst_n pin. Other cells may
+# share the region.
+set reset_box [list [expr {$column_centre - 60.0}] [expr {$centre_line - 40.0}] \
+                    [expr {$column_centre + 60.0}] [expr {$centre_line + 40.0}]]
+
+set scale  [fp::dbu]
+set region [odb::dbRegion_create $block core_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $reset_box { expr {round($value * $scale)} }]
+set group [odb::dbGroup_create $region core_reset]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_rst_core[./]} [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+if {[llength [$group getInsts]] == 0} {
+    error "macro_place.tcl: no register of u_rst_core found for its region"
+}

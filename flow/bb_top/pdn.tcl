@@ -1,0 +1,53 @@
+# ===========================================================================
+# pdn.tcl : power grid of bb_top
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Supply connections
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Column grid
+# ---------------------------------------------------------------------------
+# TopMetal2 runs east to west over the whole die and carries the block's
+# supply pins, so it also feeds the channels. TopMetal1 stays in the column.
+define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal2
+
+add_pdn_stripe -grid top_grid -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+add_pdn_stripe -grid top_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 13.60 \
+    -extend_to_boundary
+
+add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
+
+# ---------------------------------------------------------------------------
+# SRAM grid
+# ---------------------------------------------------------------------------
+# The SRAM supply pins run north to south on Metal4 (VDD! in the periphery,
+# VDDARRAY! over the array, VSS! across both), so Metal5 straps cross all of
+# them and reach TopMetal1 above.
+define_pdn_grid -macro -name sram_grid -cells {RM_IHPSG13_1P_256x64_c2_bm_bist} \
+    -voltage_domains CORE -grid_over_boundary
+
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.00 -pitch 20.00 -offset 5.00
+
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+# ---------------------------------------------------------------------------
+# Channel grid
+# ---------------------------------------------------------------------------
+# A channel brings its supply pins up on TopMetal1. The top only drops vias
+# to them from its own TopMetal2 straps.
+define_pdn_grid -macro -name channel_grid -cells {bb_channel} -voltage_domains CORE
+
+add_pdn_connect -grid channel_grid -layers {TopMetal1 TopMetal2}

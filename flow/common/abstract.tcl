@@ -1,0 +1,25 @@
+# ===========================================================================
+# abstract.tcl : LEF or one corner's Liberty of a placed level
+# ===========================================================================
+
+if {[info exists ::env(ABSTRACT_LEF)]} {
+    read_db $::env(DESIGN_ODB)
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+    exit
+}
+
+set corner $::env(ABSTRACT_CORNER)
+define_corners $corner
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty -corner $corner $lib
+}
+read_db $::env(DESIGN_ODB)
+read_sdc $::env(DESIGN_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The top's own clock tree stands in front of the clock port, so the view
+# takes no source latency. Its constraints carry no driving cells.
+set_clock_latency -source 0 [all_clocks]
+estimate_parasitics -placement
+
+write_timing_model -scene $corner $::env(ABSTRACT_LIB)

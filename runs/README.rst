@@ -1,0 +1,65 @@
+.. ===========================================================================
+.. README.rst : implementation run records
+.. ===========================================================================
+
+====================
+Implementation runs
+====================
+
+1 Runs
+======
+
+Each row below is one run of the flow. Setup figures are at the slow corner
+(1.08 V, 125 C) with 5% derates and 225 ps setup uncertainty, hold figures
+at the corner named, and all of them with ideal clocks and placement
+parasitics, since no clock tree exists yet. Overflow is the global placer's
+final density overflow. Area is the design area that the placed database
+reports, macros included. The RTL changed between the runs, so each row
+records its own cell and register count.
+
+======== =================== ======== ===== ======= ======= ================== ======== =========== ==================
+Run      Stage reached       Cells    Regs  WNS ns  TNS ns  Hold ns slow/fast  Overflow DRC         Area um2
+======== =================== ======== ===== ======= ======= ================== ======== =========== ==================
+ch-01    detailed placement  22,720   4,035 -0.325  -0.325  -0.591 / -0.244    0.099    not routed  not recorded
+ch-02    detailed placement  22,720   4,035 -0.209  -0.209  -0.579 / -0.238    0.099    not routed  not recorded
+ch-03    detailed placement  18,976   4,244 +0.036  0.000   -0.577 / -0.236    0.100    not routed  629,425
+ch-04    detailed placement  19,398   4,328 -0.096  -0.382  -0.625 / -0.259    0.099    not routed  635,891
+ch-05    detailed placement  19,398   4,328 +0.668  0.000   -0.626 / -0.258    0.099    not routed  636,193
+ch-06    detailed placement  19,548   4,427 +0.397  0.000   -0.622 / -0.258    0.099    not routed  642,289
+======== =================== ======== ===== ======= ======= ================== ======== =========== ==================
+
+All runs are of bb_channel. The changes from one run to the next were:
+
+- ch-02: rst_n and scan_en take 30% of the period outside, not 60%.
+- ch-03: the outline follows the synthesized area, and each scan output is
+  gated by scan_en.
+- ch-04: the macro placer's soft blockages over the halos and the dump band
+  are removed, and scan_en counts from the clock edge in the flow.
+
+- ch-05: the SRAM capture logic is moved beside the read-data pins after
+  global placement.
+- ch-06: later RTL, with no change to the flow. The worst path is the one
+  from scan_en through a scan output gate to scan_out[0], which exists only
+  in the flow, where scan_en is free. The worst path of function mode is an
+  SRAM read into its capture register (+0.58 ns).
+
+In ch-04 the worst setup path is the rst_n tree again (recovery at
+u_tapsum1.dout[18], -0.096 ns). Placement repair built it of 24 buffers in
+series from the north-east pin group to the south-west corner, where about
+eight would serve. In ch-05 the same tree came out with 1.07 ns to spare,
+and the worst path is an SRAM read into its capture register (+0.668 ns).
+
+Cells are those of the synthesized netlist, buffers and the three SRAMs
+included. The hold figures are before any hold repair, which comes with the
+clock tree. Most of the slow-corner figure is the SRAMs' address and data
+hold (up to 1.05 ns) at their inputs.
+
+2 Records
+=========
+
+The runs that decided something have their own record:
+
+- ``ch-01-reset-budget.rst``: the reset and scan-enable trees need a port
+  budget of their own.
+- ``ch-03-outline.rst``: the channel outline follows the synthesized area.
+- ``ch-05-capture.rst``: SRAM capture logic is placed beside the pins.
