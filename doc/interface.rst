@@ -149,8 +149,8 @@ are ignored.
 
 Scan chains: scan_in[4n+3:4n] and scan_out[4n+3:4n] belong to channel n
 (n = 0 to 3). Chains 16 to 19 hold top flip-flops on clk, chain 20 those on
-axi_clk and chain 21 those on adc_clk. In function mode scan_out carries the
-last flip-flop of each chain and has no meaning.
+axi_clk and chain 21 those on adc_clk. While scan_en is 0 every scan_out is
+0.
 
 3.2 bb_channel
 --------------
@@ -218,9 +218,11 @@ is sent without other records in between.
 ===========
 
 The register map holds 32-bit registers at word-aligned byte addresses.
-Addresses outside the ranges below answer SLVERR. RW registers read back what
-was written, in the bits listed; other bits read 0. W1C bits clear where 1
-is written.
+Addresses outside the windows below answer SLVERR. Unused addresses inside a
+window read 0 and ignore writes, with OKAY, and write-only registers read 0.
+RW registers read back what was written, in the bits listed; other bits read
+0. The 16-bit event counters stop at 0xFFFF, and a write loads the written
+value.
 
 4.1 Global registers (0x0000 to 0x00FF)
 ---------------------------------------
@@ -354,7 +356,8 @@ The header word holds the fields below.
 Bits    Field
 ======= ==========================================================
 [31:28] TYPE: 1 measurement, 2 profile, 3 filter state, 15 abort
-[27:26] channel (0 for the filter)
+[27:26] channel (0 for the filter); bb_channel sends 0 and the top
+        fills in the channel number
 [25:22] transmitter
 [21:18] slot
 [17]    VALID: the frame was aligned

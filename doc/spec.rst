@@ -365,7 +365,8 @@ previous frame by the loop of channel CTRL.ADJ_CH for slot CTRL.ADJ_SLOT, else
 window's first sample and uses it in its loop, so all channels follow one
 frame.
 
-Samples are counted only while CTRL.RUN is 1. Setting RUN starts frame 0 at
+While CTRL.RUN is 0 no sample reaches the channels and the index is held at
+0. Samples are counted only while CTRL.RUN is 1. Setting RUN starts frame 0 at
 the next sample with i = 0. FRAME_PHASE sets i for the next sample.
 
 4 Top data flow
