@@ -163,6 +163,7 @@ check-flow-$(1): $$($(1)_RESULTS)/3_place.odb
 	for mode in func shift; do \
 	    DESIGN_ODB=$$< DESIGN_SDC=constraints/$(2).$$$$mode.sdc REPORT_DIR=$$($(1)_DIR)/reports \
 	    CHECK_LAYOUT=$$$$([ $$$$mode = func ] && echo 1 || echo 0) CHECK_LIBS="$$($(1)_SLOW)" \
+	    CHECK_ASYNC_PORTS="$$($(1)_ASYNC_PORTS)" \
 	    $(PNR_EXE) -exit -no_splash flow/common/check_flow.tcl 2>&1 | tee $$($(1)_DIR)/reports/check_flow.$$$$mode.log \
 	    || exit 1; \
 	done
@@ -248,6 +249,7 @@ CHANNEL_VIEWS         := $(channel_ABSTRACT)
 top_MACROS            := RM_IHPSG13_1P_256x64_c2_bm_bist
 top_SOURCES           := $(call design_files,designs/bb_top.json)
 top_BLACKBOXES        := bb_channel
+top_ASYNC_PORTS       := rst_n axi_rst_n adc_rst_n
 top_EXTRA_LIBS        := $(CHANNEL_VIEWS)/bb_channel_slow.lib
 top_EXTRA_FAST_LIBS   := $(CHANNEL_VIEWS)/bb_channel_fast.lib
 top_EXTRA_TYP_LIBS    := $(CHANNEL_VIEWS)/bb_channel_typ.lib
@@ -292,9 +294,22 @@ check-floorplan-selftest: $(PLATFORM_LIST)
 # ===========================================================================
 # CI
 # ===========================================================================
-.PHONY: ci-flow
+.PHONY: ci ci-flow ci-signoff early-top-synth
+ci: ci-signoff ci-flow early-top-synth
+
 ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
          equivalence-channel early-channel
+
+# Sources only: lock, design file and bench of each level
+ci-signoff:
+	signoff run signoff/bb_channel.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bb_channel.ci
+	signoff run signoff/bb_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bb_top.ci
+
+CI_CHECKS ?= lock,design,bench
+
+# The top is not placed in CI, so its early run reads the synthesized netlist.
+early-top-synth: $(top_SYNTH) abstract-channel
+	signoff run signoff/bb_top.toml --early $(top_SYNTH) --out $(BUILD)/signoff/bb_top.early_synth
 
 .PHONY: clean-channel clean-top
 clean-channel:

@@ -37,6 +37,9 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::flow_scan_free]} {
     set_input_delay -clock clk 0.0 [get_ports scan_en]
+    # scan_en reaches scan_out only through the channels' scan output gates,
+    # a path that exists in shift mode alone, where the period is 50 ns.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 } else {
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -349,7 +349,17 @@ module axi_regs #(
   assign in_cov     = (core_addr[15:13] == 3'b001) & (core_addr[12:2] < 11'd1596);
   assign reg_index  = core_addr[7:2];
 
-  // Global register read
+  // Global register read, registered like the table's read word
+  logic [31:0] global_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      global_word <= 32'd0;
+    end else begin
+      global_word <= global_rdata;
+    end
+  end
+
   always_comb begin
     case (reg_index)
       6'd0:    global_rdata = {16'hBB01, 8'h00, 8'(TAPS)};
@@ -543,7 +553,7 @@ module axi_regs #(
           response_error <= core_error;
           if (!core_error && !core_write) begin
             if (sel_global) begin
-              response_rdata <= global_rdata;
+              response_rdata <= global_word;
             end else if (sel_table) begin
               response_rdata <= tbl_rdata;
             end

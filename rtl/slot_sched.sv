@@ -155,15 +155,26 @@ module slot_sched (
 
   assign read_entry = shadow_entry[tbl_slot];
 
+  // The read word is registered, so it follows the address by one cycle.
+  logic [31:0] read_word;
+
   always_comb begin
-    tbl_rdata = 32'd0;
+    read_word = 32'd0;
     if (tbl_slot < 4'd12) begin
       case (tbl_reg)
-        2'd0:    tbl_rdata = {6'd0, read_entry[62:53], 11'd0, read_entry[52:48]};
-        2'd1:    tbl_rdata = {4'd0, read_entry[47:36], 4'd0, read_entry[35:24]};
-        2'd2:    tbl_rdata = {4'd0, read_entry[23:12], 4'd0, read_entry[11:0]};
-        default: tbl_rdata = 32'd0;
+        2'd0:    read_word = {6'd0, read_entry[62:53], 11'd0, read_entry[52:48]};
+        2'd1:    read_word = {4'd0, read_entry[47:36], 4'd0, read_entry[35:24]};
+        2'd2:    read_word = {4'd0, read_entry[23:12], 4'd0, read_entry[11:0]};
+        default: read_word = 32'd0;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_rdata <= 32'd0;
+    end else begin
+      tbl_rdata <= read_word;
     end
   end
 

@@ -41,8 +41,10 @@ export CORNERS              = slow fast
 # channel between them. The core holds a whole number of rows no taller than
 # the two channels and the widest plain channel, so the plain channel comes
 # out up to one row narrower than TOP_CHANNEL_GAP. Rows run the full width,
-# and the channels cut them.
-export TOP_COLUMN_WIDTH = 900
+# and the channels cut them. The column is 1,200 um wide, not the planned
+# 900 um, because the buses between the covariance bands and the Kalman
+# datapath overflowed the 58 um corridors beside the SRAMs (run top-02).
+export TOP_COLUMN_WIDTH = 1200
 export TOP_CHANNEL_GAP  = 30
 export TOP_EDGE_SPACE   = 7.56
 export TOP_ROW_HEIGHT   = 3.78

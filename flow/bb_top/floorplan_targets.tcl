@@ -17,8 +17,8 @@ set targets [dict create \
     supply_layers   {Metal1 Metal5 TopMetal1 TopMetal2} \
 ]
 
-# The channels fill the die beside the column, which takes the middle 25 to
-# 30% of each edge for any channel size near the plan's.
+# The pin runs are centred on the column, which spans about 34 to 66% of
+# each edge between the channels.
 dict set targets pin_groups {
     {adc_clk    bottom 0.35 0.65}
     {ant*       bottom 0.35 0.65}

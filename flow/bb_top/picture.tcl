@@ -7,7 +7,7 @@
 #   PICTURE_LEFS   technology LEF first, then cell and macro LEFs
 #   PICTURE_DEF    the layout
 #   PICTURE_PNG    the picture to write
-#   PICTURE_WIDTH  width in pixels (default 1200)
+#   PICTURE_WIDTH  width in pixels (default 1600)
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -17,7 +17,10 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+
+# Cells narrower than about a pixel are left out of the picture, so a die of
+# 3.8 mm needs some 1,600 pixels to show its standard cells.
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 
 # Supply straps hide the cells at this scale.
 gui::set_display_controls "Nets/Power" visible false

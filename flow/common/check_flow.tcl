@@ -45,9 +45,41 @@ foreach query $empty_queries {
 set gaps_file $::env(REPORT_DIR)/check_setup.[file rootname [file tail $::env(DESIGN_SDC)]].txt
 check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints \
     -generated_clocks -loops > $gaps_file
-set gaps [string trim [read [set handle [open $gaps_file]]]]
+set handle [open $gaps_file]
+set report [split [read $handle] "\n"]
 close $handle
-if {$gaps ne ""} {
+
+# Tool warnings are not gaps. Asynchronous inputs that the SDC bounds by
+# set_max_delay have no input delay by design, so they are taken off the
+# list of ports without one. Every other line is a gap.
+set async_ports {}
+if {[info exists ::env(CHECK_ASYNC_PORTS)]} {
+    set async_ports $::env(CHECK_ASYNC_PORTS)
+}
+set gaps {}
+set in_input_list 0
+foreach line $report {
+    if {[string trim $line] eq "" || [string match {\[WARNING *} $line]} {
+        continue
+    }
+    if {[regexp {input ports missing set_input_delay} $line]} {
+        set in_input_list 1
+        continue
+    }
+    if {$in_input_list && [string match {  *} $line]} {
+        set port [string trim $line]
+        if {$port in $async_ports && [llength [get_ports $port]] == 1} {
+            continue
+        }
+    } else {
+        set in_input_list 0
+    }
+    lappend gaps $line
+}
+foreach line $gaps {
+    puts "gap: $line"
+}
+if {[llength $gaps]} {
     fail "timing gaps in [file tail $::env(DESIGN_SDC)] (see $gaps_file)"
 }
 
