@@ -105,6 +105,12 @@ module ch_dump #(
 
   logic [11:0] pending;
   logic [11:0] cut_pending;
+  logic [15:0] pending_read;
+  logic [15:0] cut_pending_read;
+
+  // Reads by a 4-bit transmitter number see 0 above transmitter 11
+  assign pending_read     = {4'd0, pending};
+  assign cut_pending_read = {4'd0, cut_pending};
   logic        done_next;
 
   assign dump_base = 8'(HALF) * {4'd0, dump_tx};
@@ -180,7 +186,7 @@ module ch_dump #(
       replace    <= count == 4'd0;
       trigger    <= count == int_period;
       count_next <= (count == int_period) ? 4'd0 : count + 4'd1;
-      cut        <= pending[tx] && !(header_taken && engine_tx == tx);
+      cut        <= pending_read[tx] && !(header_taken && engine_tx == tx);
       new_header <= {slot, frame_valid, lock, frame_number};
     end
   end
@@ -282,7 +288,7 @@ module ch_dump #(
           if (candidate_found && !busy && !start) begin
             engine_state <= ENGINE_HEADER_READ;
             engine_tx    <= candidate;
-            engine_cut   <= cut_pending[candidate];
+            engine_cut   <= cut_pending_read[candidate];
           end
         end
         ENGINE_HEADER_READ: begin

@@ -291,6 +291,11 @@ module kf_seq (
   logic        tu_op;
   logic [3:0]  rec_word;
   logic        rec_fetch;
+  logic [31:0] record_word;
+  logic [31:0] record_buffer [10];
+  logic        record_full;
+  logic [3:0]  record_out;
+  logic        record_clk;
 
   // Operation context
   logic        gclk_meas;
@@ -950,7 +955,8 @@ module kf_seq (
   logic rec_take;
 
   assign op_start = (idle_meas && !idle_drop) || idle_time;
-  assign rec_take = rec_valid & rec_ready;
+  // The record is built into its buffer at the engine's own pace.
+  assign rec_take = (phase == P_REC) && !rec_fetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1112,7 +1118,7 @@ module kf_seq (
         // Wait for the last write-back to leave the pipeline
         P_DRAIN: begin
           if (step == 11'd9) begin
-            if (tu_op) begin
+            if (tu_op && !record_full) begin
               phase     <= P_REC;
               rec_word  <= '0;
               rec_fetch <= 1'b0;
@@ -1660,18 +1666,68 @@ module kf_seq (
   // State record
   // ===========================================================================
 
-  assign rec_valid = (phase == P_REC) && !rec_fetch;
-  assign rec_last  = (rec_word == 4'd9);
+  // The engine never waits for the stream. It fills a one-record buffer,
+  // and a time update that ends while the buffer is still full sends none.
 
   always_comb begin
     if (rec_word == 4'd0) begin
-      rec_data = {4'd3, 12'd0, meas_phase[15:0]};
+      record_word = {4'd3, 12'd0, meas_phase[15:0]};
     end else if (rec_word == 4'd9) begin
-      rec_data = {13'd0, record_rebase, record_clamp_floor, record_clamp_s, update_count};
+      record_word = {13'd0, record_rebase, record_clamp_floor, record_clamp_s, update_count};
     end else if (rec_word[0]) begin
-      rec_data = reg_ra;
+      record_word = reg_ra;
     end else begin
-      rec_data = reg_rb;
+      record_word = reg_rb;
+    end
+  end
+
+  lib_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (rec_take),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 10; index++) begin
+        record_buffer[index] <= 32'd0;
+      end
+    end else begin
+      for (int index = 0; index < 10; index++) begin
+        if (rec_word == 4'(index)) begin
+          record_buffer[index] <= record_word;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_full <= 1'b0;
+      record_out  <= '0;
+    end else begin
+      if (rec_take && rec_word == 4'd9) begin
+        record_full <= 1'b1;
+        record_out  <= '0;
+      end else if (rec_valid && rec_ready) begin
+        record_out <= record_out + 4'd1;
+        if (record_out == 4'd9) begin
+          record_full <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign rec_valid = record_full;
+  assign rec_last  = (record_out == 4'd9);
+
+  always_comb begin
+    rec_data = 32'd0;
+    for (int index = 0; index < 10; index++) begin
+      if (record_out == 4'(index)) begin
+        rec_data = record_buffer[index];
+      end
     end
   end
 

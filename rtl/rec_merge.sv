@@ -92,12 +92,23 @@ module rec_merge (
     end
   end
 
-  // Channel number into the header of each channel record
+  // Channel number into the header of each channel record, and into the
+  // abort word that ends a cut profile. Profile data words are sign-extended
+  // 24-bit sums, so any of them with 0xF in bits [31:28] already holds 11 in
+  // bits [27:26], and the OR leaves it unchanged.
   logic first_word;
+  logic profile_record;
+  logic channel_word;
+  logic abort_word;
 
+  assign channel_word = (grant != 3'd4);
+  assign abort_word   = channel_word && !first_word && profile_record &&
+                        (source_data[grant][31:28] == 4'hF);
   assign up_valid = busy & source_valid[grant];
-  assign up_data  = (first_word && grant != 3'd4) ?
+  assign up_data  = (first_word && channel_word) ?
                     {source_data[grant][31:28], grant[1:0], source_data[grant][25:0]} :
+                    abort_word ?
+                    {source_data[grant][31:28], source_data[grant][27:26] | grant[1:0], source_data[grant][25:0]} :
                     source_data[grant];
   assign up_last  = source_last[grant];
   assign accept   = up_valid & up_ready;
@@ -113,11 +124,16 @@ module rec_merge (
       grant       <= 3'd0;
       next_source <= 3'd0;
       first_word  <= 1'b1;
+      profile_record <= 1'b0;
     end else begin
       if (!busy) begin
         first_word <= 1'b1;
       end else if (accept) begin
         first_word <= 1'b0;
+      end
+
+      if (busy && accept && first_word) begin
+        profile_record <= (up_data[31:28] == 4'd2);
       end
 
       if (!busy) begin
