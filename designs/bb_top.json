@@ -62,7 +62,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bb_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/bb_top/config.mk", "sdc": ["constraints/bb_top.func.sdc"]},
