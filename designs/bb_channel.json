@@ -24,8 +24,9 @@
     "files": ["model/ch_model_pkg.sv", "tb/ch_stim_pkg.sv", "tb/bb_channel_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=reset", "+test=seeds", "+test=stall", "+test=adjust",
+                 "+test=edges"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ch_model_pkg.sv",
