@@ -8,7 +8,7 @@ package ch_model_pkg;
   // Constants
   // =========================================================================
 
-  localparam int TAPS         = 24;
+  localparam int TAPS         = 16;
   localparam int PROMPT       = TAPS / 2;
   localparam int EARLY        = TAPS / 2 - 2;
   localparam int LATE         = TAPS / 2 + 2;

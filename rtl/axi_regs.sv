@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module axi_regs #(
-  parameter int TAPS = 24
+  parameter int TAPS = 16
 ) (
   // AXI4-Lite
   input  logic         axi_clk,

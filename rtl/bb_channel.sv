@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module bb_channel #(
-  parameter int TAPS = 24
+  parameter int TAPS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
