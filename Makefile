@@ -268,6 +268,9 @@ $(eval $(call level_flow,top,bb_top))
 $(CHANNEL_VIEWS)/bb_channel_slow.lib $(CHANNEL_VIEWS)/bb_channel_fast.lib $(CHANNEL_VIEWS)/bb_channel_typ.lib \
 $(CHANNEL_VIEWS)/bb_channel.lef: | $(channel_RESULTS)/3_place.odb
 
+# The top's synthesis reads the channel's views.
+$(top_SYNTH): $(top_EXTRA_LEFS) $(top_EXTRA_LIBS)
+
 # ===========================================================================
 # Floorplan check on a bad case
 # ===========================================================================
@@ -301,11 +304,15 @@ ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel
          equivalence-channel early-channel
 
 # Sources only: lock, design file and bench of each level
-ci-signoff:
+ci-signoff: ci-signoff-channel ci-signoff-top
+
+.PHONY: ci-signoff-channel ci-signoff-top
+ci-signoff-channel:
 	signoff run signoff/bb_channel.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bb_channel.ci
+ci-signoff-top:
 	signoff run signoff/bb_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bb_top.ci
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 # The top is not placed in CI, so its early run reads the synthesized netlist.
 early-top-synth: $(top_SYNTH) abstract-channel
