@@ -128,8 +128,12 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb $$($(1)_GL
 $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$(ORFS_$(1)) do-3_4_place_resized
 
+# Setup repair on the legal placement, so that the placed figures and the
+# clock tree start from repaired paths. Hold waits for the tree.
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb
 	$$(ORFS_$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(ORFS_$(1)) do-3_6_place_repair_timing
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb
 
 # ---------------------------------------------------------------------------
 # Layout exports

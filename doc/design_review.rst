@@ -21,27 +21,30 @@ for every finding.
 
 Each finding is listed below with its failing case, its severity, the fix and
 the bench run or flow run that covers it. The last column is kept up to date
-as the covering tests and runs land. None of them has run yet.
+as the covering tests and runs land. The bench runs named here pass on the
+RTL. The scan shift simulation (R4) and sign-off timing (R12) have not run
+yet. R7's fix did not hold at the first global route of bb_top and was
+replaced (section 3).
 
 ==== ========================================== ========= ============================================ ==========================
 ID   Failing case                               Severity  Fix                                          Covered by
 ==== ========================================== ========= ============================================ ==========================
-R1   With both FIFO pointers at 6, adc_rst_n    serious   Either reset restarts both FIFO sides        top reset_adc and
-     alone cleared the write pointer, Gray 0101           through the wr_run and core_up handshake.    reset_core
+R1   With both FIFO pointers at 6, adc_rst_n    serious   Either reset restarts both FIFO sides        top adc_reset and
+     alone cleared the write pointer, Gray 0101           through the wr_run and core_up handshake.    core_reset
      to 0000 in two bits. The read side could             Samples are dropped until both sides run,
      count 10 words in an 8-word FIFO and feed            and records are marked invalid after an ADC
      stale samples to all four channels.                  reset until FRAME_PHASE is written (design
                                                           specification, section 2.4.1).
 
-R2   An AR to a Kalman word accepted just       serious   A core reset holds the ready outputs low and top reset_core and
-     before rst_n never got RVALID, and writes            answers an outstanding transfer with SLVERR. reset_axi
+R2   An AR to a Kalman word accepted just       serious   A core reset holds the ready outputs low and top core_reset and
+     before rst_n never got RVALID, and writes            answers an outstanding transfer with SLVERR. axi_reset
      into a core in reset returned OKAY. An               An AXI reset drops a request that the core
      asynchronous axi_rst_n clear could hand              has not begun, and the request fields have
      the core a request with some address bits            no asynchronous reset (design specification,
      cleared.                                             section 2.4.2).
 
-R3   A line-of-sight vector written as three    serious   Geometry and noise are held in two copies    top commit, channel seeds
-     AXI writes could be sampled half old by an           switched by KF_COMMIT at an operation's
+R3   A line-of-sight vector written as three    serious   Geometry and noise are held in two copies    top workload, channel
+     AXI writes could be sampled half old by an           switched by KF_COMMIT at an operation's      seeds
      update, 13% too long in the worked case. A           start. Kalman host accesses wait until the
      host write to a covariance word between              engine is between operations, and seeds take
      the engine's read and its write-back was             effect at the transmitter's next state load.
@@ -60,7 +63,7 @@ R5   With R = 2^-13 and a prior variance of     serious   Host variances are bou
      instead of about 1.2e-4. One frame later S           diagonal to p_floor, and a clamped update is
      could be negative, and P turned to NaN.              flagged.
 
-R6   A fixed frame of 40,920 samples against a  serious   A signed frame adjustment of one sample,     top drift, channel adjust
+R6   A fixed frame of 40,920 samples against a  serious   A signed frame adjustment of one sample,     top adjust, channel
      receiver clock 2 ppm off moved each pulse            steered by a loop, is applied at a frame
      by 0.082 samples a frame. The 64-sample              boundary with the slot table, and the loops
      gap was gone after 0.78 s, and a moved               carry phase over the adjusted frame.
@@ -87,23 +90,24 @@ R10  A request on axi_clk was seen on two clk   minor     A toggle handshake kee
      cycle core pulse between axi_clk edges was           pulse crosses the boundary (design
      missed.                                              specification, section 2.2).
 
-R11  With a five-stage FMA and four interleaved minor     Eight sums are interleaved, which gives      top workload, goal on
-     sums, the u step grew to 350 cycles and              about 2,067 cycles at five stages (design    update_cycles
-     the update to 2,137, above the 2,100                 specification, section 9).
-     limit.
+R11  With a five-stage FMA and four interleaved minor     The FMA keeps four stages, whose latency     top workload, goal on
+     sums, the u step grew to 350 cycles and              four interleaved sums hide exactly. A        update_cycles (2,044
+     the update to 2,137, above the 2,100                 five-stage FMA would take eight sums, about  measured)
+     limit.                                               2,067 cycles (design specification,
+                                                          section 9).
 
 R12  The plan gave 0.85 ns of hold for the SRAM minor     Both figures are stated, and hold repair on  sign-off hold at the slow
      inputs, but the data inputs need 1.05 ns             SRAM inputs is planned from the first run    and fast corners
      at the slow corner.                                  (design specification, section 8.2).
 
 S1   The phases of one frame are taken up to    serious   Each loop refers the phase that it sends to  channel workload, top
-     0.92 ms apart. At a residual carrier of 1            the frame's first sample, with its carrier   drift
+     0.92 ms apart. At a residual carrier of 1            the frame's first sample, with its carrier   adjust
      kHz two of them differ by 0.92 cycles,               frequency and the window's first-sample
      which the filter would read as range.                index (design specification, sections 4.5
                                                           and 5.3).
 
-S2   rst_n asserted just before an axi_clk edge serious   Registers sampled across a boundary have no  top reset_core, reset_axi
-     cleared the core's acknowledge and read-             asynchronous reset and are cleared in their  and reset_adc
+S2   rst_n asserted just before an axi_clk edge serious   Registers sampled across a boundary have no  top core_reset, axi_reset
+     cleared the core's acknowledge and read-             asynchronous reset and are cleared in their  and adc_reset
      data registers while the slave sampled               own domain once the other side has stopped
      them, so the slave could answer OKAY with            looking, by the FIFO handshake, the AXI
      part of the word cleared.                            toggles and SLVERR on a core reset (design
@@ -117,7 +121,7 @@ S3   With m_axis_tready held low for five       serious   The filter takes measu
                                                           (interface specification, sections 5.3 and
                                                           5.5).
 
-S4   With four channels tracking the same       serious   The adjustment has one owner, the loop       channel adjust, top drift
+S4   With four channels tracking the same       serious   The adjustment has one owner, the loop       channel adjust, top
      transmitters, the loops could request +1,            selected by CTRL.ADJ_CH and ADJ_SLOT or the
      0 and -1 in one frame. Applied per                   host with ADJ_HOST. The slot scheduler
      channel, loops and scheduler would                   applies it and sends the applied value to

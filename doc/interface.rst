@@ -221,8 +221,10 @@ The register map holds 32-bit registers at word-aligned byte addresses.
 Addresses outside the windows below answer SLVERR. Unused addresses inside a
 window read 0 and ignore writes, with OKAY, and write-only registers read 0.
 RW registers read back what was written, in the bits listed; other bits read
-0. The 16-bit event counters stop at 0xFFFF, and a write loads the written
-value.
+0. The top's 16-bit event counters (LOST_RECORDS, ADC_RESTARTS,
+KF_LOSTMEAS) stop at 0xFFFF, and a write loads the written value. The
+channels' counters (CH_MISSED, CH_LOST, CH_ABORTS) are read only and wrap at
+16 bits.
 
 4.1 Global registers (0x0000 to 0x00FF)
 ---------------------------------------
@@ -243,8 +245,9 @@ Address   Name          Type Fields
                              KF_STATUS
 0x000C    FRAME_ADJ     W    [1:0] signed host adjustment, taken when ADJ_HOST = 1 and
                              applied once at the next frame boundary
-0x0010    FRAME_PHASE   W    [15:0] index given to the next sample (0 to 40,919). The
-                             frame restarts from there at once, and ALIGNED is set.
+0x0010    FRAME_PHASE   W    [15:0] index given to the next sample (0 to 40,919), and
+                             ALIGNED is set. Only the index moves: the next frame
+                             boundary comes when the index wraps to 0.
 0x0014    FRAME_COUNT   RO   [15:0] frames since RUN was set
 0x0018    LOST_RECORDS  RW   [15:0] records dropped on stream stall (write 0 to clear)
 0x001C    ADC_RESTARTS  RW   [15:0] restarts of the ADC FIFO after an ADC-domain reset
@@ -253,8 +256,9 @@ Address   Name          Type Fields
                              diagonal floor seen; [18] rebase seen. Reading clears
                              [18:16].
 0x0024    KF_COMMIT     RW   write [0] = 1: the next operation samples the other copy of the
-                             geometry and noise parameters. Read: [0] copy in use by the
-                             next update, [1] commit pending
+                             geometry and noise parameters; a second commit while one is
+                             pending has no further effect. Read: [0] copy in use,
+                             [1] commit pending
 0x0028    KF_MAXCYC     RO   [15:0] longest measurement update so far, in clk cycles,
                              from its first FMA issue to its last covariance write
 0x002C    KF_LOSTMEAS   RO   [15:0] measurements overwritten before the engine took them
@@ -318,9 +322,13 @@ Offset  Name         Type Fields
 ======= ============ ==== ================================================================
 
 A committed seed is used in place of the transmitter's stored words 0 to 2 at
-its next state load (words 3 and 4 then load as 0), and PENDING clears. The
-loop's write-back never replaces a pending seed. A second commit while PENDING
-is 1 replaces the first.
+its next state load, and PENDING clears. Words 3 and 4 are written by the
+loop alone. The loop's write-back never replaces a pending seed. A second
+commit while PENDING is 1 replaces the first. The seed words are read at the
+state load, so the host must change them only while PENDING is 0. A state
+read of a transmitter above 11 or a word above 4 reads address 5 tx + word
+modulo 64. While CH_CTRL.EN is 0 the channel ignores its samples and counts
+nothing.
 
 4.4 Kalman windows (0x1000 to 0x38FF)
 -------------------------------------
@@ -394,15 +402,20 @@ Word Content
 At the end of a transmitter's integration period the channel sends its tap
 sums: after the header, tap k's I sum then its Q sum, each 24-bit signed and
 sign-extended, for k = 0 to TAPS-1. If the stream stalls until the
-transmitter's next window ends, the profile is cut short: its last word is an
-abort word (TYPE 15, other header fields as the profile's) with tlast, and
-CH_ABORTS counts it.
+transmitter's next window ends, the profile is cut short: the word already
+presented is still sent, then an abort word (TYPE 15, other header fields as
+the profile's) with tlast, and CH_ABORTS counts it. A profile cut before its
+first word leaves as its header and the abort word. When a window completes
+a profile, the profile leaves before that window's measurement record, and
+profiles that wait leave in transmitter order, lowest first. The header's
+LOCK bit is the lock loaded with the state at the window's start.
 
 5.4 Filter state record (TYPE 3, 10 words)
 ------------------------------------------
 
 Sent after each time update: the header (channel, transmitter and slot 0,
-LOCK = 0), then x0 to x7 as FP32, then a status word ([15:0] measurement
+VALID and LOCK 0, and the number of the frame whose start ran the time
+update), then x0 to x7 as FP32, then a status word ([15:0] measurement
 updates done, [16] S clamp, [17] floor clamp, [18] rebase since the last
 state record).
 
@@ -471,4 +484,5 @@ Word w lies in bank w mod 4 at address w/4. 798 words are used.
 
 Tap k of transmitter j is held in u_tapsum0 at address (TAPS/2) j + k for
 k < TAPS/2, and in u_tapsum1 at address (TAPS/2) j + k - TAPS/2 otherwise.
-Bits [47:24] hold the I sum and [23:0] the Q sum, 24-bit signed.
+Bits [47:24] hold the I sum and [23:0] the Q sum, 24-bit signed. Address
+255 - j of both SRAMs holds the header of transmitter j's waiting profile.

@@ -360,14 +360,15 @@ The active table, the adjustment a and the frame-valid flag are taken at the
 frame's first sample. When CTRL.ADJ_HOST = 1 the host alone steers the
 frame: the adjustment is the FRAME_ADJ value written during the previous
 frame, else 0. When ADJ_HOST = 0 it is the last request made during the
-previous frame by the loop of channel CTRL.ADJ_CH for slot CTRL.ADJ_SLOT, else
-0. Each request or write replaces the previous one. Every channel receives the applied value as frame_adj with each
-window's first sample and uses it in its loop, so all channels follow one
-frame.
+previous frame by the loop of channel CTRL.ADJ_CH for slot CTRL.ADJ_SLOT,
+else 0. Each request or write replaces the previous one. Every channel
+receives the applied value as frame_adj with each window's first sample and
+uses it in its loop, so all channels follow one frame.
 
 While CTRL.RUN is 0 no sample reaches the channels and the index is held at
-0. Samples are counted only while CTRL.RUN is 1. Setting RUN starts frame 0 at
-the next sample with i = 0. FRAME_PHASE sets i for the next sample.
+zero. Setting RUN starts frame 0 at the next sample with i = 0. FRAME_PHASE
+sets i for the next sample, and the next frame boundary comes when i wraps to
+0.
 
 4 Top data flow
 ===============
@@ -595,9 +596,12 @@ Phi_m, p0, P_I, P_Q, the counts and f (interface section 5.2).
 5.5 State load and write-back
 -----------------------------
 
-At each window's start the channel reads words 0 to 4 of the window's
+At each window's start the channel reads words 0 to 2 of the window's
 transmitter, or takes a pending seed (interface section 4.3). The loop writes
-the five words back when it ends. A host state read is served when the port
+the five words back when it ends. A window's first sample that arrives while
+a window is still open ends that window as if its last sample had come.
+CH_MISSED counts window samples lost because the channel's sample buffer was
+full, and window samples that arrive with EN = 1 while no window is open. A host state read is served when the port
 is free.
 
 6 FP32 multiply-add
@@ -633,7 +637,10 @@ The engine samples at each operation's start: the geometry and noise copy
 (KF_COMMIT), and one pending measurement from the channels, taken round-robin
 from channel 0. A channel's measurement waits in one register; a newer one
 from the same channel replaces it and KF_LOSTMEAS counts the loss. A
-measurement with meas_ok = 0 is dropped without an update.
+measurement with meas_ok = 0, or of a transmitter above 11, is dropped
+without an update. Between operations the engine serves a waiting host
+access first, then a pending measurement, then a pending time update.
+Clearing CTRL.KF_EN cancels a pending time update.
 
 7.2 Measurement conversion
 --------------------------
@@ -643,7 +650,8 @@ signed 64-bit 32.32 value, and D = d[63:32] as a signed integer. When ref has
 not been set since the last core reset, and the host has not written it
 since then, ref = meas_phase[63:32]
 first, so D = 0. When D >= 2^15 or D < -2^15 the engine rebases: ref = ref +
-D, x_c4 = fma(-D', 1.0, x_c4) with D' = D as FP32 (exact), and d = {32'b0,
+D, x_c4 = fma(-D', 1.0, x_c4) with D' = D rounded to FP32, nearest even
+(exact for magnitudes below 2^24), and d = {32'b0,
 d[31:0]}. z is d rounded to FP32, nearest even.
 
 7.3 Measurement update
