@@ -287,7 +287,12 @@ A slot holds 3,410 samples (slot 11 holds 3,410 + frame_adj). A correlation
 window must end at least 64 samples before the next slot's window starts, a
 transmitter may appear in at most one enabled slot, and windows of length 0
 are not allowed in an enabled slot. A table that breaks these rules leads to
-counted missed samples, not to a hang.
+counted missed samples, not to a hang. For every measurement to reach the
+filter, consecutive enabled windows must end at least 2,300 samples apart:
+the four measurement updates of one window take up to 4 x 2,100 cycles, or
+about 2,600 samples, and the loops of the next window deliver theirs about
+2,000 cycles after its end. Closer windows lose measurements, which
+KF_LOSTMEAS counts.
 
 4.3 Channel windows (0x0400 to 0x07FF)
 --------------------------------------
@@ -389,7 +394,7 @@ Word Content
 0    header
 1    carrier phase at the frame epoch, integer cycles
 2    carrier phase at the frame epoch, fraction (2^32 = 1 cycle)
-3    code phase at the window start, signed 16.16 chips
+3    code phase at the window start, signed 16.16 chips (bits [47:16] of p)
 4    prompt I, signed, sign-extended
 5    prompt Q, signed, sign-extended
 6    [31:16] correlated samples, [15:0] blanked samples
@@ -445,8 +450,11 @@ Word Bits [63:32]                         Bits [31:0]
 0    carrier phase fraction at the next   carrier frequency f, signed,
      window start                         2^32 = 1 cycle per sample
 1    carrier phase integer cycles at the  code phase p at the next window
-     next window start                    start, signed 16.16 chips
-2    code rate r, 16.16 chips per sample  [3:0] integration count, [8] lock
+     next window start                    start, bits [47:16] of its signed
+                                          16.32 value
+2    code rate r, 0.32 chips per sample   [31:16] bits [15:0] of the code
+                                          phase, [8] lock, [3:0] integration
+                                          count
 3    last prompt I, sign-extended         last prompt Q, sign-extended
 4    last prompt magnitude                last carrier phase error
 ==== ==================================== ====================================

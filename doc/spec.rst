@@ -495,12 +495,14 @@ At the window's first sample phi is the state's carrier phase fraction.
 Blanking. A blanked sample in the window gives I' = Q' = 0 and is counted as
 blanked. The NCOs still advance.
 
-Code NCO. The code phase p is signed 16.16 chips and the rate r is 16.16
-chips per sample. At the window's first sample p is the state's code phase.
-For each sample, the chip index is n = p[31:16] (signed), the sample's chip
-value is valid when n >= 0, and then p = p + r. The code generator is at chip
-0 when n first becomes 0 or more and steps once each time n increases, so a
-step happens at most once a sample (r < 1.0 chip per sample).
+Code NCO. The code phase p is a signed 48-bit value in units of 2^-32 chips
+(16.32), and the rate r an unsigned 32-bit value in units of 2^-32 chips per
+sample (0.32, nominally 2^30, a quarter chip). At the window's first sample
+p is the state's code phase. For each sample, the chip index is n = p[47:32]
+(signed), the sample's chip value is valid when n >= 0, and then p = p + r.
+The code generator is at chip 0 when n first becomes 0 or more and steps once
+each time n increases, so a step happens at most once a sample (r is below
+one chip per sample).
 
 Code generator. Two 10-stage shift registers G1 and G2 (stages 1 to 10) give
 a 1023-chip code. At the window's first sample G1 is all ones and G2 stages 1
@@ -570,21 +572,29 @@ Phi_m is the carrier phase extrapolated back to the frame epoch, the frame's
 first sample, so the phases that all windows of one frame send refer to one
 instant (section 4.5).
 
-Update. When lock is 1, df = e_phi >>> K2, dphi = e_phi >>> K1, dp = e_tau
->>> KC and dr = e_tau >>> KR; otherwise all four are 0. Then:
+Update. When lock is 1, df = e_phi >>> K2, dphi = e_phi >>> K1, dp =
+tz(e_tau 2^16, KC) and dr = tz(e_tau, KR); otherwise all four are 0. Here
+tz(x, k) shifts x right by k bits and rounds toward zero, so tz(x, k) =
+-((-x) >>> k) for negative x. Then:
 
 * f' = f + df,
-* r' = r + dr,
+* r' = r + dr (32-bit),
 * Phi' = Phi0 + sext64(dphi) + sext64(f' * F), with f' * F the 49-bit signed
   product of f' and the unsigned F,
-* p' = p0 + dp + 40920 (r' - 2^14) + a 2^14 (32-bit).
+* p' = p0 + dp + 40920 (r' - 2^30) + a 2^30 (48-bit), with r' - 2^30 taken as
+  a signed 33-bit value.
+
+The code rate's resolution follows from the frame. One unit of r moves the
+code by 40,920 x 2^-32 = 9.5e-6 chips a frame, well below the 0.02 chips a
+frame that a 2 ppm clock offset gives, and rounding toward zero keeps a small
+error of either sign from walking the rate.
 
 The state written back is phi' = Phi'[31:0], Phi'_int = Phi'[63:32], f', p',
 r', the count and lock, word 3 = (sext P_I, sext P_Q) and word 4 = (A,
 e_phi).
 
-Frame adjustment request. With d = -p' and target T = CH_TARGET: +1 when d >
-T + 2^14, -1 when d < T - 2^14, else 0. It is sent with the window's slot.
+Frame adjustment request. With d = -p'[47:16] as a signed 16.16 value and
+target T = CH_TARGET: +1 when d > T + 2^14, -1 when d < T - 2^14, else 0. It is sent with the window's slot.
 
 5.4 Records
 -----------
