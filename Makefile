@@ -172,7 +172,7 @@ check-flow-$(1): $$($(1)_RESULTS)/3_place.odb
 	    || exit 1; \
 	done
 
-$$($(1)_DIR)/flow_settings.txt: $$($(1)_CONFIG) $(PLATFORM_LIST) $$($(1)_OUTLINE)
+$$($(1)_DIR)/flow_settings.txt: $$($(1)_CONFIG) $(PLATFORM_LIST) $$($(1)_OUTLINE) $$($(1)_EXTRA_LEFS)
 	mkdir -p $$(dir $$@)
 	$$(ORFS_$(1)) $(addprefix print-,$(SETTING_NAMES)) > $$@
 
@@ -331,9 +331,19 @@ clean-top:
 # ===========================================================================
 # Pictures
 # ===========================================================================
-.PHONY: picture-channel
+.PHONY: picture-channel picture-top figures
 picture-channel: $(channel_DIR)/bb_channel.placed.png
+picture-top:     $(top_DIR)/bb_top.placed.png
 
-$(channel_DIR)/bb_channel.placed.png: $(channel_DIR)/bb_channel.placed.def flow/common/picture.tcl
-	PICTURE_LEFS="$(channel_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD_VIEW_EXE) -no_splash -exit flow/common/picture.tcl > $(@:.png=.log) 2>&1
+$(channel_DIR)/bb_channel.placed.png: PICTURE_LEFS = $(channel_LEFS)
+$(top_DIR)/bb_top.placed.png:         PICTURE_LEFS = $(top_LEFS)
+$(BUILD)/%.placed.png: $(BUILD)/%.placed.def flow/common/picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD_VIEW_EXE) -gui -no_init flow/common/picture.tcl > $(@:.png=.log) 2>&1
+
+# The pictures in doc/figures are made here, reduced for the documents.
+figures: doc/figures/bb_channel_placed.png doc/figures/bb_top_placed.png
+doc/figures/bb_channel_placed.png: $(channel_DIR)/bb_channel.placed.png
+doc/figures/bb_top_placed.png:     $(top_DIR)/bb_top.placed.png
+doc/figures/bb_channel_placed.png doc/figures/bb_top_placed.png:
+	convert $< -resize 1000x -colors 32 $@

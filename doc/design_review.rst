@@ -129,3 +129,43 @@ S4   With four channels tracking the same       serious   The adjustment has one
      sample, a quarter-chip code error in the             and 4.2).
      next window.
 ==== ========================================== ========= ============================================ ==========================
+
+3 Review of changes
+===================
+
+The first syntheses and placements changed the plan: TAPS set to 16, the
+channel and block outlines computed from the measured cell area, the centre
+column widened to 1,200 um, the top's own logic at about 21,000 cells, four
+interleaved sums in the Kalman engine's first step, a one-record buffer for
+the filter state record, the channel's port budgets and the scan chains. The
+changed plan was reviewed again in the same way, by a reviewer with no part in
+it. The findings are listed below. The other changes held on the reviewer's
+own arithmetic.
+
+==== ========================================== ========= ============================================ ==========================
+ID   Failing case                               Severity  Fix                                          Covered by
+==== ========================================== ========= ============================================ ==========================
+F1   With the code rate in 16.16 chips per      serious   The code rate is held in units of 2^-32      channel track
+     sample, one unit moved the code by 0.62              chips per sample and the code phase in
+     chips a frame against the 0.02 chips of a            16.32 chips, and both loop shifts round
+     2 ppm offset, and e_tau >>> KR gave -1 for           toward zero (design specification, section
+     every negative error. At -2 ppm a locked             5.3).
+     loop lost the code in the second frame
+     and left the 16-tap window by the fourth.
+
+F2   At 1,200 um the column still left 320      serious   Placement blockages keep hub and Kalman      top-04 global route
+     tracks of global-route overflow below                logic out of the register bands and north
+     u_cov0, because hub and Kalman logic was             of the strip (run records, top-04).
+     placed in the 80 um register bands.
+
+F3   4 x 16,608 + 21,110 = 87,542 synthesized   minor     The measured sizes stand in the design       section 13 of the design
+     cells against about 77,000, with the top             specification and the README, with the       specification
+     62% over its estimate.                               cause. No function is cut.
+
+F4   Slot 3's window ending at offset 3,345     minor     Consecutive enabled windows must end at      KF_LOSTMEAS in the top
+     and slot 4's at offset 99 end 164 samples            least 2,300 samples apart for every          workload
+     apart. The next measurements arrive about            measurement to reach the filter, and closer
+     2,000 cycles later, while the engine still           windows lose measurements that KF_LOSTMEAS
+     works on the previous four, so KF_LOSTMEAS           counts (interface specification, section
+     grows by at least 2 a frame.                         4.2).
+==== ========================================== ========= ============================================ ==========================

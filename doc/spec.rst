@@ -1021,6 +1021,40 @@ between groups. The 183 south pins in nine groups take
 resets, scan_en, scan_mode and the 44 scan ports, 50 pins in five groups, take
 (50 + 4 x 3) x 3.84 = 238 um of the north edge of the column.
 
+10.6 Outline after the first placements
+---------------------------------------
+
+The first syntheses and placements moved the outline as listed below (runs
+ch-07 and top-03 of the run records).
+
+====================== ======================== ============================
+Item                   Plan                     Placed
+====================== ======================== ============================
+Channel outline        about 1,170 x 810 um     1,273.92 x 884.52 um
+Channel starting util  53%                      53.5%
+Column width           about 900 um             1,200 um
+Block outline          about 3,250 x 1,650 um   3,747.84 x 1,810.62 um (2.07:1)
+Plain channel          at most 30 um            26.46 um
+Top SRAM keep-outs     40 um                    40 um on backs and ends,
+                                                10 um on pin edges
+====================== ======================== ============================
+
+The channel outline is computed before each floorplan from the synthesized
+cell area, every flip-flop counted as a scan flip-flop, so that the starting
+utilization is 53% over the core less the macros and their 40 um halos. With
+16,608 cells the channel needs 372,143 um2 of cells over 702,382 um2 free.
+
+The column was widened after the first placed top could not be globally
+routed at 900 um. At 900 um, 1,441 nets between the covariance register bands
+and the Kalman datapath had to pass the SRAM strip through two 57.6 um
+corridors, and global routing left 39,340 tracks of overflow. At 1,100 um the
+overflow fell to 4,417 and at 1,200 um to 320 (runs top-01 and top-02). The
+top's cells take about 450,000 um2, twice the 228,800 of the estimate,
+because the top's own logic is larger (section 13) and each of its 4,662 scan
+flip-flops takes 63.5 um2. The register bands between facing covariance
+macros keep 10 um keep-outs on the pin edges, since 40 um on both sides of an
+80 um band would leave no row.
+
 11 Power grid and layers
 ========================
 
@@ -1087,19 +1121,35 @@ chain and a change of the interface.
 13 Sizes
 ========
 
-The planned sizes and their measured values are listed below.
+The planned sizes and the counts of the first syntheses are listed below.
+Cells are those of the synthesized netlist before scan insertion, with the
+SRAMs, clock gates and tie cells, at TAPS = 16 (run ch-07 of the run records
+and the top's synthesis of the same commit). The counts without buffers are
+given in parentheses.
 
-=================== ============= =========== ============ =====================================
-Level               Cells, each   Instances   Cells, all   Measured
-=================== ============= =========== ============ =====================================
-bb_channel          16,000        4           64,000       to be measured at first synthesis
-bb_top, own logic   13,000        1           13,000       to be measured at first synthesis
-Block                                         77,000       to be measured at first synthesis
-=================== ============= =========== ============ =====================================
+=================== ============= =========== ============ ================= ================
+Level               Planned, each Instances   Planned, all Measured, each    Measured, all
+=================== ============= =========== ============ ================= ================
+bb_channel          16,000        4           64,000       16,608 (15,864)   66,432
+bb_top, own logic   13,000        1           13,000       21,110 (20,076)   21,110
+Block                                         77,000                         87,542
+=================== ============= =========== ============ ================= ================
+
+The channel came to 19,407 cells at TAPS = 24 and 16,608 at TAPS = 16, so
+TAPS is set to 16, the accepted value nearest the planned 16,000 (each tap
+costs about 350 cells: two 20-bit accumulators with their clear gating and
+the tap read-out). The top's own logic is 8,110 cells (62%) over its
+estimate. Most of the excess is the Kalman engine at about 11,800 cells, of
+which the FP32 multiply-add takes 5,400 (radix-4 Booth multiplier, 74-bit
+alignment window, four pipeline stages with 441 flip-flops), against the 5,000
+to 6,000 allowed for the whole engine. The slot table's shadow and active
+copies with their multiplexers take about 3,700. No function was cut or
+padded to meet the estimates, and the block comes to 14% over the 77,000
+cells of the plan.
 
 The correlator taps move the channel's size most. TAPS is planned at 24, and
-16 to 32 (even) are accepted. The code window follows TAPS at one sample, a
-quarter chip, a tap, as the table below shows.
+16 to 32 (even) are accepted, and 16 is built. The code window follows TAPS at
+one sample, a quarter chip, a tap, as the table below shows.
 
 ====== ============ ========================== =====================
 TAPS   Code window  Early, prompt and late tap Tap-sum words a macro
@@ -1141,17 +1191,18 @@ channel  stall        rec_ready held low, dropped records, aborted profiles
 channel  adjust       frame_adj of -1, 0 and +1, and the loop's requests
 channel  edges        windows at slot edges, slot 11 with either adjustment, zero blanking,
                       TAPS boundaries
-top      workload     full frames on all antennas, updates per frame, longest update,
-                      activity for power
-top      reset_core   rst_n alone in mid-traffic, an AXI transfer in flight, an access in the
+top      workload     measurement and time updates against the model, x and P read back,
+                      geometry commits and P and x writes during updates, seeds during
+                      loops, longest update, activity for power
+top      core_reset   rst_n alone in mid-traffic, an AXI read and write in flight, an access
+                      in the first cycle after release
+top      axi_reset    axi_rst_n alone with a read and a write in flight, an access in the
                       first cycle after release
-top      reset_axi    axi_rst_n alone with a read and a write in flight, an access in the first
+top      adc_reset    adc_rst_n alone in mid-traffic, a sample and an access in the first
                       cycle after release
-top      reset_adc    adc_rst_n alone in mid-traffic, a sample in the first cycle after release
-top      commit       geometry commits, P and x writes and channel seeds during updates
 top      clamp        variance ratios at and beyond the bound, S and floor clamps
-top      drift        a sample clock offset that needs several frame adjustments
-top      phase        AXI accesses that start on both clk phases
+top      adjust       frame adjustments from the selected loop and from the host
+top      phase        AXI accesses that start on both clk phases, all AW and W orders
 top      stall        m_axis stalled for several frames, filter updates continue
 ======== ============ ========================================================================
 

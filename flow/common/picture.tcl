@@ -1,10 +1,35 @@
 # ===========================================================================
-# picture.tcl : layout picture from DEF
+# picture.tcl : placed-layout picture of one level
 # ===========================================================================
+#
+# QT_QPA_PLATFORM=offscreen openroad -gui -no_init picture.tcl, with the
+# environment:
+#   PICTURE_LEFS   technology LEF first, then cell and macro LEFs
+#   PICTURE_DEF    the layout
+#   PICTURE_PNG    the picture to write
+#   PICTURE_WIDTH  width in pixels (default 1600)
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 800 $::env(PICTURE_PNG)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+# Cells narrower than about a pixel are left out of the picture, so a die of
+# 3.8 mm needs some 1,600 pixels to show its standard cells.
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+
+# Supply straps hide the cells at this scale.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+
+# The viewer has no window size of its own offscreen, so the area is given.
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+               [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / $width}]
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
+exit
