@@ -26,9 +26,13 @@ ch-03    detailed placement  18,976   4,244 +0.036  0.000   -0.577 / -0.236    0
 ch-04    detailed placement  19,398   4,328 -0.096  -0.382  -0.625 / -0.259    0.099    not routed  635,891
 ch-05    detailed placement  19,398   4,328 +0.668  0.000   -0.626 / -0.258    0.099    not routed  636,193
 ch-06    detailed placement  19,548   4,427 +0.397  0.000   -0.622 / -0.258    0.099    not routed  642,289
+top-01   detailed placement  19,548   4,271 -2.812  -147.70 -0.311 / -0.125    0.100    not routed  5,810,740
+top-02   detailed placement  19,548   4,271 -1.133  -13.431 -0.432 / -0.180    0.099    not routed  5,802,418
 ======== =================== ======== ===== ======= ======= ================== ======== =========== ==================
 
-All runs are of bb_channel. The changes from one run to the next were:
+Runs ch-01 to ch-06 are of bb_channel, and top-01 and top-02 are of bb_top,
+whose area includes the four channels. The changes from one run to the next
+were:
 
 - ch-02: rst_n and scan_en take 30% of the period outside, not 60%.
 - ch-03: the outline follows the synthesized area, and each scan output is
@@ -42,6 +46,11 @@ All runs are of bb_channel. The changes from one run to the next were:
   from scan_en through a scan output gate to scan_out[0], which exists only
   in the flow, where scan_en is free. The worst path of function mode is an
   SRAM read into its capture register (+0.58 ns).
+
+- top-01: the first floorplan and placement of the top, on a 900 um column.
+- top-02: the top's column is 1,200 um wide. The worst path of function mode
+  is the AXI slave's register read (-0.707 ns), and the 18 scan outputs
+  that fail are reached only with scan_en free.
 
 In ch-04 the worst setup path is the rst_n tree again (recovery at
 u_tapsum1.dout[18], -0.096 ns). Placement repair built it of 24 buffers in
@@ -63,3 +72,7 @@ The runs that decided something have their own record:
   budget of their own.
 - ``ch-03-outline.rst``: the channel outline follows the synthesized area.
 - ``ch-05-capture.rst``: SRAM capture logic is placed beside the pins.
+- ``top-01-floorplan.rst``: the top's keep-outs by side, scan stitching
+  before pin placement and the core reset region.
+- ``top-02-column.rst``: the top's column is widened to 1,200 um, so that
+  global routing passes the covariance strip.
