@@ -153,10 +153,11 @@ F1   With the code rate in 16.16 chips per      serious   The code rate is held 
      loop lost the code in the second frame
      and left the 16-tap window by the fourth.
 
-F2   At 1,200 um the column still left 320      serious   Placement blockages keep hub and Kalman      top-04 global route
-     tracks of global-route overflow below                logic out of the register bands and north
-     u_cov0, because hub and Kalman logic was             of the strip (run records, top-04).
-     placed in the 80 um register bands.
+F2   At 1,200 um the column still left 320      serious   Placement blockages keep cells out of the    top-04 global route (13
+     tracks of global-route overflow below                corridors beside the covariance strip and    tracks left, open)
+     u_cov0, because hub and Kalman logic was             the rows north of it, so that only the
+     placed in the corridors and north of the             register bands hold cells there (run
+     strip.                                               records, top-04).
 
 F3   4 x 16,608 + 21,110 = 87,542 synthesized   minor     The measured sizes stand in the design       section 13 of the design
      cells against about 77,000, with the top             specification and the README, with the       specification

@@ -28,9 +28,10 @@ ch-05    detailed placement  19,398   4,328 +0.668  0.000   -0.626 / -0.258    0
 ch-06    detailed placement  19,548   4,427 +0.397  0.000   -0.622 / -0.258    0.099    not routed  642,289
 top-01   detailed placement  19,548   4,271 -2.812  -147.70 -0.311 / -0.125    0.100    not routed  5,810,740
 top-02   detailed placement  19,548   4,271 -1.133  -13.431 -0.432 / -0.180    0.099    not routed  5,802,418
+top-04   detailed routing    21,119   4,662 +0.701  0.000   +0.121 / +0.049    0.100    0           5,455,514
 ======== =================== ======== ===== ======= ======= ================== ======== =========== ==================
 
-Runs ch-01 to ch-06 are of bb_channel, and top-01 and top-02 are of bb_top,
+Runs ch-01 to ch-06 are of bb_channel, and the top runs are of bb_top,
 whose area includes the four channels. The changes from one run to the next
 were:
 
@@ -51,6 +52,12 @@ were:
 - top-02: the top's column is 1,200 um wide. The worst path of function mode
   is the AXI slave's register read (-0.707 ns), and the 18 scan outputs
   that fail are reached only with scan_en free.
+- top-04: the corridors beside the covariance strip and the rows north of
+  it hold no cells, so that the placed global route ends 13 tracks over
+  its reserved capacity, not 250. The netlist is later than that of
+  top-02, setup and hold are repaired on the legal placement, and the
+  layout was taken on through detailed routing, which ended with no
+  violation. The row gives the placed figures.
 
 In ch-04 the worst setup path is the rst_n tree again (recovery at
 u_tapsum1.dout[18], -0.096 ns). Placement repair built it of 24 buffers in
@@ -76,3 +83,5 @@ The runs that decided something have their own record:
   before pin placement and the core reset region.
 - ``top-02-column.rst``: the top's column is widened to 1,200 um, so that
   global routing passes the covariance strip.
+- ``top-04-global-route.rst``: the corridors beside the covariance strip
+  are kept free of cells, which clears most of the top's routing overflow.

@@ -146,6 +146,24 @@ foreach {wrapper bottom orient} $sram_places {
 }
 
 # ---------------------------------------------------------------------------
+# Corridor keep-outs
+# ---------------------------------------------------------------------------
+# The corridors beside the covariance strip and the rows north of it are
+# blocked, so that only the register bands hold cells north of the hub.
+# Hub and Kalman logic placed there sent its nets down the corridors and
+# overflowed them at the foot of the strip (run top-04).
+set strip_left   [expr {$sram_x - $halo_end}]
+set strip_right  [expr {$sram_x + $sram_width + $halo_end}]
+set strip_bottom [expr {[fp::bottom [fp::macro_of u_cov0 $sram_cell]] - $halo_back}]
+set strip_end    [expr {[fp::top [fp::macro_of u_cov3 $sram_cell]] + $halo_back}]
+
+create_blockage -region [list $column_left $strip_bottom $strip_left $core_top]
+create_blockage -region [list $strip_right $strip_bottom $column_right $core_top]
+if {$strip_end < $core_top} {
+    create_blockage -region [list $strip_left $strip_end $strip_right $core_top]
+}
+
+# ---------------------------------------------------------------------------
 # Channel keep-outs
 # ---------------------------------------------------------------------------
 # Rows cross the plain channels between stacked channels, so they are
