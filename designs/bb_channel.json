@@ -26,7 +26,7 @@
     "data": [],
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=reset", "+test=seeds", "+test=stall", "+test=adjust",
-                 "+test=edges"]
+                 "+test=edges", "+test=track"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ch_model_pkg.sv",

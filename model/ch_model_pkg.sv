@@ -18,7 +18,8 @@ package ch_model_pkg;
   localparam int STATE_WORDS  = 5;
   localparam int FRAME_NOM    = 40920;
   localparam int SLOT_LEN     = 3410;
-  localparam int RATE_NOM     = 1 << 14;
+  localparam int RATE_NOM     = 1 << 30;
+  localparam int ADJUST_BAND  = 1 << 14;
 
   localparam logic [3:0] TYPE_MEAS    = 4'd1;
   localparam logic [3:0] TYPE_PROFILE = 4'd2;
@@ -63,7 +64,7 @@ package ch_model_pkg;
     logic [31:0] phi;
     logic [31:0] phi_int;
     logic [31:0] f;
-    logic [31:0] p;
+    logic [47:0] p;
     logic [31:0] r;
     logic [3:0]  count;
     logic        lock;
@@ -108,8 +109,8 @@ package ch_model_pkg;
   function automatic logic [63:0] state_word(loop_state_t s, int index);
     case (index)
       0:       return {s.phi, s.f};
-      1:       return {s.phi_int, s.p};
-      default: return {s.r, 23'd0, s.lock, 4'd0, s.count};
+      1:       return {s.phi_int, s.p[47:16]};
+      default: return {s.r, s.p[15:0], 7'd0, s.lock, 4'd0, s.count};
     endcase
   endfunction
 
@@ -119,7 +120,7 @@ package ch_model_pkg;
     s.phi     = w0[63:32];
     s.f       = w0[31:0];
     s.phi_int = w1[63:32];
-    s.p       = w1[31:0];
+    s.p       = {w1[31:0], w2[31:16]};
     s.r       = w2[63:32];
     s.count   = w2[3:0];
     s.lock    = w2[8];
@@ -134,6 +135,11 @@ package ch_model_pkg;
     g.kc = ctrl[12:9];
     g.kr = ctrl[16:13];
     return g;
+  endfunction
+
+  // Right shift rounded toward zero
+  function automatic longint shift_toward_zero(longint value, int bits);
+    return (value < 0) ? -((-value) >>> bits) : (value >>> bits);
   endfunction
 
   // =========================================================================
@@ -231,7 +237,7 @@ package ch_model_pkg;
     logic [9:0]  g1;
     logic [9:0]  g2;
     logic [31:0] phi;
-    logic [31:0] code_phase;
+    logic [47:0] code_phase;
     bit          stage_valid [TAPS];
     bit          stage_chip [TAPS];
     logic [19:0] acc_i [TAPS];
@@ -385,7 +391,7 @@ package ch_model_pkg;
       end
 
       // Code NCO and generator
-      n = code_phase[31:16];
+      n = code_phase[47:32];
       if (n >= 0) begin
         if (chip_started && (n > $signed(chip_last))) begin
           g1 = g1_step(g1);
@@ -399,7 +405,7 @@ package ch_model_pkg;
         stage_chip[0]  = 0;
       end
       chip_last  = n;
-      code_phase = code_phase + start.r;
+      code_phase = code_phase + {16'd0, start.r};
 
       // Correlator
       for (int k = 0; k < TAPS; k++) begin
@@ -429,11 +435,11 @@ package ch_model_pkg;
       longint      diff_el;
       logic signed [31:0] df;
       logic signed [31:0] dphi;
-      logic signed [31:0] dp;
-      logic signed [31:0] dr;
+      longint      dp;
+      longint      dr;
       logic [31:0] f_new;
       logic [31:0] r_new;
-      logic [31:0] p_new;
+      logic [47:0] p_new;
       logic [63:0] phase0;
       logic [63:0] phase_new;
       logic [63:0] product;
@@ -491,8 +497,8 @@ package ch_model_pkg;
       if (lock) begin
         df   = $signed(e_phi) >>> gain.k2;
         dphi = $signed(e_phi) >>> gain.k1;
-        dp   = $signed(e_tau) >>> gain.kc;
-        dr   = $signed(e_tau) >>> gain.kr;
+        dp   = shift_toward_zero(longint'($signed(e_tau)) * 65536, int'(gain.kc));
+        dr   = shift_toward_zero(longint'($signed(e_tau)), int'(gain.kr));
       end else begin
         df   = '0;
         dphi = '0;
@@ -500,18 +506,18 @@ package ch_model_pkg;
         dr   = '0;
       end
       f_new     = start.f + df;
-      r_new     = start.r + dr;
+      r_new     = start.r + 32'(dr);
       frame_len = longint'(FRAME_NOM) + longint'($signed(win.adj));
       phase_new = phase0 + {{32{dphi[31]}}, dphi} + 64'(longint'($signed(f_new)) * frame_len);
-      p_new     = start.p + dp + 32'(longint'(FRAME_NOM) * (longint'($signed(r_new)) - RATE_NOM))
-                + 32'(longint'($signed(win.adj)) * RATE_NOM);
+      p_new     = start.p + 48'(dp) + 48'(longint'(FRAME_NOM) * (longint'(r_new) - RATE_NOM))
+                + 48'(longint'($signed(win.adj)) * RATE_NOM);
 
       // Adjustment request
-      d = -longint'($signed(p_new));
+      d = -longint'($signed(p_new[47:16]));
       t = longint'($signed(target));
-      if (d > t + RATE_NOM)
+      if (d > t + ADJUST_BAND)
         adj_req = 2'b01;
-      else if (d < t - RATE_NOM)
+      else if (d < t - ADJUST_BAND)
         adj_req = 2'b11;
       else
         adj_req = 2'b00;
@@ -520,7 +526,7 @@ package ch_model_pkg;
       meas_record[0] = header(TYPE_MEAS, win.tx, win.slot, win.frame_valid, lock, win.frame_number);
       meas_record[1] = meas_phase[63:32];
       meas_record[2] = meas_phase[31:0];
-      meas_record[3] = start.p;
+      meas_record[3] = start.p[47:16];
       meas_record[4] = sext20(acc_i[PROMPT]);
       meas_record[5] = sext20(acc_q[PROMPT]);
       meas_record[6] = {corr_count, blank_count};
@@ -528,8 +534,8 @@ package ch_model_pkg;
 
       // Write-back
       state_mem[win.tx][0] = {phase_new[31:0], f_new};
-      state_mem[win.tx][1] = {phase_new[63:32], p_new};
-      state_mem[win.tx][2] = {r_new, 23'd0, lock, 4'd0, 4'(count)};
+      state_mem[win.tx][1] = {phase_new[63:32], p_new[47:16]};
+      state_mem[win.tx][2] = {r_new, p_new[15:0], 7'd0, lock, 4'd0, 4'(count)};
       state_mem[win.tx][3] = {sext20(acc_i[PROMPT]), sext20(acc_q[PROMPT])};
       state_mem[win.tx][4] = {amplitude, e_phi};
     endfunction

@@ -123,7 +123,7 @@ module bb_channel #(
   logic        loop_take;
   logic        loop_full;
   logic [63:0] loop_phase;
-  logic [31:0] loop_code_phase;
+  logic [47:0] loop_code_phase;
   logic [15:0] loop_first_index;
   logic [1:0]  loop_frame_adj;
   logic [3:0]  loop_tx;

@@ -16,31 +16,36 @@ module ch_code_nco (
   output logic        chip_step
 );
 
-  logic [31:0] phase;
-  logic [31:0] phase_next;
-  logic [31:0] advance;
-  logic [31:0] advance_base;
+  logic [15:0] chip_index;
+  logic [31:0] fraction_next;
+  logic        carry_next;
+  logic [32:0] advance;
   logic        rate_clk;
 
-  // The phase one sample ahead is kept in a register, so the step compare starts from flops.
-  assign chip_valid = ~phase[31];
-  assign chip_step  = sample_valid & chip_valid & ($signed(phase_next[31:16]) > $signed(phase[31:16]));
+  // The rate is below one chip, so the next chip index is this one plus the fraction's carry
+  // and the 32-bit fraction add is the only carry chain. Index 7FFF wraps negative and does not step.
+  assign chip_valid = ~chip_index[15];
+  assign chip_step  = sample_valid & chip_valid & carry_next & (chip_index != 16'h7FFF);
 
-  // One adder serves both the load and the per-sample advance
-  assign advance_base = load_advance ? phase : phase_next;
-  assign advance      = advance_base + rate;
+  assign advance = {1'b0, fraction_next} + {1'b0, rate};
 
+  // Word 1 holds the phase above bit 16 and word 2 the bits below. The fraction is kept one
+  // sample ahead, and load_advance moves it into place like a sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase      <= '0;
-      phase_next <= '0;
+      chip_index    <= '0;
+      fraction_next <= '0;
+      carry_next    <= 1'b0;
     end else if (load_phase) begin
-      phase <= state_word[31:0];
+      chip_index           <= state_word[31:16];
+      fraction_next[31:16] <= state_word[15:0];
+      carry_next           <= 1'b0;
+    end else if (load_rate) begin
+      fraction_next[15:0] <= state_word[31:16];
     end else if (load_advance || sample_valid) begin
-      phase_next <= advance;
-      if (sample_valid) begin
-        phase <= phase_next;
-      end
+      chip_index    <= chip_index + {15'd0, carry_next};
+      fraction_next <= advance[31:0];
+      carry_next    <= advance[32];
     end
   end
 

@@ -69,7 +69,7 @@ module ch_ctrl (
   output logic        loop_take,
   input  logic        loop_full,
   output logic [63:0] loop_phase,
-  output logic [31:0] loop_code_phase,
+  output logic [47:0] loop_code_phase,
   output logic [15:0] loop_first_index,
   output logic [1:0]  loop_frame_adj,
   output logic [3:0]  loop_tx,
@@ -550,7 +550,8 @@ module ch_ctrl (
   logic [15:0]   active_index;
   logic [31:0]   active_phase_fraction;
   logic [31:0]   active_phase_integer;
-  logic [31:0]   active_code_phase;
+  logic [31:0]   active_code_high;
+  logic [15:0]   active_code_low;
   logic [3:0]    active_count;
   logic          active_lock;
   logic          load_issue;
@@ -706,20 +707,22 @@ module ch_ctrl (
   always_ff @(posedge active_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       active_phase_integer <= '0;
-      active_code_phase    <= '0;
+      active_code_high     <= '0;
     end else begin
       active_phase_integer <= state_word[63:32];
-      active_code_phase    <= state_word[31:0];
+      active_code_high     <= state_word[31:0];
     end
   end
 
   always_ff @(posedge active_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
-      active_count <= '0;
-      active_lock  <= 1'b0;
+      active_code_low <= '0;
+      active_count    <= '0;
+      active_lock     <= 1'b0;
     end else begin
-      active_count <= state_word[3:0];
-      active_lock  <= state_word[8];
+      active_code_low <= state_word[31:16];
+      active_count    <= state_word[3:0];
+      active_lock     <= state_word[8];
     end
   end
 
@@ -739,7 +742,7 @@ module ch_ctrl (
   assign dump_lock        = active_lock;
 
   assign loop_phase       = {active_phase_integer, active_phase_fraction};
-  assign loop_code_phase  = active_code_phase;
+  assign loop_code_phase  = {active_code_high, active_code_low};
   assign loop_first_index = active_index;
   assign loop_frame_adj   = active_adj;
   assign loop_tx          = active_tx;

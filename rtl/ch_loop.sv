@@ -17,7 +17,7 @@ module ch_loop (
   input  logic [19:0] late_q,
   input  logic [63:0] carrier_phase,
   input  logic [31:0] carrier_frequency,
-  input  logic [31:0] code_phase,
+  input  logic [47:0] code_phase,
   input  logic [31:0] code_rate,
   input  logic [15:0] first_index,
   input  logic [1:0]  frame_adj,
@@ -72,7 +72,6 @@ module ch_loop (
     STEP_DIVIDE_INIT,
     STEP_DIVIDE_ABS,
     STEP_DIVIDE,
-    STEP_DIVIDE_SIGN,
     STEP_LOCK,
     STEP_MULTIPLY,
     STEP_MEASURE_LOW,
@@ -88,10 +87,12 @@ module ch_loop (
     STEP_PHASE_HIGH,
     STEP_PHASE_ERROR_LOW,
     STEP_PHASE_ERROR_HIGH,
-    STEP_RATE_OFFSET,
-    STEP_CODE_PRODUCT,
-    STEP_CODE_ERROR,
-    STEP_CODE_ADJUST,
+    STEP_CODE_OFFSET_LOW,
+    STEP_CODE_OFFSET_HIGH,
+    STEP_CODE_PRODUCT_LOW,
+    STEP_CODE_PRODUCT_HIGH,
+    STEP_CODE_ERROR_LOW,
+    STEP_CODE_ERROR_HIGH,
     STEP_TARGET_SUM,
     STEP_TARGET_HIGH,
     STEP_TARGET_LOW,
@@ -118,7 +119,7 @@ module ch_loop (
   logic [19:0] pending_late_q;
   logic [63:0] pending_phase;
   logic [31:0] pending_frequency;
-  logic [31:0] pending_code_phase;
+  logic [47:0] pending_code_phase;
   logic [31:0] pending_code_rate;
   logic [15:0] pending_first_index;
   logic [1:0]  pending_frame_adj;
@@ -205,7 +206,7 @@ module ch_loop (
   logic [19:0] late_q_q;
   logic [63:0] phase;
   logic [31:0] frequency;
-  logic [31:0] code;
+  logic [47:0] code;
   logic [31:0] rate;
   logic [15:0] first_index_q;
   logic [1:0]  adjust;
@@ -229,7 +230,6 @@ module ch_loop (
   logic [23:0]        remainder;
   logic [15:0]        quotient;
   logic               negative;
-  logic [16:0]        code_error;
   logic               lock;
   logic               carry;
   logic               above;
@@ -433,11 +433,6 @@ module ch_loop (
         y_b      = remainder;
         y_invert = negative;
       end
-      STEP_DIVIDE_SIGN: begin
-        y_a      = '0;
-        y_b      = {8'd0, quotient};
-        y_invert = negative;
-      end
       default: begin
       end
     endcase
@@ -461,11 +456,19 @@ module ch_loop (
   logic [32:0] word_b_extended;
   logic [33:0] word_sum;
   logic [31:0] multiplicand;
+  logic        code_negative;
+  logic [17:0] code_offset;
 
   assign product_word_low  = {product_high[15:0], product_low};
   assign product_word_high = {{16{product_high[32]}}, product_high[31:16]};
   assign gain_term         = lock ? z : 32'd0;
-  assign multiplicand      = (product_select == 2'd2) ? z : frequency;
+  assign multiplicand      = (product_select == 2'd2) ? rate : frequency;
+
+  // The code gains shift the magnitude of e_tau, so they round toward zero and the sign is applied in the add.
+  assign code_negative = lock & negative;
+
+  // 40920 (r' - 2^30) + a 2^30 is taken as 40920 r' plus (a - 40920) 2^30, so the rate product stays unsigned.
+  assign code_offset = {{16{adjust[1]}}, adjust} - 18'(FRAME_SAMPLES);
 
   always_comb begin
     word_a        = {{2{z[31]}}, z};
@@ -477,7 +480,7 @@ module ch_loop (
       STEP_MULTIPLY: begin
         word_a        = {product_high[32], product_high};
         word_b        = product_low[0] ? multiplicand : 32'd0;
-        word_signed   = 1'b1;
+        word_signed   = product_select != 2'd2;
         word_invert   = 1'b0;
         word_carry_in = 1'b0;
       end
@@ -514,8 +517,8 @@ module ch_loop (
       STEP_RATE: begin
         word_a        = {2'd0, rate};
         word_b        = gain_term;
-        word_invert   = 1'b0;
-        word_carry_in = 1'b0;
+        word_invert   = code_negative;
+        word_carry_in = code_negative;
       end
       STEP_PHASE_LOW: begin
         word_a        = {2'd0, phase[31:0]};
@@ -541,32 +544,44 @@ module ch_loop (
         word_invert   = 1'b0;
         word_carry_in = carry;
       end
-      STEP_RATE_OFFSET: begin
-        word_a        = {2'd0, rate};
-        word_b        = 32'h0000_4000;
-        word_invert   = 1'b1;
-        word_carry_in = 1'b1;
+      STEP_CODE_OFFSET_LOW: begin
+        word_a        = {2'd0, code[31:0]};
+        word_b        = {code_offset[1:0], 30'd0};
+        word_invert   = 1'b0;
+        word_carry_in = 1'b0;
       end
-      STEP_CODE_PRODUCT: begin
-        word_a        = {2'd0, code};
+      STEP_CODE_OFFSET_HIGH: begin
+        word_a        = {18'd0, code[47:32]};
+        word_b        = {16'd0, code_offset[17:2]};
+        word_invert   = 1'b0;
+        word_carry_in = carry;
+      end
+      STEP_CODE_PRODUCT_LOW: begin
+        word_a        = {2'd0, code[31:0]};
         word_b        = product_word_low;
         word_invert   = 1'b0;
         word_carry_in = 1'b0;
       end
-      STEP_CODE_ERROR: begin
-        word_a        = {2'd0, code};
-        word_b        = gain_term;
+      STEP_CODE_PRODUCT_HIGH: begin
+        word_a        = {18'd0, code[47:32]};
+        word_b        = product_word_high;
         word_invert   = 1'b0;
-        word_carry_in = 1'b0;
+        word_carry_in = carry;
       end
-      STEP_CODE_ADJUST: begin
-        word_a        = {2'd0, code};
-        word_b        = {{16{adjust[1]}}, adjust, 14'd0};
+      STEP_CODE_ERROR_LOW: begin
+        word_a        = {2'd0, code[31:0]};
+        word_b        = gain_term;
+        word_invert   = code_negative;
+        word_carry_in = code_negative;
+      end
+      STEP_CODE_ERROR_HIGH: begin
+        word_a        = {18'd0, code[47:32]};
+        word_b        = {32{code_negative}};
         word_invert   = 1'b0;
-        word_carry_in = 1'b0;
+        word_carry_in = carry;
       end
       STEP_TARGET_SUM: begin
-        word_a        = {{2{code[31]}}, code};
+        word_a        = {{2{code[47]}}, code[47:16]};
         word_b        = target;
         word_signed   = 1'b1;
         word_invert   = 1'b0;
@@ -714,11 +729,8 @@ module ch_loop (
           end
           STEP_DIVIDE: begin
             if (last_iteration) begin
-              step <= STEP_DIVIDE_SIGN;
+              step <= STEP_LOCK;
             end
-          end
-          STEP_DIVIDE_SIGN: begin
-            step <= STEP_LOCK;
           end
           STEP_LOCK: begin
             step <= STEP_MULTIPLY;
@@ -728,7 +740,7 @@ module ch_loop (
               case (product_select)
                 2'd0:    step <= STEP_MEASURE_LOW;
                 2'd1:    step <= STEP_PHASE_LOW;
-                default: step <= STEP_CODE_PRODUCT;
+                default: step <= STEP_CODE_PRODUCT_LOW;
               endcase
             end
           end
@@ -755,7 +767,7 @@ module ch_loop (
                 2'd0:    step <= STEP_FREQUENCY;
                 2'd1:    step <= STEP_RATE;
                 2'd2:    step <= STEP_PHASE_ERROR_LOW;
-                default: step <= STEP_CODE_ERROR;
+                default: step <= STEP_CODE_ERROR_LOW;
               endcase
             end
           end
@@ -778,18 +790,24 @@ module ch_loop (
             step <= STEP_PHASE_ERROR_HIGH;
           end
           STEP_PHASE_ERROR_HIGH: begin
-            step <= STEP_RATE_OFFSET;
+            step <= STEP_CODE_OFFSET_LOW;
           end
-          STEP_RATE_OFFSET: begin
+          STEP_CODE_OFFSET_LOW: begin
+            step <= STEP_CODE_OFFSET_HIGH;
+          end
+          STEP_CODE_OFFSET_HIGH: begin
             step <= STEP_MULTIPLY;
           end
-          STEP_CODE_PRODUCT: begin
+          STEP_CODE_PRODUCT_LOW: begin
+            step <= STEP_CODE_PRODUCT_HIGH;
+          end
+          STEP_CODE_PRODUCT_HIGH: begin
             step <= STEP_SHIFT_LOAD;
           end
-          STEP_CODE_ERROR: begin
-            step <= STEP_CODE_ADJUST;
+          STEP_CODE_ERROR_LOW: begin
+            step <= STEP_CODE_ERROR_HIGH;
           end
-          STEP_CODE_ADJUST: begin
+          STEP_CODE_ERROR_HIGH: begin
             step <= STEP_TARGET_SUM;
           end
           STEP_TARGET_SUM: begin
@@ -832,7 +850,6 @@ module ch_loop (
       remainder       <= '0;
       quotient        <= '0;
       negative        <= 1'b0;
-      code_error      <= '0;
       lock            <= 1'b0;
       carry           <= 1'b0;
       above           <= 1'b0;
@@ -884,18 +901,14 @@ module ch_loop (
           negative  <= y_result[23];
         end
         STEP_DIVIDE_ABS: begin
-          iteration  <= 4'd0;
-          remainder  <= y_result;
-          quotient   <= '0;
-          code_error <= '0;
+          iteration <= 4'd0;
+          remainder <= y_result;
+          quotient  <= '0;
         end
         STEP_DIVIDE: begin
           iteration <= iteration + 4'd1;
           remainder <= x_result[24] ? x_operand_a[23:0] : x_result[23:0];
           quotient  <= {quotient[14:0], ~x_result[24]};
-        end
-        STEP_DIVIDE_SIGN: begin
-          code_error <= y_result[16:0];
         end
 
         // Lock test and measurement product
@@ -924,7 +937,7 @@ module ch_loop (
           shift_select    <= 2'd0;
         end
 
-        // Loop gains as arithmetic right shifts, one bit a cycle
+        // Loop gain shifts, one bit a cycle
         STEP_SHIFT_LOAD: begin
           case (shift_select)
             2'd0: begin
@@ -932,7 +945,7 @@ module ch_loop (
               iteration <= k2;
             end
             2'd1: begin
-              z         <= {{15{code_error[16]}}, code_error};
+              z         <= {16'd0, quotient};
               iteration <= kr;
             end
             2'd2: begin
@@ -940,14 +953,14 @@ module ch_loop (
               iteration <= k1;
             end
             default: begin
-              z         <= {{15{code_error[16]}}, code_error};
+              z         <= {quotient, 16'd0};
               iteration <= kc;
             end
           endcase
         end
         STEP_SHIFT: begin
           if (!shift_done) begin
-            z         <= {z[31], z[31:1]};
+            z         <= {z[31] & ~shift_select[0], z[31:1]};
             iteration <= iteration - 4'd1;
           end
         end
@@ -977,19 +990,23 @@ module ch_loop (
         STEP_PHASE_ERROR_HIGH: begin
           phase[63:32] <= word_result[31:0];
         end
-        STEP_RATE_OFFSET: begin
-          z              <= word_result[31:0];
+        STEP_CODE_OFFSET_LOW, STEP_CODE_PRODUCT_LOW, STEP_CODE_ERROR_LOW: begin
+          code[31:0] <= word_result[31:0];
+          carry      <= word_result[32];
+        end
+        STEP_CODE_OFFSET_HIGH: begin
+          code[47:32]    <= word_result[15:0];
           iteration      <= 4'd0;
           product_select <= 2'd2;
           product_high   <= '0;
           product_low    <= FRAME_SAMPLES;
         end
-        STEP_CODE_PRODUCT: begin
-          code         <= word_result[31:0];
+        STEP_CODE_PRODUCT_HIGH: begin
+          code[47:32]  <= word_result[15:0];
           shift_select <= 2'd3;
         end
-        STEP_CODE_ERROR, STEP_CODE_ADJUST: begin
-          code <= word_result[31:0];
+        STEP_CODE_ERROR_HIGH: begin
+          code[47:32] <= word_result[15:0];
         end
         STEP_TARGET_SUM: begin
           product_high <= word_result[32:0];
@@ -1021,8 +1038,8 @@ module ch_loop (
   always_comb begin
     case (writeback_index)
       3'd0:    writeback_word = {phase[31:0], frequency};
-      3'd1:    writeback_word = {phase[63:32], code};
-      3'd2:    writeback_word = {rate, 23'd0, lock, 4'd0, count_q};
+      3'd1:    writeback_word = {phase[63:32], code[47:16]};
+      3'd2:    writeback_word = {rate, code[15:0], 7'd0, lock, 4'd0, count_q};
       3'd3:    writeback_word = {{12{prompt_i_q[19]}}, prompt_i_q, {12{prompt_q_q[19]}}, prompt_q_q};
       default: writeback_word = {8'd0, amplitude, phase_error};
     endcase
@@ -1035,7 +1052,7 @@ module ch_loop (
   assign record_frame       = frame_q;
   assign record_frame_valid = frame_valid_q;
   assign record_lock        = lock;
-  assign record_code_phase  = code;
+  assign record_code_phase  = code[47:16];
   assign record_prompt_i    = prompt_i_q;
   assign record_prompt_q    = prompt_q_q;
   assign record_correlated  = correlated_q;

@@ -671,9 +671,9 @@ module bb_channel_tb;
     end else begin
       w0 = {rng.next(), 32'(rng.range(-2000000, 2000000))};
       w1 = {rng.next(), 32'(rng.range(-200000, 200000))};
-      w2 = {32'(RATE_NOM), 32'd0};
+      w2 = {32'(RATE_NOM + rng.range(-3000, 3000)), 16'(rng.next()), 16'd0};
     end
-    w2[31:0] = w2_low[31:0];
+    w2[15:0] = w2_low[15:0];
     reg_write(A_SEED0_LO, w0[31:0]);
     reg_write(A_SEED0_HI, w0[63:32]);
     reg_write(A_SEED1_LO, w1[31:0]);
@@ -682,6 +682,50 @@ module bb_channel_tb;
     reg_write(A_SEED2_HI, w2[63:32]);
     reg_write(A_SEED_COMMIT, 32'(tx));
   endtask
+
+  // =========================================================================
+  // Code tracking
+  // =========================================================================
+
+  bit          tracking = 0;
+  int          track_windows = 0;
+  real         track_worst = 0.0;
+
+  // The samples resolve the code delay to one sample only, so the replica may
+  // sit up to about a sample off the signal before the loop reacts. Allow 1.5
+  // samples, and require the strongest tap to be the prompt tap or a neighbour.
+  function automatic void check_tracking(window_spec_t ws);
+    real         offset;
+    logic [31:0] magnitude [TAPS];
+    logic [31:0] unused_angle;
+    int          peak;
+
+    offset = signals[ws.tx].delay(frame_index, adj_sum) - real'(PROMPT)
+           + real'(longint'($signed(model.start.p))) / real'(RATE_NOM);
+    if ((offset < 0.0 ? -offset : offset) > track_worst)
+      track_worst = (offset < 0.0) ? -offset : offset;
+    peak = 0;
+    for (int k = 0; k < TAPS; k++) begin
+      cordic(model.acc_i[k], model.acc_q[k], unused_angle, magnitude[k]);
+      if (magnitude[k] > magnitude[peak])
+        peak = k;
+    end
+    if (verbose)
+      $display("track tx %0d frame %0d: offset %0.3f samples, peak tap %0d, rate %0d, e_tau %0d",
+               ws.tx, frame_index, offset, peak, $signed(model.start.r - 32'(RATE_NOM)),
+               $signed(model.e_tau));
+
+    if (!model.lock)
+      fail($sformatf("track: tx %0d lost lock in frame %0d (prompt magnitude %0d)", ws.tx,
+                     frame_index, model.amplitude));
+    if ((offset > 1.5) || (offset < -1.5))
+      fail($sformatf("track: tx %0d replica %0.3f samples off the signal in frame %0d", ws.tx,
+                     offset, frame_index));
+    if ((peak < PROMPT - 1) || (peak > PROMPT + 1))
+      fail($sformatf("track: tx %0d code peak at tap %0d in frame %0d, prompt tap %0d", ws.tx, peak,
+                     frame_index, PROMPT));
+    track_windows++;
+  endfunction
 
   // Expectations at the last sample of a window
   task automatic finish_window(window_spec_t ws);
@@ -730,6 +774,8 @@ module bb_channel_tb;
     tx_loops[ws.tx]++;
     if (!model.lock)
       lock_fail_seen++;
+    if (tracking)
+      check_tracking(ws);
     reseed_due[ws.tx] = !model.lock && !ws.silent;
     windows_done++;
   endtask
@@ -1138,7 +1184,7 @@ module bb_channel_tb;
         reg_write(A_SEED0_HI, 32'h4000_0000);
         reg_write(A_SEED1_LO, 32'hFFFE_0000);
         reg_write(A_SEED1_HI, 32'h0000_0077);
-        reg_write(A_SEED2_LO, 32'h0000_0001);
+        reg_write(A_SEED2_LO, 32'h8000_0001);
         reg_write(A_SEED2_HI, 32'(RATE_NOM + 3));
         @(window_end);
         reg_write(A_SEED_COMMIT, 32'd4);
@@ -1176,7 +1222,7 @@ module bb_channel_tb;
         reg_write(A_SEED0_HI, 32'h8000_0000);
         reg_write(A_SEED1_LO, 32'hFFFF_0000);
         reg_write(A_SEED1_HI, 32'h1);
-        reg_write(A_SEED2_LO, 32'h100);
+        reg_write(A_SEED2_LO, 32'h3C5A_0100);
         reg_write(A_SEED2_HI, 32'(RATE_NOM - 5));
         reg_write(A_SEED_COMMIT, 32'd8);
         reg_write(A_SEED_COMMIT, 32'd11);
@@ -1328,6 +1374,54 @@ module bb_channel_tb;
     finish_test();
   endtask
 
+  // Two transmitters whose codes drift as a 2 ppm clock offset would, in
+  // opposite directions, tracked for 20 frames
+  localparam logic [31:0] TRACK_GAINS = {15'd0, 4'd5, 4'd3, 4'd14, 4'd2, 1'b1};
+  localparam real         TRACK_DRIFT = 4.0 * 0.0205;
+
+  task automatic test_track();
+    window_spec_t plan [$];
+    logic [31:0]  rate;
+    real          drift [2];
+    int           tx [2] = '{2, 9};
+    real          learned;
+
+    ready_percent = 100;
+    noise_level = 0.8;
+    configure(TRACK_GAINS, 24'd8000, 32'h0001_8000);
+    cur_period = 4'd0;
+    drift[0] = TRACK_DRIFT;
+    drift[1] = -TRACK_DRIFT;
+    for (int i = 0; i < 2; i++)
+      signals[tx[i]] = new(tx_code[tx[i]], 4.0, (rng.uniform() - 0.5) * 0.004, rng.uniform(),
+                           real'(PROMPT + 5 + 3 * i) + rng.uniform(), drift[i]);
+    plan.push_back(spec(2, tx[0], 400, 600, 0, 0, 80));
+    plan.push_back(spec(7, tx[1], 300, 600, 500, 20, 80));
+
+    tracking = 1;
+    for (int k = 0; k < 20; k++) begin
+      run_frame(plan);
+      next_frame(2'b00, 1'b1, 4'd0);
+    end
+    stream_stop = 1;
+    finish_test();
+
+    // The rate must have taken up at least half the drift. A drift of D samples
+    // a frame is D x 2^30 / 40920 units of r.
+    for (int i = 0; i < 2; i++) begin
+      rate    = model.state_mem[tx[i]][2][63:32];
+      learned = -real'(longint'(rate) - RATE_NOM) * real'(FRAME_NOM) / real'(RATE_NOM);
+      $display("track tx %0d: drift %0.4f samples a frame, rate %0d, learned %0.4f", tx[i],
+               drift[i], $signed(rate - 32'(RATE_NOM)), learned);
+      if ((learned - drift[i] > 0.5 * TRACK_DRIFT) || (drift[i] - learned > 0.5 * TRACK_DRIFT))
+        fail($sformatf("track: tx %0d rate gives %0.4f samples a frame, drift is %0.4f", tx[i],
+                       learned, drift[i]));
+    end
+    $display("track: %0d windows, worst offset %0.3f samples", track_windows, track_worst);
+    if ((track_windows != 40) || (lock_fail_seen != 0))
+      fail($sformatf("track: %0d windows tracked, %0d without lock", track_windows, lock_fail_seen));
+  endtask
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -1358,6 +1452,7 @@ module bb_channel_tb;
       "stall":    test_stall();
       "adjust":   test_adjust();
       "edges":    test_edges();
+      "track":    test_track();
       default:    fail({"unknown test ", test_name});
     endcase
 

@@ -845,7 +845,7 @@ module bb_top_tb;
     bit          chip_valid [4096];
     bit          chip_value [4096];
     logic [31:0] phi;
-    logic [31:0] code;
+    logic [47:0] code;
     int          first_chip;
     bit          started;
 
@@ -861,14 +861,14 @@ module bb_top_tb;
     first_chip = 0;
     for (int m = 0; m < cfg.corr_length; m++) begin
       int n;
-      n = int'(signed'(code[31:16]));
+      n = int'(signed'(code[47:32]));
       chip_valid[m] = n >= 0;
       if (n >= 0 && !started) begin
         started    = 1;
         first_chip = n;
       end
       chip_value[m] = (n >= 0) ? chips[(n - first_chip) % 1023] : 1'b0;
-      code = code + start.rate;
+      code = code + {16'd0, start.rate};
     end
 
     phi = start.phase[31:0];
@@ -1004,8 +1004,8 @@ module bb_top_tb;
     track[ch][tx].last_frame = m.frame;
 
     state_words[ch][tx][0] = {next.phase[31:0], next.freq};
-    state_words[ch][tx][1] = {next.phase[63:32], next.code};
-    state_words[ch][tx][2] = {next.rate, 23'd0, m.lock, 4'd0, 4'd0};
+    state_words[ch][tx][1] = {next.phase[63:32], next.code[47:16]};
+    state_words[ch][tx][2] = {next.rate, next.code[15:0], 7'd0, m.lock, 4'd0, 4'd0};
     state_words[ch][tx][3] = {m.words[4], m.words[5]};
     state_words[ch][tx][4] = {amp, e_phi};
     state_known[ch][tx]    = next.rate_known;
@@ -1168,16 +1168,19 @@ module bb_top_tb;
     start.phase = window_phase(meas_phase, e_phi, signed'(words[7]),
                                16'(slot * SLOT_SAMPLES + cfg.corr_start));
     start.freq  = signed'(words[7]);
-    start.code  = signed'(words[3]);
-    start.rate       = 16384;
+    // The record holds bits [47:16] of the code phase, the rest comes from
+    // the seed or the loop that ran before
+    start.code  = {words[3], 16'd0};
+    start.rate       = RATE_NOM;
     start.rate_known = 0;
     if (seed_expected[ch][tx] && frame * 16 + slot >= seed_min_key[ch][tx]) begin
       seed_expected[ch][tx] = 0;
       if (start.phase !== seed_state[ch][tx].phase || start.freq !== seed_state[ch][tx].freq
-          || start.code !== seed_state[ch][tx].code)
+          || words[3] !== seed_state[ch][tx].code[47:16])
         fail($sformatf("ch%0d tx%0d frame %0d: window started from phase %h freq %h code %h, seed %h %h %h",
                        ch, tx, frame, start.phase, start.freq, start.code, seed_state[ch][tx].phase,
                        seed_state[ch][tx].freq, seed_state[ch][tx].code));
+      start.code       = seed_state[ch][tx].code;
       start.rate       = seed_state[ch][tx].rate;
       start.rate_known = 1;
     end else if (track[ch][tx].known && (!allow_gaps || frame == track[ch][tx].last_frame + 1)) begin
@@ -1190,10 +1193,12 @@ module bb_top_tb;
                          adjust_for(track[ch][tx].last_frame)));
         else
           chain_checks++;
-        if (expected.rate_known && start.code !== expected.code)
+        if (expected.rate_known && words[3] !== expected.code[47:16])
           fail($sformatf("ch%0d tx%0d frame %0d: code phase %h, loop gave %h", ch, tx, frame,
-                         start.code, expected.code));
+                         words[3], expected.code[47:16]));
       end
+      if (expected.rate_known)
+        start.code = expected.code;
       start.rate       = expected.rate;
       start.rate_known = expected.rate_known;
     end
@@ -1389,7 +1394,7 @@ module bb_top_tb;
     s.phase      = {32'(1000 * (tx + 1) + 7 * ch),
                     32'(longint'((phase_offset[ch][tx] - $floor(phase_offset[ch][tx])) * 4294967296.0))};
     s.code       = 0;
-    s.rate       = 16384;
+    s.rate       = RATE_NOM;
     s.rate_known = 1;
     return s;
   endfunction
@@ -1399,8 +1404,8 @@ module bb_top_tb;
     logic [63:0] word1;
     logic [63:0] word2;
     word0 = {s.phase[31:0], s.freq};
-    word1 = {s.phase[63:32], s.code};
-    word2 = {s.rate, 32'd0};
+    word1 = {s.phase[63:32], s.code[47:16]};
+    word2 = {s.rate, s.code[15:0], 16'd0};
     write_reg(ch_addr(ch, SEED0_LO), word0[31:0]);
     write_reg(ch_addr(ch, SEED0_LO + 4), word0[63:32]);
     write_reg(ch_addr(ch, SEED0_LO + 8), word1[31:0]);
@@ -1899,7 +1904,7 @@ module bb_top_tb;
     wait_seed_taken(1);
     jump       = seed_for(1, seeded_tx);
     jump.phase = jump.phase + {32'd70000, 32'h1234_5678};
-    jump.code  = 32'sd1024;
+    jump.code  = 48'sh0000_0400_A5C3;
     write_seed(1, seeded_tx, jump, 4);
 
     // Frame 1 uses slots 0 and 1 only
@@ -2309,8 +2314,8 @@ module bb_top_tb;
     // Channel 1 asks for longer frames, channel 0 for shorter ones
     for (int ch = 0; ch < 4; ch++) begin
       s = seed_for(ch, table_new[0].tx);
-      if (ch == 1) s.code = -32'sd65536;
-      if (ch == 0) s.code = 32'sd65536;
+      if (ch == 1) s.code = -48'sh1_0000_0000;
+      if (ch == 0) s.code = 48'sh1_0000_0000;
       write_seed(ch, table_new[0].tx, s);
     end
     start_frames(1'b0, 1, 1'b0, 0, 0);

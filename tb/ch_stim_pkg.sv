@@ -93,7 +93,7 @@ package ch_stim_pkg;
       real         frac;
       logic [31:0] phi;
       logic [31:0] f;
-      logic [31:0] p;
+      logic [47:0] p;
       real         replica;
 
       cycles  = phase(start_time) + phase_error;
@@ -101,10 +101,10 @@ package ch_stim_pkg;
       phi     = 32'(longint'(frac * 4294967296.0));
       f       = 32'(longint'($rtoi(doppler * 4294967296.0)));
       replica = delay(frame_index, adj_sum) + delay_error - real'(PROMPT);
-      p       = 32'(-longint'($rtoi(replica * 16384.0)));
+      p       = 48'(-longint'(replica * real'(RATE_NOM)));
       w0 = {phi, f};
-      w1 = {phase_int, p};
-      w2 = {32'(RATE_NOM), 32'd0};
+      w1 = {phase_int, p[47:16]};
+      w2 = {32'(RATE_NOM), p[15:0], 16'd0};
     endfunction
   endclass
 

@@ -88,8 +88,8 @@ package top_check_pkg;
   typedef struct {
     logic [63:0]        phase;
     logic signed [31:0] freq;
-    logic signed [31:0] code;
-    logic signed [31:0] rate;
+    logic signed [47:0] code;
+    logic        [31:0] rate;
     bit                 rate_known;
   } loop_state_t;
 
@@ -127,6 +127,13 @@ package top_check_pkg;
     return {{15{product[48]}}, product};
   endfunction
 
+  localparam int RATE_NOM = 1 << 30;
+
+  // Right shift rounded toward zero
+  function automatic longint shift_toward_zero(longint value, int bits);
+    return (value < 0) ? -((-value) >>> bits) : (value >>> bits);
+  endfunction
+
   // Carrier phase at the window start, from the measurement
   function automatic logic [63:0] window_phase(logic [63:0] meas_phase, logic [31:0] e_phi,
                                                logic signed [31:0] freq, logic [15:0] s0);
@@ -141,27 +148,28 @@ package top_check_pkg;
     loop_state_t        next;
     logic signed [31:0] dphi;
     logic signed [31:0] dfreq;
-    logic signed [31:0] dcode;
-    logic signed [31:0] drate;
+    longint             dcode;
+    longint             drate;
     int                 length;
 
     dphi  = lock ? (signed'(e_phi) >>> gain.k1) : 0;
     dfreq = lock ? (signed'(e_phi) >>> gain.k2) : 0;
-    dcode = lock ? (e_tau >>> gain.kc) : 0;
-    drate = lock ? (e_tau >>> gain.kr) : 0;
+    dcode = lock ? shift_toward_zero(longint'(e_tau) * 65536, gain.kc) : 0;
+    drate = lock ? shift_toward_zero(longint'(e_tau), gain.kr) : 0;
     length = 40920 + adjust;
 
     next.freq  = start.freq + dfreq;
     next.phase = start.phase + sext64_32(dphi) + freq_times_length(next.freq, length);
     next.rate_known = start.rate_known && (tau_known || !lock);
-    next.rate  = start.rate + drate;
-    next.code  = start.code + dcode + 40920 * (next.rate - 16384) + adjust * 16384;
+    next.rate  = start.rate + 32'(drate);
+    next.code  = start.code + 48'(dcode) + 48'(longint'(40920) * (longint'(next.rate) - RATE_NOM))
+               + 48'(longint'(adjust) * RATE_NOM);
     return next;
   endfunction
 
-  function automatic int adjust_request(logic signed [31:0] code, logic signed [31:0] target);
+  function automatic int adjust_request(logic signed [47:0] code, logic signed [31:0] target);
     longint distance;
-    distance = -longint'(code);
+    distance = -longint'(signed'(code[47:16]));
     if (distance > longint'(target) + 16384) return 1;
     if (distance < longint'(target) - 16384) return -1;
     return 0;
