@@ -159,9 +159,9 @@ F2   At 1,200 um the column still left 320      serious   Placement blockages ke
      placed in the corridors and north of the             register bands hold cells there (run
      strip.                                               records, top-04).
 
-F3   4 x 16,608 + 21,110 = 87,542 synthesized   minor     The measured sizes stand in the design       section 13 of the design
+F3   4 x 16,634 + 20,978 = 87,514 synthesized   minor     The measured sizes stand in the design       section 13 of the design
      cells against about 77,000, with the top             specification and the README, with the       specification
-     62% over its estimate.                               cause. No function is cut.
+     61% over its estimate.                               cause. No function is cut.
 
 F4   Slot 3's window ending at offset 3,345     minor     Consecutive enabled windows must end at      KF_LOSTMEAS in the top
      and slot 4's at offset 99 end 164 samples            least 2,300 samples apart for every          workload

@@ -73,7 +73,7 @@ Instance               Module         Function
 ====================== ============== ==================================================
 u_blanker              ch_blanker     zeroes samples in the blanking window, counts them
 u_carrier              ch_carrier_nco 32-bit carrier NCO, sine and cosine table, mixer
-u_code_nco             ch_code_nco    32-bit code NCO at four samples a chip
+u_code_nco             ch_code_nco    48-bit code NCO at four samples a chip
 u_code_gen             ch_code_gen    transmitter code, code delay line of TAPS samples
 u_corr                 ch_correlator  TAPS complex tap accumulators
 u_dump                 ch_dump        adds each window's sums into the tap-sum SRAMs
@@ -1025,15 +1025,15 @@ resets, scan_en, scan_mode and the 44 scan ports, 50 pins in five groups, take
 ---------------------------------------
 
 The first syntheses and placements moved the outline as listed below (runs
-ch-07 and top-03 of the run records).
+ch-08 and top-05 of the run records).
 
 ====================== ======================== ============================
 Item                   Plan                     Placed
 ====================== ======================== ============================
-Channel outline        about 1,170 x 810 um     1,273.92 x 884.52 um
+Channel outline        about 1,170 x 810 um     1,270.08 x 888.30 um
 Channel starting util  53%                      53.5%
 Column width           about 900 um             1,200 um
-Block outline          about 3,250 x 1,650 um   3,747.84 x 1,810.62 um (2.07:1)
+Block outline          about 3,250 x 1,650 um   3,740.16 x 1,818.18 um (2.06:1)
 Plain channel          at most 30 um            26.46 um
 Top SRAM keep-outs     40 um                    40 um on backs and ends,
                                                 10 um on pin edges
@@ -1042,7 +1042,7 @@ Top SRAM keep-outs     40 um                    40 um on backs and ends,
 The channel outline is computed before each floorplan from the synthesized
 cell area, every flip-flop counted as a scan flip-flop, so that the starting
 utilization is 53% over the core less the macros and their 40 um halos. With
-16,608 cells the channel needs 372,143 um2 of cells over 702,382 um2 free.
+16,634 cells the channel needs 376,626 um2 of cells over 703,392 um2 free.
 
 The column was widened after the first placed top could not be globally
 routed at 900 um. At 900 um, 1,441 nets between the covariance register bands
@@ -1123,22 +1123,22 @@ chain and a change of the interface.
 
 The planned sizes and the counts of the first syntheses are listed below.
 Cells are those of the synthesized netlist before scan insertion, with the
-SRAMs, clock gates and tie cells, at TAPS = 16 (run ch-07 of the run records
-and the top's synthesis of the same commit). The counts without buffers are
+SRAMs, clock gates and tie cells, at TAPS = 16 (runs ch-08 and top-05 of the run records). The counts without buffers are
 given in parentheses.
 
 =================== ============= =========== ============ ================= ================
 Level               Planned, each Instances   Planned, all Measured, each    Measured, all
 =================== ============= =========== ============ ================= ================
-bb_channel          16,000        4           64,000       16,608 (15,864)   66,432
-bb_top, own logic   13,000        1           13,000       21,110 (20,076)   21,110
-Block                                         77,000                         87,542
+bb_channel          16,000        4           64,000       16,634 (15,830)   66,536
+bb_top, own logic   13,000        1           13,000       20,978 (19,939)   20,978
+Block                                         77,000                         87,514
 =================== ============= =========== ============ ================= ================
 
 The channel came to 19,407 cells at TAPS = 24 and 16,608 at TAPS = 16, so
 TAPS is set to 16, the accepted value nearest the planned 16,000 (each tap
 costs about 350 cells: two 20-bit accumulators with their clear gating and
-the tap read-out). The top's own logic is 8,110 cells (62%) over its
+the tap read-out). The finer code loop of section 5.3 added 26 more. The
+top's own logic is 7,978 cells (61%) over its
 estimate. Most of the excess is the Kalman engine at about 11,800 cells, of
 which the FP32 multiply-add takes 5,400 (radix-4 Booth multiplier, 74-bit
 alignment window, four pipeline stages with 441 flip-flops), against the 5,000
@@ -1189,6 +1189,8 @@ channel  reset        core reset in a window, an access in the first cycle after
 channel  seeds        seeds committed while the loop runs on the same transmitter
 channel  stall        rec_ready held low, dropped records, aborted profiles
 channel  adjust       frame_adj of -1, 0 and +1, and the loop's requests
+channel  track        20 frames with code drifting as a 2 ppm clock offset would, lock
+                      and the prompt tap held on the code peak
 channel  edges        windows at slot edges, slot 11 with either adjustment, zero blanking,
                       TAPS boundaries
 top      workload     measurement and time updates against the model, x and P read back,

@@ -28,10 +28,14 @@ ch-05    detailed placement  19,398   4,328 +0.668  0.000   -0.626 / -0.258    0
 ch-06    detailed placement  19,548   4,427 +0.397  0.000   -0.622 / -0.258    0.099    not routed  642,289
 top-01   detailed placement  19,548   4,271 -2.812  -147.70 -0.311 / -0.125    0.100    not routed  5,810,740
 top-02   detailed placement  19,548   4,271 -1.133  -13.431 -0.432 / -0.180    0.099    not routed  5,802,418
+ch-07    detailed placement  16,608   4,047 +0.048  0.000   -0.645 / -0.267    0.099    not routed  594,144
+top-03   detailed placement  21,119   4,662 +0.332  0.000   +0.107 / +0.048    0.099    not routed  not recorded
 top-04   detailed routing    21,119   4,662 +0.701  0.000   +0.121 / +0.049    0.100    0           5,455,514
+ch-08    detailed placement  16,634   4,063 +0.535  0.000   +0.122 / +0.056    0.099    not routed  595,476
+top-05   detailed placement  20,987   4,662 +0.406  0.000   +0.041 / +0.062    0.099    not routed  5,460,815
 ======== =================== ======== ===== ======= ======= ================== ======== =========== ==================
 
-Runs ch-01 to ch-06 are of bb_channel, and the top runs are of bb_top,
+The ch runs are of bb_channel, and the top runs are of bb_top,
 whose area includes the four channels. The changes from one run to the next
 were:
 
@@ -52,12 +56,25 @@ were:
 - top-02: the top's column is 1,200 um wide. The worst path of function mode
   is the AXI slave's register read (-0.707 ns), and the 18 scan outputs
   that fail are reached only with scan_en free.
+- ch-07: TAPS is 16, not 24 (16,608 cells against 19,407), the nearest
+  accepted value to the planned 16,000.
+- top-03: the channel views of ch-07, and setup and hold repair on the
+  legal placement before the clock tree. Before the repair the top's worst
+  path was the FMA's first stage (-1.487 ns, TNS -90.353), where an operand
+  multiplexer cell of the smallest size drove the Booth encoders (1.74 ns,
+  0.15 pF). The repair sized it up and gave +0.332 ns.
 - top-04: the corridors beside the covariance strip and the rows north of
   it hold no cells, so that the placed global route ends 13 tracks over
   its reserved capacity, not 250. The netlist is later than that of
   top-02, setup and hold are repaired on the legal placement, and the
   layout was taken on through detailed routing, which ended with no
   violation. The row gives the placed figures.
+- ch-08: the code rate and phase at 2^-32 chips (design specification,
+  section 5.3), and setup and hold repair on the legal placement. Starting
+  utilization 53.54%; the placed netlist is proved equal to the RTL with
+  scan_en held at 0.
+- top-05: the channel views of ch-08 with the flow of top-04, taken to
+  detailed placement. The die is 3,740.16 x 1,818.18 um.
 
 In ch-04 the worst setup path is the rst_n tree again (recovery at
 u_tapsum1.dout[18], -0.096 ns). Placement repair built it of 24 buffers in
