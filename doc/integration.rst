@@ -99,6 +99,27 @@ Every port is timed with a driver of sg13g2_buf_4 strength and a load of
 20 fF. In shift mode every port has 20 ns in and out against the 50 ns shift
 clock.
 
+The channel's ports are registered at both ends, so each path between the
+top and a channel holds one register-to-register period less the setup
+uncertainty, 7.519 - 0.225 = 7.294 ns. It is shared as listed below.
+
+=================== ===================== ====================================
+Channel ports       Outside the channel   Inside the channel
+=================== ===================== ====================================
+Every signal port   0.60 x 7.519 =        7.294 - 4.511 = 2.783 ns: port buffer
+                    4.511 ns: top         and wire to the first register, or
+                    register, hub logic   clock-to-output and wire from the
+                    and up to about 1 mm  last register
+                    of wire
+rst_n and scan_en   0.30 x 7.519 =        5.038 ns for the buffer tree that
+                    2.256 ns from one     reaches every register
+                    register beside the
+                    pin group
+=================== ===================== ====================================
+
+The minimum delays are 0 ns, so hold at the channel's ports is met inside
+the channel.
+
 5 ADC front end
 ===============
 
