@@ -1427,6 +1427,8 @@ module bb_channel_tb;
   // =========================================================================
 
   longint timeout_cycles = 400000;
+  bit     setup_done     = 1'b0;
+  bit     test_done      = 1'b0;
 
   initial begin
     logic [63:0] seed;
@@ -1444,17 +1446,16 @@ module bb_channel_tb;
     #1;
     rst_n = 1'b0;
     apply_reset(8);
+    setup_done = 1'b1;
 
     case (test_name)
-      "workload": test_workload();
-      "reset":    test_reset();
-      "seeds":    test_seeds();
-      "stall":    test_stall();
-      "adjust":   test_adjust();
-      "edges":    test_edges();
-      "track":    test_track();
-      default:    fail({"unknown test ", test_name});
+      "workload", "reset", "seeds", "stall", "adjust", "edges", "track": ;
+      default: begin
+        fail({"unknown test ", test_name});
+        test_done = 1'b1;
+      end
     endcase
+    wait (test_done);
 
     $display("windows %0d, measurements %0d (%0d ok), records %0d measurement %0d profile %0d aborted, drops %0d, requests -1:%0d 0:%0d +1:%0d",
              windows_done, meas_seen, meas_ok_seen, records_meas, records_profile, records_aborted,
@@ -1465,6 +1466,64 @@ module bb_channel_tb;
     else
       $display("BENCH FAIL %0d error(s)", errors);
     $finish;
+  end
+
+  // One process for each test. The simulator compiles each process as one
+  // function, and the tests together in one would take it many minutes.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset") begin
+      test_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "seeds") begin
+      test_seeds();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "stall") begin
+      test_stall();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "adjust") begin
+      test_adjust();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "edges") begin
+      test_edges();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "track") begin
+      test_track();
+      test_done = 1'b1;
+    end
   end
 
   // Watchdog
