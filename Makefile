@@ -12,6 +12,12 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 NUM_CORES ?= 4
+
+# Router threads by level. The router's results depend on its thread
+# count, and these counts made the signed-off layouts, so every build
+# repeats them exactly.
+channel_CORES := 6
+top_CORES     := 8
 BUILD     := $(abspath build)
 ROOT      := $(abspath .)
 
@@ -98,7 +104,7 @@ ORFS_$(1) = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) \
     WORK_HOME=$$($(1)_DIR) \
     PLATFORM_DIR=$(PLATFORM_DIR) \
-    NUM_CORES=$(NUM_CORES) \
+    NUM_CORES=$$($(1)_CORES) \
     OPENROAD_EXE=$(PNR_EXE) \
     SYNTH_NETLIST_FILES=$$($(1)_SYNTH) \
     SDC_FILE=$$($(1)_FLOW_SDC) \

@@ -135,9 +135,17 @@ The changes from one run to the next were:
 
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
-NUM_CORES=6``, ``make final-top NUM_CORES=8``). The Makefile's default of
-4 gives another layout, which CI builds but which has not been signed off,
-so these figures repeat only with the same counts.
+NUM_CORES=6``, ``make final-top NUM_CORES=8``). Another count gives
+another layout, so the Makefile now sets these counts for each level
+whatever NUM_CORES says.
+
+A clean clone of commit 5012eea built both levels again with these
+counts (``make final-channel NUM_CORES=6``, then ``make final-top
+NUM_CORES=8``). Both synthesized netlists and both final DEF files have
+the checksums that the sign-off reports of ch-12 and top-09 record, and
+both GDS files equal the signed-off ones once the dates in their library
+and structure headers are cleared. The rebuild of both levels took four
+minutes on 15 cores.
 
 3 Records
 =========
