@@ -73,8 +73,6 @@ SIM_EXE ?= $(shell command -v poppy)
 # ---------------------------------------------------------------------------
 # Router settings of the stock flow
 # ---------------------------------------------------------------------------
-# PNR_AIM has every step time the layout as sign-off will, extraction
-# factors included, so that repairs aim at sign-off's slack rather than the
-# stock estimate's. The routed layout gets a last timing repair on
-# extracted parasitics before fill.
-PNR_FLOW_VARS := PNR_AIM=1 POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
+# The routed layout gets a last timing repair on extracted parasitics
+# before fill.
+PNR_FLOW_VARS := POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
