@@ -431,7 +431,7 @@ signoff: gds abstract-channel
 # ===========================================================================
 -include mk/*.mk
 
-OWN_CHECKS := scan-flush scan-flush-selftest reset-x flat-timing flat-timing-selftest phys phys-selftest \
+OWN_CHECKS := scan-flush scan-flush-selftest reset-x flat-timing flat-timing-selftest phys phys-selftest margin \
               coverage-channel coverage-top coverage-selftest rc-corr equivalence-channel-placed
 
 own-checks: $(OWN_CHECKS)

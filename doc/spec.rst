@@ -1083,6 +1083,48 @@ flip-flops takes 63.5 um2. The register bands between facing covariance
 macros keep 10 um keep-outs on the pin edges, since 40 um on both sides of an
 80 um band would leave no row.
 
+10.7 Setup margin by stage
+--------------------------
+
+The setup slack of each stage of the flow, from synthesis to global route,
+is held against the setup slack of the extracted layout at sign-off. Each
+stage is timed from its own database at the slow corner (1.08 V, 125 C) with
+the function-mode constraints that sign-off reads, so the 5% derates, the
+225 ps setup uncertainty and the port budgets are those of sign-off. The
+stages differ in their parasitics, their clocks and the margin that the flow
+holds, as listed below.
+
+================== ============ ===================== =========== ========================= ==================
+Stage              Database     Parasitics            Clocks      Setup repair              Margin (ns)
+================== ============ ===================== =========== ========================= ==================
+Synthesis          1_synth      none                  ideal       to the constraint period  0
+Floorplan          2_floorplan  none                  ideal       none                      0
+Global placement   3_3_place_gp placement estimate    ideal       none                      0
+Detailed placement 3_place      placement estimate    ideal       after legalization        0
+Clock tree         4_cts        placement estimate    propagated  behind the tree           SETUP_SLACK_MARGIN
+Global route       5_1_grt      global-route estimate propagated  on the global routes      SETUP_SLACK_MARGIN
+================== ============ ===================== =========== ========================= ==================
+
+The estimates take the platform's layer RC, as the flow's own steps do,
+whereas sign-off extracts the routed layout with maximum RC. Before the
+clock tree the port budgets count from the clock edge, and behind it from
+the mean clock arrival at the registers, as at sign-off. The repair after
+legalization is called without a margin, and SETUP_SLACK_MARGIN is 0.0 ns
+at both levels, so the flow holds no margin at any stage.
+
+The stage slack is the worst setup slack over the setup checks at
+registers, SRAMs and channel instances, which is the set of sign-off's setup
+figure. Output ports and recovery checks are left out, because sign-off
+reports them apart. The stage TNS sums the negative slacks of the same set.
+
+The drift of a stage is the extracted setup slack less the stage slack. The
+margin covers the drift when margin >= -drift, so that a stage closed at
+exactly its margin still meets setup at sign-off. A stage with a positive
+drift is covered by any margin that is not negative. Slack that a stage has
+above its margin does not count, because later steps spend it on hold
+buffers and smaller cells. Slacks are compared in whole picoseconds, and
+every stage of both levels must be covered.
+
 11 Power grid and layers
 ========================
 
@@ -1265,6 +1307,8 @@ its read. Short project scripts cover what the sign-off command does not:
   split of section 11 and the grid's current density,
 * a layer RC fit to the extraction and the correlation of global-route
   estimates with extracted delay,
+* the setup margin of each stage against its drift to extracted slack
+  (section 10.7),
 * line and branch coverage of both testbenches, at least 90% each,
 * the floorplan check, which holds the placed design to the utilization,
   keep-outs, pin sides, macro orientations, chains and routing layers above.

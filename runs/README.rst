@@ -118,8 +118,11 @@ The changes from one run to the next were:
   constraints read again behind them, and the top puts diodes on every net
   across the channel edge. Every check ran except the top's DRC, which was
   stopped for the next run.
-- ch-10, top-07: the router times every step as sign-off will and repairs
-  the routed layout on extracted parasitics. In the top, the scan ports of
+- ch-10, top-07: the router repairs the routed layout on extracted
+  parasitics. (A setting meant to have every step time the layout as
+  sign-off will was also passed from here to top-09, but the stock stage
+  scripts never applied it, as a clean build without it showed. It has
+  been removed.) In the top, the scan ports of
   the axi_clk and adc_clk chains count from their own clocks, shift mode
   keeps the bounds of function mode between adc_clk and clk, and the
   sign-off configuration lists the crossings. The top's DRC was again
@@ -164,8 +167,10 @@ The runs that decided something have their own record:
   are kept free of cells, which clears most of the top's routing overflow.
 - ``top-06-first-signoff.rst``: the first routed pass of both levels, and
   what the top's first full sign-off run found.
-- ``top-07-signoff-aim.rst``: the router aims at sign-off's timing, and the
+- ``top-07-signoff-aim.rst``: the repair on extracted parasitics, and the
   routed top's antenna faults at the channel pins.
+- ``margin.rst``: the setup margin of each stage against its drift to
+  extracted slack.
 - ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-12
   and top-09.
 

@@ -66,8 +66,9 @@ taken by the false path between the two clocks and never repaired.
 
 The next run (top-07) took the fixes below.
 
-* The router times every step as sign-off will, and repairs the routed
-  layout on extracted parasitics before fill.
+* The router repairs the routed layout on extracted parasitics before
+  fill. (The setting meant to have every step time the layout as sign-off
+  will did not take effect, as the top-07 record says.)
 * The scan ports of chains 20 (axi_clk) and 21 (adc_clk) count from their
   own clocks in both modes.
 * Shift mode keeps the bounds of function mode between adc_clk and clk and

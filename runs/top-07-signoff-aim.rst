@@ -1,16 +1,15 @@
 .. ===========================================================================
-.. top-07-signoff-aim.rst : routing aimed at sign-off timing
+.. top-07-signoff-aim.rst : repair on extracted parasitics
 .. ===========================================================================
 
-============================================
-ch-10 and top-07: aimed at sign-off timing
-============================================
+=================================================
+ch-10 and top-07: repair on extracted parasitics
+=================================================
 
 1 Result
 ========
 
-With the router timing every step as sign-off will and a last repair on
-extracted parasitics, the channel (ch-10) signed off with every check
+With a last repair on extracted parasitics, the channel (ch-10) signed off with every check
 passed and its first record written. The top (top-07) met setup and hold in
 both modes at every corner, with the figures below from sign-off's slack
 check, and its crossings and structure checks passed.
@@ -26,6 +25,12 @@ Routed repair estimate  none       +0.190 ns
 
 The routed repair's own estimate (+0.190 ns) was 0.25 ns below sign-off's
 figure, so the router now reads the layout slightly worse than sign-off.
+
+These runs also passed the router a setting meant to have every step time
+the layout as sign-off will. The stock stage scripts never applied it: no
+stage database holds it, and a later clean build of both levels without it
+gave the same final DEF files. The gain above comes from the repair on
+extracted parasitics alone.
 
 2 Antenna faults
 ================
