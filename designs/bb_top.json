@@ -77,7 +77,8 @@
       "+test=adjust",
       "+test=phase",
       "+test=stall",
-      "+test=status_race"
+      "+test=status_race",
+      "+test=lostmeas"
     ]
   },
   "spec": "doc/spec.rst",

@@ -170,8 +170,8 @@ F3   4 x 16,634 + 20,978 = 87,514 synthesized   minor     The measured sizes sta
      cells against about 77,000, with the top             specification and the README, with the       specification
      61% over its estimate.                               cause. No function is cut.
 
-F4   Slot 3's window ending at offset 3,345     minor     Consecutive enabled windows must end at      open: no run makes
-     and slot 4's at offset 99 end 164 samples            least 2,300 samples apart for every          KF_LOSTMEAS count
+F4   Slot 3's window ending at offset 3,345     minor     Consecutive enabled windows must end at      top lostmeas
+     and slot 4's at offset 99 end 164 samples            least 2,300 samples apart for every
      apart. The next measurements arrive about            measurement to reach the filter, and closer
      2,000 cycles later, while the engine still           windows lose measurements that KF_LOSTMEAS
      works on the previous four, so KF_LOSTMEAS           counts (interface specification, section

@@ -225,8 +225,9 @@ Addresses outside the windows below answer SLVERR. Unused addresses inside a
 window read 0 and ignore writes, with OKAY, and write-only registers read 0.
 RW registers read back what was written, in the bits listed; other bits read
 0. The top's 16-bit event counters (LOST_RECORDS, ADC_RESTARTS,
-KF_LOSTMEAS) stop at 0xFFFF, and a write loads the written value. The
-channels' counters (CH_MISSED, CH_LOST, CH_ABORTS) are read only and wrap at
+KF_LOSTMEAS) stop at 0xFFFF. A write loads the written value into
+LOST_RECORDS and ADC_RESTARTS. KF_LOSTMEAS is read only and clears with a
+core reset. The channels' counters (CH_MISSED, CH_LOST, CH_ABORTS) are read only and wrap at
 16 bits.
 
 4.1 Global registers (0x0000 to 0x00FF)

@@ -1077,20 +1077,27 @@ module bb_top_tb;
     return frame * 64 + slot * 4 + ch;
   endfunction
 
+  // Place in the engine's order: slot then channel, unless the frame was
+  // planned by plan_frames
+  int engine_rank [int];
+
+  function automatic int queue_key(kf_op_t op);
+    int key;
+    key = op_key(op.frame, op.slot, op.ch);
+    if (engine_rank.exists(key)) return op.frame * 64 + engine_rank[key];
+    return key;
+  endfunction
+
   function automatic void kf_enqueue(kf_op_t op);
     int position;
     position = kf_queue.size();
-    while (position > 0
-           && op_key(kf_queue[position - 1].frame, kf_queue[position - 1].slot, kf_queue[position - 1].ch)
-              > op_key(op.frame, op.slot, op.ch))
-      position--;
+    while (position > 0 && queue_key(kf_queue[position - 1]) > queue_key(op)) position--;
     kf_queue.insert(position, op);
   endfunction
 
   // Applies queued updates up to and including key
   function automatic void kf_advance(int key);
-    while (kf_queue.size() > 0
-           && op_key(kf_queue[0].frame, kf_queue[0].slot, kf_queue[0].ch) <= key) begin
+    while (kf_queue.size() > 0 && queue_key(kf_queue[0]) <= key) begin
       kf_op_t op;
       bit     ran;
       op  = kf_queue.pop_front();
@@ -1100,6 +1107,111 @@ module bb_top_tb;
 
   function automatic void kf_flush();
     kf_advance(32'h7FFF_FFFF);
+  endfunction
+
+  // =========================================================================
+  // Measurement queue plan
+  // =========================================================================
+
+  // Each channel's measurement waits in one register, a newer one replaces
+  // it and counts as lost, and the idle engine takes the waiting ones
+  // round-robin. All loops deliver a fixed time after their window ends, so
+  // arrivals keep the spacing of the window ends, 13 quarter cycles a
+  // sample. The plan assumes an idle engine and empty registers at the
+  // frame's first window, and every measurement valid and locked.
+  int queue_pointer      = 0;
+  int meas_lost_expected = 0;
+  int meas_overwritten   = 0;
+
+  function automatic int plan_frame(input int frame, input int update_cycles, input int pointer_in,
+                                    output int pointer_out, output int rank [int]);
+    int     window_slot [$];
+    longint window_end  [$];
+    int     held [4];
+    longint free_at;
+    int     pointer;
+    int     place;
+    int     lost;
+
+    // Enabled windows by their end
+    for (int s = 0; s < 12; s++) begin
+      slot_cfg_t cfg;
+      longint    finish;
+      int        n;
+      cfg = slot_of_frame(frame, s);
+      if (!cfg.enable) continue;
+      finish = 13 * longint'(s * SLOT_SAMPLES + cfg.corr_start + cfg.corr_length);
+      n = window_end.size();
+      while (n > 0 && window_end[n - 1] > finish) n--;
+      window_end.insert(n, finish);
+      window_slot.insert(n, s);
+    end
+
+    rank.delete();
+    held    = '{-1, -1, -1, -1};
+    free_at = 0;
+    pointer = pointer_in;
+    place   = 0;
+    lost    = 0;
+    for (int w = 0; w <= window_end.size(); w++) begin
+      longint arrival;
+      arrival = (w < window_end.size()) ? window_end[w] : 64'h7FFF_FFFF_FFFF_FFFF;
+
+      // Updates that start before the arrival
+      forever begin
+        int pick;
+        pick = -1;
+        for (int step = 0; step < 4 && pick < 0; step++)
+          if (held[(pointer + step) % 4] >= 0) pick = (pointer + step) % 4;
+        if (pick < 0 || free_at >= arrival) break;
+        rank[op_key(frame, held[pick], pick)] = place;
+        place++;
+        held[pick] = -1;
+        pointer    = (pick + 1) % 4;
+        free_at    = free_at + 4 * longint'(update_cycles);
+      end
+      if (w == window_end.size()) break;
+
+      // Arrival of the window's measurements
+      for (int ch = 0; ch < 4; ch++) begin
+        if (!channel_on[ch]) continue;
+        if (held[ch] >= 0) begin
+          rank[op_key(frame, held[ch], ch)] = -1;
+          lost++;
+        end
+        held[ch] = window_slot[w];
+      end
+      if (free_at < arrival) free_at = arrival;
+    end
+    pointer_out = pointer;
+    return lost;
+  endfunction
+
+  // An update takes 2,003 to 2,100 cycles, so a table whose order depends
+  // on where in that range it falls is refused.
+  function automatic void plan_frames(int first, int last);
+    for (int frame = first; frame <= last; frame++) begin
+      int short_rank [int];
+      int long_rank  [int];
+      int short_pointer;
+      int long_pointer;
+      int short_lost;
+      int long_lost;
+      bit same;
+      short_lost = plan_frame(frame, 2003, queue_pointer, short_pointer, short_rank);
+      long_lost  = plan_frame(frame, 2100, queue_pointer, long_pointer, long_rank);
+      same = short_lost == long_lost && short_pointer == long_pointer && short_rank.size() == long_rank.size();
+      foreach (short_rank[key]) if (!long_rank.exists(key) || long_rank[key] != short_rank[key]) same = 0;
+      if (!same) fail($sformatf("frame %0d: the engine order depends on the update length", frame));
+      foreach (short_rank[key]) begin
+        engine_rank[key] = short_rank[key];
+        if (verbose)
+          $display("plan frame %0d slot %0d ch%0d: %s", frame, (key % 64) / 4, key % 4,
+                   short_rank[key] < 0 ? "lost" : $sformatf("update %0d", short_rank[key]));
+      end
+      queue_pointer      = short_pointer;
+      meas_lost_expected += short_lost;
+    end
   endfunction
 
   // =========================================================================
@@ -1256,7 +1368,10 @@ module bb_top_tb;
         op.ch    = ch;
         op.tx    = tx;
         op.phase = meas_phase;
-        kf_enqueue(op);
+        if (engine_rank.exists(op_key(frame, slot, ch)) && engine_rank[op_key(frame, slot, ch)] < 0)
+          meas_overwritten++;
+        else
+          kf_enqueue(op);
       end
     end
   endfunction
@@ -1597,9 +1712,9 @@ module bb_top_tb;
       if (data[18:0] !== expected[18:0])
         fail($sformatf("%s: KF_STATUS %h, model %h", what, data, expected));
     end
-    if (int'(data[15:0]) != meas_ok_count)
-      fail($sformatf("%s: %0d updates done, %0d valid locked measurements sent", what, data[15:0],
-                     meas_ok_count));
+    if (int'(data[15:0]) != meas_ok_count - meas_overwritten)
+      fail($sformatf("%s: %0d updates done, %0d valid locked measurements sent, %0d of them overwritten",
+                     what, data[15:0], meas_ok_count, meas_overwritten));
     for (int n = 0; n < STATES; n++) kf_compare_state(BASE_X + n, what);
     for (int n = 0; n < STATES; n++) kf_compare_state(BASE_U + n, what);
     for (int n = 0; n < STATES; n++) kf_compare_state(BASE_K + n, what);
@@ -1741,7 +1856,7 @@ module bb_top_tb;
     end
     if (expect_no_loss) begin
       expect_reg(REG_LOST_RECORDS, 32'd0, 32'hFFFF, "LOST_RECORDS");
-      expect_reg(REG_KF_LOSTMEAS, 32'd0, 32'hFFFF, "KF_LOSTMEAS");
+      expect_reg(REG_KF_LOSTMEAS, 32'(meas_lost_expected), 32'hFFFF, "KF_LOSTMEAS");
     end
   endtask
 
@@ -1824,6 +1939,10 @@ module bb_top_tb;
     host_adjust.delete();
     meas_arrival_cycle.delete();
     kf_queue.delete();
+    engine_rank.delete();
+    queue_pointer      = 0;
+    meas_lost_expected = 0;
+    meas_overwritten   = 0;
     kf.core_reset();
     meas_ok_count      = 0;
     state_records      = 0;
@@ -2682,6 +2801,75 @@ module bb_top_tb;
   endtask
 
   // =========================================================================
+  // Run: measurements lost between close windows
+  // =========================================================================
+
+  // Moves the frame index to position within the current frame
+  task automatic jump_within_frame(int frame, int position);
+    write_reg(REG_FRAME_PHASE, 32'(position));
+    frame_origin = sample_count + 1 - (longint'(frame) * FRAME_SAMPLES + position);
+    origin_of_frame[frame] = frame_origin;
+  endtask
+
+  task automatic run_lostmeas();
+    int          slots [$];
+    int          columns [$];
+    slot_cfg_t   cfg;
+
+    start_up();
+    kf_modeled = 1;
+    for (int ch = 0; ch < 4; ch++) configure_channel(ch, ctrl_word(6, 12, 4, 12), 24'd0, 32'd0);
+
+    // Slot 3's window ends at offset 3,345 and slot 4's at offset 99, 164
+    // samples or 533 cycles apart. Slot 4 holds transmitter 4, which no
+    // other run uses.
+    slots = '{3, 4};
+    for (int s = 0; s < 12; s++) begin
+      cfg = '{0, 0, 10'd0, 0, 0, 0, 0};
+      if (s == 3) cfg = '{1, 6, 10'd254, 2745, 600, 0, 0};
+      if (s == 4) cfg = '{1, 4, 10'd337, 3, 96, 0, 0};
+      write_slot(s, cfg);
+      table_new[s] = cfg;
+    end
+    table_old = table_new;
+    kf_initialize(1.0 / 64.0, 64.0, 1.0e-6, 16.0, 256.0);
+    plan_frames(0, 0);
+    if (meas_lost_expected == 0) fail("the slot table loses no measurement");
+
+    // Frame 0 from shortly before slot 3's window
+    seed_range(slots, 0, 0);
+    start_frames(1'b1, 0, 1'b0, 11, 0);
+    fork
+      seed_range(slots, 1, 1);
+    join_none
+    jump_within_frame(0, 3 * SLOT_SAMPLES + 2400);
+    wait_records(0, 4);
+    wait_kf_idle();
+    expect_reg(REG_KF_LOSTMEAS, 32'(meas_lost_expected), '1, "KF_LOSTMEAS after frame 0");
+    expect_reg(REG_KF_LOSTMEAS, 32'(meas_lost_expected), '1, "KF_LOSTMEAS read again");
+    check_record_count(2, "frame 0");
+
+    // Frame 1 starts with the round-robin pointer moved on
+    jump_to_frame_end(0);
+    wait_frame_sample(1, 100);
+    jump_within_frame(1, 3 * SLOT_SAMPLES + 2400);
+    plan_frames(1, 1);
+    wait_records(1, 4);
+    columns = '{0, 1, 2, 3, 4, 5, 6, 7};
+    foreach (slots[n]) for (int a = 0; a < 4; a++) columns.push_back(8 + 12 * a + table_new[slots[n]].tx);
+    kf_compare_all(columns, "lostmeas");
+    if (meas_overwritten != meas_lost_expected)
+      fail($sformatf("%0d measurements on the stream were planned as lost, expected %0d", meas_overwritten,
+                     meas_lost_expected));
+    expect_reg(REG_KF_LOSTMEAS, 32'(meas_lost_expected), '1, "KF_LOSTMEAS after frame 1");
+    check_counters(1);
+    check_record_count(4, "lostmeas");
+    if (state_record_total != 2) fail($sformatf("%0d filter state records in two frames", state_record_total));
+    if (chain_checks != 8) fail($sformatf("%0d loop results checked, expected 8", chain_checks));
+    finish_run();
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
@@ -2697,6 +2885,7 @@ module bb_top_tb;
       "phase":       run_phase();
       "stall":       run_stall();
       "status_race": run_status_race();
+      "lostmeas":    run_lostmeas();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
