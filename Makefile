@@ -18,6 +18,11 @@ NUM_CORES ?= 4
 # repeats them exactly.
 channel_CORES := 6
 top_CORES     := 8
+
+# Setup margin of synthesis (ns), which times no wires. The channel's
+# extracted layouts read up to 0.70 ns worse than its synthesized netlist
+# (design specification, section 10.7).
+SYNTH_SETUP_MARGIN := 0.8
 BUILD     := $(abspath build)
 ROOT      := $(abspath .)
 
@@ -57,6 +62,7 @@ $(1)_DIR      := $(BUILD)/$(2)
 $(1)_CONFIG   := $(ROOT)/flow/$(2)/config.mk
 $(1)_SYNTH    := $(BUILD)/$(2)/synth/$(2).v
 $(1)_FLOW_SDC := $(BUILD)/$(2)/synth/$(2).flow.sdc
+$(1)_SYNTH_SDC := $(BUILD)/$(2)/synth/$(2).synth.sdc
 $(1)_RESULTS  := $(BUILD)/$(2)/results/ihp-sg13g2/$(2)/base
 $(1)_SLOW     := $$(call corner_libs,slow_1p08V_125C,$$($(1)_MACROS)) $$($(1)_EXTRA_LIBS)
 $(1)_FAST     := $$(call corner_libs,fast_1p32V_m40C,$$($(1)_MACROS)) $$($(1)_EXTRA_FAST_LIBS)
@@ -70,7 +76,7 @@ $(1)_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 .PHONY: synth-$(1)
 synth-$(1): $$($(1)_SYNTH)
 
-$$($(1)_SYNTH): $$($(1)_SOURCES) constraints/$(2).func.sdc $(SYNTH_SCRIPT) $(PLATFORM_LIST) $$($(1)_EXTRA_LIBS)
+$$($(1)_SYNTH): $$($(1)_SOURCES) $$($(1)_SYNTH_SDC) $(SYNTH_SCRIPT) $(PLATFORM_LIST) $$($(1)_EXTRA_LIBS)
 	@if [ -z "$$($(1)_SOURCES)" ]; then echo "synth-$(1): designs/$(2).json lists no sources"; exit 1; fi
 	mkdir -p $$(dir $$@)
 	DESIGN_NAME=$(2) \
@@ -78,7 +84,7 @@ $$($(1)_SYNTH): $$($(1)_SOURCES) constraints/$(2).func.sdc $(SYNTH_SCRIPT) $(PLA
 	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	SYNTH_NETLIST=$$@ \
 	SYNTH_REPORTS_DIR=$$($(1)_DIR)/synth \
-	SYNTH_SDC=$(ROOT)/constraints/$(2).func.sdc \
+	SYNTH_SDC=$$($(1)_SYNTH_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIB_FILES="$$($(1)_SLOW)" \
@@ -88,6 +94,15 @@ $$($(1)_SYNTH): $$($(1)_SOURCES) constraints/$(2).func.sdc $(SYNTH_SCRIPT) $(PLA
 	ADDITIONAL_LEFS="$$(filter-out $(PLATFORM_DIR)/lef/sg13g2_%,$$($(1)_LEFS))" \
 	NUM_CORES=$(NUM_CORES) \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) 2>&1 | tee $$($(1)_DIR)/synth/synth.log
+
+# Synthesis closes with the synthesis setup margin. The constraints are
+# copied in whole, since synthesis sources files from one folder only. The
+# file is rewritten only when its content changes.
+.PHONY: synth-sdc-$(1)
+$$($(1)_SYNTH_SDC): synth-sdc-$(1)
+	mkdir -p $$(dir $$@)
+	{ echo 'set synthesis_setup_margin $(SYNTH_SETUP_MARGIN)'; cat constraints/$(2).func.sdc; } > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 # Place and route times scan paths too, so scan_en stays free there.
 $$($(1)_FLOW_SDC): constraints/$(2).func.sdc
@@ -140,7 +155,7 @@ $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 
 # Setup repair on the legal placement, so that the placed figures and the
 # clock tree start from repaired paths. Hold waits for the tree.
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb flow/common/place_repair.tcl
 	$$(ORFS_$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
 	$$(ORFS_$(1)) do-3_6_place_repair_timing
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb

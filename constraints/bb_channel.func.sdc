@@ -12,6 +12,13 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold  0.050 [get_clocks clk]
 
+# Synthesis times no wires, so it closes against a clock tightened by the
+# synthesis setup margin that the Makefile sets (design specification,
+# section 10.7).
+if {[info exists ::synthesis_setup_margin]} {
+    set_clock_uncertainty -setup [expr {0.225 + $::synthesis_setup_margin}] [get_clocks clk]
+}
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -21,6 +21,13 @@ create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
+# Synthesis times no wires, so it closes against clocks tightened by the
+# synthesis setup margin that the Makefile sets (design specification,
+# section 10.7).
+if {[info exists ::synthesis_setup_margin]} {
+    set_clock_uncertainty -setup [expr {0.225 + $::synthesis_setup_margin}] [all_clocks]
+}
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

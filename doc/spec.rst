@@ -1094,23 +1094,34 @@ the function-mode constraints that sign-off reads, so the 5% derates, the
 stages differ in their parasitics, their clocks and the margin that the flow
 holds, as listed below.
 
-================== ============ ===================== =========== ========================= ==================
-Stage              Database     Parasitics            Clocks      Setup repair              Margin (ns)
-================== ============ ===================== =========== ========================= ==================
-Synthesis          1_synth      none                  ideal       to the constraint period  0
-Floorplan          2_floorplan  none                  ideal       none                      0
-Global placement   3_3_place_gp placement estimate    ideal       none                      0
-Detailed placement 3_place      placement estimate    ideal       after legalization        0
-Clock tree         4_cts        placement estimate    propagated  behind the tree           SETUP_SLACK_MARGIN
-Global route       5_1_grt      global-route estimate propagated  on the global routes      SETUP_SLACK_MARGIN
-================== ============ ===================== =========== ========================= ==================
+================== ============ ===================== =========== ============================ ===========
+Stage              Database     Parasitics            Clocks      Setup repair                 Margin (ns)
+================== ============ ===================== =========== ============================ ===========
+Synthesis          1_synth      none                  ideal       to the tightened clock       0.80
+Floorplan          2_floorplan  none                  ideal       none (synthesis netlist)     0.80
+Global placement   3_3_place_gp placement estimate    ideal       none                         0
+Detailed placement 3_place      placement estimate    ideal       after legalization           0.70
+Clock tree         4_cts        placement estimate    propagated  behind the tree              0.15
+Global route       5_1_grt      global-route estimate propagated  on the global routes         0.15
+================== ============ ===================== =========== ============================ ===========
 
-The estimates take the platform's layer RC, as the flow's own steps do,
-whereas sign-off extracts the routed layout with maximum RC. Before the
-clock tree the port budgets count from the clock edge, and behind it from
-the mean clock arrival at the registers, as at sign-off. The repair after
-legalization is called without a margin, and SETUP_SLACK_MARGIN is 0.0 ns
-at both levels, so the flow holds no margin at any stage.
+The estimates take the layer RC fitted to OpenRCX extraction of the routed
+channel (``flow/common/layer_rc.tcl``), which the flow's own steps read as
+well, whereas sign-off extracts the routed layout with maximum RC. Before
+the clock tree the port budgets count from the clock edge, and behind it
+from the mean clock arrival at the registers, as at sign-off.
+
+Synthesis closes against a clock whose setup uncertainty is raised by its
+margin (SYNTH_SETUP_MARGIN in the Makefile), because it times no wires, and
+the floorplan keeps its netlist. Global placement repairs no setup and
+holds no margin, and its drift has been positive in every run, since the
+repairs that follow it recover more than the wires cost. The repair after
+legalization times ideal clocks, while behind the tree the skew between
+clk and axi_clk costs the top's crossing paths up to 0.62 ns, so it keeps
+0.70 ns (PLACE_SETUP_MARGIN). The repairs behind the tree and after
+global route keep 0.15 ns (SETUP_SLACK_MARGIN). These values were chosen
+from the drifts of the trial layouts in the margin run record, with some
+room above the largest.
 
 The stage slack is the worst setup slack over the setup checks at
 registers, SRAMs and channel instances, which is the set of sign-off's setup

@@ -19,13 +19,15 @@ margin_placed    := 3_place      placement      ideal
 margin_cts       := 4_cts        placement      propagated
 margin_grt       := 5_1_grt      global_routing propagated
 
-# Setup margin that the flow holds at each stage (ns). Synthesis works to
-# the constraint period itself, the floorplan and global placement repair no
-# setup, and the stock repair after detailed placement is called without a
-# margin, so these hold none. The repairs behind the clock tree and after
-# global route take the level's SETUP_SLACK_MARGIN.
-margin_setting = $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $(ROOT)/flow/$(1)/config.mk)
-margin_held    = synth=0 floorplan=0 global=0 placed=0 cts=$(call margin_setting,$(1)) grt=$(call margin_setting,$(1))
+# Setup margin that the flow holds at each stage (ns). Synthesis closes
+# against a clock tightened by SYNTH_SETUP_MARGIN, and the floorplan keeps
+# its netlist. Global placement repairs no setup, so it holds none. The
+# repairs after legalization, behind the clock tree and after global route
+# take the level's SETUP_SLACK_MARGIN.
+margin_setting = $(shell sed -n 's/^export $(2) *= *//p' $(ROOT)/flow/$(1)/config.mk)
+margin_held    = synth=$(SYNTH_SETUP_MARGIN) floorplan=$(SYNTH_SETUP_MARGIN) global=0 \
+                 placed=$(call margin_setting,$(1),PLACE_SETUP_MARGIN) \
+                 cts=$(call margin_setting,$(1),SETUP_SLACK_MARGIN) grt=$(call margin_setting,$(1),SETUP_SLACK_MARGIN)
 
 # Sign-off inputs that must be the files read here, so that the stage
 # databases belong to the layout that sign-off judged
@@ -45,7 +47,10 @@ margin_bb_top_INPUTS     = build/bb_top/final/bb_top.def=$(top_FINAL)/bb_top.def
 # margin_env SHORT DESIGN STAGE DATABASE PARASITICS CLOCKS OUT
 margin_env = MARGIN_STAGE=$(3) MARGIN_DB=$(4) MARGIN_PARASITICS=$(5) MARGIN_CLOCKS=$(6) MARGIN_OUT=$(7) \
     MARGIN_LIBS="$($(1)_SLOW)" MARGIN_SDC=$(ROOT)/constraints/$(2).func.sdc \
-    MARGIN_RC=$(PLATFORM_DIR)/setRC.tcl NUM_CORES=$(MARGIN_THREADS)
+    MARGIN_RC=$(call margin_rc,$(2)) NUM_CORES=$(MARGIN_THREADS)
+
+# The stages estimate with the layer RC that the level's settings name.
+margin_rc = $(if $(shell grep -l '^export LAYER_PARASITICS_FILE' $(ROOT)/flow/$(1)/config.mk),$(ROOT)/flow/common/layer_rc.tcl,$(PLATFORM_DIR)/setRC.tcl)
 
 # margin_session SHORT DESIGN STAGE
 define margin_session

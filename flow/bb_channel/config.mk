@@ -34,6 +34,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(COMMON_FLOW)/fastroute.tcl
 
+# Estimates take the layer RC fitted to extraction of the routed channel.
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
+
 export POST_FLOORPLAN_TCL   = $(CHANNEL_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(CHANNEL_FLOW)/pins.tcl
 export MACRO_HALO_UM        = 40
@@ -67,7 +70,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(COMMON_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/port_diodes.tcl
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.15
+
+# The repair after legalization times ideal clocks, before the tree's
+# skew, so it keeps a wider margin (design specification, section 10.7).
+export PLACE_SETUP_MARGIN = 0.7
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -68,6 +68,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(COMMON_FLOW_DIR)/fastroute.tcl
 
+# Estimates take the layer RC fitted to extraction of the routed channel.
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/layer_rc.tcl
+
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(PLATFORM_DIR)/tapcell.tcl
@@ -104,7 +107,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(COMMON_FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/channel_antennas.tcl
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.15
+
+# The repair after legalization times ideal clocks, and the tree's skew
+# across clocks costs up to 0.62 ns later, so it keeps a wider margin.
+export PLACE_SETUP_MARGIN = 0.7
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 
 # ---------------------------------------------------------------------------
 # Reports
