@@ -51,6 +51,20 @@ design_files = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(*json
 SETTING_NAMES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO CORE_MARGIN DIE_AREA CORE_AREA
 
 # ===========================================================================
+# Router settings
+# ===========================================================================
+# The stages depend on the router and the settings that it takes from
+# tools/tools.mk, not on the rest of that file. The stamp is rewritten only
+# when they change.
+PNR_SETTINGS := $(BUILD)/pnr_settings.txt
+
+.PHONY: pnr-settings
+$(PNR_SETTINGS): pnr-settings
+	mkdir -p $(dir $@)
+	echo '$(PNR_EXE) $(PNR_FLOW_VARS)' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# ===========================================================================
 # Levels
 # ===========================================================================
 # level_flow SHORT DESIGN
@@ -126,7 +140,7 @@ ORFS_$(1) = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     LEVEL_FLOW_SDC=$$($(1)_FLOW_SDC) \
     $(PNR_FLOW_VARS)
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH) $$($(1)_FLOW_SDC) $$($(1)_CONFIG) $$($(1)_OUTLINE) tools/tools.mk
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH) $$($(1)_FLOW_SDC) $$($(1)_CONFIG) $$($(1)_OUTLINE) $(PNR_SETTINGS)
 	$$(ORFS_$(1)) do-yosys do-1_synth
 
 $$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN_HOOKS)
@@ -307,12 +321,14 @@ $(channel_OUTLINE): $(BUILD)/bb_channel/synth/bb_channel.v flow/common/size_outl
 	    --least-width 864.48 --least-height 622.0 --margin 17.5 --out $@
 
 $(eval $(call level_flow,channel,bb_channel))
-# The synthesized netlist is proved equal to the RTL in CI. The placed
-# netlist's proof ends inconclusive (a control hazard at u_code_gen.g1[8],
-# cause not traced), so it stays among the own checks as an open miss.
-# Sign-off's own checks prove the final netlist.
+
+# The channel's synthesized, placed and final netlists are each proved
+# equal to the RTL. The stitched netlists name their scan outputs, which
+# are compared in a job of their own.
 $(eval $(call equivalence_check,channel,bb_channel,'clk',synth,$(channel_SYNTH)))
-$(eval $(call equivalence_check,channel,bb_channel,'clk',placed,$(channel_DIR)/bb_channel.placed.def))
+$(eval $(call equivalence_check,channel,bb_channel,'clk',placed,$(channel_DIR)/bb_channel.placed.def,scan_out))
+$(eval $(call equivalence_check,channel,bb_channel,'clk',final,$(channel_FINAL)/bb_channel.def,scan_out))
+$(eval $(call equivalence_selftest,channel,bb_channel,'clk',$(channel_DIR)/bb_channel.placed.def,scan_out,u_code_gen.g1[))
 
 # ===========================================================================
 # bb_top
@@ -340,6 +356,9 @@ top_GDS_INPUTS        := $(channel_FINAL)/bb_channel.def
 top_CHECK_STAGES      := placed
 
 $(eval $(call level_flow,top,bb_top))
+
+TOP_EQUIV_CLOCKS := 'clk', 'axi_clk', 'adc_clk'
+$(eval $(call equivalence_check,top,bb_top,$(TOP_EQUIV_CLOCKS),synth,$(top_SYNTH)))
 
 $(CHANNEL_VIEWS)/bb_channel_slow.lib $(CHANNEL_VIEWS)/bb_channel_fast.lib $(CHANNEL_VIEWS)/bb_channel_typ.lib \
 $(CHANNEL_VIEWS)/bb_channel.lef: | $(channel_RESULTS)/6_final.odb
@@ -377,11 +396,13 @@ check-floorplan-selftest: $(PLATFORM_LIST)
 ci: ci-signoff ci-flow early-top-synth ci-checks
 
 ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
-         equivalence-channel-synth early-channel gds
+         equivalence-channel-synth equivalence-channel-placed equivalence-channel-final equivalence-selftest \
+         early-channel gds
 
 # Own checks that need no sign-off run
 .PHONY: ci-checks
-ci-checks: coverage-channel coverage-top coverage-selftest phys-selftest scan-flush scan-flush-selftest reset-x
+ci-checks: coverage-channel coverage-top coverage-selftest phys-selftest scan-flush scan-flush-selftest reset-x \
+           antenna-strict-selftest
 
 # Sources only: lock, design file and bench of each level
 ci-signoff: ci-signoff-channel ci-signoff-top
@@ -447,6 +468,8 @@ signoff: gds abstract-channel
 -include mk/*.mk
 
 OWN_CHECKS := scan-flush scan-flush-selftest reset-x flat-timing flat-timing-selftest phys phys-selftest margin \
-              coverage-channel coverage-top coverage-selftest rc-corr equivalence-channel-placed
+              coverage-channel coverage-top coverage-selftest rc-corr antenna-strict \
+              equivalence-channel-synth equivalence-channel-placed equivalence-channel-final \
+              equivalence-selftest equivalence-top-synth
 
 own-checks: $(OWN_CHECKS)
