@@ -71,10 +71,15 @@ endef
 #   control_rule off    with several clocks no relation is found under the rule, so crossings and glitches go unchecked
 EQUIV_KEYS_bb_top := 'golden_x: dont_care' 'control_rule: off'
 
+# Two-input gates that the self-test may turn into their opposite
+EQUIV_SWAPS := sg13g2_and2=sg13g2_or2 sg13g2_or2=sg13g2_and2 sg13g2_nand2=sg13g2_nor2 \
+               sg13g2_nor2=sg13g2_nand2 sg13g2_xor2=sg13g2_xnor2 sg13g2_xnor2=sg13g2_xor2
+
 # $(call equivalence_selftest,SHORT,DESIGN,CLOCKS,NETLIST,SCAN_OUTPUTS,REGISTERS)
-# defines equivalence-selftest. The AND gate nearest to the D pins of
-# REGISTERS becomes an OR in a copy of NETLIST, and the target passes only
-# when the main job of equivalence_check reports that difference (exit 1).
+# defines equivalence-selftest. The two-input gate of EQUIV_SWAPS nearest
+# to the D pins of REGISTERS becomes its opposite in a copy of NETLIST, and
+# the target passes only when the main job of equivalence_check reports
+# that difference (exit 1).
 define equivalence_selftest
 $(1)_SELFTEST_EQUIV  := $$(or $$(realpath $(EQUIV_ROOT)),$(EQUIV_ROOT))/$(2)/equivalence_selftest
 $(1)_SELFTEST_CLOCKS := $(3)
@@ -84,7 +89,7 @@ equivalence-selftest: $(4) $$($(1)_SYNTH)
 	rm -rf $$($(1)_SELFTEST_EQUIV)
 	mkdir -p $$($(1)_SELFTEST_EQUIV)
 	python3 -B $(ROOT)/scripts/equivalence/netlist_copy.py --netlist $$(patsubst %.def,%.v,$(4)) --out $$($(1)_SELFTEST_EQUIV)/bad.v \
-	    --swap sg13g2_and2=sg13g2_or2 --near '$(6)' | tee $$($(1)_SELFTEST_EQUIV)/mutate.log
+	    $(addprefix --swap ,$(EQUIV_SWAPS)) --near '$(6)' | tee $$($(1)_SELFTEST_EQUIV)/mutate.log
 	$$(call equivalence_job,$$($(1)_SELFTEST_EQUIV)/run,$(2),$$($(1)_SLOW),$$($(1)_SOURCES),$$($(1)_SELFTEST_CLOCKS),$$($(1)_SELFTEST_EQUIV)/bad.v,$$($(1)_DIR)/synth/stages,$(5))
 	cd $$($(1)_SELFTEST_EQUIV)/run && { $(EQUIV_EXE) --config job.yaml; echo $$$$? > status; }
 	test "$$$$(cat $$($(1)_SELFTEST_EQUIV)/run/status)" = 1 || { echo "equivalence check did not refute the bad netlist"; exit 1; }
