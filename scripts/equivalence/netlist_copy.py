@@ -60,7 +60,7 @@ def read_instances(text):
     return instances
 
 
-def nearest_cell(instances, register_prefix, cell_prefix):
+def nearest_cell(instances, register_prefix, cell_prefixes):
     """Breadth-first search back from the D pins of the named registers."""
     drivers = {}
     for name, (cell, pins, _) in instances.items():
@@ -82,17 +82,18 @@ def nearest_cell(instances, register_prefix, cell_prefix):
         cell, pins, _ = instances[driver]
         if re.match(r"sg13g2_s?df", cell):
             continue
-        if re.fullmatch(re.escape(cell_prefix) + r"_\d+", cell):
-            return driver
+        for prefix in cell_prefixes:
+            if re.fullmatch(re.escape(prefix) + r"_\d+", cell):
+                return driver, prefix
         queue.extend(net for pin, net in sorted(pins.items()) if pin not in OUTPUT_PINS)
-    fail(f"no {cell_prefix} cell feeds {register_prefix}")
+    fail(f"no cell of {', '.join(cell_prefixes)} feeds {register_prefix}")
 
 
-def swap_cell(text, register_prefix, old_prefix, new_prefix):
+def swap_cell(text, register_prefix, swaps):
     instances = read_instances(text)
-    name = nearest_cell(instances, register_prefix, old_prefix)
+    name, old_prefix = nearest_cell(instances, register_prefix, list(swaps))
     cell, _, offset = instances[name]
-    new_cell = new_prefix + cell[len(old_prefix):]
+    new_cell = swaps[old_prefix] + cell[len(old_prefix):]
     print(f"netlist_copy: {name} {cell} -> {new_cell}")
     return text[:offset] + new_cell + text[offset + len(cell):]
 
@@ -105,8 +106,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--drop-output", action="append", default=[], metavar="PORT")
-    parser.add_argument("--swap", metavar="OLD=NEW",
-                        help="cell name prefixes without drive strength, e.g. sg13g2_and2=sg13g2_or2")
+    parser.add_argument("--swap", action="append", default=[], metavar="OLD=NEW",
+                        help="cell name prefixes without drive strength, e.g. sg13g2_and2=sg13g2_or2; "
+                             "the nearest cell of any pair given is swapped")
     parser.add_argument("--near", metavar="REGISTER", help="name prefix of the registers whose logic is changed")
     arguments = parser.parse_args()
 
@@ -117,10 +119,10 @@ def main():
         text = drop_output(text, port)
 
     if arguments.swap:
-        if not arguments.near or "=" not in arguments.swap:
+        if not arguments.near or not all("=" in pair for pair in arguments.swap):
             fail("--swap takes OLD=NEW and needs --near")
-        old_prefix, new_prefix = arguments.swap.split("=", 1)
-        text = swap_cell(text, arguments.near, old_prefix, new_prefix)
+        swaps = dict(pair.split("=", 1) for pair in arguments.swap)
+        text = swap_cell(text, arguments.near, swaps)
 
     with open(arguments.out, "w") as handle:
         handle.write(text)
