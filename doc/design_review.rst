@@ -23,7 +23,7 @@ Each finding is listed below with its failing case, its severity, the fix and
 the bench run or flow run that covers it. The last column is kept up to date
 as the covering tests and runs land. The bench runs named here pass on the
 RTL, and the scan shift simulation (R4) and sign-off timing (R12) pass on
-the final layouts of runs ch-12 and top-09. R7's fix did not hold at the
+the final layouts of runs ch-13 and top-10. R7's fix did not hold at the
 first global route of bb_top and was replaced (section 3). Until the top
 bench converted its FP32 stimulus by rounding to nearest even, the
 simulator's conversion returned the low 32 bits of a double, so the earlier
@@ -75,15 +75,14 @@ R6   A fixed frame of 40,920 samples against a  serious   A signed frame adjustm
      window loaded its state a quarter chip
      off.
 
-R7   The column's north half, 745 um above the  serious   A height budget puts the four covariance     top-09 global route (6
+R7   The column's north half, 745 um above the  serious   A height budget puts the four covariance     top-10 global route (25
      centre line, had to hold five stacked                banks in a 720 um north strip as two facing  tracks over the adjusted
-     256x64 macros (594 um), two register bands           pairs, the hub at the centre line, the FMA   capacity, each edge with
-     (about 160 um) and the FMA (about 170 um),           below it and u_kfstate in the south half     free tracks), clean
-     924 um in all.                                       (design specification, section 10.4).        detailed route, floorplan
-                                                                                                       check
+     256x64 macros (594 um), two register bands           pairs, the hub at the centre line, the FMA   capacity), clean detailed
+     (about 160 um) and the FMA (about 170 um),           below it and u_kfstate in the south half     route, floorplan check
+     924 um in all.                                       (design specification, section 10.4).
 
 R8   A 1,040 x 730 um channel lost 346,600 um2  serious   The channel grows to 1,170 x 810 um and the  the project's utilization
-     to three macro rows with halos, which left           block to 3,250 x 1,650 um, refined from the  script (53.0%, run ch-12)
+     to three macro rows with halos, which left           block to 3,250 x 1,650 um, refined from the  script (53.0%, run ch-13)
      13.7 um2 a cell at 53% (11.7 with the core           first synthesis (design specification,
      margin) against about 17.6 um2 needed.               section 10.2).
 
@@ -105,7 +104,7 @@ R11  With a five-stage FMA and four interleaved minor     The FMA keeps four sta
 
 R12  The plan gave 0.85 ns of hold for the SRAM minor     Both figures are stated, and hold repair on  sign-off hold at the slow
      inputs, but the data inputs need 1.05 ns             SRAM inputs is planned from the first run    and fast corners, runs
-     at the slow corner.                                  (design specification, section 8.2).         ch-12 and top-09
+     at the slow corner.                                  (design specification, section 8.2).         ch-13 and top-10
 
 S1   The phases of one frame are taken up to    serious   Each loop refers the phase that it sends to  channel workload, top
      0.92 ms apart. At a residual carrier of 1            the frame's first sample, with its carrier   adjust
@@ -160,10 +159,10 @@ F1   With the code rate in 16.16 chips per      serious   The code rate is held 
      loop lost the code in the second frame
      and left the 16-tap window by the fourth.
 
-F2   At 1,200 um the column still left 320      serious   Placement blockages keep cells out of the    top-09 global route: 6
+F2   At 1,200 um the column still left 320      serious   Placement blockages keep cells out of the    top-10 global route: 25
      tracks of global-route overflow below                corridors beside the covariance strip and    tracks over the adjusted
-     u_cov0, because hub and Kalman logic was             the rows north of it, so that only the       capacity, each edge with
-     placed in the corridors and north of the             register bands hold cells there (run         free tracks
+     u_cov0, because hub and Kalman logic was             the rows north of it, so that only the       capacity, clean detailed
+     placed in the corridors and north of the             register bands hold cells there (run         route
      strip.                                               records, top-04).
 
 F3   4 x 16,634 + 20,978 = 87,514 synthesized   minor     The measured sizes stand in the design       section 13 of the design

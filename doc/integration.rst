@@ -35,9 +35,9 @@ specification.
 2 Outline and pins
 ==================
 
-The block is 3,741.12 x 1,818.18 um, long side south (design
+The block is 3,747.84 x 1,818.18 um, long side south (design
 specification, section 10.6). All pins lie within the 1,200 um span of the
-top's column, x = 1,270.56 to 2,470.56 um from the block's west edge, as
+top's column, x = 1,273.92 to 2,473.92 um from the block's west edge, as
 listed below.
 
 ====== ========================================================================
@@ -183,7 +183,7 @@ delivered with the views once the chains are stitched.
 
 The channel, bb_channel, is hardened once and placed four times inside
 bb_top, as u_ch0 to u_ch3 with antenna n on u_ch<n>. Its outline is
-1,270.56 x 888.30 um, with its pins on the east edge at the north end, on Metal3,
+1,273.92 x 888.30 um, with its pins on the east edge at the north end, on Metal3,
 and its supply pins on TopMetal1. Make builds its LEF and its Liberty at the
 slow, typical and fast corners from its routed layout, and the top is
 implemented against those views. The four places use the orientations R0

@@ -1024,52 +1024,53 @@ resets, scan_en, scan_mode and the 44 scan ports, 50 pins in five groups, take
 10.6 Outline at RTL freeze
 --------------------------
 
-The outline below is derived from the netlists of the frozen RTL and is the
-one that the final layouts of both levels use.
+The outline below is derived from the netlists of the frozen RTL, as
+synthesized with the setup margin of section 10.7, and is the one that the
+final layouts of both levels use.
 
 The channel is sized from its measured standard-cell area. Synthesis gives
-15,898 cells without the buffers that the floorplan removes, which take
-372,984 um2 with every flip-flop counted as the scan flip-flop that replaces
-it. At a starting utilization of 53% they need 703,743 um2 of free core.
+15,983 cells without the buffers that the floorplan removes, which take
+374,432 um2 with every flip-flop counted as the scan flip-flop that replaces
+it. At a starting utilization of 53% they need 706,475 um2 of free core.
 The three SRAMs and their 40 um halos block 346,602 um2 whatever the core's
-size (section 10.2), so the core needs about 1,050,345 um2. Kept at the
+size (section 10.2), so the core needs about 1,053,077 um2. Kept at the
 planned core shape of 1.46:1 and snapped to whole sites and rows, the core
-is 1,235.04 x 850.50 um, with 17.5 um margins on every side. The channel is
-therefore 1,270.56 x 888.30 um, and its free core of 703,800 um2 gives a
+is 1,238.40 x 850.50 um, with 17.5 um margins on every side. The channel is
+therefore 1,273.92 x 888.30 um, and its free core of 706,657 um2 gives a
 starting utilization of 53.0%.
 
 The column takes the core's full height, which the two stacked channels
 and the plain channel between them set: 2 x 888.30 + 30 = 1,806.6 um,
 rounded down to 477 rows of 3.78 um (1,803.06 um). Its width is set by
-routing rather than by area. The top's 19,855 cells without buffers take
-437,174 um2 and would need about 824,900 um2 of free core at 53%. Global
+routing rather than by area. The top's 20,044 cells without buffers take
+439,880 um2 and would need about 830,000 um2 of free core at 53%. Global
 routing, however, needs corridors beside the 784.48 um wide SRAMs for the
 1,441 nets between the covariance bands and the Kalman datapath, and a
 column of 1,200 um leaves corridors of 207.8 um on each side (section
 10.4 and the run records top-01 and top-02). The column's free core is
-1,123,131 um2, so the top starts at 38.9%.
+1,123,131 um2, so the top starts at 39.2%.
 
 The die follows as listed below.
 
 ====================== ======================== ================================
 Item                   Plan                     At RTL freeze
 ====================== ======================== ================================
-Channel outline        about 1,170 x 810 um     1,270.56 x 888.30 um
+Channel outline        about 1,170 x 810 um     1,273.92 x 888.30 um
 Channel starting util  53%                      53.0%
 Column width           about 900 um             1,200 um
 Core height            about 1,650 um           1,803.06 um
-Die outline            about 3,250 x 1,650 um   3,741.12 x 1,818.18 um
+Die outline            about 3,250 x 1,650 um   3,747.84 x 1,818.18 um
 Die aspect             about 2:1, long side     2.06:1, long side south
                        south
-Die area               about 5.4 mm2            6.802 mm2
+Die area               about 5.4 mm2            6.814 mm2
 Plain channel          at most 30 um            26.46 um
 Top SRAM keep-outs     40 um                    40 um on backs and ends,
                                                 10 um on pin edges
 ====================== ======================== ================================
 
-The die is 2 x 1,270.56 + 1,200 = 3,741.12 um wide and 1,803.06 + 2 x 7.56
+The die is 2 x 1,273.92 + 1,200 = 3,747.84 um wide and 1,803.06 + 2 x 7.56
 = 1,818.18 um high, with two free rows at the north and south edges, so its
-area is 6.802 mm2. The plain channel between the two channels of each side
+area is 6.814 mm2. The plain channel between the two channels of each side
 is 1,803.06 - 2 x 888.30 = 26.46 um.
 
 The column was widened after the first placed top could not be globally
@@ -1204,23 +1205,24 @@ chain and a change of the interface.
 
 The planned sizes and the counts of the frozen RTL's syntheses are listed
 below. Cells are those of the synthesized netlist before scan insertion,
-with the SRAMs, clock gates and tie cells, at TAPS = 16 (runs ch-12 and
-top-09 of the run records). The counts without buffers are given in
+with the SRAMs, clock gates and tie cells, at TAPS = 16, synthesized with
+the setup margin of section 10.7 (runs ch-13 and top-10 of the run
+records). The counts without buffers are given in
 parentheses.
 
 =================== ============= =========== ============ ================= ================
 Level               Planned, each Instances   Planned, all Measured, each    Measured, all
 =================== ============= =========== ============ ================= ================
-bb_channel          16,000        4           64,000       16,717 (15,898)   66,868
-bb_top, own logic   13,000        1           13,000       21,057 (19,855)   21,057
-Block                                         77,000                         87,925
+bb_channel          16,000        4           64,000       16,695 (15,983)   66,780
+bb_top, own logic   13,000        1           13,000       21,113 (20,044)   21,113
+Block                                         77,000                         87,893
 =================== ============= =========== ============ ================= ================
 
 The channel came to 19,407 cells at TAPS = 24 and 16,608 at TAPS = 16, so
 TAPS is set to 16, the accepted value nearest the planned 16,000 (each tap
 costs about 350 cells: two 20-bit accumulators with their clear gating and
 the tap read-out). The finer code loop of section 5.3 added 26 more. The
-top's own logic is 8,057 cells (62%) over its
+top's own logic is 8,113 cells (62%) over its
 estimate. Most of the excess is the Kalman engine at about 11,800 cells, of
 which the FP32 multiply-add takes 5,400 (radix-4 Booth multiplier, 74-bit
 alignment window, four pipeline stages with 441 flip-flops), against the 5,000
@@ -1228,8 +1230,8 @@ to 6,000 allowed for the whole engine. The slot table's shadow and active
 copies with their multiplexers take about 3,700. No function was cut or
 padded to meet the estimates, and the block comes to 14% over the 77,000
 cells of the plan. After placement, the clock trees, hold repair and the
-diodes, a channel holds 21,954 cells and the top 28,487 of its own, 116,303
-placed cells in all (runs ch-12 and top-09).
+diodes, a channel holds 22,022 cells and the top 28,590 of its own, 116,678
+placed cells in all (runs ch-13 and top-10).
 
 The correlator taps move the channel's size most. TAPS is planned at 24, and
 16 to 32 (even) are accepted, and 16 is built. The code window follows TAPS at

@@ -95,9 +95,11 @@ routing, fill and GDS, and the sign-off command then runs in full on the
 result. The figures below are sign-off's, after extraction: setup at the
 slow corner with max RC, hold at the slow and fast corners, both in function
 mode. Overflow is the global route's final excess over the capacity that
-the layer adjustments leave (every such edge still has free tracks), DRC is
-the count of the kit's deck and the router's checker together, and area is
-the die's.
+the layer adjustments leave (up to top-09 every such edge still had free
+tracks, and in top-10 four edges are short of tracks), DRC is the count of
+the kit's deck and the router's checker together, and area is the die's.
+The trials ch-A to top-B ran sign-off's slack check alone, and n/r marks
+figures that were not recorded.
 
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 Run      Stage reached     WNS ns  TNS ns  Hold ns slow/fast  Overflow DRC     Area um2     Verdict
@@ -110,6 +112,12 @@ ch-11    GDS, sign-off     +0.333  0.000   +0.302 / +0.100    n/r      0       1
 top-08   GDS, sign-off     met     0.000   met / met          n/r      not run 6,800,208    stopped
 ch-12    GDS, sign-off     +0.195  0.000   +0.322 / +0.095    94       0       1,128,638    PASS
 top-09   GDS, sign-off     +0.686  0.000   +0.256 / +0.094    284      0       6,802,030    PASS
+ch-A     GDS, slack        +0.766  0.000   +0.252 / +0.082    n/r      not run 1,128,638    slack only
+top-A    GDS, slack        +0.270  0.000   +0.227 / +0.037    n/r      not run 6,802,030    slack only
+ch-B     GDS, slack        +0.581  0.000   +0.352 / +0.110    n/r      not run n/r          slack only
+top-B    GDS, slack        +0.348  0.000   +0.364 / +0.119    n/r      not run n/r          slack only
+ch-13    GDS, sign-off     +0.609  0.000   +0.224 / +0.088    31       0       1,131,623    PASS
+top-10   GDS, sign-off     +0.755  0.000   +0.370 / +0.115    25       0       6,814,256    PASS
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 
 The changes from one run to the next were:
@@ -135,6 +143,20 @@ The changes from one run to the next were:
   its word until the transfer is seen and a KF_STATUS read clears only the
   flags that it returns. The channel's outline grows by one site to
   1,270.56 um.
+- ch-A, top-A: trials in which the flow's estimates take the layer RC
+  fitted to extraction, with no setup margin. Only sign-off's slack check
+  ran. The channel gained 0.57 ns of setup, and the top lost 0.42 ns on an
+  AXI crossing path behind the tree and 0.06 ns of hold at the fast corner.
+- ch-B, top-B: trials with the fitted layer RC, synthesis against a clock
+  tightened by 0.5 ns and a setup margin of 0.15 ns in every repair. Only
+  sign-off's slack check ran.
+- ch-13, top-10: the fitted layer RC, and the stage margins of the design
+  specification, section 10.7: synthesis against a clock tightened by
+  0.8 ns, 0.7 ns after legalization and 0.15 ns behind the tree and after
+  global route (margin record). The netlists change with the synthesis
+  margin, and the channel's outline grows by seven sites to 1,273.92 um.
+  The layouts equal those of a third trial that was checked for slack
+  only.
 
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
@@ -149,6 +171,10 @@ the checksums that the sign-off reports of ch-12 and top-09 record, and
 both GDS files equal the signed-off ones once the dates in their library
 and structure headers are cleared. The rebuild of both levels took four
 minutes on 15 cores.
+
+The layouts of ch-13 and top-10 were built again in the same way from a
+clean clone of commit cafc1b7, by the test command, and both final DEF
+files have the checksums of the signed-off ones.
 
 3 Records
 =========
@@ -170,9 +196,10 @@ The runs that decided something have their own record:
 - ``top-07-signoff-aim.rst``: the repair on extracted parasitics, and the
   routed top's antenna faults at the channel pins.
 - ``margin.rst``: the setup margin of each stage against its drift to
-  extracted slack.
-- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-12
-  and top-09.
+  extracted slack, and the trials ch-A to top-B that set the margins and
+  brought the fitted layer RC into the flow.
+- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-13
+  and top-10.
 
 The project's own checks keep records of their own: ``scan-flush.rst``,
 ``reset-x.rst``, ``flat-timing.rst``, ``phys-checks.rst`` and

@@ -9,18 +9,19 @@ phys-checks: utilization, outline, IR drop and EM
 1 Result
 ========
 
-Both levels pass every physical check on the final layouts of runs ch-12
-and top-09 (``build/bb_channel/final/bb_channel.def`` and
+Both levels pass every physical check on the final layouts of runs ch-13
+and top-10 (``build/bb_channel/final/bb_channel.def`` and
 ``build/bb_top/final/bb_top.def``, routed, with clock tree, stitched chains
-and fill), as they did on those of ch-10 and top-07. ``make phys`` ran both
-levels in about 4 minutes, and ``make phys-selftest`` failed the bad cases
-on all 20 planted faults in 5 seconds. Section 3.4 and the placed figures
+and fill), as they did on those of ch-10 and top-07 and of ch-12 and
+top-09. ``make phys`` ran both levels in about 4 minutes, and ``make
+phys-selftest`` failed the bad cases on all 20 planted faults in 5
+seconds. Section 3.4 and the placed figures
 were measured on the layouts of ch-10 and top-07 only.
 
-The grid analysis of the top closed as follows in top-09::
+The grid analysis of the top closed as follows in top-10::
 
-    ok:   bb_top VDD: worst drop 5.30 mV (0.442%) at FILLER_126_2870/VDD, limit 1.0%
-    ok:   bb_top VSS: worst drop 4.39 mV (0.366%) at FILLER_121_2809/VSS, limit 1.0%
+    ok:   bb_top VDD: worst drop 1.91 mV (0.159%) at FILLER_216_5125/VDD, limit 1.0%
+    ok:   bb_top VSS: worst drop 1.36 mV (0.113%) at _33632_/VSS, limit 1.0%
     bb_top: IR drop and current density within limits
 
 2 Method
@@ -91,29 +92,31 @@ segment on no known shape fails the check if it carries current.
 ---------------------------
 
 The table below gives the utilization and outline figures of the final
-layouts of runs ch-10 and top-07 and of the frozen RTL's runs ch-12 and
-top-09.
+layouts of runs ch-10 and top-07, of the frozen RTL's runs ch-12 and top-09
+and of runs ch-13 and top-10, whose synthesis keeps the setup margin of the
+design specification, section 10.7.
 
-=============================== ==================== ====================
-Figure                          ch-10, top-07        ch-12, top-09
-=============================== ==================== ====================
-Channel starting utilization    53.01%               53.00%
-Channel final utilization       60.63%               60.89%
-Channel free area               703,392 um2          703,800 um2
-Top starting utilization        39.12%               38.92%
-Top final utilization           46.26%               46.13%
-Top free area                   1,123,131 um2        1,123,131 um2
-Die                             3,740.16 x 1,818.18  3,741.12 x 1,818.18
-Aspect                          2.057:1              2.058:1
-Plain channels (west, east)     26.46 um, 26.46 um   26.46 um, 26.46 um
-Column                          1,200.00 um          1,200.00 um
-SRAM corridors, least           207.36 um            207.36 um
-Channel pins, y                 549.78 to 828.66 um  549.78 to 864.78 um
-=============================== ==================== ====================
+=============================== ==================== ==================== ====================
+Figure                          ch-10, top-07        ch-12, top-09        ch-13, top-10
+=============================== ==================== ==================== ====================
+Channel starting utilization    53.01%               53.00%               52.99%
+Channel final utilization       60.63%               60.89%               61.04%
+Channel free area               703,392 um2          703,800 um2          706,657 um2
+Top starting utilization        39.12%               38.92%               39.17%
+Top final utilization           46.26%               46.13%               46.17%
+Top free area                   1,123,131 um2        1,123,131 um2        1,123,131 um2
+Die                             3,740.16 x 1,818.18  3,741.12 x 1,818.18  3,747.84 x 1,818.18
+Aspect                          2.057:1              2.058:1              2.061:1
+Plain channels (west, east)     26.46 um, 26.46 um   26.46 um, 26.46 um   26.46 um, 26.46 um
+Column                          1,200.00 um          1,200.00 um          1,200.00 um
+SRAM corridors, least           207.36 um            207.36 um            207.36 um
+Channel pins, y                 549.78 to 828.66 um  549.78 to 864.78 um  549.78 to 867.30 um
+=============================== ==================== ==================== ====================
 
-The starting figures come from the synthesized netlists. In ch-12 the
-channel's 15,898 synthesized cells without buffers take 372,984 um2, and
-the top's 19,855 take 437,174 um2 after 1,193 buffers are left out. The top
+The starting figures come from the synthesized netlists. In ch-13 the
+channel's 15,980 synthesized cells without buffers and SRAMs take 374,432
+um2, and the top's 20,035 take 439,880 um2 after 1,069 buffers are left
+out. The top
 pins, the channel orientations and the pin groups were as specified in
 both runs.
 
@@ -124,37 +127,42 @@ The table below gives the worst static drop of each level. The top's
 figure includes the drop at the channels' supply pins, which is the part
 of the top that a channel cell sees.
 
-=============================== ============= ============= ==========
-Figure                          ch-10, top-07 ch-12, top-09 Limit
-=============================== ============= ============= ==========
-Channel power                   49.0 mW       39.2 mW
-Channel VDD drop                0.113%        0.085%        2.0%
-Channel VSS drop                0.118%        0.079%        2.0%
-Top power, own cells            54.5 mW       72.0 mW
-Top VDD drop                    0.109%        0.442%        1.0%
-Top VSS drop                    0.104%        0.366%        1.0%
-=============================== ============= ============= ==========
+=============================== ============= ============= ============= ==========
+Figure                          ch-10, top-07 ch-12, top-09 ch-13, top-10 Limit
+=============================== ============= ============= ============= ==========
+Channel power                   49.0 mW       39.2 mW       47.1 mW
+Channel VDD drop                0.113%        0.085%        0.119%        2.0%
+Channel VSS drop                0.118%        0.079%        0.091%        2.0%
+Top power, own cells            54.5 mW       72.0 mW       49.9 mW
+Top VDD drop                    0.109%        0.442%        0.159%        1.0%
+Top VSS drop                    0.104%        0.366%        0.113%        1.0%
+=============================== ============= ============= ============= ==========
 
-The top's worst drop in top-09 lies at x = 1,337 um, y = 495 um, in the
+The top's worst drop in top-09 lay at x = 1,337 um, y = 495 um, in the
 west part of the column beside the state memory, and its own power rose by
-a third from top-07. Neither was traced further.
+a third from top-07 and fell again by a third in top-10. The power comes
+from the grid analysis's own estimate with an activity of 0.2 on every
+input, which follows the netlist's buffering closely, and none of these
+changes was traced further.
 
 3.3 Current density
 -------------------
 
 The table below gives the worst current density on each layer of the final
-layouts of runs ch-12 and top-09, over both nets. The margin is the limit over the worst value.
+layouts of runs ch-13 and top-10, over both nets. The margin is the limit
+over the worst value. In ch-12 and top-09 the least margin was 1.7x, on the
+top's Metal1.
 
 =========== ============ ======= ============ ======= ============
 Layer       Channel      Margin  Top          Margin  Limit
 =========== ============ ======= ============ ======= ============
-Metal1      0.206 mA/um  4.8x    0.586 mA/um  1.7x    1 mA/um
-Via1 to 4   0.0095 mA    42.2x   0.0419 mA    9.5x    0.4 mA
-Metal4      0.007 mA/um  308.5x  0.022 mA/um  92.9x   2 mA/um
-Metal5      0.014 mA/um  146.8x  0.017 mA/um  121.5x  2 mA/um
-TopVia1     0.022 mA     63.3x   0.105 mA     13.4x   1.4 mA
-TopMetal1   0            n/a     0.414 mA/um  36.3x   15 mA/um
-TopVia2                          0.417 mA     24.0x   10 mA
+Metal1      0.270 mA/um  3.7x    0.270 mA/um  3.7x    1 mA/um
+Via1 to 4   0.0122 mA    32.7x   0.0154 mA    26.0x   0.4 mA
+Metal4      0.007 mA/um  278.1x  0.010 mA/um  194.9x  2 mA/um
+Metal5      0.015 mA/um  135.2x  0.012 mA/um  169.8x  2 mA/um
+TopVia1     0.029 mA     49.1x   0.038 mA     36.4x   1.4 mA
+TopMetal1   0            n/a     0.247 mA/um  60.6x   15 mA/um
+TopVia2                          0.209 mA     47.9x   10 mA
 TopMetal2                        0            n/a     16 mA/um
 =========== ============ ======= ============ ======= ============
 

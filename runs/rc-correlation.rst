@@ -15,12 +15,19 @@ made first on the layouts of runs ch-10 and top-07 (sections 3 and 4), and
 then again on the frozen RTL's layouts of runs ch-12 and top-09 (section
 6), from which the committed file now comes.
 
-On the frozen RTL's layouts, global-route estimates with the fitted values
-come within 0.104 ns of the extracted slack on average over the channel's
-200 worst setup paths and 0.359 ns at most, and within 0.113 and 0.465 ns
-on the top's, which was not part of the fit. Both miss the mean bound of
-0.075 ns in section 5, and the top misses the bound of 0.376 ns on a single
-path too, so ``make rc-corr`` fails on both levels. The platform's
+Since runs ch-13 and top-10 the flow's own estimates read the fitted file
+(section 7). On those layouts, global-route estimates with the fitted
+values come within 0.045 ns of the extracted slack on average over the
+channel's 200 worst setup paths and 0.242 ns at most, which meets both
+bounds of section 5. On the top's, which was not part of the fit, they
+come within 0.067 ns on average, which meets the mean bound, and 0.475 ns
+at most, which misses the bound of 0.376 ns on a single path, so ``make
+rc-corr`` fails on the top. The per-layer capacitance of the global route
+still misses extraction by up to 21% (section 7).
+
+On the layouts of runs ch-12 and top-09, whose flow still estimated with
+the platform's values, the fitted values came within 0.104 and 0.113 ns on
+average and missed the mean bound on both levels. The platform's
 ``setRC.tcl`` gives 0.114 and 0.199 ns on average, optimistic by 0.062 and
 0.172 ns, because it prices about 11% too little wire capacitance. The
 fitted total capacitance matches extraction within 0.3% on both levels;
@@ -211,3 +218,52 @@ and 18% more on Metal5 than detailed routing, and the fitted total is
 0.2% below extraction (0.3% on the top). The flow itself still estimates
 with the platform's ``setRC.tcl``, and the fitted file is not yet read by
 any stage.
+
+7 Fit read by the flow
+======================
+
+From runs ch-13 and top-10 on, each level's settings name the fitted file
+as ``LAYER_PARASITICS_FILE``, so placement, clock-tree and global-route
+estimates take its values in place of ``setRC.tcl`` (design specification,
+section 10.7). The fit itself is still that of section 6, from run ch-12.
+The correlation on the new layouts is given below, in ns.
+
+========== ========== ============ ========== ======== ======= ========= ===========
+Level      Parasitics Worst slack  Mean error Mean abs Max abs Data mean Data max abs
+========== ========== ============ ========== ======== ======= ========= ===========
+bb_channel extracted  +0.609
+bb_channel platform   +0.573       +0.039     0.068    0.723   -0.042    0.668
+bb_channel fit        +0.518       -0.021     0.045    0.242   +0.019    0.269
+bb_top     extracted  +0.755
+bb_top     platform   +0.737       -0.004     0.034    0.880   -0.002    0.879
+bb_top     fit        +0.404       -0.056     0.067    0.475   +0.035    0.468
+========== ========== ============ ========== ======== ======= ========= ===========
+
+The table below gives the wire capacitance of each layer at max RC, as in
+section 4.
+
+========== ====== ========= ========= ============ ============ =======
+Level      Layer  Routed um Priced um Extracted pF Estimated pF Error %
+========== ====== ========= ========= ============ ============ =======
+bb_channel Metal2 337,108   267,831   52.56        41.56        -20.9
+bb_channel Metal3 487,113   433,469   87.02        82.62        -5.1
+bb_channel Metal4 331,656   390,308   57.10        60.26        +5.5
+bb_channel Metal5 364,298   452,546   61.67        72.61        +17.7
+bb_channel all                        258.35       257.05       -0.5
+bb_top     Metal2 451,596   442,075   71.16        68.61        -3.6
+bb_top     Metal3 758,961   741,943   135.17       141.41       +4.6
+bb_top     Metal4 764,305   810,694   139.61       125.16       -10.3
+bb_top     Metal5 752,463   888,820   124.29       142.61       +14.7
+bb_top     all                        470.23       477.74       +1.6
+========== ====== ========= ========= ============ ============ =======
+
+The specification's targets are 5% on the delay of each of the 200 worst
+setup paths and 5% on each layer's capacitance. The total capacitance is
+within 1.6% on both levels, but the global route still lays less wire on
+Metal2 and more on Metal5 than detailed routing does, so the per-layer
+target is missed on Metal2, Metal4 and Metal5. On the top the largest
+errors are pessimistic, on the paths from u_kf.reg_pr[29] into the data
+inputs of the covariance SRAMs, whose data delay is estimated at 6.878 ns
+against 6.410 ns extracted (7.3%). Their cause was not traced. Both
+targets are open.
+
