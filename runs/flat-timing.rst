@@ -192,7 +192,35 @@ for the top. In these layouts the channels' flip-flops are clocked 56 to
 65 ps before the top's at the slow corner and 1 to 5 ps before them at the
 fast corner.
 
-7 Not checked
+7 Fitted layer RC and stage margins
+===================================
+
+On the layouts of runs ch-13 and top-10, built with the fitted layer RC and
+the stage margins of the design specification, section 10.7, the check
+passes again, as the table below shows, in ns.
+
+======= ===== ====== ========= ========= ======== ========
+View    Mode  Corner Setup WNS Setup TNS Hold WNS Hold TNS
+======= ===== ====== ========= ========= ======== ========
+flat    func  slow   +0.593    0         +0.226   0
+flat    func  fast   +2.604    0         +0.087   0
+flat    shift slow   +5.849    0         +0.226   0
+flat    shift fast   +6.890    0         +0.087   0
+top     func  slow   +0.746    0         +0.366   0
+top     func  fast   +2.588    0         +0.116   0
+channel func  slow   +0.593    0         +0.226   0
+channel func  fast   +2.237    0         +0.087   0
+======= ===== ====== ========= ========= ======== ========
+
+Sign-off's runs on these layouts gave +0.609 ns setup for the channel
+alone, 16 ps above this check, and +0.755 ns for the top. The top view
+reads the channel's outputs at most 0.043 ns better than flat timing at the
+slow corner (``u_ch1/adj_slot[1]``). The channels' flip-flops are now
+clocked 37 to 59 ps after the top's at the slow corner and 30 to 35 ps
+after them at the fast corner, where they came 56 to 65 ps before them in
+top-09.
+
+8 Not checked
 =============
 
 - Sign-off figures of the layouts timed in sections 2 to 4, which no
