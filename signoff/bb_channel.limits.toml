@@ -28,3 +28,8 @@ uncertainty_ns = [0.05, 0.225]
 [[goal]]
 figure = "bench_missed_samples"
 max = 0
+
+# Outline at RTL freeze: 1,273.92 x 888.30 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1132000

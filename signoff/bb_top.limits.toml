@@ -69,3 +69,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_update_cycles"
 max = 2100
+
+# Outline at RTL freeze: 3,747.84 x 1,818.18 um, 2.06:1, long side south
+[[goal]]
+figure = "die_area_um2"
+max = 6815000
