@@ -216,6 +216,11 @@ rec_valid is 1, it stays 1 and the word stays unchanged until the word
 moves. The channel registers rec_ready, so rec_valid is 0 for one cycle
 after each transfer, and a record moves at most one word every two cycles.
 A record is sent without other records in between.
+The time from the end of a correlation window to its records at these
+ports is not specified and may change between revisions. A record carries
+its frame, slot and transmitter, which is all that its consumers use, and
+section 4.2 gives the spacing of windows that lets every measurement reach
+the filter.
 
 4 Registers
 ===========
