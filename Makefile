@@ -455,10 +455,13 @@ gds: final-channel final-top
 # Sign-off runs one level at a time, since each run takes most of the
 # machine. Both levels run whatever the first one's verdict.
 # The own checks come last, since flat timing compares with both runs.
+# SIGNOFF_ARGS passes --record or --release to both runs.
+SIGNOFF_ARGS ?=
+
 signoff: gds abstract-channel
 	status=0; \
-	signoff run signoff/bb_channel.toml --out $(BUILD)/signoff/bb_channel || status=1; \
-	signoff run signoff/bb_top.toml --out $(BUILD)/signoff/bb_top || status=1; \
+	signoff run signoff/bb_channel.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_channel || status=1; \
+	signoff run signoff/bb_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
