@@ -26,6 +26,15 @@ SYNTH_SETUP_MARGIN := 0.8
 BUILD     := $(abspath build)
 ROOT      := $(abspath .)
 
+# Committed files keep the date at which their content was first seen, so
+# that a new checkout of unchanged sources does not rebuild the stages.
+ifeq ($(MAKELEVEL),0)
+CONTENT_DATES := $(shell python3 flow/common/content_dates.py $(ROOT) $(BUILD)/content_dates.txt 2>&1 || echo failed)
+ifneq ($(CONTENT_DATES),)
+$(error content dates: $(CONTENT_DATES))
+endif
+endif
+
 # ===========================================================================
 # Platform
 # ===========================================================================
