@@ -13,8 +13,11 @@ import sys
 
 
 def tracked_files(root):
-    listing = subprocess.run(["git", "-C", root, "ls-files", "-z"], capture_output=True, check=True)
-    return [name for name in listing.stdout.decode().split("\0") if name]
+    try:
+        listing = subprocess.run(["git", "-C", root, "ls-files", "-z"], capture_output=True)
+    except FileNotFoundError:
+        return []
+    return [name for name in listing.stdout.decode().split("\0") if name] if listing.returncode == 0 else []
 
 
 def main():
@@ -28,7 +31,8 @@ def main():
                 digest, stamp, name = line.rstrip("\n").split(" ", 2)
                 table[name] = (digest, int(stamp))
 
-    # Restore or record each file's date
+    # Restore or record each file's date. Outside a work tree nothing is
+    # tracked, and every stage is judged by the dates as they stand.
     for name in tracked_files(root):
         path = os.path.join(root, name)
         if os.path.islink(path) or not os.path.isfile(path):
