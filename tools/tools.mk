@@ -36,6 +36,8 @@ SIM_EXE ?= $(shell command -v poppy)
 # ---------------------------------------------------------------------------
 # Router settings of the stock flow
 # ---------------------------------------------------------------------------
-# The routed layout gets a last timing repair on extracted parasitics
-# before fill.
-PNR_FLOW_VARS := POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
+# The stock stages take none at present. The routed layout gets its last
+# timing repair in a stage of its own, between detailed routing and fill,
+# which the stock flow's run target starts with this script.
+PNR_FLOW_VARS :=
+ECO_SCRIPT    := tools/routed_repair.tcl
