@@ -73,6 +73,20 @@ $(PNR_SETTINGS): pnr-settings
 	echo '$(PNR_EXE) $(PNR_FLOW_VARS)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# Margins of the repair on the routed layout (ns). Setup aims at zero,
+# since the wires are extracted by then. Hold keeps the 0.1 ns that hold
+# into the SRAMs needs at every step. A change reruns the repair and what
+# follows it only.
+ECO_SETUP_MARGIN := 0.0
+ECO_HOLD_MARGIN  := 0.1
+ECO_SETTINGS     := $(BUILD)/eco_settings.txt
+
+.PHONY: eco-settings
+$(ECO_SETTINGS): eco-settings
+	mkdir -p $(dir $@)
+	echo 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # ===========================================================================
 # Levels
 # ===========================================================================
@@ -192,11 +206,50 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/common/post_cts.tc
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_GRT_HOOKS)
 	$$(ORFS_$(1)) do-5_1_grt
 
-$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE_HOOKS) tools/routed_repair.tcl
+# The stock fill step reads its input as 5_2_route.odb. Detailed routing
+# keeps its database as 5_2_detail_route.odb, and the repaired database is
+# copied to the stock name just before fill, so that no stage rewrites
+# another stage's input.
+$$($(1)_RESULTS)/5_2_detail_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE_HOOKS)
 	$$(ORFS_$(1)) do-5_2_route
+	mv $$($(1)_RESULTS)/5_2_route.odb $$@
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb
+# Routed repair on extracted parasitics. It reroutes only the nets that it
+# changes and reports its changes in reports/.../5_2_eco.rpt.
+$$($(1)_RESULTS)/5_2_eco.odb: $$($(1)_RESULTS)/5_2_detail_route.odb $(ECO_SCRIPT) $(ECO_SETTINGS)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_INPUT=5_2_detail_route.odb ECO_OUTPUT=5_2_eco.odb \
+	$$(ORFS_$(1)) run RUN_SCRIPT=$(ROOT)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco
+	test -f $$@
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_eco.odb
+	cp $$< $$($(1)_RESULTS)/5_2_route.odb
 	$$(ORFS_$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The repair stage must stop on a routed layout with faults. Three cells of
+# the detailed route are moved off their wires, and the stage judges that
+# layout without repairing it.
+$(1)_ECO_SELFTEST := $(BUILD)/selftest/eco_$(2)
+
+.PHONY: eco-selftest-$(1)
+eco-selftest-$(1): $$($(1)_RESULTS)/5_2_detail_route.odb $(ECO_SCRIPT) tests/cases/routed_repair/plant_faults.tcl
+	rm -rf $$($(1)_ECO_SELFTEST)
+	mkdir -p $$($(1)_ECO_SELFTEST)/results
+	cp $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_ECO_SELFTEST)/results/
+	PLANT_INPUT=$$< PLANT_OUTPUT=$$($(1)_ECO_SELFTEST)/results/5_2_detail_route.odb \
+	$(PNR_EXE) -exit -no_splash tests/cases/routed_repair/plant_faults.tcl > $$($(1)_ECO_SELFTEST)/plant.log 2>&1
+	if ECO_CHECK_ONLY=1 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_INPUT=5_2_detail_route.odb ECO_OUTPUT=5_2_eco.odb \
+	    $$(ORFS_$(1)) run RUN_SCRIPT=$(ROOT)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco \
+	    RESULTS_DIR=$$($(1)_ECO_SELFTEST)/results REPORTS_DIR=$$($(1)_ECO_SELFTEST)/reports \
+	    LOG_DIR=$$($(1)_ECO_SELFTEST)/logs OBJECTS_DIR=$$($(1)_ECO_SELFTEST)/objects \
+	    > $$($(1)_ECO_SELFTEST)/stage.log 2>&1; then \
+	    echo "eco-selftest-$(1): the stage passed a layout with planted faults"; exit 1; \
+	fi
+	grep -q 'faults remain: drc [1-9][0-9]*, wiring [1-9]' $$($(1)_ECO_SELFTEST)/stage.log
+	test ! -e $$($(1)_ECO_SELFTEST)/results/5_2_eco.odb
+	@echo "eco-selftest-$(1): the stage stopped on the planted faults"
+	@grep -m1 'faults remain' $$($(1)_ECO_SELFTEST)/stage.log
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$(ORFS_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -216,9 +269,10 @@ $$($(1)_FINAL)/$(2).def: $$($(1)_RESULTS)/6_final.gds
 $$($(1)_FINAL)/$(2).v $$($(1)_FINAL)/$(2).gds $$($(1)_FINAL)/$(2).sdc: $$($(1)_FINAL)/$(2).def
 	test -f $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) eco-$(1) route-$(1) final-$(1)
 cts-$(1):   $$($(1)_RESULTS)/4_cts.odb
 grt-$(1):   $$($(1)_RESULTS)/5_1_grt.odb
+eco-$(1):   $$($(1)_RESULTS)/5_2_eco.odb
 route-$(1): $$($(1)_RESULTS)/5_route.odb
 final-$(1): $$($(1)_FINAL)/$(2).def
 
