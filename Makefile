@@ -460,7 +460,7 @@ ci: ci-signoff ci-flow early-top-synth ci-checks
 
 ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
          equivalence-channel-synth equivalence-channel-placed equivalence-channel-final equivalence-selftest \
-         early-channel gds
+         eco-selftest-channel early-channel gds
 
 # Own checks that need no sign-off run
 .PHONY: ci-checks
@@ -536,6 +536,6 @@ signoff: gds abstract-channel
 OWN_CHECKS := scan-flush scan-flush-selftest reset-x flat-timing flat-timing-selftest phys phys-selftest margin \
               coverage-channel coverage-top coverage-selftest rc-corr antenna-strict \
               equivalence-channel-synth equivalence-channel-placed equivalence-channel-final \
-              equivalence-selftest equivalence-top-synth
+              equivalence-selftest equivalence-top-synth power power-selftest eco-selftest-channel
 
 own-checks: $(OWN_CHECKS)

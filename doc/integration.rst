@@ -32,30 +32,83 @@ Ports, registers and records are given in the interface specification. The
 design, its clocking and its floorplan are given in the design
 specification.
 
+Every figure in these notes comes from the final layouts of runs ch-13
+(bb_channel) and top-10 (bb_top), or from the project's own checks on those
+layouts. Both runs pass sign-off (SIGNOFF PASS at both levels). Section 11
+lists the source of each figure.
+
 2 Outline and pins
 ==================
 
-The block is 3,747.84 x 1,818.18 um, long side south (design
-specification, section 10.6). All pins lie within the 1,200 um span of the
-top's column, x = 1,273.92 to 2,473.92 um from the block's west edge, as
-listed below.
+The block is 3,747.84 x 1,818.18 um (6.814 mm2), long side south, as the
+DIEAREA of the final DEF gives it. The design specification, section 10.6,
+derives the outline. The top's rows run from y = 7.56 um to 1,810.62 um, so
+two rows are left free at the north and south edges. The channels stand at
+the west and east edges, and their cells lie at least 17.5 um inside the
+block's outline.
 
-====== ========================================================================
-Edge   Pins
-====== ========================================================================
-South  adc_clk, the four ADC buses, axi_clk, AXI4-Lite and the stream, west to
-       east in the order of the interface specification, section 3.1
-North  clk, rst_n, axi_rst_n, adc_rst_n, scan_mode, scan_en, scan_in[21:0] and
-       scan_out[21:0]
-West   none
-East   none
-====== ========================================================================
+Every signal pin is a Metal4 rectangle of 0.20 x 0.72 um that touches the
+edge, so its centre lies 0.36 um inside. Pins are 3.84 um apart within a
+group and 15.36 um apart between groups. All pins lie within the 1,200 um
+span of the top's column, x = 1,273.92 to 2,473.92 um from the block's west
+edge. The south pins follow the interface specification, section 3.1, and
+no pin lies on the west or east edge.
 
-The block's grid reaches TopMetal2, so chip-level signals are not routed over
-the block.
+The table below gives the pins as built, in order from west to east along
+each edge. First and last are the x coordinates of the first and last pin
+of the row, and across is the distance of the pin centres from the south
+edge. The table is generated from the final DEF of run top-10 by
+``scripts/integration/pin_table.py``.
+
+===== ===== ================== ====== ==== ========== ========= ===========
+Edge  Order Port               Layer  Pins First (um) Last (um) Across (um)
+===== ===== ================== ====== ==== ========== ========= ===========
+South 1     adc_clk            Metal4 1    1,478.40   1,478.40  0.36
+South 2     ant2_i[3:0]        Metal4 4    1,493.76   1,505.28  0.36
+South 3     ant2_q[3:0]        Metal4 4    1,509.12   1,520.64  0.36
+South 4     ant0_i[3:0]        Metal4 4    1,524.48   1,536.00  0.36
+South 5     ant0_q[3:0]        Metal4 4    1,539.84   1,551.36  0.36
+South 6     ant3_i[3:0]        Metal4 4    1,555.20   1,566.72  0.36
+South 7     ant3_q[3:0]        Metal4 4    1,570.56   1,582.08  0.36
+South 8     ant1_i[3:0]        Metal4 4    1,585.92   1,597.44  0.36
+South 9     ant1_q[3:0]        Metal4 4    1,601.28   1,612.80  0.36
+South 10    axi_clk            Metal4 1    1,628.16   1,628.16  0.36
+South 11    s_axi_awaddr[0:15] Metal4 16   1,643.52   1,701.12  0.36
+South 12    s_axi_awvalid      Metal4 1    1,704.96   1,704.96  0.36
+South 13    s_axi_awready      Metal4 1    1,708.80   1,708.80  0.36
+South 14    s_axi_wdata[0:31]  Metal4 32   1,724.16   1,843.20  0.36
+South 15    s_axi_wstrb[0:3]   Metal4 4    1,847.04   1,858.56  0.36
+South 16    s_axi_wvalid       Metal4 1    1,862.40   1,862.40  0.36
+South 17    s_axi_wready       Metal4 1    1,866.24   1,866.24  0.36
+South 18    s_axi_bresp[0:1]   Metal4 2    1,881.60   1,885.44  0.36
+South 19    s_axi_bvalid       Metal4 1    1,889.28   1,889.28  0.36
+South 20    s_axi_bready       Metal4 1    1,893.12   1,893.12  0.36
+South 21    s_axi_araddr[0:15] Metal4 16   1,908.48   1,966.08  0.36
+South 22    s_axi_arvalid      Metal4 1    1,969.92   1,969.92  0.36
+South 23    s_axi_arready      Metal4 1    1,973.76   1,973.76  0.36
+South 24    s_axi_rdata[0:31]  Metal4 32   1,989.12   2,108.16  0.36
+South 25    s_axi_rresp[0:1]   Metal4 2    2,112.00   2,115.84  0.36
+South 26    s_axi_rvalid       Metal4 1    2,119.68   2,119.68  0.36
+South 27    s_axi_rready       Metal4 1    2,123.52   2,123.52  0.36
+South 28    m_axis_tdata[0:31] Metal4 32   2,138.88   2,257.92  0.36
+South 29    m_axis_tlast       Metal4 1    2,261.76   2,261.76  0.36
+South 30    m_axis_tvalid      Metal4 1    2,265.60   2,265.60  0.36
+South 31    m_axis_tready      Metal4 1    2,269.44   2,269.44  0.36
+North 1     clk                Metal4 1    1,756.80   1,756.80  1,817.82
+North 2     rst_n              Metal4 1    1,772.16   1,772.16  1,817.82
+North 3     axi_rst_n          Metal4 1    1,776.00   1,776.00  1,817.82
+North 4     adc_rst_n          Metal4 1    1,779.84   1,779.84  1,817.82
+North 5     scan_en            Metal4 1    1,795.20   1,795.20  1,817.82
+North 6     scan_mode          Metal4 1    1,799.04   1,799.04  1,817.82
+North 7     scan_in[0:21]      Metal4 22   1,814.40   1,895.04  1,817.82
+North 8     scan_out[0:21]     Metal4 22   1,910.40   1,991.04  1,817.82
+===== ===== ================== ====== ==== ========== ========= ===========
 
 3 Clocks
 ========
+
+3.1 Requirements
+----------------
 
 The block takes three clocks, listed below.
 
@@ -71,11 +124,53 @@ adc_clk   40.92 MHz    from the ADC front end, asynchronous to clk
 
 The paths between clk and axi_clk are timed as single-cycle paths of one clk
 period and carry no synchronizer (design specification, section 2.2). Any
-skew between the two clock pins therefore adds to those paths. The skew that
-they tolerate will be given from the first sign-off timing.
+skew between the two clock pins therefore adds to those paths.
+
+clk to axi_clk skew: see section X
+
+3.2 Insertion delay
+-------------------
+
+Each clock has its own tree, which starts at its pin. The table below gives
+the clock latency from the pin to the clock pins of the registers and SRAMs
+of each level, with propagated clocks in function mode. The slow corner is
+1.08 V and 125 C with maximum RC, and the fast corner 1.32 V and -40 C with
+minimum RC. The channel rows span the four instances.
+
+========= ==================== ====== ======================= =======================
+Clock     Sinks                Count  Slow min / mean / max   Fast min / mean / max
+                                      (ns)                    (ns)
+========= ==================== ====== ======================= =======================
+clk       top registers        4,260  2.057 / 2.161 / 2.220   0.842 / 0.897 / 0.930
+clk       top SRAMs            5      2.039 / 2.093 / 2.131   0.849 / 0.866 / 0.881
+clk       channel registers    4,062  2.129 / 2.198 to 2.220  0.888 / 0.927 to 0.932
+          (each instance)             / 2.277                 / 0.960
+clk       channel SRAMs        3      2.159 / 2.180 to 2.203  0.907 / 0.919 to 0.924
+          (each instance)             / 2.227                 / 0.930
+axi_clk   top registers        103    1.070 / 1.075 / 1.081   0.438 / 0.443 / 0.446
+adc_clk   top registers        301    0.795 / 0.816 / 0.829   0.342 / 0.355 / 0.364
+========= ==================== ====== ======================= =======================
+
+Inside the channel alone, clk reaches the registers 1.458 ns (slow) and
+0.619 ns (fast) after the channel's clock pin, on average. The port budgets
+of section 4 count from the mean arrival at the port registers, which the
+table below gives with the largest deviation from that mean.
+
+========= ================== ============== ============== =============
+Clock     Port registers     Mean, slow     Mean, fast     Largest
+                             (ns)           (ns)           deviation,
+                                                           slow
+========= ================== ============== ============== =============
+clk       72                 2.155          0.896          0.048 ns
+axi_clk   96                 1.067          0.441          0.007 ns
+adc_clk   33                 0.810          0.353          0.013 ns
+========= ================== ============== ============== =============
 
 4 Port budgets
 ==============
+
+4.1 Budgets
+-----------
 
 The interfaces are timed against the budgets below. An input delay is the
 latest arrival of the data after the rising clock edge, and an output delay
@@ -98,6 +193,34 @@ Every port is timed with a driver of sg13g2_buf_4 strength and a load of
 20 fF. In shift mode every port has 20 ns in and out against the 50 ns shift
 clock.
 
+4.2 Use of the budgets
+----------------------
+
+The table below gives the time that the block takes of each budget in
+function mode. The available time is the period less the external delay and
+the 0.225 ns setup uncertainty. The worst slack is taken from sign-off's
+timing tables over the registers whose worst path starts at one of the
+ports, or over the output ports themselves, for setup at the slow corner
+and hold at the fast corner. The block uses the available time less the
+worst setup slack.
+
+================ ========== ========== ============ ======= ============
+Ports            Available  Worst      Used by the  Share   Worst hold
+                 (ns)       setup      block (ns)   used    slack (ns)
+                            slack (ns)
+================ ========== ========== ============ ======= ============
+ADC inputs       15.612     14.390     1.222        8%      0.234
+AXI4-Lite inputs 7.313      4.957      2.356        32%     0.115
+AXI4-Lite        7.313      6.499      0.814        11%     0.153
+outputs
+m_axis_tready    3.894      1.458      2.436        63%     0.218
+Stream outputs   3.894      2.438      1.456        37%     0.297
+================ ========== ========== ============ ======= ============
+
+The worst paths are s_axi_wvalid into the slave's state register,
+s_axi_rvalid from its output register, m_axis_tready into the record
+merge's skid buffer and m_axis_tdata[13] from its output register.
+
 The channel's ports are registered at both ends, so each path between the
 top and a channel holds one register-to-register period less the setup
 uncertainty, 7.519 - 0.225 = 7.294 ns. It is shared as listed below.
@@ -117,7 +240,8 @@ rst_n and scan_en   0.30 x 7.519 =        5.038 ns for the buffer tree that
 =================== ===================== ====================================
 
 The minimum delays are 0 ns, so hold at the channel's ports is met inside
-the channel.
+the channel. Flat timing of the block with every channel in place reads
++0.593 ns setup at the slow corner and +0.087 ns hold at the fast corner.
 
 5 ADC front end
 ===============
@@ -132,12 +256,42 @@ order, and the block sends antenna n to channel n internally.
 6 Resets
 ========
 
+6.1 Sequencing
+--------------
+
 Each domain has its own active-low reset, which the block synchronizes to
 its clock. At power-up all three are asserted together with the clocks
 running, and they may be released in any order. Afterwards each reset may be
-asserted alone, at any time. What each reset does is
-given in the interface specification, section 2.1. The host's duties after
-each are listed below.
+asserted alone, at any time. The domains are listed below.
+
+=========== ========= ============== ==========================================
+Pin         Domain    Synchronizer   Release
+=========== ========= ============== ==========================================
+rst_n       clk       u_rst_core     second rising edge of clk after the pin
+                                     rises, the four channels included
+axi_rst_n   axi_clk   u_rst_axi      second rising edge of axi_clk after the
+                                     pin rises
+adc_rst_n   adc_clk   u_rst_adc      second rising edge of adc_clk after the
+                                     pin rises
+=========== ========= ============== ==========================================
+
+Assertion reaches the registers of a domain without a clock edge. The reset
+pins are not timed against a clock. Each is held to one clk period
+(7.519 ns) from the pin to its synchronizer, and sign-off leaves at least
+5.402 ns of it at the slow corner (axi_rst_n). Recovery and removal of the
+synchronized resets are met at both levels, with at least 0.860 ns and
+0.243 ns of slack, both inside the channel.
+
+The four-state reset check of the final netlists asserts all three resets
+for 18 clk cycles at power-up, and each one alone for 16 clk cycles
+afterwards. Shorter pulses have not been simulated, so every reset should
+be held for at least 16 cycles of clk with all three clocks running.
+
+6.2 Host actions
+----------------
+
+What each reset does is given in the interface specification, section 2.1.
+The host's duties after each are listed below.
 
 =========== ===================================================================
 Reset       Host action after release
@@ -162,73 +316,298 @@ cycles.
 7 Test
 ======
 
-The block has full scan with 22 chains of at most 1,200 flip-flops each,
-stitched after placement. Two modes are used, as listed below.
+7.1 Scan chains
+---------------
+
+The block has full scan with 22 chains, stitched by location after the
+first global placement. Every flip-flop is a scan flip-flop, 20,912 in all,
+and every one lies on exactly one chain. The chains of the final netlists
+are listed below.
+
+======== ================= ============ ========== ============================
+Chains   scan_in, scan_out Instance     Domain     Flip-flops per chain
+======== ================= ============ ========== ============================
+0 to 3   [3:0]             u_ch0        clk        1,016, 1,016, 1,016, 1,014
+4 to 7   [7:4]             u_ch1        clk        1,016, 1,016, 1,016, 1,014
+8 to 11  [11:8]            u_ch2        clk        1,016, 1,016, 1,016, 1,014
+12 to 15 [15:12]           u_ch3        clk        1,016, 1,016, 1,016, 1,014
+16 to 19 [19:16]           top          clk        1,065 each
+20       [20]              top          axi_clk    103
+21       [21]              top          adc_clk    301
+======== ================= ============ ========== ============================
+
+No chain crosses a domain, holds a lockup latch or ends on the first stage
+of a synchronizer. Each chain holds an even number of inverters, so a bit
+leaves scan_out with the value that entered scan_in.
+
+7.2 Shift protocol
+------------------
+
+Two modes are used, as listed below.
 
 ====== ========== ======== ====================================================
 Mode   scan_mode  scan_en  Conditions
 ====== ========== ======== ====================================================
 func   0          0        normal operation
 shift  1          1        every clock port at 20 MHz (50 ns), every reset pin
-                           held inactive
+                           held inactive (high)
 ====== ========== ======== ====================================================
 
-The chain map is given in the interface specification, section 3.1. In shift
-mode the reset synchronizers are bypassed, so the reset pins reach the
-flip-flops directly and must be held inactive. The chain lengths are
-delivered with the views once the chains are stitched.
+In shift mode the reset synchronizers are bypassed, so the reset pins reach
+the flip-flops directly and must be held high. Clock gates take scan_en as
+their test enable, so every gated register shifts. The three clock ports
+may be driven from one tester clock, and each port has 20 ns in and out of
+the 50 ns period. Sign-off meets setup in shift mode with 5.868 ns of slack
+at the slow corner and hold with 0.088 ns at the fast corner, inside the
+channel. A full load
+of the longest chain takes 1,065 x 50 ns = 53.25 us. While scan_en is 0,
+every scan_out bit is 0.
+
+The shift of every chain has been simulated on the final netlists with a
+0011 flush and a random pattern. Capture (scan_mode = 1, scan_en = 0) has
+not been simulated, and no test patterns have been generated.
+
+7.3 SRAM test and delay pins
+----------------------------
+
+Each of the 17 SRAM macros is instantiated in its wrapper (sram_256x48,
+sram_64x64 and sram_256x64), which ties its test and delay pins as listed
+below. The ties are constants of the RTL and reach the macros through tie
+cells.
+
+================================================ =======
+Pin                                              Tied to
+================================================ =======
+A_DLY                                            1
+A_BIST_EN                                        0
+A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN   0
+A_BIST_ADDR, A_BIST_DIN, A_BIST_BM               all 0
+================================================ =======
+
+With A_BIST_EN at 0 every macro always takes its functional ports.
+The SRAMs therefore have no test access from the block's pins. Scan covers
+the logic around them up to the wrapper's output register. A memory test
+would need a change of the wrappers.
 
 8 Channel partition
 ===================
 
 The channel, bb_channel, is hardened once and placed four times inside
 bb_top, as u_ch0 to u_ch3 with antenna n on u_ch<n>. Its outline is
-1,273.92 x 888.30 um, with its pins on the east edge at the north end, on Metal3,
-and its supply pins on TopMetal1. Make builds its LEF and its Liberty at the
-slow, typical and fast corners from its routed layout, and the top is
-implemented against those views. The four places use the orientations R0
-(south-west), MX (north-west), MY (south-east) and R180 (north-east), so that
-every pin group faces the top's column next to the block's horizontal centre
-line (design specification, section 10.3). Chip integration sees the channel
-only inside the block's views.
+1,273.92 x 888.30 um. Its 269 signal pins lie on Metal3 on its east edge,
+549.78 to 867.30 um above its south edge, and its supply pins lie on
+TopMetal1. Make builds its LEF and its Liberty at the slow, typical and fast
+corners from its routed layout, and the top is implemented against those
+views. The four places are listed below, with the origin of each instance
+from the block's south-west corner.
+
+========= ============ ===================== =============================
+Instance  Orientation  Origin x, y (um)      Place
+========= ============ ===================== =============================
+u_ch0     R0           0, 7.56               south-west
+u_ch1     MX           0, 922.32             north-west
+u_ch2     MY           2,473.92, 7.56        south-east
+u_ch3     R180         2,473.92, 922.32      north-east
+========= ============ ===================== =============================
+
+Every pin group thus faces the top's column next to the block's horizontal
+centre line (design specification, section 10.3), and the plain channel
+between the two channels of each side is 26.46 um. Chip integration sees
+the channel only inside the block's views.
 
 9 Power
 =======
 
-The block has one supply, VDD and VSS, with its supply pins on TopMetal2. The
-top's grid runs on TopMetal1 and TopMetal2 and reaches each channel's
-TopMetal1 grid from TopMetal2. Both levels route signals on Metal1 to Metal5.
+9.1 Supply pins
+---------------
+
+The block has one supply, VDD and VSS. Its supply pins are its TopMetal2
+straps, 4.00 um wide, which run east to west and reach both the west and
+the east edge. Every strap is a pin along its whole length, in 76 shapes a
+net. The straps are listed below, with y the centre line from the block's
+south edge.
+
+===== ====== ===================================== ==========================
+Net   Straps y (um)                                x (um)
+===== ====== ===================================== ==========================
+VSS   24     21.16 + 75.60 k, k = 0 to 23          0 to 3,747.84
+             (21.16 to 1,759.96)
+VDD   24     58.96 + 75.60 k, k = 0 to 23          0 to 3,747.84
+             (58.96 to 1,797.76)
+VSS   1      914.00, in the plain channel          0 to 1,337.70 and
+                                                   2,393.90 to 3,747.84
+VDD   1      906.00, in the plain channel          0 to 1,337.70 and
+                                                   2,393.90 to 3,747.84
+===== ====== ===================================== ==========================
+
+VDD and VSS thus alternate every 37.80 um. TopMetal2 is the top metal of
+the kit, so the chip grid joins the straps at the west and east edges, in
+line with them on TopMetal2, or through TopVia2 from a TopMetal1 ring
+outside the block. Inside, the top's grid has vertical TopMetal1 straps
+(2.20 um wide at a 75.60 um pitch) over the column and in the plain channel
+between the channels, Metal1 rails, and a Metal5 grid over each top SRAM.
+The TopMetal2 straps cross the channels and join each channel's vertical
+TopMetal1 supply pins by vias. Both levels route signals on Metal1 to
+Metal5. The SRAMs' VDD! and VDDARRAY! are joined to
+VDD and their VSS! to VSS.
+
+9.2 IR drop
+-----------
 
 The static IR drop inside the block is limited to 3% per rail, shared as
 listed below, because a channel cell sees the top's drop and the channel's
-own.
+own. The table gives the worst drop of each level. The project's grid
+check feeds every supply pin ideally and draws a toggle activity of 0.2 on
+every input, so its drops are estimates. Sign-off's IR check is given
+beside it.
 
-=========== =========
-Level       IR drop
-=========== =========
-bb_channel  2.0%
-bb_top      1.0%
-Block       3.0%
-=========== =========
+=========== ====== ================= ================= =================
+Level       Share  Grid check,       Grid check,       Sign-off,
+                   VDD               VSS               VDD / VSS
+=========== ====== ================= ================= =================
+bb_channel  2.0%   0.119% (1.43 mV)  0.091%            0.053% / 0.033%
+bb_top      1.0%   0.159% (1.91 mV)  0.113%            0.081% / 0.066%
+Block       3.0%   0.278%            0.204%            0.134% / 0.099%
+=========== ====== ================= ================= =================
 
-The drop is counted from the block's supply pins. The chip grid's drop up to
-those pins is outside this budget. Current density is held to the kit's DC
-electromigration limits.
+The drop is counted from the block's supply pins. The chip grid's drop up
+to those pins is outside this budget. Both analyses hold each strap at the
+supply along its whole length, so the drop along a strap from the edge
+where the chip feeds it is in neither figure. It is estimated from the
+kit's TopMetal2 sheet resistance of 0.0145 ohm a square: a strap of
+3,747.84 x 4.00 um has 13.6 ohm, and with the block's 47.1 mA (section 9.4)
+spread evenly over 24 straps and fed from both ends, its centre lies
+1.96 mA x 13.6 ohm / 8 = 3.3 mV (0.28%) below its ends. This estimate
+brings the block to about 0.56% of the 3% on VDD. A strap fed from one edge
+alone would drop four times as much, so the chip grid must feed both ends.
 
-10 Figures still open
-=====================
+9.3 Electromigration
+--------------------
 
-No figure in these notes comes from a run yet. The items below will be
-filled from the named runs as they are made.
+Current density in every strap and via of both grids is held to the kit's
+DC limits (DCCURRENTDENSITY AVERAGE of the technology LEF). The least
+margin of each layer is listed below, over both nets and both levels.
+
+=========== =========== ============ ============
+Layer       Limit       Worst        Margin
+=========== =========== ============ ============
+Metal1      1 mA/um     0.270 mA/um  3.7x
+Via1 to 4   0.4 mA      0.0154 mA    26.0x
+Metal4      2 mA/um     0.010 mA/um  194.9x
+Metal5      2 mA/um     0.015 mA/um  135.2x
+TopVia1     1.4 mA      0.038 mA     36.4x
+TopMetal1   15 mA/um    0.247 mA/um  60.6x
+TopVia2     10 mA       0.209 mA     47.9x
+=========== =========== ============ ============
+
+The least margin, 3.7x, lies on the cells' Metal1 rail shapes at both
+levels. The TopMetal2 straps carry no current along their length in the
+analysis, for the reason given in section 9.2. With the estimate above, a
+strap carries at most 1.96 mA / 2 = 0.98 mA from each end, or 0.25 mA/um
+against its 16 mA/um.
+
+9.4 Power at the workload
+-------------------------
+
+The power below is an estimate for the top bench's workload run, at the
+typical corner (1.20 V, 25 C). Each register, clock gate and input of the
+final netlists takes the toggle rate and duty that the run gives its RTL
+counterpart, the timer carries them through the logic between registers,
+and the nets carry their extracted parasitics. The run lasts 945.2 us
+(125,706 clk cycles). Glitches are not counted, and the combinational
+activity is estimated rather than simulated.
+
+============= =========== =========== =========== ===========
+Group         Internal    Switching   Leakage     Total
+              (mW)        (mW)        (mW)        (mW)
+============= =========== =========== =========== ===========
+Sequential    26.31       0.30        0.014       26.63
+Combinational 1.07        2.36        0.011       3.44
+Clock         8.57        8.33        0.002       16.91
+Macro         9.60        0           0.002       9.60
+Total         45.55       10.99       0.030       56.57
+============= =========== =========== =========== ===========
+
+The table below splits the total by level.
+
+=========================== ============ ============ ============
+Level                       Cells (mW)   SRAMs (mW)   Total (mW)
+=========================== ============ ============ ============
+bb_top, own logic           17.68        4.55         22.23
+Each channel (u_ch0 to 3)   7.32 to 7.34 1.26         8.58 to 8.60
+Block                       46.98        9.60         56.57
+=========================== ============ ============ ============
+
+The block draws about 47.1 mA from VDD at this activity. Sign-off's own
+power figure for bb_top, 62.06 mW, counts each channel with the 11.03 mW
+of the channel bench's workload run rather than at the top bench's
+activity.
+
+10 Physical notes
+=================
+
+10.1 Antenna diodes at the pins
+-------------------------------
+
+Every input pin except scan_mode and four unused address bits
+(s_axi_awaddr[1:0] and s_axi_araddr[1:0]) drives one buffer, and every
+output pin is driven by one. scan_mode drives logic directly. The router's
+antenna repair has placed a diode on 15 input nets: rst_n, axi_rst_n,
+adc_rst_n, s_axi_awvalid, m_axis_tready and ten scan_in bits. Inside the block, each channel has a
+diode beside each of its input pins, and the top has one beside each gate
+that a channel output drives. Sign-off's antenna check and the kit's
+stricter antenna deck find no violation at either level. The chip's wire
+into a pin is not covered by these checks, so its antenna ratio must be
+met at the chip level against the gate area that the block's LEF states.
+
+10.2 Density and fill
+---------------------
+
+Density and fill: see section X
+
+No metal fill is inserted in the block's GDS.
+
+10.3 Keep-outs
+--------------
+
+Chip-level signals must not be routed over the block, because both levels
+route on Metal1 to Metal5 and the grid takes TopMetal1 and TopMetal2. The
+block needs no halo of its own. Its standard cells lie at least 7.56 um
+inside the north and south edges and 17.5 um inside the west and east
+edges, and the SRAM halos lie inside the outline.
+
+11 Sources of the figures
+=========================
+
+The figures of these notes come from the sources below. The layouts are
+those of runs ch-13 and top-10, and every check named here read them.
 
 =================================== ==========================================
-Item                                Source
+Figures                             Source
 =================================== ==========================================
-Cell counts and area                first synthesis of both levels
-Final outline                       RTL freeze, from the channel's cell area
-Setup, hold and port timing         first sign-off run of each level
-Tolerated clk to axi_clk skew       first sign-off run of bb_top
-IR drop and electromigration        first sign-off run of each level
-Chain lengths                       scan stitching after global placement
-Power                               activity of the top bench's workload run
+Outline, rows, pins (section 2),    final DEF of each level, the pin table
+channel places (section 8), supply  by ``scripts/integration/pin_table.py``
+straps (section 9.1)
+Clock insertion delay (section      flat timing of both levels, function
+3.2)                                mode (run record flat-timing)
+Port-register clock arrival         sign-off of bb_top and bb_channel,
+(section 3.2), port slacks          clock and slack checks
+(section 4.2), reset pin timing
+(section 6.1), shift-mode slack
+(section 7.2)
+Reset pulse lengths (section 6.1)   four-state reset check (run record
+                                    reset-x)
+Chain lengths (section 7.1)         scan shift simulation (run record
+                                    scan-flush)
+IR drop and electromigration        physical checks (run record
+(sections 9.2, 9.3)                 phys-checks) and sign-off's IR check
+Strap drop and current (sections    estimate from the kit's TopMetal2 sheet
+9.2, 9.3)                           resistance and the power of section 9.4
+Power (section 9.4)                 ``make power`` (run record power)
+Antennas (section 10.1)             final DEF of bb_top, sign-off's antenna
+                                    check and ``make antenna-strict``
 =================================== ==========================================
+
+Figures marked as estimates rest on a model rather than on the workload
+or a check of the final layout: the grid check's IR drops, the strap drop
+and current, and the power.
