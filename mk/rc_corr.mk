@@ -18,6 +18,13 @@ RC_CAP_SCALE  := 1.12
 RC_MEAN_BOUND := 0.075
 RC_MAX_BOUND  := 0.376
 
+# Error allowed on each path's data delay and each layer's capacitance, in %
+RC_DELAY_BOUND := 5
+RC_LAYER_BOUND := 5
+
+# Global-route settings under test
+RC_FASTROUTE ?= $(ROOT)/flow/common/fastroute.tcl
+
 # The routing layers of both levels' configurations
 RC_ROUTING := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
@@ -57,12 +64,12 @@ $$($(1)_RC_DIR)/nets.csv: $$($(1)_RC_STAMP) $(RC_SCRIPTS)/extract.py
 # ---------------------------------------------------------------------------
 # Global-route estimates
 # ---------------------------------------------------------------------------
-$$($(1)_RC_DIR)/estimate/fit.spef: $$($(1)_RC_STAMP) $(RC_LAYER_FILE) $(RC_SCRIPTS)/estimate.tcl
+$$($(1)_RC_DIR)/estimate/fit.spef: $$($(1)_RC_STAMP) $(RC_LAYER_FILE) $(RC_FASTROUTE) $(RC_SCRIPTS)/estimate.tcl
 	rm -rf $$(dir $$@)
 	mkdir -p $$(dir $$@)
 	RC_LIBS="$$($(1)_SLOW)" RC_LEFS="$$($(1)_LEFS)" RC_DEF=$$($(1)_RC_DEF) RC_SDC=$$($(1)_RC_SDC) \
 	RC_FILES="platform $(PLATFORM_DIR)/setRC.tcl fit $(RC_LAYER_FILE)" RC_LAYERS="$(RC_LAYERS)" \
-	RC_OUT=$$(dir $$@) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) $(RC_ROUTING) \
+	RC_OUT=$$(dir $$@) RC_FASTROUTE=$(RC_FASTROUTE) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(2) $(RC_ROUTING) \
 	$(PNR_EXE) -exit -no_splash $(RC_SCRIPTS)/estimate.tcl > $$(dir $$@)estimate.log 2>&1 \
 	    || { grep '^FAIL' $$(dir $$@)estimate.log; exit 1; }
 
@@ -73,7 +80,7 @@ $$($(1)_RC_DIR)/paths.csv: $$($(1)_RC_DIR)/nets.csv $$($(1)_RC_DIR)/estimate/fit
 	RC_LIBS="$$($(1)_SLOW)" RC_LEFS="$$($(1)_LEFS)" RC_DEF=$$($(1)_RC_DEF) RC_SDC=$$($(1)_RC_SDC) \
 	RC_SETS="extracted $$($(1)_RC_DIR)/extracted_max.spef platform $$($(1)_RC_DIR)/estimate/platform.spef \
 	         fit $$($(1)_RC_DIR)/estimate/fit.spef" \
-	RC_PATHS=$(RC_PATHS) RC_CSV=$$@.part \
+	RC_PATHS=$(RC_PATHS) RC_CSV=$$@.part RC_REPORTS=$$($(1)_RC_DIR)/reports \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(RC_SCRIPTS)/timing.tcl > $$($(1)_RC_DIR)/timing.log 2>&1 \
 	    || { grep '^FAIL' $$($(1)_RC_DIR)/timing.log; exit 1; }
 	mv $$@.part $$@
@@ -84,8 +91,9 @@ $$($(1)_RC_DIR)/paths.csv: $$($(1)_RC_DIR)/nets.csv $$($(1)_RC_DIR)/estimate/fit
 .PHONY: rc-corr-$(1)
 rc-corr-$(1): $$($(1)_RC_DIR)/paths.csv $(RC_SCRIPTS)/report.py
 	python3 $(RC_SCRIPTS)/report.py --level $(2) --paths $$< --nets $$($(1)_RC_DIR)/nets.csv \
-	    --estimates $$($(1)_RC_DIR)/estimate --layers $(RC_LAYERS) --layer-rc $(RC_LAYER_FILE) \
-	    --cap-scale $(RC_CAP_SCALE) --mean-bound $(RC_MEAN_BOUND) --max-bound $(RC_MAX_BOUND) \
+	    --estimates $$($(1)_RC_DIR)/estimate --reports $$($(1)_RC_DIR)/reports --layers $(RC_LAYERS) \
+	    --layer-rc $(RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) --mean-bound $(RC_MEAN_BOUND) \
+	    --max-bound $(RC_MAX_BOUND) --delay-bound $(RC_DELAY_BOUND) --layer-bound $(RC_LAYER_BOUND) \
 	    --rst $$($(1)_RC_DIR)/correlation.rst --svg $$($(1)_RC_DIR)/correlation.svg
 endef
 
@@ -110,8 +118,9 @@ rc-fit: $(channel_RC_DIR)/nets.csv $(RC_SCRIPTS)/fit.py
 # Self-test
 # ===========================================================================
 # Each bad case must fail with its own message: an extraction of the placed
-# channel, which has no wires, and a correlation whose estimates take three
-# times the fitted capacitance.
+# channel, which has no wires, a correlation whose estimates take three
+# times the fitted capacitance, and one whose estimated paths are listed in
+# another order than the extracted ones.
 RC_BAD := $(RC_DIR)/selftest
 
 # The placed layout is read as it stands and never remade from here.
@@ -130,20 +139,36 @@ rc-corr-selftest: $(channel_RC_DIR)/paths.csv
 	perl -pe 's/(-capacitance )(\S+)/$$1 . sprintf("%.5E", 3 * $$2)/e' $(RC_LAYER_FILE) > $(RC_BAD)/layer_rc_x3.tcl
 	RC_LIBS="$(channel_SLOW)" RC_LEFS="$(channel_LEFS)" RC_DEF=$(channel_RC_DEF) RC_SDC=$(channel_RC_SDC) \
 	RC_FILES="fit $(RC_BAD)/layer_rc_x3.tcl" RC_LAYERS="$(RC_LAYERS)" RC_OUT=$(RC_BAD)/estimate/ \
-	ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) $(RC_ROUTING) \
+	RC_FASTROUTE=$(RC_FASTROUTE) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DESIGN_NAME=bb_channel $(RC_ROUTING) \
 	$(PNR_EXE) -exit -no_splash $(RC_SCRIPTS)/estimate.tcl > $(RC_BAD)/estimate.log 2>&1
 	RC_LIBS="$(channel_SLOW)" RC_LEFS="$(channel_LEFS)" RC_DEF=$(channel_RC_DEF) RC_SDC=$(channel_RC_SDC) \
 	RC_SETS="extracted $(channel_RC_DIR)/extracted_max.spef fit $(RC_BAD)/estimate/fit.spef" \
-	RC_PATHS=$(RC_PATHS) RC_CSV=$(RC_BAD)/paths.csv \
+	RC_PATHS=$(RC_PATHS) RC_CSV=$(RC_BAD)/paths.csv RC_REPORTS=$(RC_BAD)/reports \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(RC_SCRIPTS)/timing.tcl > $(RC_BAD)/timing.log 2>&1
 	if python3 $(RC_SCRIPTS)/report.py --level bb_channel --paths $(RC_BAD)/paths.csv \
-	    --nets $(channel_RC_DIR)/nets.csv --estimates $(RC_BAD)/estimate --layers $(RC_LAYERS) \
-	    --layer-rc $(RC_BAD)/layer_rc_x3.tcl --cap-scale $(RC_CAP_SCALE) \
+	    --nets $(channel_RC_DIR)/nets.csv --estimates $(RC_BAD)/estimate --reports $(RC_BAD)/reports \
+	    --layers $(RC_LAYERS) --layer-rc $(RC_BAD)/layer_rc_x3.tcl --cap-scale $(RC_CAP_SCALE) \
 	    --mean-bound $(RC_MEAN_BOUND) --max-bound $(RC_MAX_BOUND) \
+	    --delay-bound $(RC_DELAY_BOUND) --layer-bound $(RC_LAYER_BOUND) \
 	    --rst $(RC_BAD)/correlation.rst --svg $(RC_BAD)/correlation.svg > $(RC_BAD)/report.log 2>&1; then \
 	    echo "rc-corr-selftest: the correlation passed three times the capacitance"; exit 1; fi
-	grep -q '^FAIL report: .* exceeds' $(RC_BAD)/report.log
-	@echo "rc-corr-selftest: both bad cases failed as they must"
+	grep -q '^FAIL report: bb_channel path .* exceeds $(RC_DELAY_BOUND)%' $(RC_BAD)/report.log
+	grep -q '^FAIL report: bb_channel Metal. capacitance .* exceeds $(RC_LAYER_BOUND)%' $(RC_BAD)/report.log
+	grep -q '^FAIL report: bb_channel slack error .* exceeds' $(RC_BAD)/report.log
+	mkdir -p $(RC_BAD)/swapped
+	cp $(channel_RC_DIR)/reports/*.json $(RC_BAD)/swapped/
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["paths"].reverse(); \
+	    json.dump(data, open(sys.argv[2], "w"))' $(channel_RC_DIR)/reports/fit.json $(RC_BAD)/swapped/fit.json
+	if python3 $(RC_SCRIPTS)/report.py --level bb_channel --paths $(channel_RC_DIR)/paths.csv \
+	    --nets $(channel_RC_DIR)/nets.csv --estimates $(channel_RC_DIR)/estimate --reports $(RC_BAD)/swapped \
+	    --layers $(RC_LAYERS) --layer-rc $(RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) \
+	    --mean-bound $(RC_MEAN_BOUND) --max-bound $(RC_MAX_BOUND) \
+	    --delay-bound $(RC_DELAY_BOUND) --layer-bound $(RC_LAYER_BOUND) \
+	    --rst $(RC_BAD)/swapped/correlation.rst --svg $(RC_BAD)/swapped/correlation.svg \
+	    > $(RC_BAD)/swapped/report.log 2>&1; then \
+	    echo "rc-corr-selftest: the correlation passed paths that differ"; exit 1; fi
+	grep -q '^FAIL report: path 1 to .* takes other pins under fit' $(RC_BAD)/swapped/report.log
+	@echo "rc-corr-selftest: all three bad cases failed as they must"
 
 # ===========================================================================
 # All

@@ -16,14 +16,30 @@ then again on the frozen RTL's layouts of runs ch-12 and top-09 (section
 6), from which the committed file now comes.
 
 Since runs ch-13 and top-10 the flow's own estimates read the fitted file
-(section 7). On those layouts, global-route estimates with the fitted
-values come within 0.045 ns of the extracted slack on average over the
-channel's 200 worst setup paths and 0.242 ns at most, which meets both
-bounds of section 5. On the top's, which was not part of the fit, they
-come within 0.067 ns on average, which meets the mean bound, and 0.475 ns
-at most, which misses the bound of 0.376 ns on a single path, so ``make
-rc-corr`` fails on the top. The per-layer capacitance of the global route
-still misses extraction by up to 21% (section 7).
+(section 7). ``make rc-corr`` now holds the global-route estimates to the
+targets of the design specification: the data path delay of each of the
+200 worst setup paths of each level within 5% of its extracted delay, and
+the capacitance of each routing layer within 5% of the extracted one
+(section 8). On the layouts of runs ch-13 and top-10, with the global-route
+settings that built them, the check fails on both levels. Every channel
+path is within 5% (worst +4.9%), but the channel's Metal2, Metal3, Metal4
+and Metal5 are off by -20.9%, -9.2%, +5.1% and +23.0%. On the top six
+paths are off by more than 5% (worst -7.7%, and +7.3% on the paths from
+u_kf.reg_pr[29] into the covariance SRAMs), and Metal4 and Metal5 are off
+by -9.8% and +16.8%.
+
+The per-layer error has two causes of similar size (section 9). The
+global route lays less wire than detailed routing on Metal2 and Metal3
+and more on Metal5, and the fitted capacitance of a layer, a regression
+coefficient, differs from the capacitance per micron that extraction
+gives that layer by up to -10% on the channel and -15% on the top. The
+top's worst paths cross the SRAM strip on long Metal4 and Metal5 nets,
+where the global route detours and prices more capacitance per micron than
+extraction finds in the sparse corridors. Of three global-route models,
+one for the channel alone keeps every channel path within 5% and brings
+the channel's layers to within 8.4%. It is left in
+``flow/common/fastroute.tcl``. The channel rebuilt with it routes without
+violations, but two of its paths miss 5%, and both targets remain open.
 
 On the layouts of runs ch-12 and top-09, whose flow still estimated with
 the platform's values, the fitted values came within 0.104 and 0.113 ns on
@@ -160,24 +176,27 @@ was not traced further.
 ========
 
 ``make rc-corr-channel`` and ``make rc-corr-top`` fail when, under the
-fitted values, the mean absolute slack error exceeds 0.075 ns (1% of the
-7.519 ns period) or any path's error exceeds 0.376 ns (5%).
-``make rc-corr-selftest`` runs two bad cases, each of which must fail
-with its own message. Both failed as required, as the table below shows.
+fitted values, any of the 200 paths has a data path delay more than 5% off
+its extracted delay, any routing layer's capacitance is more than 5% off,
+the mean absolute slack error exceeds 0.075 ns (1% of the 7.519 ns period)
+or any path's slack error exceeds 0.376 ns. Each limit exceeded prints its
+own line starting with ``FAIL report:``. ``make rc-corr-selftest`` runs
+three bad cases, each of which must fail with its own message. All three
+failed as required, as the table below shows (section 8.4).
 
-=============================================== ============================================
+=============================================== =====================================================
 Bad case                                        Result
-=============================================== ============================================
+=============================================== =====================================================
 Extraction of the placed channel (no wires)     fails, no routed signal net
-Channel estimates with 3 times the fitted C     fails, mean 1.468 ns and largest 4.167 ns
-=============================================== ============================================
+Channel estimates with 3 times the fitted C     fails, 117 paths over 5%, layers +172% to +227%,
+                                                slack error mean 0.969 ns and largest 4.934 ns
+Estimated paths listed in reverse order         fails, path 1 takes other pins
+=============================================== =====================================================
 
 The following were not checked. Hold at the fast corner with min RC and
 the shift mode were not compared. Couplings count as grounded capacitance
 in every set, as in sign-off's timing. The fit comes from one layout of
-one level. The flow does not read ``layer_rc.tcl`` yet (it would be set as
-``LAYER_PARASITICS_FILE`` in each level's ``config.mk``), so its effect
-on the flow's own repair is untested.
+one level.
 
 6 Frozen RTL
 ============
@@ -267,3 +286,291 @@ inputs of the covariance SRAMs, whose data delay is estimated at 6.878 ns
 against 6.410 ns extracted (7.3%). Their cause was not traced. Both
 targets are open.
 
+
+8 Delay and layer targets
+=========================
+
+8.1 Measures
+------------
+
+The check holds each level to the targets of the design specification.
+For each of the 200 worst setup paths under extraction, the data path
+delay under the fitted global-route estimates must lie within 5% of the
+extracted one, and for each of Metal2 to Metal5 the estimated wire
+capacitance must lie within 5% of the extracted capacitance of that layer.
+The slack bounds of section 5 are kept.
+
+The data path delay is the data arrival time at the endpoint less the
+arrival of the launching clock edge at the launching clock pin (a
+register's CLK, an SRAM's A_CLK or a channel's clk). It holds the
+clock-to-output arc with its load, which the older "data" figure of
+sections 4 to 7 left out, and every net up to the endpoint. For a path
+from an input port it starts at the port. The clock tree is left out of
+the judged delay, because its latency appears at both launch and capture
+and the two errors cancel up to the last branches. Taking the full
+arrival would count the launch latency without the capture latency that
+offsets it in slack. The launch and capture latency errors are printed
+beside the delay errors, and they reach 0.36 ns on the top, where the
+estimated tree is slower at both ends alike.
+
+Each path is found under the estimates through the same pins, with the
+same edge at the endpoint, and the report then compares the whole pin
+list of the data path from the launching clock pin. A path that takes
+other pins under the estimates fails the check.
+
+8.2 Reference global route
+--------------------------
+
+The estimates come from a fresh global route of the final placement, as
+before, and not from the global-route database that the flow saved before
+detailed routing (``5_1_grt``, which only the router reads). After that
+database the flow still repairs timing, inserts antenna diodes and fills
+the rows, so its netlist is not
+the extracted one and many of the 200 paths would not exist in it pin for
+pin. Its drift to extraction mixes the model's error with the changes that
+followed, and that drift is what the setup margin by stage covers (design
+specification, section 10.7). The fresh route keeps the netlist, the
+placement and the clock tree of the extracted layout, so the comparison
+isolates the global-route model and its parasitics. The router reads the
+checked layer RC before it routes, as the flow does, since it weighs layer
+resistance when it assigns layers.
+
+``RC_FASTROUTE`` names the global-route settings to judge (default
+``flow/common/fastroute.tcl``), so that another model can be judged
+without editing the flow.
+
+8.3 Present layouts
+-------------------
+
+On the layouts of runs ch-13 and top-10, with the settings that built them
+(Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15), the check fails on both
+levels. The channel reports:
+
+.. code-block:: text
+
+   FAIL report: bb_channel Metal2 capacitance 41.57 pF under fit against 52.56 pF extracted, -20.9% exceeds 5%
+   FAIL report: bb_channel Metal3 capacitance 79.05 pF under fit against 87.02 pF extracted, -9.2% exceeds 5%
+   FAIL report: bb_channel Metal4 capacitance 60.02 pF under fit against 57.10 pF extracted, +5.1% exceeds 5%
+   FAIL report: bb_channel Metal5 capacitance 75.82 pF under fit against 61.67 pF extracted, +23.0% exceeds 5%
+
+The top reports, among others:
+
+.. code-block:: text
+
+   FAIL report: bb_top path 86 u_kf.reg_pr[29]$_DFF_PP0_/Q -> u_cov3.u_macro/A_DIN[11]: data path 7.212 ns under fit against 6.723 ns extracted, +7.3% exceeds 5%
+   FAIL report: bb_top path 96 u_regs.core_state[1]$_DFFE_PP0P_/Q -> u_regs.response_rdata[11]$_DFFE_PP_/D: data path 5.375 ns under fit against 5.824 ns extracted, -7.7% exceeds 5%
+   FAIL report: bb_top Metal4 capacitance 125.94 pF under fit against 139.61 pF extracted, -9.8% exceeds 5%
+   FAIL report: bb_top Metal5 capacitance 145.11 pF under fit against 124.29 pF extracted, +16.8% exceeds 5%
+   FAIL report: bb_top slack error under fit, mean 0.071 ns and largest 0.535 ns, exceeds 0.075 and 0.376 ns
+
+These figures were made by the same scripts and commands as ``make
+rc-corr``, with ``RC_FASTROUTE`` naming the settings of those runs, and
+are given below.
+
+========== ========= ======== ========= ========= ========= ========= ========= =========
+Level      Paths     Mean abs Worst     Metal2    Metal3    Metal4    Metal5    Slack max
+           over 5%   delay %  delay %   C %       C %       C %       C %       ns
+========== ========= ======== ========= ========= ========= ========= ========= =========
+bb_channel 0         0.68     +4.92     -20.9     -9.2      +5.1      +23.0     0.285
+bb_top     6         0.72     -7.71     -4.0      +2.4      -9.8      +16.8     0.535
+========== ========= ======== ========= ========= ========= ========= ========= =========
+
+Before the router read the checked layer RC ahead of routing, the same
+settings gave -20.9%, -5.1%, +5.5% and +17.7% on the channel's layers and
+nine top paths over 5% (worst +7.1%).
+
+8.4 Self-test
+-------------
+
+``make rc-corr-selftest`` adds a third bad case to the two of section 5,
+the estimated path reports of the channel in reverse order, which must fail
+because path 1 then takes other pins. The case with three times the fitted
+capacitance must now fail with a path line, a layer line and a slack line.
+
+9 Global-route model
+====================
+
+9.1 Layer use
+-------------
+
+The table below compares the wire that detailed routing laid on each layer
+(from the extraction's segments) with the global route's length and with
+the length that the estimate priced, on the layouts of runs ch-13 and
+top-10 with the settings that built them. Own C is the layer's extracted
+capacitance over its routed length, at max RC, and fit C the value of
+``layer_rc.tcl``, in fF/um.
+
+========== ====== ========= ========= ========= ======= ====== ======== =========
+Level      Layer  Routed um Global um Priced um Length  Own C  Fit C    C error
+                                                error %                 %
+========== ====== ========= ========= ========= ======= ====== ======== =========
+bb_channel Metal2 337,108   254,246   267,867   -20.5   0.1559 0.1552   -0.5
+bb_channel Metal3 487,113   397,050   414,773   -14.9   0.1786 0.1906   +6.7
+bb_channel Metal4 331,656   387,608   388,763   +17.2   0.1722 0.1544   -10.3
+bb_channel Metal5 364,298   454,174   472,550   +29.7   0.1693 0.1605   -5.2
+bb_top     Metal2 451,596   428,362   439,966   -2.6    0.1576 0.1552   -1.5
+bb_top     Metal3 758,961   692,626   726,409   -4.3    0.1781 0.1906   +7.0
+bb_top     Metal4 764,305   756,176   815,752   +6.7    0.1827 0.1544   -15.5
+bb_top     Metal5 752,463   837,007   904,388   +20.2   0.1652 0.1605   -2.9
+========== ====== ========= ========= ========= ======= ====== ======== =========
+
+The error of a layer's capacitance is the product of its length error and
+its C error. On the channel the estimate prices 20% less wire on Metal2
+and 30% more on Metal5 than detailed routing lays, and the total global
+route length is within 2% of the routed one. Detailed routing uses each layer at a similar share of its
+tracks (14.3% of Metal2, 18.1% of Metal3, 14.1% of Metal4 and 13.5% of
+Metal5 in the channel), while the settings leave the global router 35% of
+Metal2 and 85% of Metal5. On the top the lengths are within 7% except
+Metal5, but Metal4 is priced 15.5% below its own capacitance, which
+misses the target even at the right length. The fitted values are
+regression coefficients over whole nets and differ from each layer's own
+capacitance per micron by up to 10% in the channel they were fitted to.
+The top's Metal4 carries the buses through the corridors beside the SRAM
+strip and couples more (0.1827 fF/um against 0.1722 in the channel).
+
+9.2 Worst top paths
+-------------------
+
+The paths from u_kf.reg_pr[29] into the data inputs of the covariance
+SRAMs (paths 15, 16, 86 and 87) gain 0.43 to 0.49 ns under the estimates.
+Three nets carry most of it, as the table below shows for path 15 (global
+route with the settings of runs ch-13 and top-10).
+
+=============== ============= ============= ============ ============ ============
+Net             Routed um     Global um     Extracted fF Estimated fF Stage delay
+                M2/M3/M4/M5   M2/M3/M4/M5                             ps ext/est
+=============== ============= ============= ============ ============ ============
+u_kf.reg_pr[29] 42/71/0/0     19/77/39/0    16.8         23.8         466/488
+_02182_         4/10/302/597  66/11/221/661 126.4        152.6        577/664
+net7648         0/3/423/607   3/132/441/508 149.0        175.1        828/945
+=============== ============= ============= ============ ============ ============
+
+The nets _02182_ and net7648 run from y = 872 um to y = 1,514 um at x =
+1,760 um, across the SRAM strip. The SRAMs block Metal1 to Metal4 and
+Metal5 is horizontal, so no vertical wire crosses a macro, and both routers
+take the nets round the strip's ends. The global route lays 46 and 50 um
+more than detailed routing, and on net7648 132 um of it on Metal3, whose
+fitted C is the highest. Extraction finds only 0.138 and 0.144 fF/um on
+these two nets, 10% below the fitted Metal4 and Metal5 values, because the
+corridor wires have few neighbours. The estimate of net7648 is 26 fF high,
+which slows the slew at the output of its buf_1 driver from 1.08 to 1.24 ns and costs 117 ps
+in that stage and 11 ps in the next.
+
+The opposite error appears on path 96 (u_regs.core_state[1] to
+u_regs.response_rdata[11], -7.7%). Its nets _14675_ and _14676_ between
+the Kalman state SRAM and the covariance strip extract at 0.25 and 0.27
+fF/um on Metal4 and Metal5, against about 0.16 fitted, which points to
+dense neighbouring wires, and their stages are estimated 121 and 192 ps
+short. Neither error comes from the global route's layers; both come
+from a capacitance per micron that depends on the local wire density,
+which the layer values cannot express.
+
+9.3 Attempts
+------------
+
+Three models were judged on the final placements of runs ch-13 and top-10,
+each by a fresh global route with the model's settings against the
+extraction of the routed layout. The router ran on 4 threads, while other
+work loaded the machine, so its run times are indicative. Overflow is
+given as tracks over the adjusted capacity on the number of GCell edges
+concerned. No edge was short of physical tracks in any run. The router
+offers no setting of the GCell size, so all attempts keep its default.
+
+Attempt 1 takes one proportional step from the settings of runs ch-13
+and top-10. Each layer's remaining capacity is scaled by the ratio of
+routed to global-route length on the channel, which gives Metal2 0.54,
+Metal3 0.39, Metal4 0.27 and Metal5 0.32. The channel's layers moved by
+only a third of the step (Metal2 from -20.9% to -14.1%), because the
+channel is congested and the assignment follows the congested edges more
+than the capacities. The top, which is sparse, moved far, and its Metal4
+fell to -18.4%.
+
+Attempt 2 sets each layer's capacity in proportion to the wire that
+detailed routing laid on it per track, with the tracks counted by the
+router on the channel (248,735, 301,649, 248,735 and 330,275 GCell-edge
+tracks). Scaled to 0.85 on Metal3, the most used, this gives Metal2 0.29,
+Metal3 0.15, Metal4 0.30 and Metal5 0.42. It brought the channel's layers
+to within 8.6% and its overflow down to 64 tracks, but the top moved
+wire down to Metal2 and Metal3 (+22.0% and +19.8%).
+
+Attempt 3 gives each level its own values. The channel takes Metal2 and
+Metal3 at 0.15, Metal4 at 0.30 and Metal5 at 0.50, a further step from
+attempt 2 along the response measured between attempts 1 and 2. The top
+takes Metal2 0.63, Metal3 0.44, Metal4 0.23 and Metal5 0.42, interpolated
+between the top's three measured responses to bring each layer's length
+to the routed one. On the channel Metal3 and Metal5 came within 5%, and
+Metal2 and Metal4 stayed at -7.7% and -8.4%, of which -0.5% and -10.3%
+are the fitted C. On the top the lengths came within 9.4%, but the
+capacitance of Metal3 rose to +11.7%, the router took 48.9 s against 7.6
+s, with 150 tracks of overflow, and ten paths missed 5%.
+
+The table below compares the attempts with the settings of runs ch-13 and
+top-10 (before). Layer columns give the capacitance error in %.
+
+========== ======= ====== ====== ====== ====== ====== ======= ====== ======== ==========
+Level      Model   Metal2 Metal3 Metal4 Metal5 Paths  Worst   Mean   Overflow Router
+                                               > 5%   delay % abs %  tracks/  s
+                                                                     edges
+========== ======= ====== ====== ====== ====== ====== ======= ====== ======== ==========
+bb_channel before  -20.9  -9.2   +5.1   +23.0  0      +4.92   0.68   119/91   1.5
+bb_channel 1       -14.1  -3.7   -1.1   +17.1  1      +6.51   0.73   155/125  3.2
+bb_channel 2       -8.6   +1.7   -8.4   +8.0   0      -4.13   0.74   64/40    1.4
+bb_channel 3       -7.7   +4.8   -8.4   +3.6   0      +3.59   0.79   102/63   1.3
+bb_top     before  -4.0   +2.4   -9.8   +16.8  6      -7.71   0.72   4/4      7.6
+bb_top     1       +9.4   +10.3  -18.4  +8.6   7      -8.11   0.76   29/29    13.2
+bb_top     2       +22.0  +19.8  -25.5  -2.1   6      +7.72   0.75   2/2      3.7
+bb_top     3       -5.8   +11.7  -7.6   +2.2   10     -8.45   0.74   150/140  48.9
+========== ======= ====== ====== ====== ====== ====== ======= ====== ======== ==========
+
+The largest slack error was 0.285, 0.358, 0.233 and 0.223 ns on the
+channel and 0.535, 0.544, 0.523 and 0.701 ns on the top, in the order of
+the table.
+
+9.4 Settings left in the flow
+-----------------------------
+
+``flow/common/fastroute.tcl`` now takes the channel's values of attempt 3
+and keeps the older values for the top, chosen by ``DESIGN_NAME``. With
+it, ``make rc-corr`` on the layouts of runs ch-13 and top-10 reports the
+top as in section 8.3 and the channel as follows:
+
+.. code-block:: text
+
+   FAIL report: bb_channel Metal2 capacitance 48.54 pF under fit against 52.56 pF extracted, -7.7% exceeds 5%
+   FAIL report: bb_channel Metal4 capacitance 52.29 pF under fit against 57.10 pF extracted, -8.4% exceeds 5%
+   FAIL report: bb_channel under fit: data path error mean 0.79% and worst +3.59% over 200 paths, layer capacitance worst 8.4%, slack error mean 0.048 ns and largest 0.223 ns, 2 limits exceeded
+
+No attempt improved the top as a whole, since its lengths were already
+close and its errors come from the fitted C and the corridor density of
+section 9.2. The channel's values leave the global router 85% of Metal2
+and Metal3, more than detailed routing can use next to the pins, so the
+channel was built again with them from the synthesized netlist of run
+ch-13 (``make final-channel``), to see that detailed routing still
+completes.
+
+The flow's own global route of that build ended 85 tracks over on 51
+GCell edges, against 132 on 97 in run ch-13, and detailed routing ended
+with no violations. Its routed length is 1,502,690 um against 1,520,178
+um. Under the extraction of section 2 its worst setup slack at the slow
+corner is +0.726 ns (+0.609 ns in run ch-13). The check on this layout gives the figures
+below.
+
+========================= ====== ====== ====== ====== ====== ======= ====== =========
+Layout                    Metal2 Metal3 Metal4 Metal5 Paths  Worst   Mean   Slack max
+                          C %    C %    C %    C %    > 5%   delay % abs %  ns
+========================= ====== ====== ====== ====== ====== ======= ====== =========
+Run ch-13                 -7.7   +4.8   -8.4   +3.6   0      +3.59   0.79   0.223
+Rebuilt with the settings -8.0   +4.0   -8.2   +5.1   2      -6.31   0.78   0.345
+========================= ====== ====== ====== ====== ====== ======= ====== =========
+
+Two paths now miss 5% (u_dump.dump_step[3] to u_dump.sram0_din[22] at
++6.2%, u_loop.step[4] to u_loop.operand_a[4] at -6.3%), so the channel
+also fails the path target on its own new layout. The rebuilt channel
+was not signed off, the top was not built on it, and hold, antennas and
+the other checks of that layout were not run.
+
+Neither target can be met by the global route's layers alone. The fitted
+C would have to price each layer at its own capacitance per micron (the
+C attributed of sections 3 and 6), which keeps the total and removes the
+coefficient errors of section 9.1, and the corridor nets of the top would
+need a capacitance that follows the local density. Both are open.

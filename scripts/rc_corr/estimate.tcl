@@ -36,9 +36,25 @@ if {$dropped == 0} {
     exit 1
 }
 
-source $::env(ROOT)/flow/common/fastroute.tcl
+# Another global-route model can be judged without editing the flow's own.
+set fastroute $::env(ROOT)/flow/common/fastroute.tcl
+if {[info exists ::env(RC_FASTROUTE)] && $::env(RC_FASTROUTE) ne ""} {
+    set fastroute $::env(RC_FASTROUTE)
+}
+puts "estimate: global-route settings $fastroute"
+source $fastroute
+
+# The flow reads its layer RC before global route, and the router weighs
+# layer resistance when it assigns layers, so the checked values come first.
+source [lindex $::env(RC_FILES) end]
+
+set start [clock milliseconds]
 global_route -allow_congestion
+puts [format "estimate: global route took %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 report_wire_length -global_route -summary
+if {[info exists ::env(RC_TRACE_NETS)]} {
+    report_wire_length -net [get_nets $::env(RC_TRACE_NETS)] -global_route -verbose
+}
 
 # ---------------------------------------------------------------------------
 # Estimates

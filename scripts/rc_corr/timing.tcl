@@ -72,6 +72,7 @@ foreach name $names {
 }
 puts $csv [join $columns ,]
 
+set reports {}
 set rank 0
 foreach path $ends {
     incr rank
@@ -83,8 +84,9 @@ foreach path $ends {
         lappend through -through [get_pins $pin]
     }
     foreach name $names {
-        set again [find_timing_paths -path_delay max -corner $name -from [lindex $pins 0] {*}$through \
-                       -${edge}_to [lindex $pins end] -group_path_count 1]
+        set selection [list -path_delay max -corner $name -from [lindex $pins 0] {*}$through \
+                           -${edge}_to [lindex $pins end] -group_path_count 1]
+        set again [find_timing_paths {*}$selection]
         if {[llength $again] != 1} {
             puts "FAIL timing: path $rank to [lindex $pins end] not found under $name"
             exit 1
@@ -92,9 +94,31 @@ foreach path $ends {
         foreach value [path_times [lindex $again 0]] {
             lappend row [format %.4f [expr {$value * 1e9}]]
         }
+
+        # Full path with its launch and capture clocks, pin by pin. Warnings
+        # of the timer land in the same string, so the report is cut out.
+        sta::redirect_string_begin
+        report_checks {*}$selection -format json -digits 4
+        set text [sta::redirect_string_end]
+        set begin [string first "\{\"checks\"" $text]
+        set end [string last "\}" $text]
+        if {$begin < 0 || $end < $begin} {
+            puts "FAIL timing: no report of path $rank under $name"
+            exit 1
+        }
+        dict lappend reports $name [string range $text $begin $end]
     }
     puts $csv [join $row ,]
     flush $csv
 }
 close $csv
+
+file mkdir $::env(RC_REPORTS)
+foreach name $names {
+    set json [open $::env(RC_REPORTS)/$name.json w]
+    puts $json "\{\"paths\": \["
+    puts $json [join [dict get $reports $name] ",\n"]
+    puts $json "\]\}"
+    close $json
+}
 puts "timing: $rank paths under [llength $names] parasitics sets"
