@@ -28,3 +28,14 @@ if {$gap_high <= $gap_low} {
 }
 fp::soft_blockage $core_x $gap_low $gap_east $gap_high
 utl::info FLW 913 "soft blockage $core_x $gap_low $gap_east $gap_high"
+
+# Nets between the loop north of u_chstate and the correlator and dump band
+# south of it turn at the macro's north-east corner. Cells near the corner
+# are held to 25% density so that those turns find free tracks (run top-11).
+set corner_reach   160.0
+set corner_density 25
+set corner_x [fp::right $chstate]
+set corner_y [fp::top $chstate]
+create_blockage -region [list [expr {$corner_x - $corner_reach}] [expr {$corner_y - $corner_reach}] \
+    [expr {$corner_x + $halo + $corner_reach}] [expr {$corner_y + $corner_reach}]] -max_density $corner_density
+utl::info FLW 914 "corner density $corner_density% within $corner_reach um of u_chstate's north-east corner"

@@ -27,12 +27,19 @@ set chstate [fp::macro_of u_chstate RM_IHPSG13_1P_64x64_c2_bm_bist]
 set dump_band 140.0
 set back_gap  100.0
 
+# The state macro stands clear of the west core edge. Nets between the logic
+# north of it and the dump band pass its west end, and the 17.8 um die margin
+# alone overflowed there (run top-11). The offset also puts its east edge
+# just past a gcell boundary (820.96 um), so no sliver gcell is left at the
+# corner where the loop's nets turn.
+set state_offset 18.72
+
 set row_y $core_y
 fp::place $tapsum1 $core_x $row_y MX
 set row_y [expr {$row_y + [fp::height $tapsum1] + $dump_band}]
 fp::place $tapsum0 $core_x $row_y R0
 set row_y [expr {$row_y + [fp::height $tapsum0] + $back_gap}]
-fp::place $chstate $core_x $row_y MX
+fp::place $chstate [expr {$core_x + $state_offset}] $row_y MX
 
 foreach inst [list $tapsum1 $tapsum0 $chstate] {
     $inst setPlacementStatus FIRM

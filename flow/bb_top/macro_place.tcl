@@ -90,6 +90,7 @@ set sram_cell   RM_IHPSG13_1P_256x64_c2_bm_bist
 set halo_back   40.0
 set halo_end    40.0
 set halo_pins   10.0
+set state_pins  30.0
 set band_height 80.0
 set pair_gap    20.0
 
@@ -126,19 +127,22 @@ foreach {wrapper bottom orient} $sram_places {
 # SRAM keep-outs
 # ---------------------------------------------------------------------------
 # The pin edge keeps only a narrow keep-out, because the capture, address and
-# write-data registers must sit against it inside the 80 um band. Keep-outs
-# are clipped to the column, and the back keep-outs cover the gap between
-# the pairs.
+# write-data registers must sit against it inside the 80 um band. The state
+# memory faces no band, and its pin edge keeps 30 um, since cells packed
+# against it took the Metal2 tracks that its pins and the wires around its
+# corners need (run top-11). Keep-outs are clipped to the column, and the
+# back keep-outs cover the gap between the pairs.
 foreach {wrapper bottom orient} $sram_places {
     set inst  [fp::macro_of $wrapper $sram_cell]
     set left  [expr {[fp::left $inst] - $halo_end}]
     set right [expr {[fp::right $inst] + $halo_end}]
+    set pins_keepout [expr {$wrapper eq "u_kfstate" ? $state_pins : $halo_pins}]
     if {$orient eq "R0"} {
-        set low  [expr {[fp::bottom $inst] - $halo_pins}]
+        set low  [expr {[fp::bottom $inst] - $pins_keepout}]
         set high [expr {[fp::top $inst] + $halo_back}]
     } else {
         set low  [expr {[fp::bottom $inst] - $halo_back}]
-        set high [expr {[fp::top $inst] + $halo_pins}]
+        set high [expr {[fp::top $inst] + $pins_keepout}]
     }
     create_blockage -inst [$inst getName] -region [list \
         [clip $column_left $column_right $left]  [clip $core_bottom $core_top $low] \
@@ -164,12 +168,31 @@ if {$strip_end < $core_top} {
 }
 
 # ---------------------------------------------------------------------------
+# State memory corners
+# ---------------------------------------------------------------------------
+# Every net between the interface band and the Kalman band passes an end of
+# u_kfstate and turns at its north corners. Cells within 120 um of those
+# corners are held to 40% density, so that the turns find free tracks
+# (run top-11).
+set corner_reach   120.0
+set corner_density 40
+set state_inst [fp::macro_of u_kfstate $sram_cell]
+
+foreach corner_x [list [fp::left $state_inst] [fp::right $state_inst]] {
+    create_blockage -max_density $corner_density -region [list \
+        [expr {$corner_x - $corner_reach}] [expr {[fp::top $state_inst] - $corner_reach}] \
+        [expr {$corner_x + $corner_reach}] [expr {[fp::top $state_inst] + $corner_reach}]]
+}
+
+# ---------------------------------------------------------------------------
 # Channel keep-outs
 # ---------------------------------------------------------------------------
 # Rows cross the plain channels between stacked channels, so they are
 # blocked there, as is a strip along each channel's inner edge where the
-# top's wires reach the channel pins.
-set channel_space 10.08
+# top's wires reach the channel pins. The strip is two keep-out widths
+# (20.16 um) deep, because pin-access wires of cells against a 10 um strip
+# overflowed Metal2 beside the lowest pins of u_ch0 (run top-11).
+set channel_space 20.16
 
 foreach {left right} [list 0.0 $column_left $column_right $die_width] {
     create_blockage -region [list $left [fp::top [$block findInst u_ch0]] \

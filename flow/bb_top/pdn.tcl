@@ -19,10 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # TopMetal2 runs east to west over the whole die and carries the block's
 # supply pins, so it also feeds the channels. TopMetal1 stays in the column.
+# Its offset of 51.4 um keeps the via stacks down to the rails out of the
+# end keep-outs of u_kfstate, where they took 4 of 17 vertical tracks from
+# the wires that pass the macro (run top-11).
 define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid top_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 51.40
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 13.60 \
     -extend_to_boundary
 
