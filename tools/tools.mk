@@ -36,8 +36,13 @@ SIM_EXE ?= $(shell command -v poppy)
 # ---------------------------------------------------------------------------
 # Router settings of the stock flow
 # ---------------------------------------------------------------------------
-# The stock stages take none at present. The routed layout gets its last
-# timing repair in a stage of its own, between detailed routing and fill,
-# which the stock flow's run target starts with this script.
+# The routed layout gets its last timing repair in a stage of its own,
+# between detailed routing and fill, which the stock flow's run target
+# starts with this script.
 PNR_FLOW_VARS :=
 ECO_SCRIPT    := tools/routed_repair.tcl
+
+# The channel's tree builds the SRAM clock advance of the pre-CTS hook as
+# skew. The options replace the stock ones, so the cluster size of 8 is
+# given again.
+channel_PNR_FLOW_VARS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew"
