@@ -70,7 +70,7 @@ PNR_SETTINGS := $(BUILD)/pnr_settings.txt
 .PHONY: pnr-settings
 $(PNR_SETTINGS): pnr-settings
 	mkdir -p $(dir $@)
-	echo '$(PNR_EXE) $(PNR_FLOW_VARS)' > $@.new
+	echo '$(PNR_EXE) $(PNR_FLOW_VARS) $(channel_PNR_FLOW_VARS) $(top_PNR_FLOW_VARS)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Margins of the repair on the routed layout (ns). Setup aims at zero,
@@ -161,7 +161,7 @@ ORFS_$(1) = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$$($(1)_SYNTH) \
     SDC_FILE=$$($(1)_FLOW_SDC) \
     LEVEL_FLOW_SDC=$$($(1)_FLOW_SDC) \
-    $(PNR_FLOW_VARS)
+    $(PNR_FLOW_VARS) $$($(1)_PNR_FLOW_VARS)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH) $$($(1)_FLOW_SDC) $$($(1)_CONFIG) $$($(1)_OUTLINE) $(PNR_SETTINGS)
 	$$(ORFS_$(1)) do-yosys do-1_synth
@@ -367,6 +367,7 @@ channel_FLOORPLAN_HOOKS := flow/bb_channel/scan_swap.tcl flow/common/scan.tcl fl
 channel_MACRO_HOOKS     := flow/bb_channel/macro_place.tcl flow/bb_channel/macro_blockages.tcl flow/common/floorplan_util.tcl
 channel_TAP_HOOKS       := flow/common/tapcell.tcl
 channel_GRID_HOOKS      := flow/bb_channel/pdn.tcl
+channel_CTS_HOOKS       := flow/common/clock_latency.tcl
 channel_PLACE_HOOKS     := flow/bb_channel/scan_stitch.tcl flow/common/scan.tcl
 channel_GLOBAL_HOOKS    := flow/bb_channel/capture_place.tcl flow/common/capture_place.tcl
 channel_GRT_HOOKS       := flow/bb_channel/port_diodes.tcl
@@ -536,6 +537,7 @@ signoff: gds abstract-channel
 OWN_CHECKS := scan-flush scan-flush-selftest reset-x flat-timing flat-timing-selftest phys phys-selftest margin \
               coverage-channel coverage-top coverage-selftest rc-corr antenna-strict \
               equivalence-channel-synth equivalence-channel-placed equivalence-channel-final \
-              equivalence-selftest equivalence-top-synth power power-selftest eco-selftest-channel
+              equivalence-selftest equivalence-top-synth power power-selftest eco-selftest-channel \
+              cells cells-selftest clock-skew clock-skew-selftest
 
 own-checks: $(OWN_CHECKS)

@@ -67,6 +67,12 @@ export IO_PLACER_V                   = Metal2
 # (up to 1.05 ns on address and data) needs the 0.1 ns margin.
 export CTS_CLUSTER_SIZE   = 8
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAM clock pins are built 0.9 ns early, out of the 5.67 ns of setup
+# slack at the SRAM inputs, so that the 1.05 to 1.08 ns of SRAM hold is not
+# paid with delay cells.
+export SRAM_CLOCK_ADVANCE = 0.9
+export PRE_CTS_TCL        = $(COMMON_FLOW)/clock_latency.tcl
 export POST_CTS_TCL       = $(COMMON_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/port_diodes.tcl
 export HOLD_SLACK_MARGIN  = 0.1
