@@ -1,0 +1,278 @@
+# ===========================================================================
+# views.mk : hand-off views of both levels and their read-back
+# ===========================================================================
+
+VIEWS_DIR     := $(BUILD)/views
+VIEWS_WORK    := $(VIEWS_DIR)/check
+VIEWS_SCRIPTS := $(ROOT)/scripts/views
+VIEWS_CASES   := $(ROOT)/tests/cases/views
+VIEWS_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_THREADS ?= 3
+
+# Sign-off's figures of the signed-off layouts
+VIEWS_REPORT_bb_channel ?= $(BUILD)/signoff/bb_channel/report.json
+VIEWS_REPORT_bb_top     ?= $(BUILD)/signoff/bb_top/report.json
+
+# Read-back tolerances (ns)
+# The netlist, SPEF and SDC of a level must give sign-off's worst slack
+# within 10 ps. A timing view must give each port path the netlist's slack
+# within 1% of the clk period (runs/views.rst, section 3).
+VIEWS_SLACK_TOLERANCE := 0.010
+VIEWS_PORT_TOLERANCE  := 0.075
+
+# Corners by view: slow cells take maximum RC, fast cells minimum RC
+views_lib_slow := slow_1p08V_125C
+views_lib_fast := fast_1p32V_m40C
+views_rc_slow  := max
+views_rc_fast  := min
+
+# ===========================================================================
+# Views of one level
+# ===========================================================================
+# views_level SHORT DESIGN
+define views_level
+$(1)_VIEWS      := $(VIEWS_DIR)/$(2)
+$(1)_VIEWS_WORK := $(VIEWS_WORK)/$(2)
+$(1)_VIEWS_ODB  := $$($(1)_RESULTS)/6_final.odb
+$(1)_VIEWS_DEF  := $$($(1)_FINAL)/$(2).def
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+# The final layout is read as it stands and never remade from here. Its
+# checksums stand in for it as the prerequisite.
+$(1)_VIEWS_STAMP := $$($(1)_VIEWS_WORK)/layout.sha256
+
+.PHONY: views-layout-$(1)
+$$($(1)_VIEWS_STAMP): views-layout-$(1)
+	@for file in $$($(1)_VIEWS_ODB) $$($(1)_FINAL)/$(2).{def,v,gds,sdc}; do \
+	    test -f $$$$file || { echo "views-$(1): $$$$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $$(dir $$@)
+	@sha256sum $$($(1)_VIEWS_ODB) $$($(1)_FINAL)/$(2).{def,v,gds} | cmp -s - $$@ \
+	    || sha256sum $$($(1)_VIEWS_ODB) $$($(1)_FINAL)/$(2).{def,v,gds} > $$@
+
+# ---------------------------------------------------------------------------
+# GDS and netlist
+# ---------------------------------------------------------------------------
+$$($(1)_VIEWS)/$(2).gds $$($(1)_VIEWS)/$(2).v &: $$($(1)_VIEWS_STAMP)
+	mkdir -p $$($(1)_VIEWS)
+	cp $$($(1)_FINAL)/$(2).gds $$($(1)_VIEWS)/$(2).gds
+	cp $$($(1)_FINAL)/$(2).v $$($(1)_VIEWS)/$(2).v
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# The constraints source sign-off's arrival procedures (sdc.tcl), which are
+# delivered beside them, and the copies source them from there.
+$$($(1)_VIEWS)/$(2).func.sdc $$($(1)_VIEWS)/$(2).shift.sdc $$($(1)_VIEWS)/sdc.tcl &: \
+        $(ROOT)/constraints/$(2).func.sdc $(ROOT)/constraints/$(2).shift.sdc /opt/signoff/sdc.tcl
+	mkdir -p $$($(1)_VIEWS)
+	cp /opt/signoff/sdc.tcl $$($(1)_VIEWS)/sdc.tcl
+	for mode in func shift; do \
+	    grep -c '^source /opt/signoff/sdc.tcl$$$$' constraints/$(2).$$$$mode.sdc | grep -qx 1 \
+	        || { echo "views-$(1): constraints/$(2).$$$$mode.sdc does not source sdc.tcl once"; exit 1; }; \
+	    sed 's|^source /opt/signoff/sdc.tcl$$$$|source [file join [file dirname [info script]] sdc.tcl]|' \
+	        constraints/$(2).$$$$mode.sdc > $$($(1)_VIEWS)/$(2).$$$$mode.sdc; \
+	done
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# Extracted from the final DEF with the kit's rules, as sign-off does.
+# Maximum RC scales every capacitance by 1.12 and minimum RC by 0.88.
+$$($(1)_VIEWS)/$(2).max.spef $$($(1)_VIEWS)/$(2).min.spef &: $$($(1)_VIEWS_STAMP) $(FLAT_SCRIPTS)/extract.tcl
+	mkdir -p $$($(1)_VIEWS) $$($(1)_VIEWS_WORK)
+	/usr/bin/time -f '%e s' -o $$($(1)_VIEWS_WORK)/extract.time \
+	env FLAT_LEFS="$$($(1)_LEFS)" FLAT_LIBS="$$($(1)_SLOW)" FLAT_DEF=$$($(1)_VIEWS_DEF) \
+	FLAT_LEVEL=$(2) FLAT_SPEF_DIR=$$($(1)_VIEWS) FLAT_PARASITICS=extracted \
+	FLAT_RULES=$(VIEWS_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_VIEW_EXE) -exit -no_splash $(FLAT_SCRIPTS)/extract.tcl > $$($(1)_VIEWS_WORK)/extract.log 2>&1
+	mv $$($(1)_VIEWS)/$(2).nom.spef $$($(1)_VIEWS_WORK)/$(2).nom.spef
+
+# ---------------------------------------------------------------------------
+# LEF and Liberty
+# ---------------------------------------------------------------------------
+# The flow's abstract script writes them from the final database, one
+# session for each corner, from constraints without driving cells. Its
+# parasitics stay in the work folder.
+$$($(1)_VIEWS_WORK)/abstract/$(2).sdc: $$($(1)_VIEWS_STAMP)
+	mkdir -p $$(dir $$@)
+	grep -v '^set_driving_cell' $$($(1)_FINAL)/$(2).sdc > $$@
+
+$$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2).sdc $(ROOT)/flow/common/abstract.tcl
+	mkdir -p $$($(1)_VIEWS)
+	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc ABSTRACT_CORNER=$$* \
+	ABSTRACT_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib \
+	CORNER_LIBS="$$(if $$(filter slow,$$*),$$($(1)_SLOW),$$(if $$(filter fast,$$*),$$($(1)_FAST),$$($(1)_TYP)))" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_splash $(ROOT)/flow/common/abstract.tcl \
+	    > $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.log 2>&1
+	cp $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib $$@
+
+$$($(1)_VIEWS)/$(2).lef: $$($(1)_VIEWS_STAMP) $(ROOT)/flow/common/abstract.tcl
+	mkdir -p $$($(1)_VIEWS) $$($(1)_VIEWS_WORK)/abstract
+	DESIGN_ODB=$$($(1)_VIEWS_ODB) ABSTRACT_LEF=$$($(1)_VIEWS_WORK)/abstract/$(2).lef \
+	$(PNR_EXE) -exit -no_splash $(ROOT)/flow/common/abstract.tcl > $$($(1)_VIEWS_WORK)/abstract/$(2).lef.log 2>&1
+	cp $$($(1)_VIEWS_WORK)/abstract/$(2).lef $$@
+
+$(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/$(2),.gds .v .lef _slow.lib _typ.lib _fast.lib \
+                   .max.spef .min.spef .func.sdc .shift.sdc) $$($(1)_VIEWS)/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Read-back: netlist, parasitics and constraints
+# ---------------------------------------------------------------------------
+# One session for each mode and corner, as sign-off times them.
+$(1)_VIEWS_LIBS_slow = $$($(1)_SLOW)
+$(1)_VIEWS_LIBS_fast = $$($(1)_FAST)
+
+$(1)_VIEWS_SESSIONS := $$(foreach mode,func shift,$$(foreach corner,slow fast,$$($(1)_VIEWS_WORK)/timing/$$(mode).$$(corner)))
+
+$$($(1)_VIEWS_WORK)/timing/%/figures.txt: $$($(1)_VIEW_FILES) $(VIEWS_SCRIPTS)/timing.tcl
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	-VIEWS_OUT=$$(@D) VIEWS_DESIGN=$(2) VIEWS_LIBS="$$($(1)_VIEWS_LIBS_$$(lastword $$(subst ., ,$$*)))" \
+	VIEWS_LEFS="$$($(1)_LEFS)" VIEWS_NETLIST=$$($(1)_VIEWS)/$(2).v \
+	VIEWS_SPEF=$$($(1)_VIEWS)/$(2).$$(views_rc_$$(lastword $$(subst ., ,$$*))).spef \
+	VIEWS_SDC=$$($(1)_VIEWS)/$(2).$$(firstword $$(subst ., ,$$*)).sdc VIEWS_THREADS=$(VIEWS_THREADS) \
+	VIEWS_PORTS=$$(if $$(filter func.%,$$*),1,0) \
+	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $$(@D)/session.log 2>&1
+	test -f $$@ || echo "FAIL: session ended early (see session.log)" > $$@
+
+# ---------------------------------------------------------------------------
+# Read-back: LEF and Liberty
+# ---------------------------------------------------------------------------
+# The level's timing view is linked as one cell in a wrapper that has its
+# ports, under the constraints that its netlist's session read. Port delays
+# that count from a register's clock pin count from the clock port there,
+# with that pin's arrival added. The derates are left out, because the
+# view's arcs already carry them.
+$$($(1)_VIEWS_WORK)/wrapper/%/figures.txt: $$($(1)_VIEWS_WORK)/timing/func.%/figures.txt $(VIEWS_SCRIPTS)/wrapper.py \
+        $$($(1)_VIEWS)/$(2).lef $$($(1)_VIEWS)/$(2)_%.lib
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	python3 $(VIEWS_SCRIPTS)/wrapper.py --design $(2) --netlist $$($(1)_VIEWS)/$(2).v \
+	    --constraints $$(<D)/constraints.sdc --reference-pins $$(<D)/reference_pins.tsv \
+	    --out-netlist $$(@D)/wrapper.v --out-sdc $$(@D)/wrapper.sdc > $$(@D)/wrapper.log
+	-VIEWS_OUT=$$(@D) VIEWS_DESIGN=$(2)_wrapper \
+	VIEWS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$(views_lib_$$*).lib $$($(1)_VIEWS)/$(2)_$$*.lib" \
+	VIEWS_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$($(1)_VIEWS)/$(2).lef" \
+	VIEWS_NETLIST=$$(@D)/wrapper.v VIEWS_SPEF= VIEWS_SDC=$$(@D)/wrapper.sdc VIEWS_THREADS=$(VIEWS_THREADS) \
+	VIEWS_PORTS=1 $(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $$(@D)/session.log 2>&1
+	test -f $$@ || echo "FAIL: session ended early (see session.log)" > $$@
+
+# ---------------------------------------------------------------------------
+# Read-back: GDS
+# ---------------------------------------------------------------------------
+$$($(1)_VIEWS_WORK)/gds.tsv: $$($(1)_VIEWS)/$(2).gds $$($(1)_VIEWS)/$(2).lef $(VIEWS_SCRIPTS)/gds.py
+	-$(PYTHON_EXE) $(VIEWS_SCRIPTS)/gds.py --design $(2) --gds $$($(1)_VIEWS)/$(2).gds --def $$($(1)_VIEWS_DEF) \
+	    --lef $$($(1)_VIEWS)/$(2).lef $$($(1)_VIEWS_GDS_ARGS) --out $$@ > $$($(1)_VIEWS_WORK)/gds.log 2>&1
+	test -f $$@ || echo "FAIL: the GDS check ended early (see gds.log)" > $$@
+
+# ---------------------------------------------------------------------------
+# Comparison
+# ---------------------------------------------------------------------------
+.PHONY: views-$(1)-results views-$(1)
+views-$(1)-results: $$($(1)_VIEW_FILES) $$(addsuffix /figures.txt,$$($(1)_VIEWS_SESSIONS)) \
+        $$(foreach corner,slow fast,$$($(1)_VIEWS_WORK)/wrapper/$$(corner)/figures.txt) $$($(1)_VIEWS_WORK)/gds.tsv
+
+views-$(1): views-$(1)-results $(VIEWS_SCRIPTS)/compare.py
+	python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $$($(1)_VIEWS_WORK) --report $$(VIEWS_REPORT_$(2)) \
+	    --slack-tolerance $(VIEWS_SLACK_TOLERANCE) --port-tolerance $(VIEWS_PORT_TOLERANCE) \
+	    --unjudged $$($(1)_VIEWS_UNJUDGED) --out $$($(1)_VIEWS_WORK)/comparison.txt
+	@for file in $$($(1)_VIEWS_MATCH); do \
+	    cmp -s $$($(1)_VIEWS)/$$$$(basename $$$$file) $$$$file \
+	        || { echo "views-$(1): $$$$(basename $$$$file) differs from $$$$file"; exit 1; }; \
+	done
+endef
+
+# The asynchronous resets of the top are bounded by set_max_delay
+# -ignore_clock_latency. A timing view folds the clock latency into its
+# recovery arcs, where the bound cannot remove it, so those ports are
+# listed and not judged (runs/views.rst, section 3).
+channel_VIEWS_UNJUDGED :=
+top_VIEWS_UNJUDGED      = $(top_ASYNC_PORTS)
+
+# The channel's views must be the ones that the top was built against.
+channel_VIEWS_MATCH = $(addprefix $(CHANNEL_VIEWS)/,bb_channel.lef bb_channel_slow.lib bb_channel_typ.lib bb_channel_fast.lib)
+top_VIEWS_MATCH     :=
+
+# The merged GDS must hold each macro and hardened block that the DEF places.
+channel_VIEWS_GDS_ARGS = --macros $(channel_MACROS)
+top_VIEWS_GDS_ARGS     = --macros $(top_MACROS) --block bb_channel $(BUILD)/bb_channel/final/bb_channel.gds \
+                         --threads $(VIEWS_THREADS)
+
+$(eval $(call views_level,channel,bb_channel))
+$(eval $(call views_level,top,bb_top))
+
+.PHONY: views
+views: views-channel views-top
+
+# ===========================================================================
+# Self-test
+# ===========================================================================
+# Each case breaks one view and must fail the comparison with its own
+# fault: the top's slow Liberty with one output's delay tables scaled by
+# 1.5, the channel's max-RC SPEF with the capacitance of the net into the
+# worst setup endpoint scaled by 20, the channel's netlist cut in half, and
+# the channel's GDS and LEF held against a DEF with one SRAM too few and a
+# shorter die. The other parts of each case are the unbroken ones.
+VIEWS_CASES_DIR := $(VIEWS_WORK)/selftest
+
+# views_case CASE LEVEL-SHORT: a case folder with the unbroken results linked
+views_case = rm -rf $(VIEWS_CASES_DIR)/$(1) && mkdir -p $(VIEWS_CASES_DIR)/$(1)/timing $(VIEWS_CASES_DIR)/$(1)/wrapper && \
+    for part in timing/func.slow timing/func.fast timing/shift.slow timing/shift.fast wrapper/slow wrapper/fast gds.tsv; do \
+        ln -s $($(2)_VIEWS_WORK)/$$part $(VIEWS_CASES_DIR)/$(1)/$$part; done
+
+# views_expect CASE DESIGN UNJUDGED: the comparison must fail with the case's faults
+views_expect = if python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $(VIEWS_CASES_DIR)/$(1) --report $(VIEWS_REPORT_$(2)) \
+        --slack-tolerance $(VIEWS_SLACK_TOLERANCE) --port-tolerance $(VIEWS_PORT_TOLERANCE) --unjudged $(3) \
+        --out $(VIEWS_CASES_DIR)/$(1)/comparison.txt > $(VIEWS_CASES_DIR)/$(1)/compare.log 2>&1; then \
+        echo "views-selftest: the comparison passed the case $(1)"; exit 1; fi; \
+    grep -P '^$(1)\t' $(VIEWS_CASES)/expected_faults.txt | cut -f2 | while read -r text; do \
+        grep -qF "$$text" $(VIEWS_CASES_DIR)/$(1)/comparison.txt \
+            || { echo "views-selftest: $(1) did not fail with: $$text"; exit 1; }; \
+    done; \
+    echo "views-selftest: $(1) failed as it must"
+
+.PHONY: views-selftest
+views-selftest: views-channel-results views-top-results $(VIEWS_SCRIPTS)/break.py $(VIEWS_CASES)/expected_faults.txt
+	$(call views_case,slow_arc,top)
+	rm $(VIEWS_CASES_DIR)/slow_arc/wrapper/slow
+	mkdir -p $(VIEWS_CASES_DIR)/slow_arc/wrapper/slow
+	python3 $(VIEWS_SCRIPTS)/break.py liberty --pin m_axis_tvalid --scale 1.5 --source $(top_VIEWS)/bb_top_slow.lib \
+	    --target $(VIEWS_CASES_DIR)/slow_arc/bb_top_slow.lib
+	-VIEWS_OUT=$(VIEWS_CASES_DIR)/slow_arc/wrapper/slow VIEWS_DESIGN=bb_top_wrapper \
+	VIEWS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(views_lib_slow).lib $(VIEWS_CASES_DIR)/slow_arc/bb_top_slow.lib" \
+	VIEWS_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(top_VIEWS)/bb_top.lef" \
+	VIEWS_NETLIST=$(top_VIEWS_WORK)/wrapper/slow/wrapper.v VIEWS_SPEF= VIEWS_SDC=$(top_VIEWS_WORK)/wrapper/slow/wrapper.sdc \
+	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_PORTS=1 \
+	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $(VIEWS_CASES_DIR)/slow_arc/session.log 2>&1
+	$(call views_expect,slow_arc,bb_top,$(top_VIEWS_UNJUDGED))
+	$(call views_case,spef_net,channel)
+	rm $(VIEWS_CASES_DIR)/spef_net/timing/func.slow
+	mkdir -p $(VIEWS_CASES_DIR)/spef_net/timing/func.slow
+	python3 $(VIEWS_SCRIPTS)/break.py spef --scale 20 --source $(channel_VIEWS)/bb_channel.max.spef \
+	    --paths $(channel_VIEWS_WORK)/timing/func.slow/setup_paths.txt --target $(VIEWS_CASES_DIR)/spef_net/bb_channel.max.spef
+	-$(call views_netlist_env,spef_net,$(channel_VIEWS)/bb_channel.v,$(VIEWS_CASES_DIR)/spef_net/bb_channel.max.spef) \
+	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $(VIEWS_CASES_DIR)/spef_net/session.log 2>&1
+	$(call views_expect,spef_net,bb_channel)
+	$(call views_case,truncated_netlist,channel)
+	rm $(VIEWS_CASES_DIR)/truncated_netlist/timing/func.slow
+	mkdir -p $(VIEWS_CASES_DIR)/truncated_netlist/timing/func.slow
+	python3 $(VIEWS_SCRIPTS)/break.py netlist --source $(channel_VIEWS)/bb_channel.v \
+	    --target $(VIEWS_CASES_DIR)/truncated_netlist/bb_channel.v
+	-$(call views_netlist_env,truncated_netlist,$(VIEWS_CASES_DIR)/truncated_netlist/bb_channel.v,$(channel_VIEWS)/bb_channel.max.spef) \
+	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $(VIEWS_CASES_DIR)/truncated_netlist/session.log 2>&1
+	$(call views_expect,truncated_netlist,bb_channel)
+	$(call views_case,bad_outline,channel)
+	rm $(VIEWS_CASES_DIR)/bad_outline/gds.tsv
+	-$(PYTHON_EXE) $(VIEWS_SCRIPTS)/gds.py --design bb_channel --gds $(channel_VIEWS)/bb_channel.gds \
+	    --def $(VIEWS_CASES)/bad_channel.def --lef $(channel_VIEWS)/bb_channel.lef $(channel_VIEWS_GDS_ARGS) \
+	    --out $(VIEWS_CASES_DIR)/bad_outline/gds.tsv > $(VIEWS_CASES_DIR)/bad_outline/gds.log 2>&1
+	$(call views_expect,bad_outline,bb_channel)
+	@echo "views-selftest: all four broken views failed the comparison"
+
+# views_netlist_env CASE NETLIST SPEF: the channel's function-mode session at the slow corner
+views_netlist_env = VIEWS_OUT=$(VIEWS_CASES_DIR)/$(1)/timing/func.slow VIEWS_DESIGN=bb_channel \
+    VIEWS_LIBS="$(channel_SLOW)" VIEWS_LEFS="$(channel_LEFS)" VIEWS_NETLIST=$(2) VIEWS_SPEF=$(3) \
+    VIEWS_SDC=$(channel_VIEWS)/bb_channel.func.sdc VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_PORTS=1

@@ -1,0 +1,239 @@
+.. ===========================================================================
+.. views.rst : hand-off views of both levels and their read-back
+.. ===========================================================================
+
+=============================================
+views: hand-off views and their read-back
+=============================================
+
+1 Views
+=======
+
+``make views`` builds the hand-off views of bb_top and bb_channel from the
+final layouts of runs ch-13 and top-10 and reads each of them back. The
+views are written to ``build/views/<level>/`` and are never committed. The
+table below lists them.
+
+================================ =========================================================
+File                             Contents and source
+================================ =========================================================
+``<level>.gds``                  final GDS, macros and (for bb_top) the four channels merged
+``<level>.lef``                  abstract LEF, written from the final database by
+                                 ``flow/common/abstract.tcl``
+``<level>_slow.lib``,            timing views at slow_1p08V_125C, typ_1p20V_25C and
+``_typ.lib``, ``_fast.lib``      fast_1p32V_m40C, one session a corner, from the final
+                                 constraints without ``set_driving_cell``
+``<level>.v``                    final netlist
+``<level>.max.spef``             OpenRCX parasitics of the final DEF, capacitance x 1.12
+                                 (maximum RC, for the slow corner)
+``<level>.min.spef``             the same, capacitance x 0.88 (minimum RC, for the fast
+                                 corner)
+``<level>.func.sdc``,            the signed-off constraints of both modes, which source
+``<level>.shift.sdc``,           ``sdc.tcl`` from beside them
+``sdc.tcl``
+================================ =========================================================
+
+The capacitance factors are sign-off's maximum and minimum RC. The SDC
+copies differ from ``constraints/`` only in the path of ``sdc.tcl``, which
+they source. The channel's LEF and Liberty written here are identical,
+byte for byte, to those that the top was built and signed off against
+(``build/bb_channel/abstract``), which ``make views`` requires.
+
+2 Netlist, parasitics and constraints
+=====================================
+
+Each level's netlist, SPEF and SDC were read back by OpenROAD
+(``read_liberty``, ``read_lef``, ``read_verilog``, ``link_design``,
+``read_spef``, ``read_sdc``, ``read_spef`` again) in one session for each
+mode and corner, with the slow SPEF at the slow corner and the fast SPEF at
+the fast corner. Every loaded driver carried parasitics in every session.
+The table below compares the worst slack with the figures of the signed-off
+runs, in ns.
+
+========== ===== ====== ===== ======= ======== ==========
+Level      Mode  Corner Check Views   Sign-off Difference
+========== ===== ====== ===== ======= ======== ==========
+bb_channel func  slow   setup +0.609  +0.609   -0.0000
+bb_channel func  fast   hold  +0.088  +0.088   +0.0000
+bb_channel shift slow   setup +25.599 +25.597  +0.0024
+bb_channel shift fast   hold  +0.088  +0.088   +0.0000
+bb_top     func  slow   setup +0.755  +0.755   -0.0000
+bb_top     func  fast   hold  +0.115  +0.115   -0.0000
+bb_top     shift slow   setup +5.868  +5.868   +0.0000
+bb_top     shift fast   hold  +0.115  +0.115   -0.0000
+========== ===== ====== ===== ======= ======== ==========
+
+The tolerance is 10 ps. The SPEF comes from the same extraction rules and
+capacitance factors as sign-off's, and the same timer reads it, so any
+larger difference means a view that is not the signed-off one. The
+largest difference seen is 2.4 ps.
+
+The final netlists do not hold the antenna diodes of the DEFs, which are
+physical cells only. The timer therefore warns of their pins in the SPEF
+and leaves their capacitance out. The figures above still agree with
+sign-off's, which reads the DEF with the diodes.
+
+3 LEF and Liberty
+=================
+
+3.1 Method
+----------
+
+Each level's timing view was linked as the only cell of a wrapper netlist
+that has the level's ports, with the level's LEF, and timed at the slow
+corner for setup and at the fast corner for hold. The same ports were timed
+in the level's netlist session of section 2, function mode. Each data port
+gets its worst slack, from the port for an input and to the port for an
+output, in both sessions.
+
+The reference is the level's own netlist session, in which the top holds
+the channels' timing views, as sign-off times it and as its views are
+written. The flat view of the flat-timing record counts the top's port
+budgets from the mean clock arrival over the channels' flip-flops too,
+which are clocked later than the top's own (flat-timing record, sections 4
+and 7), and would shift every port by that difference.
+
+The wrapper reads the constraints as that netlist session wrote them. The
+port budgets count from a register's clock pin inside the level (``-reference_pin``),
+which the wrapper does not have, so each port delay counts from the clock
+port there with that pin's clock arrival added, as measured in the netlist
+session:
+
+- An input delay takes the late arrival for its maximum and the early
+  arrival for its minimum.
+- An output delay gives up the early arrival for both bounds. With the late
+  arrival for the minimum, every stream output of the top read 0.090 ns
+  less hold slack than in the netlist, exactly the reference pin's spread
+  between early and late.
+
+The derates are left out in the wrapper, because the views were written
+with them and their arcs already carry them. Read with the derates again,
+the top's view gave setup at the slow corner up to 0.210 ns worse than the
+netlist. No other line was left out. A line that named a pin, cell or net
+inside the level would be.
+
+3.2 Results
+-----------
+
+The table below gives, for each level, corner and port direction, the
+worst slack in the netlist and in the view, and the view's slack minus the
+netlist's over all ports, in ns.
+
+========== ====== ===== ========= ===== ======= ====== ======= ======= =======
+Level      Corner Check Direction Timed Netlist View   Least   Median  Most
+========== ====== ===== ========= ===== ======= ====== ======= ======= =======
+bb_channel slow   setup input     118   +0.863  +0.806 -0.057  -0.022  -0.010
+bb_channel slow   setup output    145   +1.286  +1.324 -0.026  +0.006  +0.047
+bb_channel fast   hold  input     118   +0.143  +0.174 +0.026  +0.029  +0.041
+bb_channel fast   hold  output    145   +0.180  +0.189 +0.005  +0.014  +0.022
+bb_top     slow   setup input     124   +1.128  +1.117 -0.062  -0.012  +0.033
+bb_top     slow   setup output    91    +1.038  +1.073 -0.028  -0.006  +0.036
+bb_top     fast   hold  input     124   +0.115  +0.129 -0.053  +0.014  +0.060
+bb_top     fast   hold  output    91    +0.153  +0.177 -0.005  +0.022  +0.056
+========== ====== ===== ========= ===== ======= ====== ======= ======= =======
+
+The tolerance is 0.075 ns for each port, 1% of the clk period, which is
+also the mean slack error that the RC correlation allows. Every judged port
+lies within it, and the largest difference is 0.062 ns
+(``m_axis_tready`` of the top at the slow corner).
+
+Note that the views read hold at the ports up to 0.060 ns better than the
+netlists (``scan_in[19]`` of the top), and the channel's view reads every
+input's hold 0.026 to 0.041 ns better. A top timed with these views has
+that much less hold margin at those ports than it reports. The smallest
+hold slack at a port is +0.115 ns in the netlist of the top and +0.143 ns
+in that of the channel.
+
+The source of the spread was tried in two ways on the channel, in
+sessions run by hand:
+
+- With the router's own parasitics, from which the views are written, in
+  place of OpenRCX's, the outputs' setup differences narrowed to -0.014 to
+  +0.024 ns, and the inputs' offsets stayed (-0.029 ns setup, +0.031 ns
+  hold).
+- Without clock reconvergence pessimism removal in the netlist session, no
+  port's slack changed.
+
+The constant offsets at the inputs therefore remain unexplained.
+
+3.3 Ports not judged
+--------------------
+
+The top's asynchronous resets (``rst_n``, ``axi_rst_n``, ``adc_rst_n``)
+are bounded by ``set_max_delay -ignore_clock_latency``. A timing view holds
+the clock latency inside its recovery arcs, where that bound cannot remove
+it, so the view reads them better than the netlist: by 1.939 ns
+(``rst_n``), 1.014 ns (``axi_rst_n``) and 0.765 ns (``adc_rst_n``) at the
+slow corner. These ports are listed and not judged. Integration must time
+them from the constraints' bound, not from the view.
+
+The scan outputs that the channels drive (``scan_out[0]`` to ``[3]`` of the
+channel, ``scan_out[16]`` to ``[21]`` of the top) have no path in function
+mode in the netlists, where ``scan_en`` is held low, and paths in the views,
+which cannot know that. They are listed and not judged. A port that the
+netlist times and the view does not would fail.
+
+4 GDS and outline
+=================
+
+Each GDS was read back by KLayout. The check requires one top cell of the
+level's name, every macro and hardened block placed as often as the final
+DEF places it and holding geometry, and a LEF size equal to the DEF's die
+area and to the GDS's extent. The GDS has no placement boundary (189/0), so
+its extent stands for it. The table below gives the results.
+
+========== ================================== ===== ===== =========================
+Level      Cell                               DEF   GDS   Outline um (LEF, DEF, GDS)
+========== ================================== ===== ===== =========================
+bb_channel RM_IHPSG13_1P_256x48_c2_bm_bist    2     2     1,273.920 x 888.300
+bb_channel RM_IHPSG13_1P_64x64_c2_bm_bist     1     1     each
+bb_top     RM_IHPSG13_1P_256x64_c2_bm_bist    5     5     3,747.840 x 1,818.180
+bb_top     bb_channel                         4     4     each
+========== ================================== ===== ===== =========================
+
+The channel cell inside the top's GDS was compared with the channel's own
+final GDS, layer by layer, flattened (KLayout XOR). All 38 layers agree.
+The merged cell calls 319 cells against the channel's own 269, because the
+merge unites cells of the same name from the three SRAM GDS files, so some
+SRAM cells hold instances that print again over the same geometry. This
+costs file size, not geometry.
+
+5 Self-test
+===========
+
+``make views-selftest`` breaks one view at a time and requires the
+comparison to fail with the fault listed in
+``tests/cases/views/expected_faults.txt``. The other views of each case are
+the unbroken ones, which pass. All four cases failed as listed below.
+
+================= =========================================== =============================================
+Case              Broken view                                 Fault
+================= =========================================== =============================================
+slow_arc          top's slow Liberty, the four delay tables   ``m_axis_tvalid`` +1.196 ns in the view,
+                  of ``m_axis_tvalid`` x 1.5                  +2.747 ns in the netlist
+spef_net          channel's max-RC SPEF, the net into the     func slow setup -0.319 ns against +0.609 ns
+                  worst setup endpoint x 20 capacitance       at sign-off
+truncated_netlist channel's netlist cut after 50,716 of       the netlist session stops in
+                  101,433 lines                               ``read_verilog`` (STA-0171)
+bad_outline       channel's GDS and LEF against a DEF with    SRAM placed 2 times in the GDS and 1 in the
+                  one SRAM less and a die 8.3 um shorter      DEF, LEF size differs from the die area
+================= =========================================== =============================================
+
+6 Run time
+==========
+
+With the final layouts in place and one thread, extraction took 17 s for
+the channel and 33 s for the top, and each corner's LEF or Liberty session
+took about 25 s for the top. Each netlist session took under a minute. The
+whole of ``make views`` ran in 9 minutes 40 seconds from an empty
+``build/views``, and ``make views-selftest`` in about a minute.
+
+7 Not checked
+=============
+
+- The typical Liberty views, which no comparison reads.
+- The LEF's pins and obstructions, beyond the outline and the wrapper
+  session that reads them.
+- The shift mode of the timing views, whose port budgets are 20 ns.
+- Crosstalk, since couplings are read as grounded capacitance.
+- The cause of the views' constant offsets at the ports (section 3.2).

@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# compare.py : hand-off views against sign-off and the level's netlist
+# ===========================================================================
+
+import argparse
+import csv
+import json
+import os
+import sys
+
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--level", required=True)
+parser.add_argument("--work", required=True)
+parser.add_argument("--report", required=True, help="sign-off's report.json of the level")
+parser.add_argument("--slack-tolerance", type=float, required=True)
+parser.add_argument("--port-tolerance", type=float, required=True)
+parser.add_argument("--unjudged", nargs="*", default=[],
+                    help="ports whose bound the view cannot carry, listed and not judged")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+faults = []
+lines = []
+
+
+def fault(text):
+    faults.append(text)
+    lines.append(f"FAIL: {text}")
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def read_figures(folder):
+    path = os.path.join(folder, "figures.txt")
+    if not os.path.isfile(path):
+        fault(f"{path} is missing")
+        return None
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("FAIL"):
+                fault(f"{os.path.relpath(folder, args.work)}: {line[5:].strip()}")
+                continue
+            parts = line.split()
+            if len(parts) == 2:
+                figures[parts[0]] = parts[1]
+    for name in ("setup_ns", "hold_ns"):
+        if number(figures.get(name, "")) is None:
+            fault(f"{os.path.relpath(folder, args.work)}: no {name} figure")
+            return None
+    return figures
+
+
+# ===========================================================================
+# Netlist, parasitics and constraints against sign-off
+# ===========================================================================
+try:
+    with open(args.report) as handle:
+        signed = json.load(handle)["figures"]
+except (OSError, ValueError, KeyError) as error:
+    fault(f"sign-off figures cannot be read from {args.report}: {error}")
+    signed = {}
+
+lines.append(f"{args.level}: worst slack of the views against sign-off (ns), tolerance {args.slack_tolerance:.3f}")
+lines.append(f"{'mode':6} {'corner':6} {'check':6} {'views':>8} {'sign-off':>9} {'difference':>10}")
+for mode in ("func", "shift"):
+    for corner, check in (("slow", "setup"), ("fast", "hold")):
+        figures = read_figures(os.path.join(args.work, "timing", f"{mode}.{corner}"))
+        key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
+        if figures is None:
+            continue
+        if key not in signed:
+            fault(f"sign-off has no figure {key}")
+            continue
+        value = float(figures[f"{check}_ns"])
+        difference = value - signed[key]
+        lines.append(f"{mode:6} {corner:6} {check:6} {value:+8.3f} {signed[key]:+9.3f} {difference:+10.4f}")
+        if abs(difference) > args.slack_tolerance:
+            fault(f"{mode} {corner} {check}: {value:+.4f} ns from the views, {signed[key]:+.4f} ns at sign-off")
+
+# ===========================================================================
+# Timing view against the netlist, port by port
+# ===========================================================================
+def read_ports(folder):
+    path = os.path.join(folder, "ports.tsv")
+    if not os.path.isfile(path):
+        fault(f"{path} is missing")
+        return {}
+    with open(path) as handle:
+        return {row["port"]: row for row in csv.DictReader(handle, delimiter="\t")}
+
+
+lines.append("")
+lines.append(f"{args.level}: port paths, timing view against netlist (ns), tolerance {args.port_tolerance:.3f}")
+lines.append(f"{'corner':6} {'check':6} {'dir':6} {'timed':>5} {'worst netlist':>13} {'worst view':>10} "
+             f"{'least':>8} {'median':>8} {'most':>8}  port of the largest difference")
+
+# A port that the view times and the netlist does not is one whose paths
+# the case analysis inside the level removes, which a timing view cannot
+# know. It is listed, not judged. A port that the view loses fails.
+view_only = []
+unjudged = []
+for corner, check in (("slow", "setup"), ("fast", "hold")):
+    view_folder = os.path.join(args.work, "wrapper", corner)
+    if read_figures(view_folder) is None:
+        continue
+    netlist = read_ports(os.path.join(args.work, "timing", f"func.{corner}"))
+    view = read_ports(view_folder)
+    if not netlist or not view:
+        fault(f"{corner}: no port table")
+        continue
+    if set(netlist) != set(view):
+        fault(f"{corner}: ports differ, {len(set(netlist) ^ set(view))} in one table only")
+    differences = {"input": [], "output": []}
+    worst = {}
+    for port in sorted(set(netlist) & set(view)):
+        ours = number(netlist[port][f"{check}_ns"])
+        theirs = number(view[port][f"{check}_ns"])
+        direction = netlist[port]["direction"]
+        if ours is None and theirs is None:
+            continue
+        if ours is None:
+            view_only.append(f"{corner} {check} {port}")
+            continue
+        if theirs is None:
+            fault(f"{corner} {check}: {port} is timed in the netlist only")
+            continue
+        if port in args.unjudged:
+            unjudged.append(f"{corner} {check} {port} {theirs - ours:+.4f}")
+            continue
+        differences.setdefault(direction, []).append((theirs - ours, port))
+        low = worst.setdefault(direction, [ours, theirs])
+        worst[direction] = [min(low[0], ours), min(low[1], theirs)]
+        if abs(theirs - ours) > args.port_tolerance:
+            fault(f"{corner} {check}: {port} reads {theirs:+.4f} ns in the view and {ours:+.4f} ns in the netlist")
+    if not any(differences.values()):
+        fault(f"{corner} {check}: no port path was timed")
+        continue
+    for direction, found in differences.items():
+        if not found:
+            continue
+        found.sort()
+        largest = max(found, key=lambda entry: abs(entry[0]))
+        lines.append(f"{corner:6} {check:6} {direction:6} {len(found):5} {worst[direction][0]:+13.3f} "
+                     f"{worst[direction][1]:+10.3f} {found[0][0]:+8.4f} {found[len(found) // 2][0]:+8.4f} "
+                     f"{found[-1][0]:+8.4f}  {largest[1]}")
+if view_only:
+    lines.append(f"timed in the view only: {', '.join(view_only)}")
+if unjudged:
+    lines.append(f"not judged, view minus netlist (ns): {', '.join(unjudged)}")
+
+# ===========================================================================
+# GDS and outline
+# ===========================================================================
+lines.append("")
+gds = os.path.join(args.work, "gds.tsv")
+if not os.path.isfile(gds):
+    fault(f"{gds} is missing")
+else:
+    with open(gds) as handle:
+        text = handle.read().splitlines()
+    lines.append(f"{args.level}: GDS and outline")
+    lines.extend(f"  {line}" for line in text if not line.startswith("FAIL"))
+    for line in text:
+        if line.startswith("FAIL:"):
+            fault(f"gds: {line[5:].strip()}")
+    if not text or text[-1] != "PASS":
+        if not any(line.startswith("FAIL:") for line in text):
+            fault("gds: the check gave no verdict")
+
+lines.append("")
+lines.append(f"views-{args.level}: {'FAIL' if faults else 'PASS'}")
+with open(args.out, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines))
+sys.exit(1 if faults else 0)
