@@ -4,8 +4,16 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 carries most pin access, so it is reserved most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Share of each layer's tracks taken from the global router, by level
+#                          Metal2 Metal3 Metal4 Metal5
+set adjustments [dict create \
+    bb_channel [list       0.15   0.15   0.30   0.50] \
+    bb_top     [list       0.65   0.50   0.15   0.15]]
+
+# The channel is congested, and detailed routing lays much of its Metal2 and
+# Metal3 for pin access and short nets, so the global route must see those
+# layers nearly whole to lay wire on them in the same proportion. The top is
+# sparse, and its layer lengths already match with the older values.
+foreach layer {Metal2 Metal3 Metal4 Metal5} value [dict get $adjustments $::env(DESIGN_NAME)] {
+    set_global_routing_layer_adjustment $layer $value
+}
