@@ -74,11 +74,14 @@ $(PNR_SETTINGS): pnr-settings
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Margins of the repair on the routed layout (ns). Setup aims at zero,
-# since the wires are extracted by then. Hold keeps the 0.1 ns that hold
-# into the SRAMs needs at every step. A change reruns the repair and what
+# since the wires are extracted by then. The earlier steps repair hold to
+# 0.1 ns, and with that margin here the repair added 450 delay cells to a
+# channel whose worst hold was 5 ps short of it. Its hold margin therefore
+# only covers the drift from the router's extraction to sign-off's, which
+# was 0.010 ns or less on both levels. A change reruns the repair and what
 # follows it only.
 ECO_SETUP_MARGIN := 0.0
-ECO_HOLD_MARGIN  := 0.1
+ECO_HOLD_MARGIN  := 0.05
 ECO_SETTINGS     := $(BUILD)/eco_settings.txt
 
 .PHONY: eco-settings
@@ -509,6 +512,17 @@ doc/figures/bb_channel_routed.png: $(channel_FINAL)/bb_channel.png
 doc/figures/bb_top_routed.png:     $(top_FINAL)/bb_top.png
 doc/figures/bb_channel_routed.png doc/figures/bb_top_routed.png:
 	convert $< -resize 1000x -colors 32 $@
+
+# The top's global-route congestion: wires a gcell from the route guides,
+# and the edges that the main global route left over capacity.
+figures: doc/figures/bb_top_congestion_after.png
+$(top_DIR)/bb_top_congestion.png: $(top_FINAL)/bb_top.def flow/common/congestion_map.py
+	python3 flow/common/congestion_map.py --def $< \
+	    --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(CHANNEL_VIEWS)/bb_channel.lef \
+	    --guide $(top_RESULTS)/route.guide \
+	    --report $(top_DIR)/reports/ihp-sg13g2/bb_top/base/congestion.rpt --out $@
+doc/figures/bb_top_congestion_after.png: $(top_DIR)/bb_top_congestion.png
+	convert $< -resize 800x -colors 32 $@
 
 # ===========================================================================
 # GDS and sign-off

@@ -21,11 +21,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply pins, so it also feeds the channels. TopMetal1 stays in the column.
 # Its offset of 51.4 um keeps the via stacks down to the rails out of the
 # end keep-outs of u_kfstate, where they took 4 of 17 vertical tracks from
-# the wires that pass the macro (run top-11).
+# the wires that pass the macro (run top-11). Each stack also takes vertical
+# tracks at every rail it meets, and in the Kalman band the global route
+# overflowed one track at a time along the stripes, so TopMetal1 keeps one
+# stripe every 75.6 um, alternating VDD and VSS. The top's drop stays far
+# below its 1% share.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid top_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 51.40
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -pitch 151.20 -offset 51.40
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 13.60 \
     -extend_to_boundary
 
