@@ -159,11 +159,15 @@ F1   With the code rate in 16.16 chips per      serious   The code rate is held 
      loop lost the code in the second frame
      and left the 16-tap window by the fourth.
 
-F2   At 1,200 um the column still left 320      serious   Placement blockages keep cells out of the    top-10 global route: 25
-     tracks of global-route overflow below                corridors beside the covariance strip and    tracks over the adjusted
-     u_cov0, because hub and Kalman logic was             the rows north of it, so that only the       capacity, clean detailed
-     placed in the corridors and north of the             register bands hold cells there (run         route
-     strip.                                               records, top-04).
+F2   At 1,200 um the column still left 320      serious   Placement blockages keep cells out of the    ch-15 global route: no
+     tracks of global-route overflow below                corridors beside the covariance strip and    overflow; top-12: 4 tracks
+     u_cov0, because hub and Kalman logic was             the rows north of it (run record top-04).    over on single edges
+     placed in the corridors and north of the             The state SRAMs keep wider pin-edge          (listed)
+     strip. In run top-10 the route still ended           keep-outs and density caps at their corners,
+     17 tracks over at the corners of u_kfstate           the channel's stands clear of the west core
+     and the channel edges, and the channel's             edge, and the top's TopMetal1 stripes leave
+     132 over at the ends of u_chstate.                   the Kalman band's vertical tracks (run
+                                                          record top-11).
 
 F3   4 x 16,634 + 20,978 = 87,514 synthesized   minor     The measured sizes stand in the design       section 13 of the design
      cells against about 77,000, with the top             specification and the README, with the       specification
@@ -175,4 +179,53 @@ F4   Slot 3's window ending at offset 3,345     minor     Consecutive enabled wi
      2,000 cycles later, while the engine still           windows lose measurements that KF_LOSTMEAS
      works on the previous four, so KF_LOSTMEAS           counts (interface specification, section
      grows by at least 2 a frame.                         4.2).
+==== ========================================== ========= ============================================ ==========================
+
+4 Review of the closure work
+============================
+
+The work that closed the layouts raised the findings below. F2 of section 3
+was settled at the channel and narrowed at the top by the same work (run
+record top-11).
+
+==== ========================================== ========= ============================================ ==========================
+ID   Failing case                               Severity  Fix                                          Covered by
+==== ========================================== ========= ============================================ ==========================
+F5   The global route kept back 65% of Metal2   serious   The check judges each of the 200 worst paths make rc-corr on ch-15 and
+     and 50% of Metal3, a setting chosen for              by its delay and each layer by its           top-12 (listed miss)
+     run time, so on the channel it priced                capacitance, 5% each. The channel's layer
+     20.9% too little capacitance on Metal2 and           adjustments follow its measured layer use
+     23.0% too much on Metal5 against                     (0.15, 0.15, 0.30, 0.50). The top's corridor
+     extraction, and the top's path from                  nets extract at 0.138 to 0.144 fF/um against
+     u_kf.reg_pr[29] to a covariance SRAM's               the fitted 0.16, which no adjustment
+     data pin came out 7.3% slow. The                     corrects, so the target stays open and
+     correlation check bounded only slack, so             listed (run record rc-correlation).
+     it passed the channel.
+
+F6   A channel carried 1,289 hold delay cells,  minor     The channel's SRAM clock pins are built 0.9  make cells, sign-off hold
+     474 of them in front of the SRAM data and            ns early, and the routed repair keeps a hold of ch-15 and top-12
+     mask pins, which hold up to 1.08 ns, while           margin of 0.05 ns, which covers the measured
+     those paths kept 5.67 ns of setup slack.             drift of 0.010 ns to sign-off (design
+     The routed repair then added 450 more to a           specification, section 13).
+     channel whose worst hold was 5 ps short of
+     its 0.1 ns margin.
+
+F7   clk and axi_clk have separate trees, whose minor     Balanced trees (16 buffers at the axi_clk    make clock-skew on top-12
+     skew costs the crossing paths up to 0.62             root) narrowed the tolerated window from
+     ns, and integration had no figure for the            -0.35 to +0.84 ns down to -0.26 to +0.16 ns,
+     pin skew that the crossings tolerate.                because hold repair pads each direction to
+                                                          its margin under the skew it sees. The trees
+                                                          stay separate, and the window is measured
+                                                          and stated (integration notes, section 3).
+
+F8   The block is delivered without metal fill, minor     Fill is left to the chip, which must fill    make density on the final
+     and the kit's density deck finds Activ and           inside the block. The integration notes give GDS
+     every metal below its minimum density                the block's densities and the rules that
+     (Metal1 25%, Metal2 to Metal5 13 to 16%).            fill must respect.
+
+F9   A mutant that moves the channel's dump     minor     The time is stated as free (interface        written analysis of the
+     four cycles earlier survived, and the                specification, section 3.2), since records   surviving mutant
+     interface specification did not say                  carry their frame, slot and transmitter.
+     whether the time from a window's end to
+     its records is fixed.
 ==== ========================================== ========= ============================================ ==========================
