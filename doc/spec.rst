@@ -1206,23 +1206,24 @@ chain and a change of the interface.
 The planned sizes and the counts of the frozen RTL's syntheses are listed
 below. Cells are those of the synthesized netlist before scan insertion,
 with the SRAMs, clock gates and tie cells, at TAPS = 16, synthesized with
-the setup margin of section 10.7 (runs ch-13 and top-10 of the run
-records). The counts without buffers are given in
+the setup margin of section 10.7 (runs ch-15 and top-12 of the run
+records). The top's synthesis reads the channel's timing views, so its
+count follows the channel's layout. The counts without buffers are given in
 parentheses.
 
 =================== ============= =========== ============ ================= ================
 Level               Planned, each Instances   Planned, all Measured, each    Measured, all
 =================== ============= =========== ============ ================= ================
 bb_channel          16,000        4           64,000       16,695 (15,983)   66,780
-bb_top, own logic   13,000        1           13,000       21,113 (20,044)   21,113
-Block                                         77,000                         87,893
+bb_top, own logic   13,000        1           13,000       21,223 (20,212)   21,223
+Block                                         77,000                         88,003
 =================== ============= =========== ============ ================= ================
 
 The channel came to 19,407 cells at TAPS = 24 and 16,608 at TAPS = 16, so
 TAPS is set to 16, the accepted value nearest the planned 16,000 (each tap
 costs about 350 cells: two 20-bit accumulators with their clear gating and
 the tap read-out). The finer code loop of section 5.3 added 26 more. The
-top's own logic is 8,113 cells (62%) over its
+top's own logic is 8,223 cells (63%) over its
 estimate. Most of the excess is the Kalman engine at about 11,800 cells, of
 which the FP32 multiply-add takes 5,400 (radix-4 Booth multiplier, 74-bit
 alignment window, four pipeline stages with 441 flip-flops), against the 5,000
@@ -1230,8 +1231,63 @@ to 6,000 allowed for the whole engine. The slot table's shadow and active
 copies with their multiplexers take about 3,700. No function was cut or
 padded to meet the estimates, and the block comes to 14% over the 77,000
 cells of the plan. After placement, the clock trees, hold repair and the
-diodes, a channel holds 22,022 cells and the top 28,590 of its own, 116,678
-placed cells in all (runs ch-13 and top-10).
+diodes, a channel holds 21,020 cells and the top 28,573 of its own, 112,653
+placed cells in all (runs ch-15 and top-12).
+
+The placed cells of each level are counted by class from its final layout
+(``make cells``) in the table below. Fill and decap cells and the macros are
+not counted, and the design's logic is what remains of the synthesized
+netlist after the buffers removed before placement and the cells that
+repair replaced. The earlier layouts of runs ch-13 and top-10 are given for
+comparison.
+
+==================================== ============ ============ ============ ============
+Class                                Channel,     Channel,     Top,         Top,
+                                     ch-13        ch-15        top-10       top-12
+==================================== ============ ============ ============ ============
+Synthesized logic                    15,654       15,637       19,268       19,710
+Setup repair buffers                 2,819        3,002        4,695        4,543
+Design-rule repair buffers           513          279          426          781
+Logic rewritten by setup repair      0            0            428          106
+Clock-tree buffers and inverters     836          871          1,120        1,044
+Hold delay cells                     1,289        319          1,027        728
+Tie cells                            520          520          784          789
+Antenna diodes                       119          120          617          645
+Port buffers                         268          268          219          221
+Scan output gates                    4            4            6            6
+Placed                               22,022       21,020       28,590       28,573
+==================================== ============ ============ ============ ============
+
+The classes above 2% of a level have the causes below.
+
+- Setup repair buffers (14.3% of a channel, 15.9% of the top) are placed
+  by timing-driven global placement and by the repair to the placement
+  margin of section 10.7. They take the place of the buffers that
+  synthesis inserted (712 in a channel) and that are removed before
+  placement. They were not reduced, since the placement margin is the one
+  that the stage's drift requires.
+- Clock-tree cells (4.1% and 3.7%) are the leaves and the levels above
+  them. A channel has 615 leaves for 4,114 sinks in its gated domains,
+  against 515 at the Liberty fanout limit of 8, and the top 700 for 4,735
+  against 592. The rest are the levels above the leaves.
+- Hold delay cells were 5.9% of a channel in run ch-13, 474 of them in
+  front of the SRAM data and mask pins, whose hold is up to 1.08 ns while
+  their setup slack is 5.67 ns. The channel's SRAM clock pins are now built
+  0.9 ns early (SRAM_CLOCK_ADVANCE), and the routed repair keeps a hold
+  margin of 0.05 ns, which covers the measured drift of its extraction to
+  sign-off's, so that paths a few picoseconds short of 0.1 ns are no longer
+  padded again. The top's 728 feed register data (250), SRAM data and mask
+  pins (176) and scan inputs (155). The top's SRAMs keep their clock arrival,
+  because the covariance write data has only 0.82 to 1.16 ns of setup
+  slack at the SRAM inputs.
+- Tie cells (2.5% and 2.8%) hold one SRAM pin or register pin each: the
+  SRAMs' BIST, bit-mask and delay pins in the channel, and at the top also
+  the reset pins of 345 registers that have no reset.
+- Antenna diodes (2.3% of the top) sit beside the top's gates that a
+  channel pin drives, placed by the flow before global route, and a few
+  come from the router's antenna repair.
+- Design-rule repair buffers (2.7% of the top) fix slew, capacitance and
+  fanout limits. Their nets were not traced one by one.
 
 The correlator taps move the channel's size most. TAPS is planned at 24, and
 16 to 32 (even) are accepted, and 16 is built. The code window follows TAPS at
