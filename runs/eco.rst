@@ -119,3 +119,30 @@ top-10's.
   physical checks) were not rerun on the new layouts.
 - The top built on the ch-13 views was not timed by sign-off.
 - The self-test was run on the channel only.
+
+5 Final layouts
+===============
+
+The hold margin of the stage was then lowered to 0.05 ns. With 0.1 ns the
+stage added 450 delay cells to a channel whose worst hold after detailed
+routing was +0.095 ns, 5 ps short of the margin, and sign-off read that
+channel's hold 0.010 ns below the router's figure, the top's 0.005 ns
+below. The earlier steps still repair hold to 0.1 ns. On the final layouts
+of runs ch-15 and top-12 the stage reported the changes below.
+
+=================== ========== ========== ========== ==========
+Figure              Channel    Channel    Top        Top
+                    before     after      before     after
+=================== ========== ========== ========== ==========
+Setup WNS (ns)      +1.005     +1.005     +0.478     +0.478
+Hold WNS (ns)       +0.095     +0.095     +0.040     +0.104
+DRC violations      0          0          0          0
+Cells added         0                     53
+Cells resized       0                     6
+Nets rerouted       0                     110 (53 new)
+=================== ========== ========== ========== ==========
+
+The channel needed no change. At the top the stage added 53 hold cells and
+resized 6 cells, rerouted 110 nets and left no DRC, wiring or antenna
+fault. Sign-off's figures of these layouts are in the run table.
+

@@ -40,6 +40,10 @@ one for the channel alone keeps every channel path within 5% and brings
 the channel's layers to within 8.4%. It is left in
 ``flow/common/fastroute.tcl``. The channel rebuilt with it routes without
 violations, but two of its paths miss 5%, and both targets remain open.
+On the final layouts of runs ch-15 and top-12 the layers' lengths agree
+within 10%, and the check still fails at both levels: 13 and 16 paths
+beyond 5% (worst -10.6% and +8.2%), Metal4 and Metal5 off by up to 14%
+(section 10).
 
 On the layouts of runs ch-12 and top-09, whose flow still estimated with
 the platform's values, the fitted values came within 0.104 and 0.113 ns on
@@ -574,3 +578,42 @@ C would have to price each layer at its own capacitance per micron (the
 C attributed of sections 3 and 6), which keeps the total and removes the
 coefficient errors of section 9.1, and the corridor nets of the top would
 need a capacitance that follows the local density. Both are open.
+
+10 Final layouts
+================
+
+The check was run on the final layouts of runs ch-15 and top-12, whose
+channel takes the layer adjustments of attempt 3 and builds its SRAM clock
+pins early. Both levels fail it. The table below gives the figures under
+the fitted layer RC.
+
+=================================== ============ ============
+Figure                              bb_channel   bb_top
+=================================== ============ ============
+Paths beyond 5% of their delay      13 of 200    16 of 200
+Worst path delay error              -10.6%       +8.2%
+Mean absolute path delay error      2.34%        1.93%
+Metal2 capacitance error            -2.0%        +0.0%
+Metal3 capacitance error            +2.0%        +0.9%
+Metal4 capacitance error            -13.8%       -14.0%
+Metal5 capacitance error            +10.3%       +13.3%
+Total wire capacitance error        -1.1%        -0.2%
+Slack error, mean / largest (ns)    0.115/0.435  0.109/0.579
+=================================== ============ ============
+
+Lengths now agree by layer within 10% at both levels (the channel's Metal4
+is priced at 391,951 um against 397,039 um routed), yet Metal4 and Metal5
+miss by 10 to 14%. The remaining error is the second cause of section 9:
+the fitted capacitance of a layer is a regression coefficient over all
+layers, and it differs from the capacitance per micron that extraction
+gives that layer alone. The channel's worst paths are short paths from
+u_loop.measured to the meas_phase ports (about 1.1 ns), where a 0.1 ns
+difference in the output load is 8 to 11%. The top's worst are the
+covariance write-data paths into the SRAMs and u_regs.request_toggle to
+u_regs.core_wdata, both through the corridors beside the covariance strip.
+
+Three models of the global route have been tried, and the targets stay
+open in signoff/pending with these figures. A fourth step would fit each
+layer's capacitance per micron on its own, which changes the estimates
+that every repair of the flow reads, and was not made.
+

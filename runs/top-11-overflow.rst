@@ -238,3 +238,39 @@ on these layouts. The margin check will need the extracted slacks above,
 since the top's clock-tree stage sits 0.02 ns above its margin. The
 design specification, sections 10.2 and 10.6, still place u_chstate on
 the west core edge and give the free core of ch-13.
+
+8 Final layouts
+===============
+
+The layouts that went to sign-off (runs ch-15 and top-12) also build the
+channel's SRAM clock pins early and take the channel's global-route layer
+adjustments from its measured layer use (run record rc-correlation). Both
+change the channel's layout and so the channel views that the top reads.
+With them the channel's global route still ends clear, but the top's ended
+12 tracks over after its main route, on single edges in a column at x 1,670
+to 1,677 um through the Kalman band and one at x 1,634 um. Those columns
+are TopMetal1 stripes: 1,676.8 um is a VSS stripe and 1,639.0 um a VDD
+stripe of the 75.6 um pitch. Each stripe drops a via stack to every rail
+it crosses, and in the band, with its cells at 81% of the free rows, one
+vertical track short is enough to overflow.
+
+TopMetal1 now keeps one stripe every 75.6 um instead of a pair, VDD and
+VSS in turn (pitch 151.2 um for each net), on the former VDD positions, so
+the offset still keeps the stacks out of u_kfstate's end keep-outs. The
+top's IR drop stays far below its 1% share (run record phys-checks). The
+table below gives the main global route's overflow.
+
+======================================== ============== ==============
+Layout                                   Channel        Top
+======================================== ============== ==============
+ch-14 / top-11 (this record)             0              0
+With the channel changes, stripes 75.6   0              12, 4 edges
+                                                        short
+Stripes alternating (ch-15 / top-12)     0              4, 4 edges
+                                                        short
+======================================== ============== ==============
+
+The four edges short of tracks appear in every top run of this record and
+of top-10, and were not located. The top's last overflow stays listed
+(signoff/pending).
+
