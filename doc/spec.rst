@@ -1084,6 +1084,13 @@ flip-flops takes 63.5 um2. The register bands between facing covariance
 macros keep 10 um keep-outs on the pin edges, since 40 um on both sides of an
 80 um band would leave no row.
 
+Two changes since the RTL freeze clear the global route at the ends of the
+state SRAMs (run record top-11). The channel's u_chstate stands 18.72 um
+east of the west core edge, which leaves a free core of 703,955 um2 and a
+starting utilization of 53.7%, and cells within 160 um of its north-east
+corner are held to 25% density. The top's u_kfstate keeps 30 um on its pin
+edge, and cells within 120 um of its north corners are held to 40%.
+
 10.7 Setup margin by stage
 --------------------------
 
@@ -1153,7 +1160,9 @@ bb_top      TopMetal1 and          a Metal5 grid over each SRAM              Top
 
 The top's horizontal TopMetal2 straps cross the channels and join the
 channels' vertical TopMetal1 supply pins by vias, so the top uses TopMetal1
-only over the column. The SRAMs bring VDD!, VDDARRAY! and VSS! on Metal4
+only over the column. There its stripes stand 75.6 um apart, VDD and VSS in
+turn, because each stripe's via stacks to the rails take vertical routing
+tracks in the Kalman band (run record top-11). The SRAMs bring VDD!, VDDARRAY! and VSS! on Metal4
 stripes across the macro, and VDD! and VDDARRAY! are joined to VDD.
 
 The static IR drop limit is 3% per rail (VDD and VSS each). A cell in a
