@@ -94,10 +94,14 @@ From ch-09 and top-06 on, each run takes its level through the clock tree,
 routing, fill and GDS, and the sign-off command then runs in full on the
 result. The figures below are sign-off's, after extraction: setup at the
 slow corner with max RC, hold at the slow and fast corners, both in function
-mode. Overflow is the global route's final excess over the capacity that
-the layer adjustments leave (up to top-09 every such edge still had free
-tracks, and in top-10 four edges are short of tracks), DRC is the count of
-the kit's deck and the router's checker together, and area is the die's.
+mode. Overflow is the excess of the flow's global route over the capacity
+that the layer adjustments leave, at the end of its main route (up to
+top-09 every such edge still had free tracks, and from top-10 on four
+edges of the top are short of tracks). The figures of ch-13 and top-10
+were first recorded as 31 and 25, counts of the route's earlier
+iterations, and are corrected here. DRC is the count of the kit's deck and
+the router's checker together (rt marks the router's alone), and area is
+the die's.
 The trials ch-A to top-B ran sign-off's slack check alone, and n/r marks
 figures that were not recorded.
 
@@ -116,8 +120,12 @@ ch-A     GDS, slack        +0.766  0.000   +0.252 / +0.082    n/r      not run 1
 top-A    GDS, slack        +0.270  0.000   +0.227 / +0.037    n/r      not run 6,802,030    slack only
 ch-B     GDS, slack        +0.581  0.000   +0.352 / +0.110    n/r      not run n/r          slack only
 top-B    GDS, slack        +0.348  0.000   +0.364 / +0.119    n/r      not run n/r          slack only
-ch-13    GDS, sign-off     +0.609  0.000   +0.224 / +0.088    31       0       1,131,623    PASS
-top-10   GDS, sign-off     +0.755  0.000   +0.370 / +0.115    25       0       6,814,256    PASS
+ch-13    GDS, sign-off     +0.609  0.000   +0.224 / +0.088    132      0       1,131,623    PASS
+top-10   GDS, sign-off     +0.755  0.000   +0.370 / +0.115    17       0       6,814,256    PASS
+ch-14    GDS, slack        +0.757  0.000   n/r / +0.116       0        0 (rt)  1,131,623    slack only
+top-11   GDS, slack        +0.741  0.000   n/r / +0.126       0        0 (rt)  6,814,248    slack only
+ch-15    GDS, sign-off     +1.161  0.000   +0.287 / +0.090    0        0       1,131,623    PASS
+top-12   GDS, sign-off     +0.462  0.000   +0.221 / +0.078    4        0       6,814,248    PASS
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 
 The changes from one run to the next were:
@@ -157,6 +165,15 @@ The changes from one run to the next were:
   margin, and the channel's outline grows by seven sites to 1,273.92 um.
   The layouts equal those of a third trial that was checked for slack
   only.
+- ch-14, top-11: the global-route overflow at the ends of the state SRAMs
+  is cleared by the floorplan (run record top-11). Only sign-off's slack
+  check ran.
+- ch-15, top-12: the channel's SRAM clock pins are built 0.9 ns early, its
+  global-route layer adjustments follow its measured layer use, the top's
+  TopMetal1 stripes alternate VDD and VSS, and the routed repair runs as a
+  stage of its own with a hold margin of 0.05 ns (run records top-11 and
+  eco). Both levels were built and signed off from a clean checkout of
+  commit e0c96bd (``make signoff SIGNOFF_ARGS=--record``).
 
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
@@ -198,9 +215,13 @@ The runs that decided something have their own record:
 - ``margin.rst``: the setup margin of each stage against its drift to
   extracted slack, and the trials ch-A to top-B that set the margins and
   brought the fitted layer RC into the flow.
-- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-13
-  and top-10.
+- ``top-11-overflow.rst``: the global-route overflow at the ends of the
+  state SRAMs and along the top's TopMetal1 stripes.
+- ``eco.rst``: the routed repair as a stage of its own, and its changes on
+  the final layouts.
+- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-15
+  and top-12, and of the release runs.
 
 The project's own checks keep records of their own: ``scan-flush.rst``,
-``reset-x.rst``, ``flat-timing.rst``, ``phys-checks.rst`` and
-``rc-correlation.rst``.
+``reset-x.rst``, ``flat-timing.rst``, ``phys-checks.rst``,
+``rc-correlation.rst``, ``power.rst``, ``views.rst`` and ``density.rst``.

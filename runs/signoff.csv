@@ -1,29 +1,29 @@
 name,figure,value
 bb_channel,bench_cycles,65949
 bb_channel,bench_missed_samples,0
-bb_channel,cell_area_um2,431325
+bb_channel,cell_area_um2,420328
 bb_channel,core_area_um2,1.05326e+06
 bb_channel,die_area_um2,1.13162e+06
 bb_channel,excepted_endpoints,0
 bb_channel,exceptions,2
-bb_channel,hold_slack_ns,0.087669
+bb_channel,hold_slack_ns,0.089913
 bb_channel,period_ns,7.519
-bb_channel,power_mw,11.0295
-bb_channel,setup_slack_ns,0.609107
+bb_channel,power_mw,10.732
+bb_channel,setup_slack_ns,1.16102
 bb_channel,synth_cells,16692
 bb_channel,timed_endpoints,25146
-bb_channel,wire_length_um,1.52018e+06
+bb_channel,wire_length_um,1.60447e+06
 bb_top,bench_update_cycles,2044
-bb_top,cell_area_um2,518494
+bb_top,cell_area_um2,516063
 bb_top,core_area_um2,6.75758e+06
 bb_top,die_area_um2,6.81425e+06
-bb_top,excepted_endpoints,172
+bb_top,excepted_endpoints,170
 bb_top,exceptions,15
-bb_top,hold_slack_ns,0.114937
+bb_top,hold_slack_ns,0.078031
 bb_top,max_delays_ns,7.519
 bb_top,period_ns,7.519
-bb_top,power_mw,62.0634
-bb_top,setup_slack_ns,0.754646
-bb_top,synth_cells,21104
-bb_top,timed_endpoints,25567
-bb_top,wire_length_um,2.72733e+06
+bb_top,power_mw,60.908
+bb_top,setup_slack_ns,0.462339
+bb_top,synth_cells,21214
+bb_top,timed_endpoints,25566
+bb_top,wire_length_um,2.82744e+06
