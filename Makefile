@@ -540,7 +540,7 @@ signoff: gds abstract-channel
 	status=0; \
 	signoff run signoff/bb_channel.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_channel || status=1; \
 	signoff run signoff/bb_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # ===========================================================================

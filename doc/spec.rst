@@ -1087,7 +1087,7 @@ macros keep 10 um keep-outs on the pin edges, since 40 um on both sides of an
 Two changes since the RTL freeze clear the global route at the ends of the
 state SRAMs (run record top-11). The channel's u_chstate stands 18.72 um
 east of the west core edge, which leaves a free core of 703,955 um2 and a
-starting utilization of 53.7%, and cells within 160 um of its north-east
+starting utilization of 53.2%, and cells within 160 um of its north-east
 corner are held to 25% density. The top's u_kfstate keeps 30 um on its pin
 edge, and cells within 120 um of its north corners are held to 40%.
 

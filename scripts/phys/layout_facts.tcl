@@ -67,8 +67,9 @@ foreach inst [$block getInsts] {
 set blockages {}
 foreach blockage [$block getBlockages] {
     lappend blockages [json::write object \
-        soft [expr {[$blockage isSoft] ? "true" : "false"}] \
-        box  [box_json [$blockage getBBox]]]
+        soft        [expr {[$blockage isSoft] ? "true" : "false"}] \
+        max_density [$blockage getMaxDensity] \
+        box         [box_json [$blockage getBBox]]]
 }
 
 # ---------------------------------------------------------------------------

@@ -7,7 +7,8 @@ buffers that the floorplan removes and with every flip-flop counted as the
 scan flip-flop that replaces it, over the free core area. Final utilization
 is the layout's standard-cell area without filler and decap cells over the
 same free area. The free area is the core less the union of every macro and
-partition grown by the halo and every hard placement blockage."""
+partition grown by the halo and every hard placement blockage. A blockage
+that only caps the density of its area leaves that area free."""
 
 import argparse
 import json
@@ -51,11 +52,15 @@ def union_area(boxes):
     return area
 
 
+def is_hard(blockage):
+    return not blockage["soft"] and not 0.0 < float(blockage.get("max_density", 0.0)) < 100.0
+
+
 def free_area(facts, halo):
     core = facts["core"]
     blocked = [clip((b["box"][0] - halo, b["box"][1] - halo, b["box"][2] + halo, b["box"][3] + halo), core)
                for b in facts["blocks"]]
-    blocked += [clip(tuple(item["box"]), core) for item in facts["blockages"] if not item["soft"]]
+    blocked += [clip(tuple(item["box"]), core) for item in facts["blockages"] if is_hard(item)]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     return core_area, core_area - union_area(blocked)
 
@@ -110,7 +115,7 @@ def main():
     core_area, free = free_area(facts, args.halo)
     print(f"      core {core_area:.0f} um2, free {free:.0f} um2 after {len(facts['blocks'])} macros "
           f"with {args.halo:g} um halos and "
-          f"{sum(1 for item in facts['blockages'] if not item['soft'])} hard blockages")
+          f"{sum(1 for item in facts['blockages'] if is_hard(item))} hard blockages")
     check(free > 0.0, f"{args.level}: free core area {free:.0f} um2")
     if free <= 0.0:
         sys.exit(1)
