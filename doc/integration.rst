@@ -24,18 +24,27 @@ GDS          the merged layout of bb_top, channels and SRAMs included
 LEF          the block's outline, pins and obstructions
 Liberty      timing at the slow, typical and fast corners
 Netlist      the routed netlist of bb_top
-SPEF         the extracted parasitics of bb_top
-SDC          the constraints of the modes func and shift
+SPEF         the extracted parasitics of each level at maximum RC (slow)
+             and minimum RC (fast)
+SDC          the constraints of the modes func and shift, with sdc.tcl,
+             which they source
 ============ ===========================================================
+
+``make views`` builds them under ``build/views/<level>`` and reads each one
+back against sign-off (run record views). The reset inputs must be timed
+from the bound in the SDC, not from the Liberty, whose recovery arcs fold in
+the clock latency. The timing views also read the hold slack at the ports
+up to 0.060 ns better than the netlist does, as measured on the views of
+run top-10 (run record views).
 
 Ports, registers and records are given in the interface specification. The
 design, its clocking and its floorplan are given in the design
 specification.
 
-Every figure in these notes comes from the final layouts of runs ch-13
-(bb_channel) and top-10 (bb_top), or from the project's own checks on those
-layouts. Both runs pass sign-off (SIGNOFF PASS at both levels). Section 11
-lists the source of each figure.
+Every figure in these notes comes from the final layouts of runs ch-15
+(bb_channel) and top-12 (bb_top), or from the project's own checks on those
+layouts, unless the text names an earlier run. Both runs pass sign-off
+(SIGNOFF PASS at both levels). Section 11 lists the source of each figure.
 
 2 Outline and pins
 ==================
@@ -57,7 +66,7 @@ no pin lies on the west or east edge.
 The table below gives the pins as built, in order from west to east along
 each edge. First and last are the x coordinates of the first and last pin
 of the row, and across is the distance of the pin centres from the south
-edge. The table is generated from the final DEF of run top-10 by
+edge. The table is generated from the final DEF of run top-12 by
 ``scripts/integration/pin_table.py``.
 
 ===== ===== ================== ====== ==== ========== ========= ===========
@@ -126,7 +135,45 @@ The paths between clk and axi_clk are timed as single-cycle paths of one clk
 period and carry no synchronizer (design specification, section 2.2). Any
 skew between the two clock pins therefore adds to those paths.
 
-clk to axi_clk skew: see section X
+The table below gives the skew that the crossing paths tolerate, as the
+extra delay of axi_clk relative to clk at the block's pins. It is positive
+when the axi_clk edge arrives later. Each limit is the worst setup or hold
+slack of the crossing paths in one direction, with extracted parasitics and
+propagated clocks in function mode, and the block is timed again with
+axi_clk moved to each edge of the window, where the worst crossing slack
+must be zero.
+
+====== ========== ========== ========== ========== ==================
+Corner clk to     clk to     axi_clk to axi_clk to Window (ns)
+       axi_clk    axi_clk    clk setup  clk hold
+       setup (ns) hold (ns)  (ns)       (ns)
+====== ========== ========== ========== ========== ==================
+slow   2.825      2.167      0.497      1.222      -1.222 to +0.497
+fast   5.485      0.863      4.554      0.358      -0.358 to +0.863
+Both                                               -0.358 to +0.497
+====== ========== ========== ========== ========== ==================
+
+The chip clock generator must therefore deliver each axi_clk edge to the
+block's pin between 0.358 ns before and 0.497 ns after the clk edge that it
+is aligned with. The two trees are separate, so their insertion delays
+differ, as listed below for the registers of the top from the clock pin.
+Each range runs from the least early to the greatest late arrival, so the
+timing derates make it wider than the arrivals of section 3.2, which lie
+midway between early and late.
+
+========= ==================== ====== ================ ================
+Clock     Sinks                Count  Slow (ns)        Fast (ns)
+========= ==================== ====== ================ ================
+clk       top registers        4,260  1.974 to 2.364   0.796 to 1.024
+clk       crossing registers   88     1.974 to 2.288   0.796 to 0.953
+axi_clk   top registers        103    0.382 to 0.436   0.156 to 0.188
+axi_clk   crossing registers   43     0.383 to 0.436   0.157 to 0.188
+========= ==================== ====== ================ ================
+
+Balanced trees, with the axi_clk tree delayed to match clk, were tried and
+narrowed the window, because hold repair pads each crossing direction to
+its margin under the skew that it sees (design review, section 4, item
+F7). The trees therefore stay separate.
 
 3.2 Insertion delay
 -------------------
@@ -141,29 +188,31 @@ minimum RC. The channel rows span the four instances.
 Clock     Sinks                Count  Slow min / mean / max   Fast min / mean / max
                                       (ns)                    (ns)
 ========= ==================== ====== ======================= =======================
-clk       top registers        4,260  2.057 / 2.161 / 2.220   0.842 / 0.897 / 0.930
-clk       top SRAMs            5      2.039 / 2.093 / 2.131   0.849 / 0.866 / 0.881
-clk       channel registers    4,062  2.129 / 2.198 to 2.220  0.888 / 0.927 to 0.932
-          (each instance)             / 2.277                 / 0.960
-clk       channel SRAMs        3      2.159 / 2.180 to 2.203  0.907 / 0.919 to 0.924
-          (each instance)             / 2.227                 / 0.930
-axi_clk   top registers        103    1.070 / 1.075 / 1.081   0.438 / 0.443 / 0.446
-adc_clk   top registers        301    0.795 / 0.816 / 0.829   0.342 / 0.355 / 0.364
+clk       top registers        4,260  2.078 / 2.164 / 2.251   0.838 / 0.887 / 0.976
+clk       top SRAMs            5      2.088 / 2.105 / 2.136   0.840 / 0.862 / 0.905
+clk       channel registers    4,062  2.304 / 2.360 to 2.365  0.936 / 0.968 to 0.994
+          (each instance)             / 2.444                 / 1.038
+clk       channel SRAMs        3      1.438 / 1.483 to 1.487  0.605 / 0.612 to 0.638
+          (each instance)             / 1.510                 / 0.642
+axi_clk   top registers        103    0.402 / 0.408 / 0.415   0.164 / 0.171 / 0.179
+adc_clk   top registers        301    0.785 / 0.803 / 0.818   0.340 / 0.348 / 0.365
 ========= ==================== ====== ======================= =======================
 
-Inside the channel alone, clk reaches the registers 1.458 ns (slow) and
-0.619 ns (fast) after the channel's clock pin, on average. The port budgets
-of section 4 count from the mean arrival at the port registers, which the
-table below gives with the largest deviation from that mean.
+The channel's SRAM clock pins are built about 0.9 ns ahead of its registers,
+so that the SRAMs' hold is met without delay cells. Inside the channel
+alone, clk reaches the registers 1.560 ns (slow) and 0.660 ns (fast) after
+the channel's clock pin, on average. The port budgets of section 4 count
+from the mean arrival at the port registers, which the table below gives
+with the largest deviation from that mean.
 
 ========= ================== ============== ============== =============
 Clock     Port registers     Mean, slow     Mean, fast     Largest
                              (ns)           (ns)           deviation,
                                                            slow
 ========= ================== ============== ============== =============
-clk       72                 2.155          0.896          0.048 ns
-axi_clk   96                 1.067          0.441          0.007 ns
-adc_clk   33                 0.810          0.353          0.013 ns
+clk       72                 2.161          0.886          0.049 ns
+axi_clk   95                 0.404          0.170          0.008 ns
+adc_clk   33                 0.797          0.347          0.015 ns
 ========= ================== ============== ============== =============
 
 4 Port budgets
@@ -209,17 +258,17 @@ Ports            Available  Worst      Used by the  Share   Worst hold
                  (ns)       setup      block (ns)   used    slack (ns)
                             slack (ns)
 ================ ========== ========== ============ ======= ============
-ADC inputs       15.612     14.390     1.222        8%      0.234
-AXI4-Lite inputs 7.313      4.957      2.356        32%     0.115
-AXI4-Lite        7.313      6.499      0.814        11%     0.153
+ADC inputs       15.612     14.357     1.255        8%      0.165
+AXI4-Lite inputs 7.313      5.565      1.748        24%     0.122
+AXI4-Lite        7.313      6.467      0.846        12%     0.161
 outputs
-m_axis_tready    3.894      1.458      2.436        63%     0.218
-Stream outputs   3.894      2.438      1.456        37%     0.297
+m_axis_tready    3.894      1.303      2.591        67%     0.134
+Stream outputs   3.894      2.832      1.062        27%     0.237
 ================ ========== ========== ============ ======= ============
 
 The worst paths are s_axi_wvalid into the slave's state register,
 s_axi_rvalid from its output register, m_axis_tready into the record
-merge's skid buffer and m_axis_tdata[13] from its output register.
+merge's output register and m_axis_tdata[17] from that register.
 
 The channel's ports are registered at both ends, so each path between the
 top and a channel holds one register-to-register period less the setup
@@ -241,7 +290,7 @@ rst_n and scan_en   0.30 x 7.519 =        5.038 ns for the buffer tree that
 
 The minimum delays are 0 ns, so hold at the channel's ports is met inside
 the channel. Flat timing of the block with every channel in place reads
-+0.593 ns setup at the slow corner and +0.087 ns hold at the fast corner.
++0.450 ns setup at the slow corner and +0.085 ns hold at the fast corner.
 
 5 ADC front end
 ===============
@@ -278,9 +327,10 @@ adc_rst_n   adc_clk   u_rst_adc      second rising edge of adc_clk after the
 Assertion reaches the registers of a domain without a clock edge. The reset
 pins are not timed against a clock. Each is held to one clk period
 (7.519 ns) from the pin to its synchronizer, and sign-off leaves at least
-5.402 ns of it at the slow corner (axi_rst_n). Recovery and removal of the
-synchronized resets are met at both levels, with at least 0.860 ns and
-0.243 ns of slack, both inside the channel.
+5.757 ns of it at the slow corner (adc_rst_n). Recovery and removal of the
+synchronized resets are met at both levels, with at least 1.437 ns of
+recovery slack in the top and 0.184 ns of removal slack inside the
+channel.
 
 The four-state reset check of the final netlists asserts all three resets
 for 18 clk cycles at power-up, and each one alone for 16 clk cycles
@@ -355,13 +405,12 @@ shift  1          1        every clock port at 20 MHz (50 ns), every reset pin
 
 In shift mode the reset synchronizers are bypassed, so the reset pins reach
 the flip-flops directly and must be held high. Clock gates take scan_en as
-their test enable, so every gated register shifts. The three clock ports
-may be driven from one tester clock, and each port has 20 ns in and out of
-the 50 ns period. Sign-off meets setup in shift mode with 5.868 ns of slack
-at the slow corner and hold with 0.088 ns at the fast corner, inside the
-channel. A full load
-of the longest chain takes 1,065 x 50 ns = 53.25 us. While scan_en is 0,
-every scan_out bit is 0.
+their test enable, so every gated register shifts. The three clock ports may
+be driven from one tester clock, and each port has 20 ns in and out of the
+50 ns period. Sign-off meets setup in shift mode with 5.720 ns of slack at
+the slow corner and hold with 0.078 ns at the fast corner, both in the top.
+A full load of the longest chain takes 1,065 x 50 ns = 53.25 us. While
+scan_en is 0, every scan_out bit is 0.
 
 The shift of every chain has been simulated on the final netlists with a
 0011 flush and a random pattern. Capture (scan_mode = 1, scan_en = 0) has
@@ -395,7 +444,7 @@ would need a change of the wrappers.
 The channel, bb_channel, is hardened once and placed four times inside
 bb_top, as u_ch0 to u_ch3 with antenna n on u_ch<n>. Its outline is
 1,273.92 x 888.30 um. Its 269 signal pins lie on Metal3 on its east edge,
-549.78 to 867.30 um above its south edge, and its supply pins lie on
+549.78 to 865.62 um above its south edge, and its supply pins lie on
 TopMetal1. Make builds its LEF and its Liberty at the slow, typical and fast
 corners from its routed layout, and the top is implemented against those
 views. The four places are listed below, with the origin of each instance
@@ -434,22 +483,22 @@ VSS   24     21.16 + 75.60 k, k = 0 to 23          0 to 3,747.84
              (21.16 to 1,759.96)
 VDD   24     58.96 + 75.60 k, k = 0 to 23          0 to 3,747.84
              (58.96 to 1,797.76)
-VSS   1      914.00, in the plain channel          0 to 1,337.70 and
-                                                   2,393.90 to 3,747.84
-VDD   1      906.00, in the plain channel          0 to 1,337.70 and
-                                                   2,393.90 to 3,747.84
+VSS   1      914.00, in the plain channel          0 to 1,413.30 and
+                                                   2,318.30 to 3,747.84
+VDD   1      906.00, in the plain channel          0 to 1,413.30 and
+                                                   2,318.30 to 3,747.84
 ===== ====== ===================================== ==========================
 
-VDD and VSS thus alternate every 37.80 um. TopMetal2 is the top metal of
-the kit, so the chip grid joins the straps at the west and east edges, in
-line with them on TopMetal2, or through TopVia2 from a TopMetal1 ring
-outside the block. Inside, the top's grid has vertical TopMetal1 straps
-(2.20 um wide at a 75.60 um pitch) over the column and in the plain channel
-between the channels, Metal1 rails, and a Metal5 grid over each top SRAM.
-The TopMetal2 straps cross the channels and join each channel's vertical
-TopMetal1 supply pins by vias. Both levels route signals on Metal1 to
-Metal5. The SRAMs' VDD! and VDDARRAY! are joined to
-VDD and their VSS! to VSS.
+VDD and VSS thus alternate every 37.80 um. TopMetal2 is the top metal of the
+kit, so the chip grid joins the straps at the west and east edges, in line
+with them on TopMetal2, or through TopVia2 from a TopMetal1 ring outside the
+block. Inside, the top's grid has vertical TopMetal1 straps 2.20 um wide
+over the column and in the plain channel between the channels, with VSS and
+VDD alternating every 75.60 um (151.20 um a net, the first VSS strap at x =
+51.40 um), Metal1 rails, and a Metal5 grid over each top SRAM. The TopMetal2
+straps cross the channels and join each channel's vertical TopMetal1 supply
+pins by vias. Both levels route signals on Metal1 to Metal5. The SRAMs' VDD!
+and VDDARRAY! are joined to VDD and their VSS! to VSS.
 
 9.2 IR drop
 -----------
@@ -458,16 +507,18 @@ The static IR drop inside the block is limited to 3% per rail, shared as
 listed below, because a channel cell sees the top's drop and the channel's
 own. The table gives the worst drop of each level. The project's grid
 check feeds every supply pin ideally and draws a toggle activity of 0.2 on
-every input, so its drops are estimates. Sign-off's IR check is given
-beside it.
+every input, so its drops are estimates. Its figures come from the layouts
+of runs ch-13 and top-10 and have not been repeated on the final layouts,
+whose top grid has half as many TopMetal1 straps of each net. Sign-off's IR
+check of runs ch-15 and top-12 is given beside it.
 
 =========== ====== ================= ================= =================
 Level       Share  Grid check,       Grid check,       Sign-off,
                    VDD               VSS               VDD / VSS
 =========== ====== ================= ================= =================
-bb_channel  2.0%   0.119% (1.43 mV)  0.091%            0.053% / 0.033%
-bb_top      1.0%   0.159% (1.91 mV)  0.113%            0.081% / 0.066%
-Block       3.0%   0.278%            0.204%            0.134% / 0.099%
+bb_channel  2.0%   0.119% (1.43 mV)  0.091%            0.053% / 0.041%
+bb_top      1.0%   0.159% (1.91 mV)  0.113%            0.133% / 0.223%
+Block       3.0%   0.278%            0.204%            0.186% / 0.264%
 =========== ====== ================= ================= =================
 
 The drop is counted from the block's supply pins. The chip grid's drop up
@@ -486,7 +537,9 @@ alone would drop four times as much, so the chip grid must feed both ends.
 
 Current density in every strap and via of both grids is held to the kit's
 DC limits (DCCURRENTDENSITY AVERAGE of the technology LEF). The least
-margin of each layer is listed below, over both nets and both levels.
+margin of each layer is listed below, over both nets and both levels, as
+the project's grid check measured it on the layouts of runs ch-13 and
+top-10. The check has not been repeated on the final layouts.
 
 =========== =========== ============ ============
 Layer       Limit       Worst        Margin
@@ -510,8 +563,10 @@ against its 16 mA/um.
 -------------------------
 
 The power below is an estimate for the top bench's workload run, at the
-typical corner (1.20 V, 25 C). Each register, clock gate and input of the
-final netlists takes the toggle rate and duty that the run gives its RTL
+typical corner (1.20 V, 25 C), computed on the final netlists and
+parasitics of runs ch-13 and top-10. It has not been repeated on those of
+runs ch-15 and top-12. Each register, clock gate and input of the
+netlists takes the toggle rate and duty that the run gives its RTL
 counterpart, the timer carries them through the logic between registers,
 and the nets carry their extracted parasitics. The run lasts 945.2 us
 (125,706 clk cycles). Glitches are not counted, and the combinational
@@ -539,7 +594,7 @@ Block                       46.98        9.60         56.57
 =========================== ============ ============ ============
 
 The block draws about 47.1 mA from VDD at this activity. Sign-off's own
-power figure for bb_top, 62.06 mW, counts each channel with the 11.03 mW
+power figure for bb_top, 60.91 mW, counts each channel with the 10.73 mW
 of the channel bench's workload run rather than at the top bench's
 activity.
 
@@ -552,20 +607,54 @@ activity.
 Every input pin except scan_mode and four unused address bits
 (s_axi_awaddr[1:0] and s_axi_araddr[1:0]) drives one buffer, and every
 output pin is driven by one. scan_mode drives logic directly. The router's
-antenna repair has placed a diode on 15 input nets: rst_n, axi_rst_n,
-adc_rst_n, s_axi_awvalid, m_axis_tready and ten scan_in bits. Inside the block, each channel has a
-diode beside each of its input pins, and the top has one beside each gate
-that a channel output drives. Sign-off's antenna check and the kit's
-stricter antenna deck find no violation at either level. The chip's wire
-into a pin is not covered by these checks, so its antenna ratio must be
-met at the chip level against the gate area that the block's LEF states.
+antenna repair has placed a diode on 39 input nets: adc_rst_n,
+m_axis_tready, scan_mode, 29 of the 32 ADC data bits (ant*_i, ant*_q) and
+seven scan_in bits. Inside the block, each channel has a diode beside each
+of its input pins, and the top has one beside each gate that a channel
+output drives. Sign-off's antenna check finds no violation at either level,
+and the kit's stricter antenna deck found none on the layouts of runs ch-13
+and top-10. The chip's wire into a pin is not covered by these checks, so
+its antenna ratio must be met at the chip level against the gate area that
+the block's LEF states.
 
 10.2 Density and fill
 ---------------------
 
-Density and fill: see section X
+The block is delivered without metal fill. The table below gives the
+global density of each layer in the final GDS of runs ch-15 and top-12, as
+a percentage of the layout's extent, against the kit's global limits. The
+figures come from ``make density-global``, which applies the layer
+derivations of the kit's density deck and repeated the deck's figures to
+0.01 points on the GDS of runs ch-13 and top-10 (run record density).
 
-No metal fill is inserted in the block's GDS.
+=========== ========== ========== ======= =======
+Layer       bb_channel bb_top     Minimum Maximum
+=========== ========== ========== ======= =======
+Activ       26.84      25.60      35      55
+GatPoly     14.75      14.83      15
+Metal1      25.11      24.59      35      60
+Metal2      13.00      12.65      35      60
+Metal3      15.77      15.62      35      60
+Metal4      15.30      15.77      35      60
+Metal5      13.32      12.57      35      60
+TopMetal1   7.77       6.05       25      70
+TopMetal2   0.00       10.89      25      70
+=========== ========== ========== ======= =======
+
+Every layer lies below its minimum at both levels, and no maximum is
+exceeded. The channel's own TopMetal2 is empty, because only the top's grid
+uses it. The deck's window rules (800 x 800 um windows, stepped by 400 um)
+found windows below their minimum on Metal1 to Metal5 at both levels, and on
+Activ in the top, in the GDS of runs ch-13 and top-10 (run record density).
+
+The block holds no shape that keeps fill out, on the kit's nofill layers
+(datatype 23), TRANS or NoMetFiller. The chip's fill will therefore fill
+inside the block wherever the kit's spacing rules allow, the SRAMs
+included, and the chip must add its own nofill shapes wherever fill is
+unwanted. The spacing that fill keeps to the block's shapes is listed in
+the run record density, section 4. Fill adds capacitance that the
+signed-off parasitics do not hold, and the block's timing with fill has not
+been checked.
 
 10.3 Keep-outs
 --------------
@@ -579,33 +668,43 @@ edges, and the SRAM halos lie inside the outline.
 11 Sources of the figures
 =========================
 
-The figures of these notes come from the sources below. The layouts are
-those of runs ch-13 and top-10, and every check named here read them.
+The figures of these notes come from the sources below. Each check read the
+final layouts of runs ch-15 and top-12, unless the table names earlier runs.
 
 =================================== ==========================================
 Figures                             Source
 =================================== ==========================================
-Outline, rows, pins (section 2),    final DEF of each level, the pin table
-channel places (section 8), supply  by ``scripts/integration/pin_table.py``
+Outline, rows, pins (section 2),    final DEF of each level, the pin table by
+channel places (section 8), supply  ``scripts/integration/pin_table.py``
 straps (section 9.1)
-Clock insertion delay (section      flat timing of both levels, function
-3.2)                                mode (run record flat-timing)
-Port-register clock arrival         sign-off of bb_top and bb_channel,
-(section 3.2), port slacks          clock and slack checks
-(section 4.2), reset pin timing
-(section 6.1), shift-mode slack
-(section 7.2)
+View read-back (section 1)          ``make views`` on runs ch-13 and top-10
+                                    (run record views)
+Skew window and insertion delay of  ``make clock-skew``
+the crossings (section 3.1)
+Clock insertion delay (section 3.2) flat timing of both levels, function mode
+                                    (run record flat-timing)
+Port-register clock arrival         sign-off of bb_top and bb_channel, clock
+(section 3.2), port slacks (section and slack checks
+4.2), reset pin timing (section
+6.1), shift-mode slack (section
+7.2)
 Reset pulse lengths (section 6.1)   four-state reset check (run record
                                     reset-x)
 Chain lengths (section 7.1)         scan shift simulation (run record
                                     scan-flush)
-IR drop and electromigration        physical checks (run record
-(sections 9.2, 9.3)                 phys-checks) and sign-off's IR check
+IR drop and electromigration        physical checks on runs ch-13 and top-10
+(sections 9.2, 9.3)                 (run record phys-checks), sign-off's IR
+                                    check
 Strap drop and current (sections    estimate from the kit's TopMetal2 sheet
 9.2, 9.3)                           resistance and the power of section 9.4
-Power (section 9.4)                 ``make power`` (run record power)
+Power (section 9.4)                 ``make power`` on runs ch-13 and top-10
+                                    (run record power)
 Antennas (section 10.1)             final DEF of bb_top, sign-off's antenna
-                                    check and ``make antenna-strict``
+                                    check, ``make antenna-strict`` on runs
+                                    ch-13 and top-10
+Layer density (section 10.2)        ``make density-global``, the kit's density
+                                    deck on runs ch-13 and top-10 (run record
+                                    density)
 =================================== ==========================================
 
 Figures marked as estimates rest on a model rather than on the workload

@@ -220,7 +220,36 @@ clocked 37 to 59 ps after the top's at the slow corner and 30 to 35 ps
 after them at the fast corner, where they came 56 to 65 ps before them in
 top-09.
 
-8 Not checked
+8 Final layouts
+===============
+
+The check ran on the final layouts of runs ch-15 and top-12, in the
+clean-checkout run of ``make signoff``, and passes, as the table below
+shows, in ns.
+
+======= ===== ====== ========= ========= ======== ========
+View    Mode  Corner Setup WNS Setup TNS Hold WNS Hold TNS
+======= ===== ====== ========= ========= ======== ========
+flat    func  slow   +0.450    0         +0.229   0
+flat    func  fast   +2.603    0         +0.085   0
+flat    shift slow   +5.713    0         +0.229   0
+flat    shift fast   +6.845    0         +0.085   0
+top     func  slow   +0.450    0         +0.229   0
+top     func  fast   +2.444    0         +0.085   0
+channel func  slow   +1.065    0         +0.286   0
+channel func  fast   +2.182    0         +0.088   0
+======= ===== ====== ========= ========= ======== ========
+
+Sign-off gave +1.161 ns setup for the channel alone and +0.462 ns for the
+top, so the flat figure is the top's, 12 ps below sign-off's. The channel
+alone reads 0.096 ns below sign-off here. Paths that enter a channel read
++0.760 ns setup in the flat view against +1.632 ns in the channel's own
+view, where the channel's input budget stands in for the top's logic. The
+channels' flip-flops are clocked 0.20 ns after the top's at the slow corner
+and 0.08 ns after them at the fast corner, and their SRAMs 0.68 and 0.25 ns
+before them, since the channel builds its SRAM clock pins 0.9 ns early.
+
+9 Not checked
 =============
 
 - Sign-off figures of the layouts timed in sections 2 to 4, which no
