@@ -151,7 +151,51 @@ Check over the stages with that session in place      stage grt could not be tim
 Placement estimate on the floorplan database          cells are unplaced
 ===================================================== ======================================
 
-5 Not checked
+5 Final layouts
+===============
+
+The check ran again on the stage databases of runs ch-15 and top-12, in the
+clean-checkout run of ``make signoff``. The top's six stages are covered.
+The channel's clock-tree stage is not: its drift is -0.171 ns against a
+margin of 0.15 ns, so ``make margin`` fails. The table below gives the
+channel's stages against its extracted setup slack of +1.161 ns, in ns.
+
+================== ========= ======= ============= ====== ====== =======
+Stage              Stage WNS TNS     Extracted WNS Drift  Margin Covered
+================== ========= ======= ============= ====== ====== =======
+Synthesis          +1.310    0.000   +1.161        -0.149 0.800  yes
+Floorplan          +1.124    0.000   +1.161        +0.037 0.800  yes
+Global placement   -3.270    -42.722 +1.161        +4.431 0.000  yes
+Detailed placement +0.848    0.000   +1.161        +0.313 0.700  yes
+Clock tree         +1.332    0.000   +1.161        -0.171 0.150  no
+Global route       +1.043    0.000   +1.161        +0.118 0.150  yes
+================== ========= ======= ============= ====== ====== =======
+
+The table below gives the top's stages against its extracted setup slack
+of +0.462 ns.
+
+================== ========= ======== ============= ======== ====== =======
+Stage              Stage WNS TNS      Extracted WNS Drift    Margin Covered
+================== ========= ======== ============= ======== ====== =======
+Synthesis          -101.161  -404.644 +0.462        +101.623 0.800  yes
+Floorplan          -105.094  -420.377 +0.462        +105.556 0.800  yes
+Global placement   -3.038    -69.567  +0.462        +3.500   0.000  yes
+Detailed placement +0.474    0.000    +0.462        -0.012   0.700  yes
+Clock tree         +0.169    0.000    +0.462        +0.293   0.150  yes
+Global route       +0.362    0.000    +0.462        +0.100   0.150  yes
+================== ========= ======== ============= ======== ====== =======
+
+The channel's clock tree now builds the SRAM clock pins 0.9 ns early, and
+the stage times that tree with placement estimates. Which paths make up the
+drift was not traced. The channel was built
+once more with 0.2 ns behind the tree and after global route, which would
+cover the drift. That changed the channel's final layout (its DEF differs
+from ch-15's), so the margin stays at 0.15 ns in the signed-off flow, and
+the miss is listed in signoff/pending. The channel's clock-tree stage kept
++1.332 ns of slack, far above either margin, and its extracted slack is
++1.161 ns.
+
+6 Not checked
 =============
 
 - Only setup in function mode at the slow corner is compared. Hold, shift
