@@ -507,18 +507,17 @@ The static IR drop inside the block is limited to 3% per rail, shared as
 listed below, because a channel cell sees the top's drop and the channel's
 own. The table gives the worst drop of each level. The project's grid
 check feeds every supply pin ideally and draws a toggle activity of 0.2 on
-every input, so its drops are estimates. Its figures come from the layouts
-of runs ch-13 and top-10 and have not been repeated on the final layouts,
-whose top grid has half as many TopMetal1 straps of each net. Sign-off's IR
-check of runs ch-15 and top-12 is given beside it.
+every input, so its drops are estimates. Its figures and sign-off's come
+from the final layouts of runs ch-15 and top-12, whose top grid has one
+TopMetal1 strap every 75.6 um, VDD and VSS in turn.
 
 =========== ====== ================= ================= =================
 Level       Share  Grid check,       Grid check,       Sign-off,
                    VDD               VSS               VDD / VSS
 =========== ====== ================= ================= =================
-bb_channel  2.0%   0.119% (1.43 mV)  0.091%            0.053% / 0.041%
-bb_top      1.0%   0.159% (1.91 mV)  0.113%            0.133% / 0.223%
-Block       3.0%   0.278%            0.204%            0.186% / 0.264%
+bb_channel  2.0%   0.128% (1.54 mV)  0.151% (1.81 mV)  0.053% / 0.041%
+bb_top      1.0%   0.281% (3.37 mV)  0.504% (6.05 mV)  0.133% / 0.223%
+Block       3.0%   0.409%            0.655%            0.186% / 0.264%
 =========== ====== ================= ================= =================
 
 The drop is counted from the block's supply pins. The chip grid's drop up
@@ -538,23 +537,23 @@ alone would drop four times as much, so the chip grid must feed both ends.
 Current density in every strap and via of both grids is held to the kit's
 DC limits (DCCURRENTDENSITY AVERAGE of the technology LEF). The least
 margin of each layer is listed below, over both nets and both levels, as
-the project's grid check measured it on the layouts of runs ch-13 and
-top-10. The check has not been repeated on the final layouts.
+the project's grid check measured it on the final layouts of runs ch-15
+and top-12.
 
 =========== =========== ============ ============
 Layer       Limit       Worst        Margin
 =========== =========== ============ ============
-Metal1      1 mA/um     0.270 mA/um  3.7x
-Via1 to 4   0.4 mA      0.0154 mA    26.0x
-Metal4      2 mA/um     0.010 mA/um  194.9x
-Metal5      2 mA/um     0.015 mA/um  135.2x
-TopVia1     1.4 mA      0.038 mA     36.4x
-TopMetal1   15 mA/um    0.247 mA/um  60.6x
-TopVia2     10 mA       0.209 mA     47.9x
+Metal1      1 mA/um     0.469 mA/um  2.1x
+Via1 to 4   0.4 mA      0.0367 mA    10.9x
+Metal4      2 mA/um     0.020 mA/um  101.0x
+Metal5      2 mA/um     0.023 mA/um  88.3x
+TopVia1     1.4 mA      0.092 mA     15.3x
+TopMetal1   15 mA/um    0.333 mA/um  45.0x
+TopVia2     10 mA       0.368 mA     27.2x
 =========== =========== ============ ============
 
-The least margin, 3.7x, lies on the cells' Metal1 rail shapes at both
-levels. The TopMetal2 straps carry no current along their length in the
+The least margin, 2.1x, lies on the cells' Metal1 rail shapes of the
+top, which now feed twice as many cells between TopMetal1 straps. The TopMetal2 straps carry no current along their length in the
 analysis, for the reason given in section 9.2. With the estimate above, a
 strap carries at most 1.96 mA / 2 = 0.98 mA from each end, or 0.25 mA/um
 against its 16 mA/um.

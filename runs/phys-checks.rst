@@ -193,6 +193,33 @@ Top VSS drop                    0.104%       0.190%       1.0%
 Both levels keep their shares with either set. The check itself judges the
 kit's LEF only.
 
+3.5 Final layouts
+-----------------
+
+The checks ran again on the final layouts of runs ch-15 and top-12, in the
+clean-checkout run of ``make signoff``, and pass at both levels. The
+utilization check first failed there (60.62% against 53.0%), because it
+counted the channel's 25% density cap at u_chstate's north-east corner as a
+hard blockage. A blockage that only caps density now leaves its area free,
+and the channel starts at 53.19% of a free core of 703,955 um2. The table
+below gives the other figures that moved.
+
+=============================== ============ ============
+Figure                          bb_channel   bb_top
+=============================== ============ ============
+Starting utilization            53.19%       40.62%
+Final utilization               59.71%       47.52%
+IR drop, VDD                    0.128%       0.281%
+IR drop, VSS                    0.151%       0.504%
+IR share                        2.0%         1.0%
+Least current-density margin    2.7x         2.1x
+                                (Metal1)     (Metal1)
+=============================== ============ ============
+
+The top's drop and its Metal1 margin moved because its TopMetal1 straps now
+stand one every 75.6 um, VDD and VSS in turn, so each rail runs twice as
+far between straps of its net (run record top-11).
+
 4 Self-test
 ===========
 
