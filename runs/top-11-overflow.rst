@@ -270,7 +270,10 @@ Stripes alternating (ch-15 / top-12)     0              4, 4 edges
                                                         short
 ======================================== ============== ==============
 
-The four edges short of tracks appear in every top run of this record and
-of top-10, and were not located. The top's last overflow stays listed
+On top-12 the main route's last four overflowing edges, one track each,
+lie in the register band between u_cov0 and u_cov1 (x 2,081 to 2,095 um,
+y 1,152 to 1,210 um), no longer on the stripes. The four edges short of
+tracks appear in every top run of this record and of top-10, and were not
+located. The top's last overflow stays listed
 (signoff/pending).
 
