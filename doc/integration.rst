@@ -34,8 +34,9 @@ SDC          the constraints of the modes func and shift, with sdc.tcl,
 back against sign-off (run record views). The reset inputs must be timed
 from the bound in the SDC, not from the Liberty, whose recovery arcs fold in
 the clock latency. The timing views also read the hold slack at the ports
-up to 0.060 ns better than the netlist does, as measured on the views of
-run top-10 (run record views).
+up to 0.063 ns better than the netlist does on runs ch-15 and top-12, and
+the top's view reads scan_out[8] 0.078 ns better for setup, beyond the
+read-back tolerance of 0.075 ns (run record views).
 
 Ports, registers and records are given in the interface specification. The
 design, its clocking and its floorplan are given in the design
@@ -525,10 +526,10 @@ to those pins is outside this budget. Both analyses hold each strap at the
 supply along its whole length, so the drop along a strap from the edge
 where the chip feeds it is in neither figure. It is estimated from the
 kit's TopMetal2 sheet resistance of 0.0145 ohm a square: a strap of
-3,747.84 x 4.00 um has 13.6 ohm, and with the block's 47.1 mA (section 9.4)
+3,747.84 x 4.00 um has 13.6 ohm, and with the block's 46.4 mA (section 9.4)
 spread evenly over 24 straps and fed from both ends, its centre lies
-1.96 mA x 13.6 ohm / 8 = 3.3 mV (0.28%) below its ends. This estimate
-brings the block to about 0.56% of the 3% on VDD. A strap fed from one edge
+1.93 mA x 13.6 ohm / 8 = 3.3 mV (0.27%) below its ends. This estimate
+brings the block to about 0.68% of the 3% on VDD. A strap fed from one edge
 alone would drop four times as much, so the chip grid must feed both ends.
 
 9.3 Electromigration
@@ -555,7 +556,7 @@ TopVia2     10 mA       0.368 mA     27.2x
 The least margin, 2.1x, lies on the cells' Metal1 rail shapes of the
 top, which now feed twice as many cells between TopMetal1 straps. The TopMetal2 straps carry no current along their length in the
 analysis, for the reason given in section 9.2. With the estimate above, a
-strap carries at most 1.96 mA / 2 = 0.98 mA from each end, or 0.25 mA/um
+strap carries at most 1.93 mA / 2 = 0.97 mA from each end, or 0.24 mA/um
 against its 16 mA/um.
 
 9.4 Power at the workload
@@ -563,8 +564,7 @@ against its 16 mA/um.
 
 The power below is an estimate for the top bench's workload run, at the
 typical corner (1.20 V, 25 C), computed on the final netlists and
-parasitics of runs ch-13 and top-10. It has not been repeated on those of
-runs ch-15 and top-12. Each register, clock gate and input of the
+parasitics of runs ch-15 and top-12. Each register, clock gate and input of the
 netlists takes the toggle rate and duty that the run gives its RTL
 counterpart, the timer carries them through the logic between registers,
 and the nets carry their extracted parasitics. The run lasts 945.2 us
@@ -575,11 +575,11 @@ activity is estimated rather than simulated.
 Group         Internal    Switching   Leakage     Total
               (mW)        (mW)        (mW)        (mW)
 ============= =========== =========== =========== ===========
-Sequential    26.31       0.30        0.014       26.63
-Combinational 1.07        2.36        0.011       3.44
-Clock         8.57        8.33        0.002       16.91
-Macro         9.60        0           0.002       9.60
-Total         45.55       10.99       0.030       56.57
+Sequential    26.29       0.33        0.014       26.64
+Combinational 1.05        2.40        0.011       3.47
+Clock         7.52        8.44        0.002       15.97
+Macro         9.59        0           0.002       9.59
+Total         44.46       11.17       0.030       55.66
 ============= =========== =========== =========== ===========
 
 The table below splits the total by level.
@@ -587,12 +587,12 @@ The table below splits the total by level.
 =========================== ============ ============ ============
 Level                       Cells (mW)   SRAMs (mW)   Total (mW)
 =========================== ============ ============ ============
-bb_top, own logic           17.68        4.55         22.23
-Each channel (u_ch0 to 3)   7.32 to 7.34 1.26         8.58 to 8.60
-Block                       46.98        9.60         56.57
+bb_top, own logic           17.74        4.54         22.28
+Each channel (u_ch0 to 3)   7.07 to 7.09 1.26         8.34 to 8.36
+Block                       46.07        9.59         55.67
 =========================== ============ ============ ============
 
-The block draws about 47.1 mA from VDD at this activity. Sign-off's own
+The block draws about 46.4 mA from VDD at this activity. Sign-off's own
 power figure for bb_top, 60.91 mW, counts each channel with the 10.73 mW
 of the channel bench's workload run rather than at the top bench's
 activity.
@@ -611,8 +611,8 @@ m_axis_tready, scan_mode, 29 of the 32 ADC data bits (ant*_i, ant*_q) and
 seven scan_in bits. Inside the block, each channel has a diode beside each
 of its input pins, and the top has one beside each gate that a channel
 output drives. Sign-off's antenna check finds no violation at either level,
-and the kit's stricter antenna deck found none on the layouts of runs ch-13
-and top-10. The chip's wire into a pin is not covered by these checks, so
+and the kit's stricter antenna deck found none on the layouts of runs ch-15
+and top-12. The chip's wire into a pin is not covered by these checks, so
 its antenna ratio must be met at the chip level against the gate area that
 the block's LEF states.
 
@@ -624,7 +624,7 @@ global density of each layer in the final GDS of runs ch-15 and top-12, as
 a percentage of the layout's extent, against the kit's global limits. The
 figures come from ``make density-global``, which applies the layer
 derivations of the kit's density deck and repeated the deck's figures to
-0.01 points on the GDS of runs ch-13 and top-10 (run record density).
+0.01 points on the GDS of runs ch-13 and top-10 and of runs ch-15 and top-12 (run record density).
 
 =========== ========== ========== ======= =======
 Layer       bb_channel bb_top     Minimum Maximum
@@ -644,7 +644,7 @@ Every layer lies below its minimum at both levels, and no maximum is
 exceeded. The channel's own TopMetal2 is empty, because only the top's grid
 uses it. The deck's window rules (800 x 800 um windows, stepped by 400 um)
 found windows below their minimum on Metal1 to Metal5 at both levels, and on
-Activ in the top, in the GDS of runs ch-13 and top-10 (run record density).
+Activ in the top, in the GDS of runs ch-15 and top-12 (run record density).
 
 The block holds no shape that keeps fill out, on the kit's nofill layers
 (datatype 23), TRANS or NoMetFiller. The chip's fill will therefore fill
@@ -676,7 +676,7 @@ Figures                             Source
 Outline, rows, pins (section 2),    final DEF of each level, the pin table by
 channel places (section 8), supply  ``scripts/integration/pin_table.py``
 straps (section 9.1)
-View read-back (section 1)          ``make views`` on runs ch-13 and top-10
+View read-back (section 1)          ``make views`` on runs ch-15 and top-12
                                     (run record views)
 Skew window and insertion delay of  ``make clock-skew``
 the crossings (section 3.1)
@@ -691,18 +691,18 @@ Reset pulse lengths (section 6.1)   four-state reset check (run record
                                     reset-x)
 Chain lengths (section 7.1)         scan shift simulation (run record
                                     scan-flush)
-IR drop and electromigration        physical checks on runs ch-13 and top-10
+IR drop and electromigration        physical checks on runs ch-15 and top-12
 (sections 9.2, 9.3)                 (run record phys-checks), sign-off's IR
                                     check
 Strap drop and current (sections    estimate from the kit's TopMetal2 sheet
 9.2, 9.3)                           resistance and the power of section 9.4
-Power (section 9.4)                 ``make power`` on runs ch-13 and top-10
+Power (section 9.4)                 ``make power`` on runs ch-15 and top-12
                                     (run record power)
 Antennas (section 10.1)             final DEF of bb_top, sign-off's antenna
                                     check, ``make antenna-strict`` on runs
-                                    ch-13 and top-10
+                                    ch-15 and top-12
 Layer density (section 10.2)        ``make density-global``, the kit's density
-                                    deck on runs ch-13 and top-10 (run record
+                                    deck on runs ch-15 and top-12 (run record
                                     density)
 =================================== ==========================================
 

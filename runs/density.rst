@@ -133,7 +133,36 @@ TM2Fil.c  TopMetal2 filler to TopMetal2                    3.00
 Fill adds capacitance that the signed-off parasitics do not hold. The
 block's timing with chip-level fill has not been checked.
 
-5 Not checked
+5 Final layouts
+===============
+
+The kit's deck ran again on the final GDS of runs ch-15 and top-12, and
+the project's global script reproduced its figures. No layer reaches its
+minimum global density at either level now, GatPoly included (14.75 and
+14.83% against 15%). The table below gives the global
+densities in percent.
+
+=========== ========== ========== ======= =======
+Layer       bb_channel bb_top     Minimum Maximum
+=========== ========== ========== ======= =======
+Activ       26.84      25.60      35      55
+GatPoly     14.75      14.83      15      -
+Metal1      25.11      24.59      35      60
+Metal2      13.00      12.65      35      60
+Metal3      15.77      15.62      35      60
+Metal4      15.30      15.77      35      60
+Metal5      13.32      12.57      35      60
+TopMetal1   7.77       6.05       25      70
+TopMetal2   0.00       10.89      25      70
+=========== ========== ========== ======= =======
+
+The deck's verdict is 14 rules violated on the channel and 15 on the top,
+all minimum densities: the global rule of each layer and the 800 um window
+rules, in 2 to 6 windows of each metal on the channel and, on the top, in
+19 Activ windows (20.25 to 24.98%) and 22 to 36 windows of each metal. The block has no shapes on the fill-blocking
+layers. The deck took about 25 minutes on the top.
+
+6 Not checked
 =============
 
 - Whether the kit allows fill over its SRAM macros.

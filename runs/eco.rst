@@ -139,7 +139,7 @@ Hold WNS (ns)       +0.095     +0.095     +0.040     +0.104
 DRC violations      0          0          0          0
 Cells added         0                     53
 Cells resized       0                     6
-Nets rerouted       0                     110 (53 new)
+Nets rerouted       0                     110
 =================== ========== ========== ========== ==========
 
 The channel needed no change. At the top the stage added 53 hold cells and

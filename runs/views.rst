@@ -228,7 +228,24 @@ took about 25 s for the top. Each netlist session took under a minute. The
 whole of ``make views`` ran in 9 minutes 40 seconds from an empty
 ``build/views``, and ``make views-selftest`` in about a minute.
 
-7 Not checked
+7 Final layouts
+===============
+
+``make views`` ran on the final layouts of runs ch-15 and top-12 in the
+clean-checkout run. The netlists with their SPEF and SDC gave sign-off's
+worst slack within 0.003 ns at both levels and in both modes, and both GDS
+and outlines passed. The channel's timing views stayed within the port
+tolerance (largest difference 0.063 ns, hold at frame_number[5]). The top's
+did not, so ``make views`` fails on the top, as the lines below show::
+
+    FAIL: slow setup: scan_out[8] reads +0.8902 ns in the view and +0.8119 ns in the netlist
+    slow   setup  output    91        +0.812     +0.890  -0.0247  +0.0103  +0.0783  scan_out[8]
+
+The view reads that scan output 0.078 ns better than the netlist, 3 ps
+beyond the tolerance. The cause was not traced. The miss is listed in
+signoff/pending. The self-test failed all four broken views as before.
+
+8 Not checked
 =============
 
 - The typical Liberty views, which no comparison reads.
