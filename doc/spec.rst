@@ -1144,6 +1144,12 @@ above its margin does not count, because later steps spend it on hold
 buffers and smaller cells. Slacks are compared in whole picoseconds, and
 every stage of both levels must be covered.
 
+The measured drift of every stage of the final layouts stands next to its
+margin in the margin run record, section 5 (runs ch-15 and top-12). Every
+stage of the top is covered. The channel's clock-tree stage drifts -0.171
+ns against its 0.15 ns margin and is listed as a miss, since a margin of
+0.2 ns changes the channel's layout, which has not been signed off.
+
 11 Power grid and layers
 ========================
 

@@ -109,7 +109,23 @@ is refused for its planted fault::
     power-selftest: wrong_scope.vcd refused (FAIL power-activity: the VCD has no scope bb_top_tb.dut)
     power-selftest: few_registers.vcd refused (FAIL power-activity: too few registers of the netlists are found in the VCD)
 
-5 Not checked
+5 Final layouts
+===============
+
+``make power`` ran again on the final netlists and parasitics of runs
+ch-15 and top-12, in the clean-checkout run. Every register and clock gate
+of both levels matched its RTL signal, and the block comes to 55.67 mW at
+the typical corner, as listed below.
+
+=========================== ============ ============ ============
+Level                       Cells (mW)   SRAMs (mW)   Total (mW)
+=========================== ============ ============ ============
+bb_top, own logic           17.74        4.54         22.28
+Each channel (u_ch0 to 3)   7.07 to 7.09 1.26         8.34 to 8.36
+Block                       46.07        9.59         55.67
+=========================== ============ ============ ============
+
+6 Not checked
 =============
 
 The figure is an estimate. The activity between registers is propagated by
