@@ -123,12 +123,12 @@ rc-fit: $(channel_RC_DIR)/nets.csv $(RC_SCRIPTS)/fit.py
 # another order than the extracted ones.
 RC_BAD := $(RC_DIR)/selftest
 
-# The placed layout is read as it stands and never remade from here.
+# The placed layout is the flow's export of the placed database, which a
+# clean checkout writes only when a target asks for it.
 RC_PLACED := $(channel_DIR)/bb_channel.placed.def
 
 .PHONY: rc-corr-selftest
-rc-corr-selftest: $(channel_RC_DIR)/paths.csv
-	@test -f $(RC_PLACED) || { echo "rc-corr-selftest: $(RC_PLACED) is missing"; exit 1; }
+rc-corr-selftest: $(channel_RC_DIR)/paths.csv $(RC_PLACED)
 	rm -rf $(RC_BAD)
 	mkdir -p $(RC_BAD)/estimate
 	if RC_LEFS="$(channel_LEFS)" RC_DEF=$(RC_PLACED) RC_RULES=$(RC_RULES) RC_SPEF=$(RC_BAD)/placed.spef \
