@@ -95,17 +95,21 @@ $$($(1)_VIEWS)/$(2).max.spef $$($(1)_VIEWS)/$(2).min.spef &: $$($(1)_VIEWS_STAMP
 # ---------------------------------------------------------------------------
 # The flow's abstract script writes them from the final database, one
 # session for each corner, from constraints without driving cells. Its
-# parasitics stay in the work folder.
+# parasitics stay in the work folder. The top's timing views are written
+# the same way, but on the SPEF delivered with them (runs/views.rst,
+# section 8).
 $$($(1)_VIEWS_WORK)/abstract/$(2).sdc: $$($(1)_VIEWS_STAMP)
 	mkdir -p $$(dir $$@)
 	grep -v '^set_driving_cell' $$($(1)_FINAL)/$(2).sdc > $$@
 
-$$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2).sdc $(ROOT)/flow/common/abstract.tcl
+$$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2).sdc $$($(1)_VIEWS_LIB_SCRIPT) \
+        $$($(1)_VIEWS_LIB_SPEF)
 	mkdir -p $$($(1)_VIEWS)
-	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc ABSTRACT_CORNER=$$* \
-	ABSTRACT_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib \
+	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc ABSTRACT_CORNER=$$* VIEW_CORNER=$$* \
+	ABSTRACT_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib VIEW_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib \
+	VIEW_SPEF=$$(if $$($(1)_VIEWS_LIB_SPEF),$$(views_spef_$$*)) \
 	CORNER_LIBS="$$(if $$(filter slow,$$*),$$($(1)_SLOW),$$(if $$(filter fast,$$*),$$($(1)_FAST),$$($(1)_TYP)))" \
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_splash $(ROOT)/flow/common/abstract.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_splash $$($(1)_VIEWS_LIB_SCRIPT) \
 	    > $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.log 2>&1
 	cp $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib $$@
 
@@ -144,8 +148,8 @@ $$($(1)_VIEWS_WORK)/timing/%/figures.txt: $$($(1)_VIEW_FILES) $(VIEWS_SCRIPTS)/t
 # The level's timing view is linked as one cell in a wrapper that has its
 # ports, under the constraints that its netlist's session read. Port delays
 # that count from a register's clock pin count from the clock port there,
-# with that pin's arrival added. The derates are left out, because the
-# view's arcs already carry them.
+# with that pin's arrival added. The derates are kept, because the view's
+# arcs are nominal.
 $$($(1)_VIEWS_WORK)/wrapper/%/figures.txt: $$($(1)_VIEWS_WORK)/timing/func.%/figures.txt $(VIEWS_SCRIPTS)/wrapper.py \
         $$($(1)_VIEWS)/$(2).lef $$($(1)_VIEWS)/$(2)_%.lib
 	rm -rf $$(@D)
@@ -178,7 +182,8 @@ views-$(1)-results: $$($(1)_VIEW_FILES) $$(addsuffix /figures.txt,$$($(1)_VIEWS_
 views-$(1): views-$(1)-results $(VIEWS_SCRIPTS)/compare.py
 	python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $$($(1)_VIEWS_WORK) --report $$(VIEWS_REPORT_$(2)) \
 	    --slack-tolerance $(VIEWS_SLACK_TOLERANCE) --port-tolerance $(VIEWS_PORT_TOLERANCE) \
-	    --unjudged $$($(1)_VIEWS_UNJUDGED) --out $$($(1)_VIEWS_WORK)/comparison.txt
+	    --unjudged $$($(1)_VIEWS_UNJUDGED) --view-lib $$($(1)_VIEWS)/$(2)_slow.lib --lumped-slope $(VIEWS_LUMPED_SLOPE) \
+	    --out $$($(1)_VIEWS_WORK)/comparison.txt
 	@for file in $$($(1)_VIEWS_MATCH); do \
 	    cmp -s $$($(1)_VIEWS)/$$$$(basename $$$$file) $$$$file \
 	        || { echo "views-$(1): $$$$(basename $$$$file) differs from $$$$file"; exit 1; }; \
@@ -191,6 +196,25 @@ endef
 # listed and not judged (runs/views.rst, section 3).
 channel_VIEWS_UNJUDGED :=
 top_VIEWS_UNJUDGED      = $(top_ASYNC_PORTS)
+
+# An input's Liberty pin holds the level's wire as one capacitance, which
+# the inputs' driving cell (sg13g2_buf_4) charges at 1.09 ns/pF at the slow
+# corner (its cell_rise table from 0.09 to 1.2 pF). An input's setup may read
+# worse in the view by that much of its pin capacitance on top of the
+# tolerance (runs/views.rst, section 8.4).
+VIEWS_LUMPED_SLOPE := 1.09
+
+# Timing views by level. The channel's come from the flow's abstract
+# script, since they must equal those that the top was built against. The
+# top's are read by no later step of the flow, so they are written on the
+# delivered SPEF.
+channel_VIEWS_LIB_SCRIPT := $(ROOT)/flow/common/abstract.tcl
+channel_VIEWS_LIB_SPEF   :=
+top_VIEWS_LIB_SCRIPT     := $(VIEWS_SCRIPTS)/liberty.tcl
+top_VIEWS_LIB_SPEF        = $(top_VIEWS)/bb_top.max.spef $(top_VIEWS)/bb_top.min.spef
+views_spef_slow = $(top_VIEWS)/bb_top.max.spef
+views_spef_typ  = $(top_VIEWS_WORK)/bb_top.nom.spef
+views_spef_fast = $(top_VIEWS)/bb_top.min.spef
 
 # The channel's views must be the ones that the top was built against.
 channel_VIEWS_MATCH = $(addprefix $(CHANNEL_VIEWS)/,bb_channel.lef bb_channel_slow.lib bb_channel_typ.lib bb_channel_fast.lib)
@@ -226,6 +250,7 @@ views_case = rm -rf $(VIEWS_CASES_DIR)/$(1) && mkdir -p $(VIEWS_CASES_DIR)/$(1)/
 # views_expect CASE DESIGN UNJUDGED: the comparison must fail with the case's faults
 views_expect = if python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $(VIEWS_CASES_DIR)/$(1) --report $(VIEWS_REPORT_$(2)) \
         --slack-tolerance $(VIEWS_SLACK_TOLERANCE) --port-tolerance $(VIEWS_PORT_TOLERANCE) --unjudged $(3) \
+        --view-lib $(VIEWS_DIR)/$(2)/$(2)_slow.lib --lumped-slope $(VIEWS_LUMPED_SLOPE) \
         --out $(VIEWS_CASES_DIR)/$(1)/comparison.txt > $(VIEWS_CASES_DIR)/$(1)/compare.log 2>&1; then \
         echo "views-selftest: the comparison passed the case $(1)"; exit 1; fi; \
     grep -P '^$(1)\t' $(VIEWS_CASES)/expected_faults.txt | cut -f2 | while read -r text; do \

@@ -245,7 +245,158 @@ The view reads that scan output 0.078 ns better than the netlist, 3 ps
 beyond the tolerance. The cause was not traced. The miss is listed in
 signoff/pending. The self-test failed all four broken views as before.
 
-8 Not checked
+8 Release candidate
+===================
+
+8.1 Cause of the scan_out[8] difference
+---------------------------------------
+
+The figures of this section come from the build of the flow at the
+release candidate, with sign-off's slack group run on both levels for the
+reference figures. Before any change, ``make views`` failed on the top as
+in section 7, with ``scan_out[8]`` at +0.8902 ns in the view and
++0.8119 ns in the netlist.
+
+``scan_out[8]`` is driven by the output buffer ``output1313`` from
+``scan_out[0]`` of ``u_ch2``, so its path runs through the channel's
+clock-to-output arc. The table below gives the path at the slow corner in
+ns. Load (0.171 pF), clock slew at the view's pin (0.139 ns, inside the
+arc's index of 0 to 2.49 ns) and output budget (3.7595 ns) are the same
+in both sessions.
+
+============================ ======== ==============================
+Item                         Netlist  View, before the fix
+============================ ======== ==============================
+clock arrival at u_ch2/clk   0.868
+data arrival at the port     4.992    4.697 (clk 0.096, arc 4.602)
+reference pin arrival taken  2.269    2.053
+data required time           5.804    5.588
+slack                        +0.812   +0.890
+============================ ======== ==============================
+
+Two errors of the wrapper offset each other:
+
+- The timer takes the late clock arrival of the reference pin for an
+  output's maximum delay, and the early one for its minimum delay. The
+  wrapper gave up the early arrival for both, which put every setup
+  required time of the top's outputs 0.216 ns early.
+- The wrapper left out the derates, on the grounds that the view carries
+  them. It does not. The abstract session of the top without derates
+  gives 4.511 ns at ``scan_out[8]`` for 0.171 pF and an ideal clock, and
+  the view's arc gives 4.513 ns there. With the derates the same session
+  gives 4.736 ns. The wrapper therefore read every output's arrival 5%
+  early.
+
+The two cancel for an arrival near 4.3 ns. ``scan_out[8]`` has the
+longest output arrival of the top, so it read best. The rest of the
+spread comes from the parasitics. The view was written on the router's
+extraction, whose wire delays are shorter than OpenRCX's (0.107 ns
+against 0.155 ns into ``output1313/A``).
+
+8.2 Fix
+-------
+
+- ``scripts/views/wrapper.py`` adds the late arrival of the reference pin
+  to every maximum port delay and the early one to every minimum delay,
+  for inputs and outputs alike, and keeps the derates.
+- The top's timing views are written on the delivered SPEF of their
+  corner by ``scripts/views/liberty.tcl``, with the commands of the flow's
+  abstract script. The channel's views still come from
+  ``flow/common/abstract.tcl`` and equal ``build/bb_channel/abstract``
+  byte for byte, so neither the channel's abstract nor the top's layout
+  changes.
+- Inputs whose view pin carries a long net may read worse at setup by
+  their driver's delay into it (section 8.4).
+
+The table below follows two ports of the top through the fix, view minus
+netlist in ns.
+
+=============== ====== ====== ============= ==========================
+Port            Corner Before Wrapper fixed Wrapper fixed, view on SPEF
+=============== ====== ====== ============= ==========================
+scan_out[8]     slow   +0.078 +0.060        -0.019
+m_axis_tready   slow   -0.073 -0.081        +0.004
+=============== ====== ====== ============= ==========================
+
+8.3 Results
+-----------
+
+``make views`` and ``make views-selftest`` passed on both levels after
+the fix. The table below gives the view's port slack minus the netlist's,
+in ns, over the judged ports of each level, corner and direction.
+
+========== ====== ========= ===== ====== ====== ====== ====== ====== ======
+Level      Corner Direction Timed Least  Median Most   Least  Median Most
+                                  before before before after  after  after
+========== ====== ========= ===== ====== ====== ====== ====== ====== ======
+bb_channel slow   input     118   -0.054 -0.027 -0.015 -0.061 -0.029 -0.021
+bb_channel slow   output    145   -0.033 -0.001 +0.038 +0.012 +0.030 +0.060
+bb_channel fast   input     118   +0.031 +0.037 +0.063 +0.030 +0.036 +0.061
+bb_channel fast   output    145   +0.003 +0.015 +0.025 -0.049 -0.030 -0.022
+bb_top     slow   input     120   -0.073 -0.005 +0.023 -0.027 +0.003 +0.005
+bb_top     slow   output    91    -0.025 +0.010 +0.078 -0.024 -0.014 -0.006
+bb_top     fast   input     120   -0.012 +0.008 +0.074 -0.005 -0.003 +0.013
+bb_top     fast   output    91    -0.009 +0.011 +0.060 +0.003 +0.007 +0.009
+========== ====== ========= ===== ====== ====== ====== ====== ====== ======
+
+Setup is judged at the slow corner and hold at the fast corner. Before
+the fix the top's figures covered 124 inputs, the four of section 8.4
+among them. The channel's views are still written on the router's
+extraction, so its spread stays as wide as before and only moves with the
+wrapper's derates (largest 0.061 ns, at ``frame_number[5]``).
+
+8.4 Inputs with long nets
+-------------------------
+
+``scan_in[16]``, ``[17]``, ``[20]`` and ``[21]`` of the top reach their
+input buffers over 0.21 to 0.43 pF of wire. A Liberty pin holds that net
+as one capacitance, so the driving cell charges all of it at once and the
+view's arcs add the wire's own delay on top. The view reads these ports
+worse than the netlist at the slow corner by 0.083, 0.093, 0.146 and
+0.080 ns. At ``scan_in[20]`` the driving cell takes 0.511 ns into the
+lumped 0.431 pF and the view's setup arc 0.650 ns, where the netlist
+gives 0.629 ns for the driver and 0.390 ns for the rest. At the fast
+corner they read 0.025 to 0.049 ns better in the view.
+
+The difference is bounded by the driving cell's delay into the lumped
+capacitance, since the netlist's driver sees at most the same load. The
+inputs' driving cell (sg13g2_buf_4) takes 1.09 ns per pF at the slow
+corner (its rise table from 0.09 to 1.2 pF). The read-back therefore lets
+an input's setup at the slow corner read worse in the view by at most the
+tolerance plus 1.09 ns/pF times the input's pin capacitance in the view
+(0.545 ns at ``scan_in[20]``, 0.080 ns at an input of 5 fF). Every other
+difference, and every input that reads better in the view, keeps the
+tolerance of 0.075 ns. The rule holds for every input of both levels, and
+the comparison lists each input that it admits, with its pin capacitance.
+
+8.5 Reset inputs
+----------------
+
+The three resets are bounded by ``set_max_delay -ignore_clock_latency``
+and have no removal check (``set_false_path -hold``). The view holds
+them as recovery arcs, which count the clock latency inside the top, so
+it reads them better than the netlist by the latency of the synchronizer's
+clock. The table below gives the slow corner in ns.
+
+========= ======= ====== ==========
+Port      Netlist View   Difference
+========= ======= ====== ==========
+rst_n     +6.101  +8.005 +1.904
+axi_rst_n +5.875  +6.199 +0.324
+adc_rst_n +5.759  +6.499 +0.740
+========= ======= ====== ==========
+
+The resets stay listed and not judged. A recovery arc cannot hold a bound
+that ignores clock latency, and a removal arc cannot be judged against a
+netlist that has none. No session of the read-back compared the view's
+recovery and removal arcs with the netlist under one common constraint
+(an input delay on each reset without the bound), so that comparison is
+not made. Integration must time each reset from its port to its
+synchronizer with the top's netlist and SPEF under the bound of the
+constraints (7.519 ns, clock latency ignored), or take the view's recovery
+slack less the figures above.
+
+9 Not checked
 =============
 
 - The typical Liberty views, which no comparison reads.
@@ -253,4 +404,8 @@ signoff/pending. The self-test failed all four broken views as before.
   session that reads them.
 - The shift mode of the timing views, whose port budgets are 20 ns.
 - Crosstalk, since couplings are read as grounded capacitance.
-- The cause of the views' constant offsets at the ports (section 3.2).
+- The cause of the views' constant offsets at the ports (section 3.2),
+  which section 8.1 traces to the wrapper and the parasitics for the top.
+  The channel's views are still written on the router's extraction.
+- The resets' recovery and removal arcs against the netlist under a
+  common constraint (section 8.5).

@@ -7,6 +7,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
@@ -19,6 +20,9 @@ parser.add_argument("--slack-tolerance", type=float, required=True)
 parser.add_argument("--port-tolerance", type=float, required=True)
 parser.add_argument("--unjudged", nargs="*", default=[],
                     help="ports whose bound the view cannot carry, listed and not judged")
+parser.add_argument("--view-lib", help="the level's slow timing view, for its input pin capacitances")
+parser.add_argument("--lumped-slope", type=float, default=0.0,
+                    help="delay of the inputs' driving cell per pF at the slow corner (ns/pF)")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -103,11 +107,29 @@ lines.append(f"{args.level}: port paths, timing view against netlist (ns), toler
 lines.append(f"{'corner':6} {'check':6} {'dir':6} {'timed':>5} {'worst netlist':>13} {'worst view':>10} "
              f"{'least':>8} {'median':>8} {'most':>8}  port of the largest difference")
 
+# A Liberty pin holds its net as one capacitance. An input with a long net
+# inside the level is then charged whole by the outside driver while the
+# view's arcs count the wire's delay as well, so the view reads its setup
+# worse than the netlist, by at most the driver's delay into that
+# capacitance. Setup at such an input may therefore read worse by that much
+# on top of the tolerance. Every other difference keeps the tolerance.
+pin_cap = {}
+if args.view_lib:
+    if not os.path.isfile(args.view_lib):
+        fault(f"{args.view_lib} is missing")
+    else:
+        with open(args.view_lib) as handle:
+            text = handle.read()
+        for name, cap in re.findall(r'pin\("?([^")]+)"?\)\s*\{\s*direction\s*:\s*input\s*;\s*capacitance\s*:\s*([0-9.eE+-]+)', text):
+            pin_cap[name] = float(cap)
+        if not pin_cap:
+            fault(f"{args.view_lib} gives no input pin capacitance")
 # A port that the view times and the netlist does not is one whose paths
 # the case analysis inside the level removes, which a timing view cannot
 # know. It is listed, not judged. A port that the view loses fails.
 view_only = []
 unjudged = []
+lumped = []
 for corner, check in (("slow", "setup"), ("fast", "hold")):
     view_folder = os.path.join(args.work, "wrapper", corner)
     if read_figures(view_folder) is None:
@@ -136,6 +158,14 @@ for corner, check in (("slow", "setup"), ("fast", "hold")):
         if port in args.unjudged:
             unjudged.append(f"{corner} {check} {port} {theirs - ours:+.4f}")
             continue
+        allowance = args.lumped_slope * pin_cap.get(port, 0.0) if check == "setup" and direction == "input" else 0.0
+        if allowance > 0 and ours - theirs > args.port_tolerance:
+            lumped.append(f"{port} {theirs - ours:+.4f} (pin {pin_cap[port]:.3f} pF, "
+                          f"allowed -{args.port_tolerance + allowance:.3f})")
+            if ours - theirs > args.port_tolerance + allowance:
+                fault(f"{corner} {check}: {port} reads {theirs:+.4f} ns in the view and {ours:+.4f} ns in the netlist, "
+                      f"beyond the tolerance and its pin's lumped charge")
+            continue
         differences.setdefault(direction, []).append((theirs - ours, port))
         low = worst.setdefault(direction, [ours, theirs])
         worst[direction] = [min(low[0], ours), min(low[1], theirs)]
@@ -156,6 +186,9 @@ if view_only:
     lines.append(f"timed in the view only: {', '.join(view_only)}")
 if unjudged:
     lines.append(f"not judged, view minus netlist (ns): {', '.join(unjudged)}")
+if lumped:
+    lines.append(f"slow setup, inputs beyond the tolerance within their lumped charge, view minus netlist (ns): "
+                 f"{', '.join(lumped)}")
 
 # ===========================================================================
 # GDS and outline

@@ -19,7 +19,7 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--netlist", required=True, help="the level's netlist, for its port list")
 parser.add_argument("--constraints", required=True, help="the constraints as the netlist's session read them")
 parser.add_argument("--reference-pins", required=True)
-parser.add_argument("--derates", choices=["keep", "drop"], default="drop")
+parser.add_argument("--derates", choices=["keep", "drop"], default="keep")
 parser.add_argument("--out-netlist", required=True)
 parser.add_argument("--out-sdc", required=True)
 args = parser.parse_args()
@@ -55,13 +55,11 @@ with open(args.out_netlist, "w") as handle:
 # Constraints
 # ---------------------------------------------------------------------------
 # A port delay that counts from a reference pin inside the level counts
-# from the clock port here. An input delay takes that pin's clock arrival
-# on top, late for a maximum and early for a minimum delay. An output delay
-# gives up the early arrival for both bounds, since the receiver's clock is
-# that much later. The timer was seen to take the early arrival for the
-# minimum output delay too: the late one left every stream output's hold
-# exactly the reference pin's early-to-late spread (0.090 ns) below the
-# netlist's.
+# from the clock port here, with that pin's clock arrival added: the late
+# arrival for a maximum and the early one for a minimum delay, as the timer
+# takes them in the netlist for inputs and outputs alike. An output's
+# maximum delay had given up the early arrival, which moved the top's
+# required times 0.216 ns earlier at the slow corner.
 arrivals = {}
 with open(args.reference_pins) as handle:
     for row in csv.DictReader(handle, delimiter="\t"):
@@ -88,10 +86,8 @@ for line in lines:
         edge = "fall" if " -clock_fall" in line else "rise"
         early, late = arrivals[pin][edge]
         minimum = " -min" in line
-        if command.group(1) == "set_input_delay":
-            offset = early if minimum else late
-        else:
-            offset = -early
+        arrival = early if minimum else late
+        offset = arrival if command.group(1) == "set_input_delay" else -arrival
         line = f"{command.group(1)} {float(command.group(2)) + offset:.4f} {command.group(3)}"
         moved += 1
     if re.search(r"get_pins|get_cells|get_nets", line):
