@@ -90,6 +90,25 @@ $(ECO_SETTINGS): eco-settings
 	echo 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# Metal fill of the routed layout by the platform's fill rules (Metal1 to
+# TopMetal2). The fill is in the final database and DEF, where the router's
+# extraction sees it and sign-off's does not. A change reruns the fill and
+# what follows it only. The channel leaves TopMetal2 to the top, whose grid
+# crosses the channels on that layer.
+USE_FILL          := 1
+channel_FILL_SKIP := TopMetal2
+top_FILL_SKIP     :=
+FILL_SETTINGS     := $(BUILD)/fill_settings.txt
+
+.PHONY: fill-settings
+$(FILL_SETTINGS): fill-settings
+	mkdir -p $(dir $@)
+	echo 'USE_FILL=$(USE_FILL) channel_FILL_SKIP=$(channel_FILL_SKIP) top_FILL_SKIP=$(top_FILL_SKIP)' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Kit's fill runner
+KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+
 # ===========================================================================
 # Levels
 # ===========================================================================
@@ -166,7 +185,8 @@ ORFS_$(1) = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     LEVEL_FLOW_SDC=$$($(1)_FLOW_SDC) \
     $(PNR_FLOW_VARS) $$($(1)_PNR_FLOW_VARS)
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH) $$($(1)_FLOW_SDC) $$($(1)_CONFIG) $$($(1)_OUTLINE) $(PNR_SETTINGS)
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH) $$($(1)_FLOW_SDC) $$($(1)_CONFIG) $$($(1)_OUTLINE) $(PNR_SETTINGS) \
+        $(ROOT)/flow/$(2)/layer_rc.tcl
 	$$(ORFS_$(1)) do-yosys do-1_synth
 
 $$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN_HOOKS)
@@ -190,7 +210,7 @@ $$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb $$($(1)_GLOBAL_HOOKS)
 	$$(ORFS_$(1)) do-3_3_place_gp
 
-$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb flow/common/long_wires.tcl
 	$$(ORFS_$(1)) do-3_4_place_resized
 
 # Setup repair on the legal placement, so that the placed figures and the
@@ -254,19 +274,55 @@ eco-selftest-$(1): $$($(1)_RESULTS)/5_2_detail_route.odb $(ECO_SCRIPT) tests/cas
 	@echo "eco-selftest-$(1): the stage stopped on the planted faults"
 	@grep -m1 'faults remain' $$($(1)_ECO_SELFTEST)/stage.log
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
-	$$(ORFS_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# Platform's fill rules less the layers that the level skips
+$(1)_FILL_RULES := $(BUILD)/$(2)/fill_rules.json
+
+$$($(1)_FILL_RULES): $(PLATFORM_LIST) $(FILL_SETTINGS)
+	mkdir -p $$(dir $$@)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	    [rules["layers"].pop(name) for name in sys.argv[3:]]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' \
+	    $(PLATFORM_DIR)/fill.json $$@.new $$($(1)_FILL_SKIP)
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_FILL_RULES)
+	$$(ORFS_$(1)) USE_FILL=$(USE_FILL) FILL_CONFIG=$$($(1)_FILL_RULES) \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_GDS_INPUTS)
 	$$(ORFS_$(1)) do-gds
 
+# ---------------------------------------------------------------------------
+# Front-end fill
+# ---------------------------------------------------------------------------
+# The database holds no Activ or GatPoly, so these are filled on the GDS by
+# the kit's own fill rules, run from the kit on a copy that carries an
+# EdgeSeal frame. Only the fill shapes come back into the GDS. The cells in
+# FILL_HIDE are filled in their own GDS and are kept out of the copy.
+$(1)_FILL_DIR := $(BUILD)/$(2)/fill
+
+$$($(1)_FILL_DIR)/$(2).gds: $$($(1)_RESULTS)/6_final.gds flow/common/gds_fill.py
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) flow/common/gds_fill.py frame --gds $$< --topcell $(2) $$(addprefix --hide ,$$($(1)_FILL_HIDE)) \
+	    --out $$(@D)/framed.gds > $$(@D)/fill.log 2>&1
+	cd $$(@D) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout /usr/bin/time -f '%e s, %M kB' -o kit_fill.time \
+	    klayout -n sg13g2 -zz -r $(KIT_FILLER) -rd output_file=$$(@D)/filled.gds -rd no_metal -rd no_topmetal \
+	    framed.gds >> fill.log 2>&1
+	$(PYTHON_EXE) flow/common/gds_fill.py merge --gds $$< --filled $$(@D)/filled.gds --topcell $(2) \
+	    --out $$@.part >> $$(@D)/fill.log 2>&1
+	rm $$(@D)/framed.gds $$(@D)/filled.gds
+	mv $$@.part $$@
+
+.PHONY: gds-fill-$(1)
+gds-fill-$(1): $$($(1)_FILL_DIR)/$(2).gds
+
 # Sign-off and the own checks read the final layout from here.
 $(1)_FINAL := $(BUILD)/$(2)/final
-$$($(1)_FINAL)/$(2).def: $$($(1)_RESULTS)/6_final.gds
+$$($(1)_FINAL)/$(2).def: $$($(1)_RESULTS)/6_final.gds $$($(1)_FILL_DIR)/$(2).gds
 	mkdir -p $$(dir $$@)
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(2).v
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_FINAL)/$(2).sdc
-	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(2).gds
+	cp $$($(1)_FILL_DIR)/$(2).gds $$($(1)_FINAL)/$(2).gds
 	cp $$($(1)_RESULTS)/6_final.def $$@
 
 $$($(1)_FINAL)/$(2).v $$($(1)_FINAL)/$(2).gds $$($(1)_FINAL)/$(2).sdc: $$($(1)_FINAL)/$(2).def
@@ -420,6 +476,7 @@ top_GRID_HOOKS        := $(top_HOOKS)
 top_PLACE_HOOKS       := $(top_HOOKS)
 top_GRT_HOOKS         := flow/bb_top/channel_antennas.tcl flow/common/floorplan_util.tcl
 top_GDS_INPUTS        := $(channel_FINAL)/bb_channel.def
+top_FILL_HIDE         := bb_channel
 top_CHECK_STAGES      := placed
 
 $(eval $(call level_flow,top,bb_top))

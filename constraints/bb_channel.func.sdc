@@ -25,6 +25,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------------------
+# Transition limits
+# ---------------------------------------------------------------------------
+# Data nets stay within the SRAM input tables and clock pins within 150 ps
+# at the typical corner (design specification, section 10.8).
+set_max_transition 0.600 -data_path  [get_clocks clk]
+set_max_transition 0.230 -clock_path [get_clocks clk]
+
+# ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
 # Function mode holds scan_en low. The implementation flow sets
@@ -41,7 +49,10 @@ if {[info exists ::flow_scan_free]} {
 # Port electrical environment
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# Each output drives up to about 1 mm of the top's wire to the hub (0.17
+# pF at the layers' fitted capacitance) and one gate, so the channel sizes
+# its own output drivers for the top's transition limit.
+set_load 0.180 [all_outputs]
 
 # ---------------------------------------------------------------------------
 # Port budgets (clk)

@@ -34,6 +34,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------------------
+# Transition limits
+# ---------------------------------------------------------------------------
+# Data nets stay within the SRAM input tables and clock pins within 150 ps
+# at the typical corner (design specification, section 10.8).
+set_max_transition 0.600 -data_path  [get_clocks clk]
+set_max_transition 0.600 -data_path  [get_clocks axi_clk]
+set_max_transition 0.600 -data_path  [get_clocks adc_clk]
+set_max_transition 0.230 -clock_path [get_clocks clk]
+set_max_transition 0.230 -clock_path [get_clocks axi_clk]
+set_max_transition 0.230 -clock_path [get_clocks adc_clk]
+
+# ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
 # Function mode holds scan_mode and scan_en low. The implementation flow

@@ -22,12 +22,13 @@ margin_grt       := 5_1_grt      global_routing propagated
 # Setup margin that the flow holds at each stage (ns). Synthesis closes
 # against a clock tightened by SYNTH_SETUP_MARGIN, and the floorplan keeps
 # its netlist. Global placement repairs no setup, so it holds none. The
-# repairs after legalization, behind the clock tree and after global route
-# take the level's SETUP_SLACK_MARGIN.
+# repair after legalization takes PLACE_SETUP_MARGIN, the one behind the
+# clock tree CTS_SETUP_MARGIN and the one after global route
+# SETUP_SLACK_MARGIN.
 margin_setting = $(shell sed -n 's/^export $(2) *= *//p' $(ROOT)/flow/$(1)/config.mk)
 margin_held    = synth=$(SYNTH_SETUP_MARGIN) floorplan=$(SYNTH_SETUP_MARGIN) global=0 \
                  placed=$(call margin_setting,$(1),PLACE_SETUP_MARGIN) \
-                 cts=$(call margin_setting,$(1),SETUP_SLACK_MARGIN) grt=$(call margin_setting,$(1),SETUP_SLACK_MARGIN)
+                 cts=$(call margin_setting,$(1),CTS_SETUP_MARGIN) grt=$(call margin_setting,$(1),SETUP_SLACK_MARGIN)
 
 # Sign-off inputs that must be the files read here, so that the stage
 # databases belong to the layout that sign-off judged
@@ -50,7 +51,7 @@ margin_env = MARGIN_STAGE=$(3) MARGIN_DB=$(4) MARGIN_PARASITICS=$(5) MARGIN_CLOC
     MARGIN_RC=$(call margin_rc,$(2)) NUM_CORES=$(MARGIN_THREADS)
 
 # The stages estimate with the layer RC that the level's settings name.
-margin_rc = $(if $(shell grep -l '^export LAYER_PARASITICS_FILE' $(ROOT)/flow/$(1)/config.mk),$(ROOT)/flow/common/layer_rc.tcl,$(PLATFORM_DIR)/setRC.tcl)
+margin_rc = $(if $(shell grep -l '^export LAYER_PARASITICS_FILE' $(ROOT)/flow/$(1)/config.mk),$(ROOT)/flow/$(1)/layer_rc.tcl,$(PLATFORM_DIR)/setRC.tcl)
 
 # margin_session SHORT DESIGN STAGE
 define margin_session

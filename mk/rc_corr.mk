@@ -5,7 +5,6 @@
 RC_DIR        := $(BUILD)/rc_corr
 RC_SCRIPTS    := $(ROOT)/scripts/rc_corr
 RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
-RC_LAYER_FILE := $(ROOT)/flow/common/layer_rc.tcl
 RC_LAYERS     := Metal2 Metal3 Metal4 Metal5
 RC_PATHS      := 200
 
@@ -37,6 +36,7 @@ $(1)_RC_DIR    := $(RC_DIR)/$(2)
 $(1)_RC_DEF    := $(BUILD)/$(2)/final/$(2).def
 $(1)_RC_SDC    := $(ROOT)/constraints/$(2).func.sdc
 $(1)_RC_STAMP  := $(RC_DIR)/$(2)/layout.sha256
+$(1)_RC_LAYER_FILE := $(ROOT)/flow/$(2)/layer_rc.tcl
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -64,11 +64,11 @@ $$($(1)_RC_DIR)/nets.csv: $$($(1)_RC_STAMP) $(RC_SCRIPTS)/extract.py
 # ---------------------------------------------------------------------------
 # Global-route estimates
 # ---------------------------------------------------------------------------
-$$($(1)_RC_DIR)/estimate/fit.spef: $$($(1)_RC_STAMP) $(RC_LAYER_FILE) $(RC_FASTROUTE) $(RC_SCRIPTS)/estimate.tcl
+$$($(1)_RC_DIR)/estimate/fit.spef: $$($(1)_RC_STAMP) $$($(1)_RC_LAYER_FILE) $(RC_FASTROUTE) $(RC_SCRIPTS)/estimate.tcl
 	rm -rf $$(dir $$@)
 	mkdir -p $$(dir $$@)
 	RC_LIBS="$$($(1)_SLOW)" RC_LEFS="$$($(1)_LEFS)" RC_DEF=$$($(1)_RC_DEF) RC_SDC=$$($(1)_RC_SDC) \
-	RC_FILES="platform $(PLATFORM_DIR)/setRC.tcl fit $(RC_LAYER_FILE)" RC_LAYERS="$(RC_LAYERS)" \
+	RC_FILES="platform $(PLATFORM_DIR)/setRC.tcl fit $$($(1)_RC_LAYER_FILE)" RC_LAYERS="$(RC_LAYERS)" \
 	RC_OUT=$$(dir $$@) RC_FASTROUTE=$(RC_FASTROUTE) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(2) $(RC_ROUTING) \
 	$(PNR_EXE) -exit -no_splash $(RC_SCRIPTS)/estimate.tcl > $$(dir $$@)estimate.log 2>&1 \
 	    || { grep '^FAIL' $$(dir $$@)estimate.log; exit 1; }
@@ -92,27 +92,30 @@ $$($(1)_RC_DIR)/paths.csv: $$($(1)_RC_DIR)/nets.csv $$($(1)_RC_DIR)/estimate/fit
 rc-corr-$(1): $$($(1)_RC_DIR)/paths.csv $(RC_SCRIPTS)/report.py
 	python3 $(RC_SCRIPTS)/report.py --level $(2) --paths $$< --nets $$($(1)_RC_DIR)/nets.csv \
 	    --estimates $$($(1)_RC_DIR)/estimate --reports $$($(1)_RC_DIR)/reports --layers $(RC_LAYERS) \
-	    --layer-rc $(RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) --mean-bound $(RC_MEAN_BOUND) \
+	    --layer-rc $$($(1)_RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) --mean-bound $(RC_MEAN_BOUND) \
 	    --max-bound $(RC_MAX_BOUND) --delay-bound $(RC_DELAY_BOUND) --layer-bound $(RC_LAYER_BOUND) \
 	    --rst $$($(1)_RC_DIR)/correlation.rst --svg $$($(1)_RC_DIR)/correlation.svg
+
+# ---------------------------------------------------------------------------
+# Fit
+# ---------------------------------------------------------------------------
+# Each level is fitted on its own routed layout, since the top's corridors
+# couple differently from the channel. RC_INSTALL=1 copies the new values
+# to the file that the level's flow reads.
+.PHONY: rc-fit-$(1)
+rc-fit-$(1): $$($(1)_RC_DIR)/nets.csv $(RC_SCRIPTS)/fit.py
+	mkdir -p $$($(1)_RC_DIR)/fit
+	python3 $(RC_SCRIPTS)/fit.py --nets $$< --source "the routed $(2).def" \
+	    --platform-rc $(PLATFORM_DIR)/setRC.tcl --installed $$($(1)_RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) \
+	    --tcl $$($(1)_RC_DIR)/fit/layer_rc.tcl --table $$($(1)_RC_DIR)/fit/fit.rst
+	$$(if $$(filter 1,$$(RC_INSTALL)),cp $$($(1)_RC_DIR)/fit/layer_rc.tcl $$($(1)_RC_LAYER_FILE))
 endef
 
 $(eval $(call rc_level,channel,bb_channel))
 $(eval $(call rc_level,top,bb_top))
 
-# ===========================================================================
-# Fit
-# ===========================================================================
-# The fit is made on the channel, which holds most of the cells, and the
-# top then tests it on a layout that it was not fitted to. RC_INSTALL=1
-# copies the new values to the file that the flow reads.
 .PHONY: rc-fit
-rc-fit: $(channel_RC_DIR)/nets.csv $(RC_SCRIPTS)/fit.py
-	mkdir -p $(RC_DIR)/fit
-	python3 $(RC_SCRIPTS)/fit.py --nets $< --source "the routed bb_channel.def" \
-	    --platform-rc $(PLATFORM_DIR)/setRC.tcl --installed $(RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) \
-	    --tcl $(RC_DIR)/fit/layer_rc.tcl --table $(RC_DIR)/fit/fit.rst
-	$(if $(filter 1,$(RC_INSTALL)),cp $(RC_DIR)/fit/layer_rc.tcl $(RC_LAYER_FILE))
+rc-fit: rc-fit-channel rc-fit-top
 
 # ===========================================================================
 # Self-test
@@ -136,7 +139,7 @@ rc-corr-selftest: $(channel_RC_DIR)/paths.csv $(RC_PLACED)
 	    $(OPENROAD_VIEW_EXE) -python -exit $(RC_SCRIPTS)/extract.py > $(RC_BAD)/placed.log 2>&1; then \
 	    echo "rc-corr-selftest: the extraction passed a layout without wires"; exit 1; fi
 	grep -q '^FAIL extract: .* has no routed signal net' $(RC_BAD)/placed.log
-	perl -pe 's/(-capacitance )(\S+)/$$1 . sprintf("%.5E", 3 * $$2)/e' $(RC_LAYER_FILE) > $(RC_BAD)/layer_rc_x3.tcl
+	perl -pe 's/(-capacitance )(\S+)/$$1 . sprintf("%.5E", 3 * $$2)/e' $(channel_RC_LAYER_FILE) > $(RC_BAD)/layer_rc_x3.tcl
 	RC_LIBS="$(channel_SLOW)" RC_LEFS="$(channel_LEFS)" RC_DEF=$(channel_RC_DEF) RC_SDC=$(channel_RC_SDC) \
 	RC_FILES="fit $(RC_BAD)/layer_rc_x3.tcl" RC_LAYERS="$(RC_LAYERS)" RC_OUT=$(RC_BAD)/estimate/ \
 	RC_FASTROUTE=$(RC_FASTROUTE) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DESIGN_NAME=bb_channel $(RC_ROUTING) \
@@ -161,7 +164,7 @@ rc-corr-selftest: $(channel_RC_DIR)/paths.csv $(RC_PLACED)
 	    json.dump(data, open(sys.argv[2], "w"))' $(channel_RC_DIR)/reports/fit.json $(RC_BAD)/swapped/fit.json
 	if python3 $(RC_SCRIPTS)/report.py --level bb_channel --paths $(channel_RC_DIR)/paths.csv \
 	    --nets $(channel_RC_DIR)/nets.csv --estimates $(channel_RC_DIR)/estimate --reports $(RC_BAD)/swapped \
-	    --layers $(RC_LAYERS) --layer-rc $(RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) \
+	    --layers $(RC_LAYERS) --layer-rc $(channel_RC_LAYER_FILE) --cap-scale $(RC_CAP_SCALE) \
 	    --mean-bound $(RC_MEAN_BOUND) --max-bound $(RC_MAX_BOUND) \
 	    --delay-bound $(RC_DELAY_BOUND) --layer-bound $(RC_LAYER_BOUND) \
 	    --rst $(RC_BAD)/swapped/correlation.rst --svg $(RC_BAD)/swapped/correlation.svg \

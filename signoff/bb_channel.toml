@@ -5,10 +5,20 @@
 include = "signoff/bb_channel.limits.toml"
 design  = "designs/bb_channel.json"
 
+# The filled channel's deck run takes about 20 minutes.
+patience = 2
+
 [files]
 synth = "build/bb_channel/synth/bb_channel.v"
 def   = "build/bb_channel/final/bb_channel.def"
 gds   = "build/bb_channel/final/bb_channel.gds"
+
+# Decks
+
+# The layouts carry metal fill from the database and Activ and GatPoly
+# fill from the kit's fill rules, so the kit's density rules apply.
+[decks]
+density = true
 
 # Modes
 

@@ -5,6 +5,9 @@
 include = "signoff/bb_top.limits.toml"
 design  = "designs/bb_top.json"
 
+# The filled top's deck run takes over an hour.
+patience = 3
+
 # axi_clk is clk divided by two inside the chip's clock generator, with
 # rising edges aligned, so the two are timed as related clocks.
 related_clocks = [["axi_clk", "clk"]]
@@ -13,6 +16,16 @@ related_clocks = [["axi_clk", "clk"]]
 synth = "build/bb_top/synth/bb_top.v"
 def   = "build/bb_top/final/bb_top.def"
 gds   = "build/bb_top/final/bb_top.gds"
+
+# Decks
+
+# The layouts carry metal fill from the database and Activ and GatPoly
+# fill from the kit's fill rules, so the kit's density rules apply. The
+# extra rules run on one core and had not finished after 50 minutes on the
+# filled top, so they are left out, as a release run leaves them out.
+[decks]
+density     = true
+extra_rules = false
 
 # Modes
 

@@ -35,7 +35,7 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(COMMON_FLOW)/fastroute.tcl
 
 # Estimates take the layer RC fitted to extraction of the routed channel.
-export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
+export LAYER_PARASITICS_FILE = $(CHANNEL_FLOW)/layer_rc.tcl
 
 export POST_FLOORPLAN_TCL   = $(CHANNEL_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(CHANNEL_FLOW)/pins.tcl
@@ -61,6 +61,17 @@ export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 
 # ---------------------------------------------------------------------------
+# Transitions and wire length
+# ---------------------------------------------------------------------------
+# Every repair of transitions keeps 10% of the constraints' limits in hand,
+# since the estimates before routing differ from extraction by up to 10% of
+# a layer's capacitance. Wires over 1 mm are buffered after the first repair
+# (design specification, section 10.8).
+export SLEW_MARGIN        = 10
+export MAX_WIRE_LENGTH_UM = 1000
+export POST_RESIZE_TCL    = $(COMMON_FLOW)/long_wires.tcl
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds the clock tree too. Hold into the SRAMs
@@ -77,6 +88,11 @@ export POST_CTS_TCL       = $(COMMON_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/port_diodes.tcl
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.15
+
+# The repair behind the tree keeps 0.30 ns: the placement estimates read
+# the channel's worst paths up to 0.24 ns faster than extraction (design
+# specification, section 10.7).
+export CTS_SETUP_MARGIN   = 0.30
 
 # The repair after legalization times ideal clocks, before the tree's
 # skew, so it keeps a wider margin (design specification, section 10.7).

@@ -68,8 +68,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(COMMON_FLOW_DIR)/fastroute.tcl
 
-# Estimates take the layer RC fitted to extraction of the routed channel.
-export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/layer_rc.tcl
+# Estimates take the layer RC fitted to extraction of the routed top.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
@@ -100,6 +100,17 @@ export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal4
 
 # ---------------------------------------------------------------------------
+# Transitions and wire length
+# ---------------------------------------------------------------------------
+# Every repair of transitions keeps 10% of the constraints' limits in hand,
+# since the estimates before routing differ from extraction by up to 10% of
+# a layer's capacitance. Wires over 1 mm are buffered after the first repair
+# (design specification, section 10.8).
+export SLEW_MARGIN        = 10
+export MAX_WIRE_LENGTH_UM = 1000
+export POST_RESIZE_TCL    = $(COMMON_FLOW_DIR)/long_wires.tcl
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 export CTS_CLUSTER_SIZE   = 8
@@ -108,6 +119,11 @@ export POST_CTS_TCL       = $(COMMON_FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/channel_antennas.tcl
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.15
+
+# The repair behind the tree keeps 0.15 ns, since the top's placement
+# estimates read slower than extraction (design specification, section
+# 10.7).
+export CTS_SETUP_MARGIN   = 0.15
 
 # The repair after legalization times ideal clocks, and the tree's skew
 # across clocks costs up to 0.62 ns later, so it keeps a wider margin.

@@ -86,12 +86,20 @@ set state_bottom  [expr {$kalman_bottom - $state_height}]
 # Every SRAM pin lies on the bottom edge of the macro, so R0 faces the pins
 # south and MX faces them north. Each covariance pair faces one register
 # band, and the two pairs stand back to back.
+#
+# The south band is 8 um taller than the north one, and its pin keep-outs
+# take the extra height, so it gains a gcell row of horizontal tracks but no
+# rows for cells. The north pair's read words and the merged words for the
+# Kalman datapath run along it from the east end of u_cov0, and it overflowed
+# where a TopMetal1 stripe crosses it (run top-13).
 set sram_cell   RM_IHPSG13_1P_256x64_c2_bm_bist
 set halo_back   40.0
 set halo_end    40.0
 set halo_pins   10.0
 set state_pins  30.0
 set band_height 80.0
+set south_band  88.0
+set south_pins  14.0
 set pair_gap    20.0
 
 set sram_width  [fp::width  [fp::macro_of u_cov0 $sram_cell]]
@@ -99,12 +107,12 @@ set sram_height [fp::height [fp::macro_of u_cov0 $sram_cell]]
 set sram_x      [snap_down [expr {$column_centre - $sram_width / 2.0}] 0.0 $site_width]
 set pair_height [expr {2 * $sram_height + $band_height}]
 set south_pair  [expr {$hub_top + $halo_back}]
-set north_pair  [expr {$south_pair + $pair_height + $pair_gap}]
+set north_pair  [expr {$south_pair + 2 * $sram_height + $south_band + $pair_gap}]
 
 # wrapper     bottom edge                                            orientation
 set sram_places [list \
     u_cov0    $south_pair                                            MX \
-    u_cov1    [expr {$south_pair + $sram_height + $band_height}]     R0 \
+    u_cov1    [expr {$south_pair + $sram_height + $south_band}]      R0 \
     u_cov2    $north_pair                                            MX \
     u_cov3    [expr {$north_pair + $sram_height + $band_height}]     R0 \
     u_kfstate [expr {$state_bottom + $halo_back}]                    MX \
@@ -127,16 +135,19 @@ foreach {wrapper bottom orient} $sram_places {
 # SRAM keep-outs
 # ---------------------------------------------------------------------------
 # The pin edge keeps only a narrow keep-out, because the capture, address and
-# write-data registers must sit against it inside the 80 um band. The state
+# write-data registers must sit against it inside the band. The state
 # memory faces no band, and its pin edge keeps 30 um, since cells packed
 # against it took the Metal2 tracks that its pins and the wires around its
 # corners need (run top-11). Keep-outs are clipped to the column, and the
 # back keep-outs cover the gap between the pairs.
+set pin_keepouts [dict create u_cov0 $south_pins u_cov1 $south_pins \
+    u_cov2 $halo_pins u_cov3 $halo_pins u_kfstate $state_pins]
+
 foreach {wrapper bottom orient} $sram_places {
     set inst  [fp::macro_of $wrapper $sram_cell]
     set left  [expr {[fp::left $inst] - $halo_end}]
     set right [expr {[fp::right $inst] + $halo_end}]
-    set pins_keepout [expr {$wrapper eq "u_kfstate" ? $state_pins : $halo_pins}]
+    set pins_keepout [dict get $pin_keepouts $wrapper]
     if {$orient eq "R0"} {
         set low  [expr {[fp::bottom $inst] - $pins_keepout}]
         set high [expr {[fp::top $inst] + $halo_back}]

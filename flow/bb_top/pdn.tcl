@@ -24,8 +24,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the wires that pass the macro (run top-11). Each stack also takes vertical
 # tracks at every rail it meets, and in the Kalman band the global route
 # overflowed one track at a time along the stripes, so TopMetal1 keeps one
-# stripe every 75.6 um, alternating VDD and VSS. The top's drop stays far
-# below its 1% share.
+# stripe every 75.6 um, alternating VDD and VSS. The stacks down to the
+# rails are three cuts wide, not five, so that each blocks fewer Metal2 to
+# Metal5 tracks where a stripe crosses the dense bands (run top-13). Two cuts
+# would leave their Metal3 pads short of the minimum area, and the grid would
+# patch them on Metal3. The top's drop stays far below its 1% share.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid top_grid -layer Metal1    -width 0.44 -followpins
@@ -33,7 +36,7 @@ add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -pitch 151.20 -offset
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 13.60 \
     -extend_to_boundary
 
-add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
 
 # ---------------------------------------------------------------------------

@@ -8,7 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 #                          Metal2 Metal3 Metal4 Metal5
 set adjustments [dict create \
     bb_channel [list       0.15   0.15   0.30   0.50] \
-    bb_top     [list       0.65   0.50   0.15   0.15]]
+    bb_top     [list       0.55   0.40   0.25   0.35]]
 
 # The channel is congested, and detailed routing lays much of its Metal2 and
 # Metal3 for pin access and short nets, so the global route must see those
