@@ -36,6 +36,15 @@ if {$dropped == 0} {
     exit 1
 }
 
+# The metal fill is drawn after detailed routing, so the global router
+# never saw it. It is dropped too, or it would block the router's tracks.
+set fills 0
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+    incr fills
+}
+puts "estimate: dropped $dropped routed nets and $fills fill shapes"
+
 # Another global-route model can be judged without editing the flow's own.
 set fastroute $::env(ROOT)/flow/common/fastroute.tcl
 if {[info exists ::env(RC_FASTROUTE)] && $::env(RC_FASTROUTE) ne ""} {
