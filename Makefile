@@ -436,12 +436,15 @@ channel_OUTLINE         := $(BUILD)/bb_channel/outline.mk
 # Outline at 53% starting utilization. The three SRAM rows and their 40 um
 # halos block 346,602 um2 of the core whatever its size. The core keeps the
 # planned 1,135 x 775 um shape, and holds the SRAM stack (542 um) and the
-# widest SRAM (784 um) with their halos and a band of logic.
+# widest SRAM (784 um) with their halos and a band of logic. The die stays
+# within the outline goal of the sign-off limits (1,132,000 um2), and the
+# starting utilization within 53% +- 1%.
 $(channel_OUTLINE): $(BUILD)/bb_channel/synth/bb_channel.v flow/common/size_outline.py
 	python3 flow/common/size_outline.py --cells $(BUILD)/bb_channel/synth/synth_cells.txt \
 	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --blocked 346602 --utilization 0.53 --aspect 1.4645 \
-	    --least-width 864.48 --least-height 622.0 --margin 17.5 --out $@
+	    --least-width 864.48 --least-height 622.0 --margin 17.5 \
+	    --most-die-area 1132000 --least-utilization 0.52 --most-utilization 0.54 --out $@
 
 $(eval $(call level_flow,channel,bb_channel))
 

@@ -40,6 +40,9 @@ def main():
     parser.add_argument("--margin", type=float, default=17.5)
     parser.add_argument("--site", type=float, nargs=2, default=(0.48, 3.78))
     parser.add_argument("--scan-cell", default="sg13g2_sdfrbpq_1")
+    parser.add_argument("--most-die-area", type=float, default=0.0, help="die area goal, um2")
+    parser.add_argument("--least-utilization", type=float, default=0.0)
+    parser.add_argument("--most-utilization", type=float, default=1.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -68,9 +71,19 @@ def main():
     sites = math.ceil(max(core / (rows * site_y), args.least_width) / site_x)
     margin_x = math.ceil(args.margin / site_x) * site_x
     margin_y = math.ceil(args.margin / site_y) * site_y
+
+    # The die-area goal bounds the width. The utilization that results
+    # must stay within the target's tolerance.
+    if args.most_die_area:
+        most_sites = math.floor((args.most_die_area / (rows * site_y + 2 * margin_y) - 2 * margin_x) / site_x)
+        sites = min(sites, most_sites)
     core_w, core_h = sites * site_x, rows * site_y
     die_w, die_h = core_w + 2 * margin_x, core_h + 2 * margin_y
     free = core_w * core_h - args.blocked
+    utilization = cell_area / free
+    if not args.least_utilization <= utilization <= args.most_utilization:
+        raise SystemExit(f"starting utilization {100 * utilization:.2f}% lies outside "
+                         f"{100 * args.least_utilization:.0f}% to {100 * args.most_utilization:.0f}%")
 
     with open(args.out, "w") as handle:
         handle.write("# " + "=" * 75 + "\n# outline.mk : outline from the synthesized cell area\n# " + "=" * 75 + "\n\n")
