@@ -316,24 +316,29 @@ $$($(1)_FILL_DIR)/$(2).gds: $$($(1)_RESULTS)/6_final.gds flow/common/gds_fill.py
 .PHONY: gds-fill-$(1)
 gds-fill-$(1): $$($(1)_FILL_DIR)/$(2).gds
 
-# Sign-off and the own checks read the final layout from here.
+# Sign-off and the own checks read the final layout from here. The final
+# database, DEF and netlist do not wait for the front-end fill, which is in
+# the GDS alone.
 $(1)_FINAL := $(BUILD)/$(2)/final
-$$($(1)_FINAL)/$(2).def: $$($(1)_RESULTS)/6_final.gds $$($(1)_FILL_DIR)/$(2).gds
+$$($(1)_FINAL)/$(2).def: $$($(1)_RESULTS)/6_final.odb
 	mkdir -p $$(dir $$@)
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(2).v
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_FINAL)/$(2).sdc
-	cp $$($(1)_FILL_DIR)/$(2).gds $$($(1)_FINAL)/$(2).gds
 	cp $$($(1)_RESULTS)/6_final.def $$@
 
-$$($(1)_FINAL)/$(2).v $$($(1)_FINAL)/$(2).gds $$($(1)_FINAL)/$(2).sdc: $$($(1)_FINAL)/$(2).def
+$$($(1)_FINAL)/$(2).v $$($(1)_FINAL)/$(2).sdc: $$($(1)_FINAL)/$(2).def
 	test -f $$@
 
-.PHONY: cts-$(1) grt-$(1) eco-$(1) route-$(1) final-$(1)
-cts-$(1):   $$($(1)_RESULTS)/4_cts.odb
-grt-$(1):   $$($(1)_RESULTS)/5_1_grt.odb
-eco-$(1):   $$($(1)_RESULTS)/5_2_eco.odb
-route-$(1): $$($(1)_RESULTS)/5_route.odb
-final-$(1): $$($(1)_FINAL)/$(2).def
+$$($(1)_FINAL)/$(2).gds: $$($(1)_FILL_DIR)/$(2).gds $$($(1)_FINAL)/$(2).def
+	cp $$< $$@
+
+.PHONY: cts-$(1) grt-$(1) eco-$(1) route-$(1) final-db-$(1) final-$(1)
+cts-$(1):      $$($(1)_RESULTS)/4_cts.odb
+grt-$(1):      $$($(1)_RESULTS)/5_1_grt.odb
+eco-$(1):      $$($(1)_RESULTS)/5_2_eco.odb
+route-$(1):    $$($(1)_RESULTS)/5_route.odb
+final-db-$(1): $$($(1)_FINAL)/$(2).def
+final-$(1):    $$($(1)_FINAL)/$(2).def $$($(1)_FINAL)/$(2).gds
 
 # ---------------------------------------------------------------------------
 # Layout exports
@@ -478,7 +483,7 @@ top_TAP_HOOKS         := $(top_HOOKS)
 top_GRID_HOOKS        := $(top_HOOKS)
 top_PLACE_HOOKS       := $(top_HOOKS)
 top_GRT_HOOKS         := flow/bb_top/channel_antennas.tcl flow/common/floorplan_util.tcl
-top_GDS_INPUTS        := $(channel_FINAL)/bb_channel.def
+top_GDS_INPUTS        := $(channel_FINAL)/bb_channel.gds
 top_FILL_HIDE         := bb_channel
 top_CHECK_STAGES      := placed
 
@@ -524,7 +529,7 @@ ci: ci-signoff ci-flow early-top-synth ci-checks
 
 ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
          equivalence-channel-synth equivalence-channel-placed equivalence-channel-final equivalence-selftest \
-         eco-selftest-channel early-channel gds
+         eco-selftest-channel early-channel final-db-channel final-db-top
 
 # Own checks that need no sign-off run
 .PHONY: ci-checks
