@@ -229,3 +229,68 @@ F9   A mutant that moves the channel's dump     minor     The time is stated as 
      whether the time from a window's end to
      its records is fixed.
 ==== ========================================== ========= ============================================ ==========================
+
+5 Review of release 1.1
+=======================
+
+The work on the correlation targets, block fill and the remaining misses
+of release 1.0 raised the findings below. F2 stays open at the top, where
+F17 takes it over, and F8 is settled by F13.
+
+==== ========================================== ========= ============================================ ==========================
+ID   Failing case                               Severity  Fix                                          Covered by
+==== ========================================== ========= ============================================ ==========================
+F10  The constraints set no transition limit,   serious   Data nets are limited to 0.600 ns and clock  make slews on the release
+     so the Liberty default of 2.5 ns governed.           nets to 0.230 ns on every clock, wires over  layouts
+     The top's worst paths drove 0.9 to 1 mm              1,000 um are buffered and every repair keeps
+     corridor nets from buf_1 cells at 1.08 to            10% of the limit (design specification,
+     1.24 ns, where a 10% capacitance error               section 10.8).
+     moved one stage by over 100 ps, and 1,871
+     of the top's data nets were over 0.5 ns.
+
+F11  The channel sized its outputs for 20 fF    serious   The channel's constraints load each output   top global route of the
+     while each drives about 1 mm of the top's            with 0.180 pF, so the channel drives the     release layout, make slews
+     wire. Under the transition limit the top             top's wire itself.
+     buffered 260 of those nets beside the
+     channel pins, and its global route ran 84
+     to 214 tracks over there.
+
+F12  The layer RC was one regression over whole minor     Each layer takes its own extracted           make rc-corr (listed miss)
+     nets of the channel, which priced the                capacitance per micron, fitted on each
+     top's Metal4 15.5% below its extracted               level's own layout; the top was fitted
+     capacitance per micron.                              twice. The path targets stay open, since
+                                                          dense and sparse tracks of one layer differ
+                                                          by up to 80% (run record rc-correlation,
+                                                          section 11).
+
+F13  The block went to integration unfilled     serious   Each level fills itself: metal in the        sign-off drc with density
+     (F8), so chip fill would land inside it              database by the platform's rules, Activ and  (listed miss)
+     after its timing was signed off.                     GatPoly on the GDS by the kit's rules. Sign-
+                                                          off judges density. Metal1 to Metal5 stay
+                                                          below the kit's global 35% and some 800 um
+                                                          windows below 25% (run record fill).
+
+F14  The channel's clock-tree stage read 0.171  minor     The repair behind the tree keeps its own     make margin on the release
+     ns more setup slack than extraction                  margin, 0.30 ns in the channel, from the     layouts
+     against a margin of 0.15 ns. The drift               largest drift measured on its worst
+     lies in the placement estimates of the               endpoints (design specification, section
+     data paths' wires, not in the tree.                  10.7).
+
+F15  The view read-back's wrapper dropped the   minor     The wrapper keeps the derates and the late   make views,
+     derates and took the early reference                 arrival, the top's views are written on the  make views-selftest
+     arrival for output delays. The two errors            delivered SPEF, and an input may read worse
+     offset each other, and scan_out[8] read              by its driver's delay into its lumped pin
+     0.078 ns better in the view than in the              capacitance (run record views, section 8).
+     netlist.
+
+F16  The top's clock tree could leave the ADC   minor     The step behind the tree moves such loads    sign-off electrical check
+     word clock gates on the adc_clk port's own           behind a buffer of their own.
+     net, nine loads against the kit's fanout
+     limit of 8.
+
+F17  After the band and grid fixes of F2 the    minor     The south register band is 88 um and the     top global route (listed
+     top's global route still ends a few tracks           stacks are three cuts wide (run record       miss)
+     over its adjusted capacity, where a                  top-13). The rest stays open and listed.
+     TopMetal1 stripe's via stacks cross the              Detailed routing is clean.
+     Kalman band.
+==== ========================================== ========= ============================================ ==========================

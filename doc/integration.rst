@@ -31,12 +31,17 @@ SDC          the constraints of the modes func and shift, with sdc.tcl,
 ============ ===========================================================
 
 ``make views`` builds them under ``build/views/<level>`` and reads each one
-back against sign-off (run record views). The reset inputs must be timed
-from the bound in the SDC, not from the Liberty, whose recovery arcs fold in
-the clock latency. The timing views also read the hold slack at the ports
-up to 0.063 ns better than the netlist does on runs ch-15 and top-12, and
-the top's view reads scan_out[8] 0.078 ns better for setup, beyond the
-read-back tolerance of 0.075 ns (run record views).
+back against sign-off (run record views). The timing views' arcs are
+nominal, so the chip's timing applies its own derates to them (0.95 early
+and 1.05 late in these notes). Four scan inputs of the top carry 0.21 to
+0.43 pF of the block's wire as pin capacitance, and the view reads their
+setup up to 0.15 ns worse than the netlist at the slow corner, which is
+safe. The reset inputs (rst_n, axi_rst_n, adc_rst_n) are bounded in the SDC
+by set_max_delay with clock latency ignored, which a Liberty recovery arc
+cannot hold, since it counts the clock latency inside the block. The chip
+must time each reset from its pin with the block's netlist and SPEF under
+that bound, or take the view's recovery slack less the latency that it
+holds (run record views, section 8.5).
 
 Ports, registers and records are given in the interface specification. The
 design, its clocking and its floorplan are given in the design
@@ -241,7 +246,10 @@ The block is left 24.437 - 8.6 = 15.8 ns from the ADC pins, 15.038 - 7.5 =
 7.5 ns on each AXI4-Lite path and 7.519 - 3.4 = 4.1 ns on each stream path.
 Every port is timed with a driver of sg13g2_buf_4 strength and a load of
 20 fF. In shift mode every port has 20 ns in and out against the 50 ns shift
-clock.
+clock. The block's constraints limit the transition of every data net to
+0.600 ns and of every clock net to 0.230 ns at the slow corner (design
+specification, section 10.8), at its ports too, so the chip must deliver
+its inputs and clocks within these transitions.
 
 4.2 Use of the budgets
 ----------------------
@@ -619,41 +627,47 @@ the block's LEF states.
 10.2 Density and fill
 ---------------------
 
-The block is delivered without metal fill. The table below gives the
-global density of each layer in the final GDS of runs ch-15 and top-12, as
-a percentage of the layout's extent, against the kit's global limits. The
-figures come from ``make density-global``, which applies the layer
-derivations of the kit's density deck and repeated the deck's figures to
-0.01 points on the GDS of runs ch-13 and top-10 and of runs ch-15 and top-12 (run record density).
+The block is delivered filled. Each level fills itself: Metal1 to
+TopMetal2 in the database, by the platform's fill rules, after the routed
+repair, and Activ and GatPoly on the GDS by the kit's own fill rules. The
+channel leaves TopMetal2 to the top, whose grid crosses the channels on it.
+The table below gives the global density of each layer in the final GDS of
+runs ch-16 and top-14, as a percentage of the layout's extent, against the
+kit's global limits, from ``make density-global``.
 
-=========== ========== ========== ======= =======
-Layer       bb_channel bb_top     Minimum Maximum
-=========== ========== ========== ======= =======
-Activ       26.84      25.60      35      55
-GatPoly     14.75      14.83      15
-Metal1      25.11      24.59      35      60
-Metal2      13.00      12.65      35      60
-Metal3      15.77      15.62      35      60
-Metal4      15.30      15.77      35      60
-Metal5      13.32      12.57      35      60
-TopMetal1   7.77       6.05       25      70
-TopMetal2   0.00       10.89      25      70
-=========== ========== ========== ======= =======
+DENSITY_TABLE
 
-Every layer lies below its minimum at both levels, and no maximum is
-exceeded. The channel's own TopMetal2 is empty, because only the top's grid
-uses it. The deck's window rules (800 x 800 um windows, stepped by 400 um)
-found windows below their minimum on Metal1 to Metal5 at both levels, and on
-Activ in the top, in the GDS of runs ch-15 and top-12 (run record density).
+Activ, GatPoly, TopMetal1 and TopMetal2 meet their minimum, and no maximum
+is exceeded. Metal1 to Metal5 stay below 35% at both levels, and some of
+the deck's 800 x 800 um windows below 25%, because the platform's fill
+shapes (5 x 2 um, 1.0 um from any wire) find few sites between the routed
+wires (run record fill). The kit's density rules are part of sign-off's
+DRC, which lists these rules as open.
 
-The block holds no shape that keeps fill out, on the kit's nofill layers
-(datatype 23), TRANS or NoMetFiller. The chip's fill will therefore fill
-inside the block wherever the kit's spacing rules allow, the SRAMs
-included, and the chip must add its own nofill shapes wherever fill is
-unwanted. The spacing that fill keeps to the block's shapes is listed in
-the run record density, section 4. Fill adds capacitance that the
-signed-off parasitics do not hold, and the block's timing with fill has not
-been checked.
+The chip's fill must stay outside the block's placement boundary on every
+fill layer. The block's own fill keeps at least the distances below (um)
+from that boundary, which cover the kit's fill spacing rules to fill placed
+just outside it.
+
+=========== ====================================================
+Layer       Least distance of the block's fill from its boundary
+=========== ====================================================
+Activ       2.28
+GatPoly     2.84
+Metal1      17.76
+Metal2      0.90
+Metal3      0.90
+Metal4      0.90
+Metal5      0.90
+TopMetal1   4.08
+TopMetal2   3.90
+=========== ====================================================
+
+Sign-off's extraction and the delivered SPEF do not hold the metal fill,
+and the Activ and GatPoly fill is in the GDS alone. The router's own
+extraction, which the routed repair and the channel's timing views use,
+sees the metal fill. With and without it the router's slack moved by 20 ps
+or less (run record fill, section 5).
 
 10.3 Keep-outs
 --------------

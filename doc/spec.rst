@@ -960,8 +960,8 @@ hub centred on the centre line of the core (825 um).
 =================== ======== ============== ===============================================
 Band                Height   y (um)         Contents
 =================== ======== ============== ===============================================
-Covariance strip    720 um   915 to 1,650   u_cov0 to u_cov3 as two facing pairs, each
-                                            pair around an 80 um register band
+Covariance strip    720 um   915 to 1,650   u_cov0 to u_cov3 as two facing pairs, around
+                                            register bands of 88 um (south) and 80 um
 Channel hub         180 um   735 to 915     slot scheduler, channel bridge, record merge,
                                             at the four pin groups
 Kalman datapath     170 um   565 to 735     FMA and sequencer
@@ -972,9 +972,12 @@ Interface           365 um   0 to 365       ADC FIFO at the ADC pins, AXI slave 
 
 The bands are derived as follows:
 
-* A facing pair takes 2 x 118.78 + 80 = 317.6 um. Two pairs, a 40 um halo
-  above the hub and a gap of 40 um or less between the pairs take at most
-  715.1 um of the 735 um above the hub.
+* A facing pair takes 2 x 118.78 + 80 = 317.6 um. The south pair's band
+  is 8 um taller, with 14 um pin keep-outs in place of 10 um, because the
+  north pair's read words and the merged words run along it from the east
+  end of u_cov0 (run record top-13). The two pairs, a 40 um halo above the
+  hub and the gap between the pairs take at most 723.1 um of the 735 um
+  above the hub.
 * A 256 x 64 macro is 784.48 um wide, which leaves (900 - 784.48) / 2 =
   57.8 um on each side of the strip for the corridors, against at least 50 um
   needed.
@@ -1109,13 +1112,15 @@ Synthesis          1_synth      none                  ideal       to the tighten
 Floorplan          2_floorplan  none                  ideal       none (synthesis netlist)     0.80
 Global placement   3_3_place_gp placement estimate    ideal       none                         0
 Detailed placement 3_place      placement estimate    ideal       after legalization           0.70
-Clock tree         4_cts        placement estimate    propagated  behind the tree              0.15
+Clock tree         4_cts        placement estimate    propagated  behind the tree              0.30, 0.15
 Global route       5_1_grt      global-route estimate propagated  on the global routes         0.15
 ================== ============ ===================== =========== ============================ ===========
 
-The estimates take the layer RC fitted to OpenRCX extraction of the routed
-channel (``flow/common/layer_rc.tcl``), which the flow's own steps read as
-well, whereas sign-off extracts the routed layout with maximum RC. Before
+The estimates take each level's layer RC fitted to OpenRCX extraction of
+its own routed layout (``flow/bb_channel/layer_rc.tcl`` and
+``flow/bb_top/layer_rc.tcl``), in which each layer is priced at its own
+extracted capacitance per micron at maximum RC, as sign-off extracts the
+routed layout. Before
 the clock tree the port budgets count from the clock edge, and behind it
 from the mean clock arrival at the registers, as at sign-off.
 
@@ -1126,10 +1131,21 @@ holds no margin, and its drift has been positive in every run, since the
 repairs that follow it recover more than the wires cost. The repair after
 legalization times ideal clocks, while behind the tree the skew between
 clk and axi_clk costs the top's crossing paths up to 0.62 ns, so it keeps
-0.70 ns (PLACE_SETUP_MARGIN). The repairs behind the tree and after
-global route keep 0.15 ns (SETUP_SLACK_MARGIN). These values were chosen
-from the drifts of the trial layouts in the margin run record, with some
-room above the largest.
+0.70 ns (PLACE_SETUP_MARGIN). The repair after global route keeps 0.15 ns
+(SETUP_SLACK_MARGIN). These values were chosen from the drifts of the
+trial layouts in the margin run record, with some room above the largest.
+
+The repair behind the tree keeps its own margin (CTS_SETUP_MARGIN), 0.30
+ns in the channel and 0.15 ns in the top. The placement estimates price
+each net by its Steiner length, while the routed nets run longer and, in
+the channel's dense datapaths, on more heavily coupled tracks. On the
+channel's 30 worst extracted endpoints the clock-tree stage read the data
+paths 0.01 to 0.24 ns faster than extraction, and the clock arrivals
+within 0.02 ns of it, so the drift lies in the data path's wires and not in
+the tree or the SRAM clock advance. The channel's margin covers the largest
+of these drifts with 0.06 ns of room. The top's placement estimates read
+slower than extraction (section 5 of the margin run record), so it keeps
+0.15 ns.
 
 The stage slack is the worst setup slack over the setup checks at
 registers, SRAMs and channel instances, which is the set of sign-off's setup
@@ -1149,6 +1165,52 @@ margin in the margin run record, section 5 (runs ch-15 and top-12). Every
 stage of the top is covered. The channel's clock-tree stage drifts -0.171
 ns against its 0.15 ns margin and is listed as a miss, since a margin of
 0.2 ns changes the channel's layout, which has not been signed off.
+
+10.8 Transitions and wire length
+--------------------------------
+
+The constraints limit the transition of data nets to 0.600 ns and of clock
+nets to 0.230 ns, for every clock of both levels and both modes. Without
+them the Liberty default of 2.5 ns would govern, and before these limits
+the final layouts had data nets at up to 1.77 ns. The limits are derived at
+the slow corner (1.08 V, 125 C) as follows.
+
+- The SRAM inputs are characterized up to 0.5952 ns, which is also the
+  pins' own limit, and their setup time rises from -0.94 to -0.40 ns across
+  that range. The standard cells' delay tables take input transitions at
+  0.33, 0.64, 1.26 and 2.51 ns, so a limit near 0.64 ns keeps every stage on
+  the closely spaced part of the tables.
+- A stage's delay follows its output transition. On the top, 26 fF of
+  extra estimated load raised the transition of a buf_1 from 1.08 to 1.24
+  ns and its stage delay by 117 ps (parasitics correlation record, section
+  9.2). At 0.6 ns a 10% capacitance error moves a stage by about 40 ps, or
+  0.5% of the 7.519 ns period, against over 100 ps before.
+- The sign-off limit for clock pins is 150 ps at the typical corner. The
+  clock buffers' transition tables are 1.53 to 1.54 times slower at the
+  slow corner, which gives 0.230 ns.
+
+Wires longer than 1,000 um are buffered, whatever their driver. At the
+layers' fitted values (0.44 ohm/um, about 0.17 fF/um) a wire's own Elmore
+delay is 0.5 r c L^2, or 37 ps at 1 mm (0.5% of the period), and it grows
+with the square of the length, which no larger driver can repair. Within
+the limit, the transition limit sets the smallest driver, as the table
+below gives for the buffers at an input transition of 0.174 ns and two
+loads of 5 fF.
+
+=========== =============== ===================
+Driver      Load at 0.6 ns  Wire at 0.17 fF/um
+=========== =============== ===================
+x1          0.094 pF        about 490 um
+x2          0.188 pF        about 1,050 um
+x4          0.374 pF        about 2,140 um
+=========== =============== ===================
+
+Every repair of transitions in the flow keeps 10% of the limit in hand
+(SLEW_MARGIN), since the estimates before routing differ from extraction by
+up to 10% on a layer. The length limit is applied once after the first
+repair at placement (MAX_WIRE_LENGTH_UM, ``flow/common/long_wires.tcl``),
+and the repair on the routed layout mends any transition that extraction
+still finds over the limit.
 
 11 Power grid and layers
 ========================
@@ -1221,88 +1283,93 @@ chain and a change of the interface.
 The planned sizes and the counts of the frozen RTL's syntheses are listed
 below. Cells are those of the synthesized netlist before scan insertion,
 with the SRAMs, clock gates and tie cells, at TAPS = 16, synthesized with
-the setup margin of section 10.7 (runs ch-15 and top-12 of the run
-records). The top's synthesis reads the channel's timing views, so its
-count follows the channel's layout. The counts without buffers are given in
-parentheses.
+the setup margin of section 10.7 and the transition limits and port loads
+of section 10.8 (runs ch-16 and top-14 of the run records). The top's
+synthesis reads the channel's timing views, so its count follows the
+channel's layout. The counts without buffers are given in parentheses.
 
 =================== ============= =========== ============ ================= ================
 Level               Planned, each Instances   Planned, all Measured, each    Measured, all
 =================== ============= =========== ============ ================= ================
-bb_channel          16,000        4           64,000       16,695 (15,983)   66,780
-bb_top, own logic   13,000        1           13,000       21,223 (20,212)   21,223
-Block                                         77,000                         88,003
+bb_channel          16,000        4           64,000       17,234 (16,387)   68,936
+bb_top, own logic   13,000        1           13,000       21,108 (20,092)   21,108
+Block                                         77,000                         90,044
 =================== ============= =========== ============ ================= ================
 
 The channel came to 19,407 cells at TAPS = 24 and 16,608 at TAPS = 16, so
 TAPS is set to 16, the accepted value nearest the planned 16,000 (each tap
 costs about 350 cells: two 20-bit accumulators with their clear gating and
 the tap read-out). The finer code loop of section 5.3 added 26 more. The
-top's own logic is 8,223 cells (63%) over its
-estimate. Most of the excess is the Kalman engine at about 11,800 cells, of
-which the FP32 multiply-add takes 5,400 (radix-4 Booth multiplier, 74-bit
-alignment window, four pipeline stages with 441 flip-flops), against the 5,000
-to 6,000 allowed for the whole engine. The slot table's shadow and active
-copies with their multiplexers take about 3,700. No function was cut or
-padded to meet the estimates, and the block comes to 14% over the 77,000
-cells of the plan. After placement, the clock trees, hold repair and the
-diodes, a channel holds 21,020 cells and the top 28,573 of its own, 112,653
-placed cells in all (runs ch-15 and top-12).
+top's own logic is 8,108 cells (62%) over its estimate. Most of the excess
+is the Kalman engine at about 11,800 cells, of which the FP32 multiply-add
+takes 5,400 (radix-4 Booth multiplier, 74-bit alignment window, four
+pipeline stages with 441 flip-flops), against the 5,000 to 6,000 allowed
+for the whole engine. The slot table's shadow and active copies with their
+multiplexers take about 3,700. No function was cut or padded to meet the
+estimates, and the block comes to 17% over the 77,000 cells of the plan.
+Synthesis buffers more under the transition limits and the channel's
+output load of section 10.8 (847 buffers in a channel, against 712 before),
+which took the channel from 16,695 to 17,234 cells. After placement, the
+clock trees, hold repair and the diodes, a channel holds 22,426 cells and
+the top 31,441 of its own, 121,145 placed cells in all (runs ch-16 and
+top-14), against 112,653 in runs ch-15 and top-12.
 
 The placed cells of each level are counted by class from its final layout
-(``make cells``) in the table below. Fill and decap cells and the macros are
-not counted, and the design's logic is what remains of the synthesized
-netlist after the buffers removed before placement and the cells that
-repair replaced. The earlier layouts of runs ch-13 and top-10 are given for
-comparison.
+(``make cells``) in the table below. Fill and decap cells, the fill shapes
+and the macros are not counted, and the design's logic is what remains of
+the synthesized netlist after the buffers removed before placement and the
+cells that repair replaced. The layouts of runs ch-15 and top-12, built
+before the transition limits, are given for comparison.
 
 ==================================== ============ ============ ============ ============
 Class                                Channel,     Channel,     Top,         Top,
-                                     ch-13        ch-15        top-10       top-12
+                                     ch-15        ch-16        top-12       top-14
 ==================================== ============ ============ ============ ============
-Synthesized logic                    15,654       15,637       19,268       19,710
-Setup repair buffers                 2,819        3,002        4,695        4,543
-Design-rule repair buffers           513          279          426          781
-Logic rewritten by setup repair      0            0            428          106
-Clock-tree buffers and inverters     836          871          1,120        1,044
-Hold delay cells                     1,289        319          1,027        728
-Tie cells                            520          520          784          789
-Antenna diodes                       119          120          617          645
-Port buffers                         268          268          219          221
+Synthesized logic                    15,637       15,178       19,710       19,383
+Setup repair buffers                 3,002        4,374        4,543        7,733
+Design-rule repair buffers           279          290          781          434
+Logic rewritten by setup repair      0            440          106          316
+Clock-tree buffers and inverters     871          864          1,044        992
+Hold delay cells                     319          462          728          975
+Tie cells                            520          520          789          782
+Antenna diodes                       120          119          645          622
+Port buffers                         268          175          221          198
 Scan output gates                    4            4            6            6
-Placed                               22,022       21,020       28,590       28,573
+Placed                               21,020       22,426       28,573       31,441
 ==================================== ============ ============ ============ ============
+
+The transition limits of section 10.8 account for most of the change.
+Timing-driven global placement repairs the transitions of its trial
+placements and keeps those buffers, which count as setup repair buffers
+(+1,372 in a channel, +3,190 on the top). A trial that kept none of them
+lost 0.73 ns of the channel's setup slack and was dropped (run record
+rc-correlation, section 11). Fill adds no cells: the metal fill is drawn in
+the database and the Activ and GatPoly fill on the GDS.
 
 The classes above 2% of a level have the causes below.
 
-- Setup repair buffers (14.3% of a channel, 15.9% of the top) are placed
-  by timing-driven global placement and by the repair to the placement
-  margin of section 10.7. They take the place of the buffers that
-  synthesis inserted (712 in a channel) and that are removed before
-  placement. They were not reduced, since the placement margin is the one
-  that the stage's drift requires.
-- Clock-tree cells (4.1% and 3.7%) are the leaves and the levels above
-  them. A channel has 615 leaves for 4,114 sinks in its gated domains,
-  against 515 at the Liberty fanout limit of 8, and the top 700 for 4,735
-  against 592. The rest are the levels above the leaves.
-- Hold delay cells were 5.9% of a channel in run ch-13, 474 of them in
-  front of the SRAM data and mask pins, whose hold is up to 1.08 ns while
-  their setup slack is 5.67 ns. The channel's SRAM clock pins are now built
+- Setup repair buffers (19.5% of a channel, 24.6% of the top) are placed
+  by timing-driven global placement, for timing and for the transition
+  limits, and by the repair to the placement margin of section 10.7. They
+  take the place of the buffers that synthesis inserted (847 in a channel)
+  and that are removed before placement.
+- Clock-tree cells (3.9% and 3.2%) are the leaves and the levels above
+  them, at the Liberty fanout limit of 8.
+- Hold delay cells (2.1% and 3.1%) feed register data, the SRAM data and
+  mask pins and the scan inputs. The channel's SRAM clock pins are built
   0.9 ns early (SRAM_CLOCK_ADVANCE), and the routed repair keeps a hold
   margin of 0.05 ns, which covers the measured drift of its extraction to
-  sign-off's, so that paths a few picoseconds short of 0.1 ns are no longer
-  padded again. The top's 728 feed register data (250), SRAM data and mask
-  pins (176) and scan inputs (155). The top's SRAMs keep their clock arrival,
-  because the covariance write data has only 0.82 to 1.16 ns of setup
-  slack at the SRAM inputs.
-- Tie cells (2.5% and 2.8%) hold one SRAM pin or register pin each: the
+  sign-off's. The top's SRAMs keep their clock arrival, because the
+  covariance write data has only about 1 ns of setup slack at the SRAM
+  inputs.
+- Tie cells (2.3% and 2.5%) hold one SRAM pin or register pin each: the
   SRAMs' BIST, bit-mask and delay pins in the channel, and at the top also
-  the reset pins of 345 registers that have no reset.
-- Antenna diodes (2.3% of the top) sit beside the top's gates that a
+  the reset pins of the registers that have no reset.
+- Logic rewritten by setup repair (2.0% of a channel) is logic that the
+  repair rebuilt in place of the synthesized gates.
+- Antenna diodes (2.0% of the top) sit beside the top's gates that a
   channel pin drives, placed by the flow before global route, and a few
   come from the router's antenna repair.
-- Design-rule repair buffers (2.7% of the top) fix slew, capacitance and
-  fanout limits. Their nets were not traced one by one.
 
 The correlator taps move the channel's size most. TAPS is planned at 24, and
 16 to 32 (even) are accepted, and 16 is built. The code window follows TAPS at

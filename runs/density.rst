@@ -9,6 +9,10 @@ density: layer density without metal fill
 1 Result
 ========
 
+This record covers the layouts up to runs ch-15 and top-12, which were
+delivered without fill. From release 1.1 on, each level fills itself, and
+the run record fill gives the densities of the filled layouts.
+
 The block is delivered without fill, and no layer but GatPoly reaches the
 kit's minimum global density at either level. The kit's density deck
 measured the figures below on the final GDS of runs ch-13 and top-10, as a

@@ -617,3 +617,206 @@ open in signoff/pending with these figures. A fourth step would fit each
 layer's capacitance per micron on its own, which changes the estimates
 that every repair of the flow reads, and was not made.
 
+
+11 Attempts at the named causes
+===============================
+
+11.1 Overview
+-------------
+
+Three further attempts were made, each at one of the causes of sections
+9 and 10, and each was judged by ``make rc-corr`` on a layout that the
+flow built with the change. The table below gives the figures under the
+fitted layer RC in the order of the attempts. Layer columns give the
+capacitance error in %, and the slack error is the mean and the largest
+over the 200 paths, in ns.
+
+================================= ========== ====== ======= ======= ====== ====== ====== ====== =============
+Layout                            Level      Paths  Worst   Mean    Metal2 Metal3 Metal4 Metal5 Slack error
+                                             > 5%   delay % abs %                               mean/largest
+================================= ========== ====== ======= ======= ====== ====== ====== ====== =============
+ch-15, top-12 (before)            bb_channel 13     -10.6   2.34    -2.0   +2.0   -13.8  +10.3  0.115/0.435
+Attempt 4 alone                   bb_channel 23     -14.06  2.25    +3.0   -2.4   -3.2   +9.0   0.082/0.434
+Attempts 4 and 5                  bb_channel 10     -8.72   1.86    +0.1   -1.3   -0.2   +5.1   0.084/0.245
+With the channel's output load    bb_channel 5      -8.62   1.91    -1.3   -4.2   +1.6   +11.1  0.086/0.244
+ch-15, top-12 (before)            bb_top     16     +8.2    1.93    +0.0   +0.9   -14.0  +13.3  0.109/0.579
+Attempt 4 alone                   bb_top     37     +8.57   1.83    +2.1   +0.5   +6.9   +22.9  0.087/0.518
+Attempts 4 and 5                  bb_top     7      +7.17   1.18    -3.1   -2.6   +6.5   +17.5  0.107/0.521
+With the top's band and grid      bb_top     12     +9.98   1.14    -1.5   -4.1   +3.2   +21.4  0.075/0.693
+With the top's layer adjustments  bb_top     2      +5.31   0.82    -6.6   +2.0   +8.3   +10.5  0.094/0.370
+With the channel's output load    bb_top     2      +6.40   0.81    -3.6   -0.8   +8.6   +13.0  0.049/0.411
+================================= ========== ====== ======= ======= ====== ====== ====== ====== =============
+
+Each row after the first builds on the one above it, except attempt 4
+alone, which changed only the layer RC on the flow of runs ch-15 and
+top-12. The channel's layout did not change between attempts 4 and 5 and
+the top's band and layer adjustments, so its figures repeat there and are
+not listed again. The figures of the released layouts are those of
+section 12.
+
+11.2 Attempt 4: each layer's own capacitance
+--------------------------------------------
+
+``scripts/rc_corr/fit.py`` now writes each layer's capacitance as its own
+extracted capacitance per micron at maximum RC, the sum of the layer's
+segment capacitance over its length (the attributed C of section 3),
+times 1.12. Resistance is fitted as before. Every net's capacitance lies
+on its routing layers' segments, so the layer values add up to the
+extracted total. Each level is fitted on its own routed layout (``make
+rc-fit-channel``, ``make rc-fit-top``) and reads its own file
+(``flow/bb_channel/layer_rc.tcl``, ``flow/bb_top/layer_rc.tcl``). The
+first fit, from the layouts of runs ch-15 and top-12, gave the values
+below in fF/um, against the single regression file of section 6.
+
+====== ========== ========== ========== ========== ==========
+Layer  Channel    Change %   Top        Change %   Before
+====== ========== ========== ========== ========== ==========
+Metal2 0.1588     +2.3       0.1585     +2.1       0.1552
+Metal3 0.1791     -6.0       0.1798     -5.7       0.1906
+Metal4 0.1768     +14.5      0.1831     +18.6      0.1544
+Metal5 0.1598     -0.4       0.1703     +6.2       0.1605
+====== ========== ========== ========== ========== ==========
+
+Alone, on the flow of runs ch-15 and top-12, the change brought the
+channel's Metal4 from -13.8% to -3.2%. The paths did not follow. The
+channel's worst path moved to -14.1% and 23 paths missed 5%, and on the
+top the global route's surplus on Metal5, now priced at 0.170 fF/um, rose
+to +22.9%. The layer values remove the coefficient error but leave each
+layer's length error and each net's departure from its layer's mean in
+place, which section 11.4 traces.
+
+The layouts built with the first fit moved the fit by less than 2% on
+every layer of the channel (largest -1.9% on Metal4) but by -2.6% on the
+top's Metal4 and +2.5% on its Metal5. The top was therefore fitted once
+more, on its layout with fill, and the released layouts were built with
+that second fit (section 12).
+
+11.3 Attempt 5: transition and wire length
+------------------------------------------
+
+The constraints now limit data transitions to 0.600 ns and clock
+transitions to 0.230 ns on every clock, every repair keeps 10% of the limit
+in hand, and wires over 1,000 um are buffered after the first repair at
+placement (design specification, section 10.8). The table below gives the
+transitions of the extracted layouts at the slow corner.
+
+=========================== ========== ========== ========== ==========
+Figure                      Channel    Channel    Top        Top
+                            ch-15      ch-16      top-12     top-14
+=========================== ========== ========== ========== ==========
+Worst data transition (ns)  1.571      0.442      1.772      0.517
+Data nets over 0.5 ns       834        0          1,871      1
+Data nets over 0.6 ns       574        0          1,402      0
+Worst clock transition (ns) 0.166      0.186      0.175      0.194
+=========================== ========== ========== ========== ==========
+
+``make slews`` gives these figures from the extracted layout and fails on
+any net over its limit. The top's one net over 0.5 ns is ``net3044``, a
+1,644 um net driven by an inv_16, at 0.517 ns.
+
+Before the change the channel's outputs drove the top's wires to the hub
+from cells sized for 20 fF, and 260 of the top's nets over 0.6 ns were
+driven by a channel pin. With the limit in place the top buffered them
+beside the channel's pins, and its global route ran 84 to 214 tracks over
+its capacity there. The channel's constraints now load every output with
+0.180 pF, about 1 mm of the top's wire and one gate, so that the channel
+sizes its own output drivers. The top's overflow at the channel edge then
+went, and both levels' figures improved (table of section 11.1).
+
+The worst path errors fell from -10.6% to -8.6% on the channel and from
++8.2% to +6.4% on the top, and the count of paths beyond 5% from 13 to 5
+and from 16 to 2. The placed cells rose by about 1,400 a channel and 2,900
+on the top, most of them buffers that timing-driven placement inserts for
+the transition limit in its trial placements and keeps (design
+specification, section 13). A trial that kept none of them
+(GPL_KEEP_OVERFLOW = 0) saved 330 cells a channel and 1,160 on the top,
+but the channel's routed setup slack fell from +1.067 to +0.341 ns and
+the top's correlation worsened to 36 paths beyond 5%, so it was dropped.
+
+11.4 Attempt 6: remaining path errors
+-------------------------------------
+
+The remaining errors were traced stage by stage, comparing each net's
+capacitance, transition and stage delay under extraction and under the
+estimate. Four causes were found.
+
+- **Parallel runs on one layer.** The channel's output buses to the
+  meas_phase ports run side by side on Metal5 to the east edge. Net
+  ``net2180`` (248 um, 243 um of it on Metal5) extracts at 0.283 fF/um
+  against 0.160 priced, and the next stage's net at 0.23 fF/um, which makes
+  the path from u_loop.measured[3] to meas_phase[3] 8.7% fast under the
+  estimate. The SRAM read words in both levels and the loop's operand
+  fan-out (``_02548_``, 0.278 fF/um on Metal4) behave alike. A layer's
+  capacitance per micron is a mean over sparse and dense tracks, and the
+  estimator has no term for the neighbours of a net.
+- **Sparse corridors.** On the top the long nets beside the covariance
+  strip extract at 0.14 fF/um (``net10931``, 1,042 um, 148.8 fF extracted
+  against 234.5 fF estimated), the opposite error.
+- **Detours at a macro's pin edge.** The read words of u_kfstate leave its
+  pins on Metal2 inside the pin-edge keep-out, and the global route lays
+  them 45% longer than detailed routing (``net12522``, 284 um routed, 70.3
+  fF estimated against 42.8 fF), which makes those paths up to 26%
+  slow in their data stages.
+- **Layer assignment.** The top's global route laid 21% more wire on Metal5
+  than detailed routing and 4% less on Metal3. The top's adjustments now
+  leave the global router more of Metal2 and Metal3 and less of Metal4 and
+  Metal5 (0.55, 0.40, 0.25 and 0.35, ``flow/common/fastroute.tcl``), which
+  brought its paths beyond 5% from 12 to 2 and Metal5 from +21.4% to
+  +10.5%.
+
+The output load of the channel (section 11.3) and the top's layer
+adjustments were kept. The first two causes need a capacitance that
+follows the local wire density, which the layer RC cannot express, and
+the third needs a global route that models pin access inside a keep-out.
+No spacing rule was added for the dense buses, since it would widen them
+for the estimate's sake alone. The targets stay open, as section 12 gives.
+
+12 Released layouts
+===================
+
+The layouts of runs ch-16 and top-14 (release 1.1) were built with the
+first fit for the channel and the second for the top, with fill. The check
+drops the metal fill with the routed wires before its fresh global route,
+since the flow's global route runs before fill; left in place, the fill
+blocked the router's tracks and moved the channel's Metal3 from -4.2% to
++13.5%. OpenROAD's extraction, which the check and sign-off use, does not
+see the metal fill (run record fill). The table below gives the figures
+against those of release 1.0.
+
+=================================== ============ ============ ============ ============
+Figure                              bb_channel   bb_channel   bb_top       bb_top
+                                    ch-15        ch-16        top-12       top-14
+=================================== ============ ============ ============ ============
+Paths beyond 5% of their delay      13 of 200    5 of 200     16 of 200    0 of 200
+Worst path delay error              -10.6%       -8.62%       +8.2%        +4.19%
+Mean absolute path delay error      2.34%        1.91%        1.93%        0.60%
+Metal2 capacitance error            -2.0%        -1.3%        +0.0%        +5.7%
+Metal3 capacitance error            +2.0%        -4.2%        +0.9%        +6.1%
+Metal4 capacitance error            -13.8%       +1.6%        -14.0%       +1.2%
+Metal5 capacitance error            +10.3%       +11.1%       +13.3%       +9.2%
+Slack error, mean / largest (ns)    0.115/0.435  0.086/0.244  0.109/0.579  0.046/0.261
+=================================== ============ ============ ============ ============
+
+The failing lines of ``make rc-corr`` on these layouts are the following:
+
+.. code-block:: text
+
+   FAIL report: bb_channel path 46 u_ctrl.rec_data[23]$_DFF_PN0_/Q -> rec_data[23]: data path 1.188 ns under fit against 1.300 ns extracted, -8.6% exceeds 5%
+   FAIL report: bb_channel path 51 u_ctrl.rec_data[17]$_DFF_PN0_/Q -> rec_data[17]: data path 1.190 ns under fit against 1.286 ns extracted, -7.5% exceeds 5%
+   FAIL report: bb_channel path 58 u_ctrl.rec_data[25]$_DFF_PN0_/Q -> rec_data[25]: data path 1.200 ns under fit against 1.271 ns extracted, -5.6% exceeds 5%
+   FAIL report: bb_channel path 79 scan_in[1] -> u_dump.sram1_din[28]$_DFF_PN0_/SCD: data path 0.671 ns under fit against 0.729 ns extracted, -8.0% exceeds 5%
+   FAIL report: bb_channel path 109 u_loop.measured[48]$_DFFE_PN0P_/Q -> meas_phase[48]: data path 1.248 ns under fit against 1.163 ns extracted, +7.3% exceeds 5%
+   FAIL report: bb_channel Metal5 capacitance 59.89 pF under fit against 53.93 pF extracted, +11.1% exceeds 5%
+   FAIL report: bb_channel slack error under fit, mean 0.086 ns and largest 0.244 ns, exceeds 0.075 and 0.376 ns
+   FAIL report: bb_top Metal2 capacitance 86.91 pF under fit against 82.26 pF extracted, +5.7% exceeds 5%
+   FAIL report: bb_top Metal3 capacitance 155.07 pF under fit against 146.20 pF extracted, +6.1% exceeds 5%
+   FAIL report: bb_top Metal5 capacitance 149.94 pF under fit against 137.27 pF extracted, +9.2% exceeds 5%
+
+The top's path target is met. Its layers miss 5% on Metal2, Metal3 and
+Metal5, where the global route lays 5 to 9% more wire than detailed
+routing. Four of the channel's five paths beyond 5% are short paths of
+about 1.2 ns to the output ports (rec_data, meas_phase), whose buses run
+side by side to the east edge (section 11.4), where 0.1 ns is 8%, and the
+fifth a 0.7 ns scan path from a port. Its Metal5 is priced 11.1% high. The layouts built with the fits moved
+them by less than 2% on every layer (channel largest -1.9%, top +1.1% after
+the second fit). Both targets stay open in signoff/pending.

@@ -119,4 +119,4 @@ with open(args.table, "w") as handle:
               f"{descriptions.get(rule, '')}")
 
 print(f"\n{args.level}: layers below their global minimum: {', '.join(below) if below else 'none'}")
-print(f"density-{args.level}: deck ran and was read in full, {len(rules)} rules violated (the block has no fill)")
+print(f"density-{args.level}: deck ran and was read in full, {len(rules)} rules violated")

@@ -1,0 +1,333 @@
+.. ===========================================================================
+.. fill.rst : metal and front-end fill of both levels
+.. ===========================================================================
+
+=============================================
+fill: metal and front-end fill of both levels
+=============================================
+
+1 Change
+========
+
+Sections 1 to 8 were measured on builds of the flow of runs ch-15 and
+top-12 with the fill stages added, before the transition limits and the
+second layer RC fit of release 1.1. Section 9 gives the released layouts
+of runs ch-16 and top-14.
+
+Each level is now filled in its own flow, and the final GDS of both levels
+(``build/<level>/final/<level>.gds``) is the filled one. The top's GDS
+merge reads the channel's filled GDS.
+
+Metal1 to TopMetal2 are filled in the database by the flow's fill stage
+(``6_1_fill``) with ``USE_FILL = 1``, which runs ``density_fill`` with the
+platform's fill rules (``fill.json`` of the build-time platform copy). The
+router runs this command, so the fill is in the final database and in the
+FILLS section of the final DEF. The channel leaves TopMetal2 out, because
+the top's TopMetal2 grid crosses the channels. The channel's fill on that
+layer would otherwise make its abstract obstruct TopMetal2 and collide with
+the top's straps. The rules of each level are the platform's file less the
+skipped layers (``build/<level>/fill_rules.json``). The settings reach the
+fill stage through ``build/fill_settings.txt``, which is rewritten only when
+they change, so a new setting reruns the fill and what follows it, not
+routing.
+
+Activ and GatPoly, which the database does not hold, are filled on the GDS
+by the kit's own fill rules. The make stage ``gds-fill-<level>`` runs the
+kit's ``filler.py`` from ``$PDK_ROOT`` with ``-rd no_metal -rd no_topmetal``,
+so only ``sg13g2_filler_ActGatP.lym`` runs. The kit fills only inside the
+holes of EdgeSeal (39/0), and a block has no seal ring. The stage therefore
+runs the kit on a temporary copy (``flow/common/gds_fill.py frame``) that
+carries an EdgeSeal ring whose hole lies 2 um inside the placement boundary
+(189/4). Only the fill shapes of the result (1/22 and 5/22) are added, flat,
+to the design's top cell of the level's GDS (``gds_fill.py merge``). The
+delivered GDS has no wrapper cell, no EdgeSeal and no no-fill shapes.
+
+On the top, the four channel instances are replaced in the temporary copy
+by no-fill boxes on 1/23 and 5/23 that extend 2 um beyond the channel
+outline, and the channel cell is emptied. The channels are already filled
+in their own GDS, and the kit's rules keep new fill only off drawn Activ,
+not off Activ fill, so a second fill over them would break the filler
+spacing. The 2 um margins exceed the largest keep-out of the kit's front-end
+fill rules (1.5 um from PWell:block), so a neighbour can come up to either
+boundary.
+
+2 Fill
+======
+
+The table below gives the shapes that each step added. The front-end fill
+adds one Activ and one GatPoly shape at each site. The top's counts are its
+own, without the channels'.
+
+============== ========== ========== ==========================================
+Layer          bb_channel bb_top     Filled by
+============== ========== ========== ==========================================
+Activ          11,026     26,690     kit's ActGatP rules, on the GDS
+GatPoly        11,026     26,690     kit's ActGatP rules, on the GDS
+Metal1         7,778      0          platform's rules (5 x 2 um), in the database
+Metal2         7,473      36,922     platform's rules (5 x 2 um), in the database
+Metal3         8,648      32,999     platform's rules (5 x 2 um), in the database
+Metal4         12,229     32,413     platform's rules (5 x 2 um), in the database
+Metal5         14,208     51,684     platform's rules (5 x 2 um), in the database
+TopMetal1      6,370      17,654     platform's rules (10 x 5 um), in the database
+TopMetal2      skipped    40,387     platform's rules (5 x 10 um), in the database
+============== ========== ========== ==========================================
+
+The database fill took about a second at either level (``density_fill``
+0.40 s and 133 MB on the channel, 0.81 s and 229 MB on the top). The kit's
+front-end fill is the long step. It runs on one core, and its time and peak
+memory were as follows.
+
+========================================== ============ ===========
+Run                                        Time         Peak memory
+========================================== ============ ===========
+bb_channel, 1.13 mm2                       530 s        3.6 GB
+bb_top, 6.81 mm2, channels hidden          1,060 s      9.8 GB
+========================================== ============ ===========
+
+``make final-top`` took 1,228 s in all, synthesis to GDS, of which the
+front-end fill was 1,060 s. The fill of the channel runs beside the top's
+synthesis and routing, which need only the channel's abstract views. The
+top was not run with the channels in place.
+
+3 Density
+=========
+
+The table below gives the global density (%) of the final GDS before and
+after fill, from ``scripts/density/global.py``. The channel's figures after
+fill are repeated by the kit's deck (``make density-channel``).
+
+=========== ========== ========== ========== ========== ======= =======
+Layer       bb_channel bb_channel bb_top     bb_top     Minimum Maximum
+            before     after      before     after
+=========== ========== ========== ========== ========== ======= =======
+Activ       26.84      38.10      25.60      37.64      35      55
+GatPoly     14.75      21.57      14.83      22.10      15      -
+Metal1      25.11      31.99      24.59      29.18      35      60
+Metal2      13.00      19.60      12.65      22.49      35      60
+Metal3      15.77      23.41      15.62      25.59      35      60
+Metal4      15.30      26.11      15.77      27.76      35      60
+Metal5      13.32      25.87      12.57      28.57      35      60
+TopMetal1   7.77       35.92      6.05       37.70      25      70
+TopMetal2   0.00       0.00       10.89      40.53      25      70
+=========== ========== ========== ========== ========== ======= =======
+
+Activ, GatPoly and TopMetal1 now meet their global minimum at both levels,
+and TopMetal2 at the top. The channel's TopMetal2 stays empty by design,
+since the top fills it over the channels. Metal1 to Metal5 stay below 35%
+at both levels.
+
+The deck's verdict on the channel is 10 rules violated, against 14 before:
+M1.j to M5.j, TM2.c, and the 800 um window rules M2Fil.h (6 windows, 17.47
+to 24.76%), M3Fil.h (4 windows, 20.70 to 22.86%), M4Fil.h (4 windows, 21.77
+to 23.66%) and M5Fil.h (4 windows, 23.73 to 24.59%). No Activ window and no
+maximum fails.
+
+The deck's window rules did not finish on the top within this run (section
+4). The windows were therefore measured with the deck's window layout (800
+um squares stepped by 400 um, the last one flush with the far edge) by a
+script outside the flow, which gave the deck's figures exactly on the
+channel. The table below gives the top's windows below 25%, of 36, and the
+lowest window density (%).
+
+=========== =============== ============== =========================
+Layer       Windows before  Windows after  Lowest window after fill
+=========== =============== ============== =========================
+Activ       19              0              35.96
+Metal1      22 to 36        5              23.58
+Metal2      22 to 36        31             18.19
+Metal3      22 to 36        22             20.33
+Metal4      22 to 36        15             21.92
+Metal5      22 to 36        11             22.33
+=========== =============== ============== =========================
+
+The counts before fill are those of the density record, which gives 22 to
+36 windows for the metals together.
+
+The metal shortfall lies in the logic, not over the SRAMs. The channel's
+SRAMs cover 17% of it and carry 36 to 47% of each metal in their own
+layout, against 16 to 30% in the rest of the channel after fill. The
+platform's rules place one shape size only (5 x 2 um, 1.2 um apart and
+1.0 um from any wire), which reaches 50% on empty ground and finds few
+sites between routed wires. On Metal1 it finds none inside the rows,
+since the rails leave 3.34 um between them, so the top, whose rows run
+the full width, has no Metal1 fill at all.
+
+Smaller fill would not close the global rules either. The channel's routed
+database was filled once more, outside the flow, with 5 x 2 and 2 x 2 um
+shapes at the kit's least spacings (0.6 um between fill shapes, 0.42 um to
+metal). The table below gives the fill area that each set of rules added,
+and the density that it would give with the drawn metal (%).
+
+=========== ========= ============= ========= =============
+Layer       Platform  Platform      Kit least Kit least
+            fill      total         fill      total
+=========== ========= ============= ========= =============
+Metal1      6.87      31.99         19.39     44.50
+Metal2      6.60      19.60         15.16     28.16
+Metal3      7.64      23.41         15.64     31.41
+Metal4      10.81     26.11         20.73     36.03
+Metal5      12.56     25.87         28.78     42.10
+=========== ========= ============= ========= =============
+
+Metal2 and Metal3 would still miss 35%, because the routing leaves too few
+free sites on them. The 25% window rules would be nearer to reach. These
+rules were not checked against the kit's deck.
+
+4 Sign-off
+==========
+
+Both configurations set ``density = true`` under ``[decks]``, which makes
+the drc check run the kit's density rules with the others. The runs below
+read the filled layouts, one at a time.
+
+========== ======================== ====================================================
+Level      Checks                   Result
+========== ======================== ====================================================
+bb_channel drc, lvs, timing         lvs PASS, timing group PASS, drc FAIL (density only)
+bb_top     lvs, timing              timing PASS but electrical, lvs 11 of 12 items
+bb_top     drc                      stopped after 50 min, no verdict
+========== ======================== ====================================================
+
+The channel's drc failed only on the ten density rules of section 3. No
+spacing rule of the fill, front-end or metal, was broken, and the GDS held
+to the database with the fill in it. LVS passed, so the fill shorts no net.
+
+On the top, every LVS item of the top's own layout passed. The one error is
+``inside/bb_channel``, since the channel's own drc run no longer passes
+once density counts. The timing group passed but for electrical, where the
+``adc_clk`` port now drives nine pins against a limit of eight. Eight
+clock gates of ``u_adc.g_word[*]`` sit on the port beside the tree's root
+buffer. This is not fill. The channel's views changed with its fill, so the
+top was synthesized, placed and routed anew, and the new clock tree left
+these gates at the port. The signed-off top had only the root buffer there.
+
+The top's drc run was stopped after 3,003 s without a verdict. The kit's
+density deck had then reached M3Fil.h, after 17 minutes on M2Fil.h alone.
+Four of the six groups of extra rules were still running, two were waiting,
+and the main rules had not started. The top's fill was therefore not checked
+against the kit's spacing rules, and its density windows come from the
+measurement in section 3.
+
+5 Timing and extraction
+=======================
+
+The table below gives sign-off's worst slack (ns) in function mode before
+and after fill. The layouts before fill are those of this build without the
+fill stages, whose figures equal those in ``runs/signoff.csv``.
+
+========== ================ ========== ========== ========== ==========
+Level      Corner           Setup      Setup      Hold       Hold
+                            before     after      before     after
+========== ================ ========== ========== ========== ==========
+bb_channel slow_1p08V_125C  +1.161     +1.161     +0.287     +0.287
+bb_channel fast_1p32V_m40C  +2.222     +2.222     +0.090     +0.090
+bb_top     slow_1p08V_125C  +0.462     +0.686     +0.221     +0.292
+bb_top     fast_1p32V_m40C  +2.503     +2.658     +0.078     +0.094
+========== ================ ========== ========== ========== ==========
+
+Sign-off's extraction does not see the database fill. The layout that it
+reads holds all 56,706 fills of the channel, and yet its wire capacitance
+(272.18 pF at the slow corner) and every slack are the same as without
+fill. The top's change comes from its new implementation, not from fill. Its
+wire capacitance rose from 493.71 to 503.98 pF with the new routing.
+
+The router's extraction does see the database fill. The channel's nominal
+SPEF of its abstract views rose from 246.90 to 253.94 pF of net
+capacitance (+2.85%). The router's timing of each level's routed database
+with and without fill, on nominal extraction, moved by 20 ps or less, as
+given below.
+
+========== ========== ============ ============ ============ ============
+Level      Corner     Setup        Setup        Hold         Hold
+                      without fill with fill    without fill with fill
+========== ========== ============ ============ ============ ============
+bb_channel slow       +0.946       +0.960       +0.158       +0.157
+bb_channel fast       +2.035       +2.041       +0.048       +0.048
+bb_top     slow       +0.529       +0.531       +0.189       +0.190
+bb_top     fast       +2.556       +2.537       +0.081       +0.080
+========== ========== ============ ============ ============ ============
+
+The front-end fill is in the GDS alone, so neither extraction sees it.
+
+6 Keep-out for chip fill
+========================
+
+The block is delivered filled, so chip fill must stay outside its placement
+boundary on every fill layer. The block's own fill keeps the distances
+below (um) from that boundary, which cover the kit's filler spacing rules
+to fill placed just outside it.
+
+=========== ====================================================
+Layer       Least distance of the block's fill from its boundary
+=========== ====================================================
+Activ       2.28
+GatPoly     2.84
+Metal1      17.76
+Metal2      0.90
+Metal3      0.90
+Metal4      0.90
+Metal5      0.90
+TopMetal1   4.08
+TopMetal2   3.90
+=========== ====================================================
+
+Metal fill reaches 0.90 um from the top's west and east edges, since the
+top's core spans its full width.
+
+7 Commands
+==========
+
+The runs were made in a working clone, from the project's root, in this
+order.
+
+.. code-block:: sh
+
+    make -j4 gds abstract-channel              # layouts without fill
+    make final-channel                         # database fill, TopMetal2 included
+    make abstract-channel
+    make gds-fill-channel                      # stopped twice, see below
+    make synth-top
+    make final-channel abstract-channel        # per-level rules, the merge failed
+    $PYTHON_EXE flow/common/gds_fill.py merge \
+        --gds build/bb_channel/results/ihp-sg13g2/bb_channel/base/6_final.gds \
+        --filled build/bb_channel/fill/filled.gds --topcell bb_channel \
+        --out build/bb_channel/fill/bb_channel.gds.part
+    make final-channel abstract-channel
+    make final-top
+    signoff run signoff/bb_channel.toml --only timing \
+        --out /var/cache/aback-bb/fill-signoff-ch-before-timing
+    signoff run signoff/bb_top.toml --only timing \
+        --out /var/cache/aback-bb/fill-signoff-top-before-timing
+    signoff run signoff/bb_channel.toml --only drc,lvs,timing \
+        --out /var/cache/aback-bb/fill-signoff-ch-filled
+    signoff run signoff/bb_top.toml --only lvs,timing \
+        --out /var/cache/aback-bb/fill-signoff-top-filled-lvs-timing
+    make density-channel
+    make density-global-top
+    signoff run signoff/bb_top.toml --only drc \
+        --out /var/cache/aback-bb/fill-signoff-top-filled-drc
+
+The two runs before fill read a copy of the committed project with the
+layouts of the first build. The first front-end fill of the channel was
+stopped to add KLAYOUT_PATH to the stage, and the second once TopMetal2 was
+taken out of the channel's rules. The merge step then failed on a file name
+that KLayout could not map to a format. It was mended to write GDS
+explicitly and run once by hand with the recipe's command line, on the
+same filled copy, and the renamed result was moved into place as the
+recipe does. The top's sign-off finds the channel's run through
+``build/signoff/bb_channel``, a link to the channel's run folder. The
+router's timing with and without fill came from a session that read each
+routed database with the slow or fast libraries, extracted it and reported
+the worst slack.
+
+8 Not checked
+=============
+
+- The top's drc, main, extra and density rules alike (section 4).
+- The top's LVS item for the channel, which waits on a passing drc run of
+  the channel.
+- A clean build of both levels from scratch with the fill stages.
+- The own checks other than density (equivalence, flat timing, physical
+  checks, views) on the filled layouts.
+- The top's front-end fill with the channels in place, for time and memory.
+- Metal fill with smaller shapes in the flow, its DRC and its timing.
