@@ -329,7 +329,8 @@ $$($(1)_FINAL)/$(2).def: $$($(1)_RESULTS)/6_final.odb
 $$($(1)_FINAL)/$(2).v $$($(1)_FINAL)/$(2).sdc: $$($(1)_FINAL)/$(2).def
 	test -f $$@
 
-$$($(1)_FINAL)/$(2).gds: $$($(1)_FILL_DIR)/$(2).gds $$($(1)_FINAL)/$(2).def
+$$($(1)_FINAL)/$(2).gds: $$($(1)_FILL_DIR)/$(2).gds
+	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
 .PHONY: cts-$(1) grt-$(1) eco-$(1) route-$(1) final-db-$(1) final-$(1)
