@@ -21,7 +21,7 @@ CLASSES = [
     ("tap",        "well taps and end caps",            r"TAP.*|PHY_EDGE.*",                       None),
     ("diode",      "antenna diodes",                    r"ANTENNA.*|port_diode_.*|channel_diode_.*", r"sg13g2_antennanp"),
     ("tie",        "tie cells",                         None,                                     r"sg13g2_tie(lo|hi)"),
-    ("clock",      "clock-tree buffers and inverters",  r"clkbuf_.*|clkload.*|clone_clk.*",        None),
+    ("clock",      "clock-tree buffers and inverters",  r"clkbuf_.*|clkload.*|clone_clk.*|clkport_buf.*", None),
     ("hold",       "hold delay cells",                  r"hold\d+",                                None),
     ("port",       "port buffers",                      r"input\d+|output\d+",                     None),
     ("setup",      "setup repair buffers",              r"rebuffer\d+|split\d+|clone\d+",          None),
