@@ -28,9 +28,12 @@ set_timing_derate -late  1.05 -net_delay
 # Transition limits
 # ---------------------------------------------------------------------------
 # Data nets stay within the SRAM input tables and clock pins within 150 ps
-# at the typical corner (design specification, section 10.8).
-set_max_transition 0.600 -data_path  [get_clocks clk]
-set_max_transition 0.230 -clock_path [get_clocks clk]
+# at the typical corner (design specification, section 10.8). Synthesis
+# times no wires, so the limits apply from placement on.
+if {![info exists ::synthesis_setup_margin]} {
+    set_max_transition 0.600 -data_path  [get_clocks clk]
+    set_max_transition 0.230 -clock_path [get_clocks clk]
+}
 
 # ---------------------------------------------------------------------------
 # Mode
@@ -51,8 +54,13 @@ if {[info exists ::flow_scan_free]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # Each output drives up to about 1 mm of the top's wire to the hub (0.17
 # pF at the layers' fitted capacitance) and one gate, so the channel sizes
-# its own output drivers for the top's transition limit.
-set_load 0.180 [all_outputs]
+# its own output drivers for the top's transition limit. Synthesis times
+# no wires and keeps the gate load alone.
+if {[info exists ::synthesis_setup_margin]} {
+    set_load 0.020 [all_outputs]
+} else {
+    set_load 0.180 [all_outputs]
+}
 
 # ---------------------------------------------------------------------------
 # Port budgets (clk)

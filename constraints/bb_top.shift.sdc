@@ -25,13 +25,16 @@ set_timing_derate -late  1.05 -net_delay
 # Transition limits
 # ---------------------------------------------------------------------------
 # Data nets stay within the SRAM input tables and clock pins within 150 ps
-# at the typical corner (design specification, section 10.8).
-set_max_transition 0.600 -data_path  [get_clocks clk]
-set_max_transition 0.600 -data_path  [get_clocks axi_clk]
-set_max_transition 0.600 -data_path  [get_clocks adc_clk]
-set_max_transition 0.230 -clock_path [get_clocks clk]
-set_max_transition 0.230 -clock_path [get_clocks axi_clk]
-set_max_transition 0.230 -clock_path [get_clocks adc_clk]
+# at the typical corner (design specification, section 10.8). Synthesis
+# times no wires, so the limits apply from placement on.
+if {![info exists ::synthesis_setup_margin]} {
+    set_max_transition 0.600 -data_path  [get_clocks clk]
+    set_max_transition 0.600 -data_path  [get_clocks axi_clk]
+    set_max_transition 0.600 -data_path  [get_clocks adc_clk]
+    set_max_transition 0.230 -clock_path [get_clocks clk]
+    set_max_transition 0.230 -clock_path [get_clocks axi_clk]
+    set_max_transition 0.230 -clock_path [get_clocks adc_clk]
+}
 
 # ---------------------------------------------------------------------------
 # Mode

@@ -9,7 +9,7 @@ SLEW_SCRIPTS := $(ROOT)/scripts/slews
 SLEW_THRESHOLD := 0.5
 
 # The limits are those of each level's function-mode constraints.
-slew_limit = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -$(2)_path .*clk\].*/\1/p' constraints/$(1).func.sdc | head -1)
+slew_limit = $(shell sed -n 's/^ *set_max_transition \([0-9.]*\) -$(2)_path .*clk\].*/\1/p' constraints/$(1).func.sdc | head -1)
 
 # slew_level SHORT DESIGN
 define slew_level
