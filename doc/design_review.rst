@@ -293,4 +293,12 @@ F17  After the band and grid fixes of F2 the    minor     The south register ban
      over its adjusted capacity, where a                  top-13). The rest stays open and listed.
      TopMetal1 stripe's via stacks cross the              Detailed routing is clean.
      Kalman band.
+
+F18  With the transition limits and the         minor     Synthesis reads neither (they apply from     make
+     channel's output load in synthesis, the              placement on), which gives 53.72%. The       check-floorplan-channel
+     channel's synthesized area grew by 1%, and           layouts of this flow are not yet signed off. (CI)
+     at the die-area goal its floorplan came to
+     54.04% against the starting utilization of
+     53% +- 1%, so the floorplan check failed
+     after release 1.1 was signed off.
 ==== ========================================== ========= ============================================ ==========================

@@ -33,10 +33,10 @@ SDC          the constraints of the modes func and shift, with sdc.tcl,
 ``make views`` builds them under ``build/views/<level>`` and reads each one
 back against sign-off (run record views). The timing views' arcs are
 nominal, so the chip's timing applies its own derates to them (0.95 early
-and 1.05 late in these notes). Four scan inputs of the top carry 0.21 to
-0.43 pF of the block's wire as pin capacitance, and the view reads their
-setup up to 0.15 ns worse than the netlist at the slow corner, which is
-safe. The reset inputs (rst_n, axi_rst_n, adc_rst_n) are bounded in the SDC
+and 1.05 late in these notes). On release 1.1 every port of the top reads
+within 0.03 ns of the netlist. An input whose pin carries a long net of
+the block's wire may read worse at setup in the view, by the driver's
+delay into that capacitance, which is safe. The reset inputs (rst_n, axi_rst_n, adc_rst_n) are bounded in the SDC
 by set_max_delay with clock latency ignored, which a Liberty recovery arc
 cannot hold, since it counts the clock latency inside the block. The chip
 must time each reset from its pin with the block's netlist and SPEF under
@@ -47,10 +47,16 @@ Ports, registers and records are given in the interface specification. The
 design, its clocking and its floorplan are given in the design
 specification.
 
-Every figure in these notes comes from the final layouts of runs ch-15
-(bb_channel) and top-12 (bb_top), or from the project's own checks on those
-layouts, unless the text names an earlier run. Both runs pass sign-off
-(SIGNOFF PASS at both levels). Section 11 lists the source of each figure.
+The figures of sections 1, 3.1, 4.1, 9.2 to 9.4 and 10.2 come from the
+final layouts of release 1.1, runs ch-16 (bb_channel) and top-14 (bb_top),
+or from the project's own checks on them. The channel's run ended SIGNOFF
+OPEN on the density rules, and the top's run was stopped before its DRC
+ended (README, status). The other figures (the pin table, insertion
+delays, port slacks, reset timing, chain lengths, shift slack and the
+count of diodes at the pins) were
+measured on runs ch-15 and top-12 and were not measured again. The pins,
+the outline and the chains are unchanged, and the timing figures will
+differ. Section 11 lists the source of each figure.
 
 2 Outline and pins
 ==================
@@ -154,13 +160,13 @@ Corner clk to     clk to     axi_clk to axi_clk to Window (ns)
        axi_clk    axi_clk    clk setup  clk hold
        setup (ns) hold (ns)  (ns)       (ns)
 ====== ========== ========== ========== ========== ==================
-slow   2.825      2.167      0.497      1.222      -1.222 to +0.497
-fast   5.485      0.863      4.554      0.358      -0.358 to +0.863
-Both                                               -0.358 to +0.497
+slow   2.584      2.325      0.521      1.415      -1.415 to +0.521
+fast   5.343      0.936      4.459      0.527      -0.527 to +0.936
+Both                                               -0.527 to +0.521
 ====== ========== ========== ========== ========== ==================
 
 The chip clock generator must therefore deliver each axi_clk edge to the
-block's pin between 0.358 ns before and 0.497 ns after the clk edge that it
+block's pin between 0.527 ns before and 0.521 ns after the clk edge that it
 is aligned with. The two trees are separate, so their insertion delays
 differ, as listed below for the registers of the top from the clock pin.
 Each range runs from the least early to the greatest late arrival, so the
@@ -170,10 +176,10 @@ midway between early and late.
 ========= ==================== ====== ================ ================
 Clock     Sinks                Count  Slow (ns)        Fast (ns)
 ========= ==================== ====== ================ ================
-clk       top registers        4,260  1.974 to 2.364   0.796 to 1.024
-clk       crossing registers   88     1.974 to 2.288   0.796 to 0.953
-axi_clk   top registers        103    0.382 to 0.436   0.156 to 0.188
-axi_clk   crossing registers   43     0.383 to 0.436   0.157 to 0.188
+clk       top registers        4,260  2.086 to 2.477   0.894 to 1.142
+clk       crossing registers   86     2.124 to 2.445   0.906 to 1.079
+axi_clk   top registers        103    0.353 to 0.401   0.154 to 0.182
+axi_clk   crossing registers   43     0.356 to 0.401   0.155 to 0.182
 ========= ==================== ====== ================ ================
 
 Balanced trees, with the axi_clk tree delayed to match clk, were tried and
@@ -517,16 +523,16 @@ listed below, because a channel cell sees the top's drop and the channel's
 own. The table gives the worst drop of each level. The project's grid
 check feeds every supply pin ideally and draws a toggle activity of 0.2 on
 every input, so its drops are estimates. Its figures and sign-off's come
-from the final layouts of runs ch-15 and top-12, whose top grid has one
+from the final layouts of runs ch-16 and top-14, whose top grid has one
 TopMetal1 strap every 75.6 um, VDD and VSS in turn.
 
 =========== ====== ================= ================= =================
 Level       Share  Grid check,       Grid check,       Sign-off,
                    VDD               VSS               VDD / VSS
 =========== ====== ================= ================= =================
-bb_channel  2.0%   0.128% (1.54 mV)  0.151% (1.81 mV)  0.053% / 0.041%
-bb_top      1.0%   0.281% (3.37 mV)  0.504% (6.05 mV)  0.133% / 0.223%
-Block       3.0%   0.409%            0.655%            0.186% / 0.264%
+bb_channel  2.0%   0.112% (1.35 mV)  0.133% (1.59 mV)  0.049% / 0.042%
+bb_top      1.0%   0.327% (3.92 mV)  0.491% (5.90 mV)  0.147% / 0.207%
+Block       3.0%   0.439%            0.624%            0.196% / 0.249%
 =========== ====== ================= ================= =================
 
 The drop is counted from the block's supply pins. The chip grid's drop up
@@ -546,19 +552,19 @@ alone would drop four times as much, so the chip grid must feed both ends.
 Current density in every strap and via of both grids is held to the kit's
 DC limits (DCCURRENTDENSITY AVERAGE of the technology LEF). The least
 margin of each layer is listed below, over both nets and both levels, as
-the project's grid check measured it on the final layouts of runs ch-15
-and top-12.
+the project's grid check measured it on the final layouts of runs ch-16
+and top-14.
 
 =========== =========== ============ ============
 Layer       Limit       Worst        Margin
 =========== =========== ============ ============
-Metal1      1 mA/um     0.469 mA/um  2.1x
-Via1 to 4   0.4 mA      0.0367 mA    10.9x
-Metal4      2 mA/um     0.020 mA/um  101.0x
-Metal5      2 mA/um     0.023 mA/um  88.3x
-TopVia1     1.4 mA      0.092 mA     15.3x
-TopMetal1   15 mA/um    0.333 mA/um  45.0x
-TopVia2     10 mA       0.368 mA     27.2x
+Metal1      1 mA/um     0.487 mA/um  2.1x
+Via1 to 4   0.4 mA      0.0471 mA    8.5x
+Metal4      2 mA/um     0.029 mA/um  69.1x
+Metal5      2 mA/um     0.035 mA/um  58.0x
+TopVia1     1.4 mA      0.071 mA     19.8x
+TopMetal1   15 mA/um    0.252 mA/um  59.4x
+TopVia2     10 mA       0.323 mA     31.0x
 =========== =========== ============ ============
 
 The least margin, 2.1x, lies on the cells' Metal1 rail shapes of the
@@ -572,7 +578,7 @@ against its 16 mA/um.
 
 The power below is an estimate for the top bench's workload run, at the
 typical corner (1.20 V, 25 C), computed on the final netlists and
-parasitics of runs ch-15 and top-12. Each register, clock gate and input of the
+parasitics of runs ch-16 and top-14. Each register, clock gate and input of the
 netlists takes the toggle rate and duty that the run gives its RTL
 counterpart, the timer carries them through the logic between registers,
 and the nets carry their extracted parasitics. The run lasts 945.2 us
@@ -583,11 +589,11 @@ activity is estimated rather than simulated.
 Group         Internal    Switching   Leakage     Total
               (mW)        (mW)        (mW)        (mW)
 ============= =========== =========== =========== ===========
-Sequential    26.29       0.33        0.014       26.64
-Combinational 1.05        2.40        0.011       3.47
-Clock         7.52        8.44        0.002       15.97
-Macro         9.59        0           0.002       9.59
-Total         44.46       11.17       0.030       55.66
+Sequential    26.07       0.23        0.015       26.32
+Combinational 1.17        2.52        0.013       3.71
+Clock         7.40        8.62        0.002       16.02
+Macro         9.60        0           0.002       9.60
+Total         44.24       11.37       0.032       55.64
 ============= =========== =========== =========== ===========
 
 The table below splits the total by level.
@@ -595,9 +601,9 @@ The table below splits the total by level.
 =========================== ============ ============ ============
 Level                       Cells (mW)   SRAMs (mW)   Total (mW)
 =========================== ============ ============ ============
-bb_top, own logic           17.74        4.54         22.28
-Each channel (u_ch0 to 3)   7.07 to 7.09 1.26         8.34 to 8.36
-Block                       46.07        9.59         55.67
+bb_top, own logic           16.78        4.55         21.33
+Each channel (u_ch0 to 3)   7.31 to 7.33 1.26         8.57 to 8.59
+Block                       46.05        9.60         55.65
 =========================== ============ ============ ============
 
 The block draws about 46.4 mA from VDD at this activity. Sign-off's own
@@ -619,8 +625,8 @@ m_axis_tready, scan_mode, 29 of the 32 ADC data bits (ant*_i, ant*_q) and
 seven scan_in bits. Inside the block, each channel has a diode beside each
 of its input pins, and the top has one beside each gate that a channel
 output drives. Sign-off's antenna check finds no violation at either level,
-and the kit's stricter antenna deck found none on the layouts of runs ch-15
-and top-12. The chip's wire into a pin is not covered by these checks, so
+and the kit's stricter antenna deck found none on the layouts of runs ch-16
+and top-14. The chip's wire into a pin is not covered by these checks, so
 its antenna ratio must be met at the chip level against the gate area that
 the block's LEF states.
 
@@ -635,7 +641,19 @@ The table below gives the global density of each layer in the final GDS of
 runs ch-16 and top-14, as a percentage of the layout's extent, against the
 kit's global limits, from ``make density-global``.
 
-DENSITY_TABLE
+=========== ========== ========== ======= =======
+Layer       bb_channel bb_top     Minimum Maximum
+=========== ========== ========== ======= =======
+Activ       38.38      37.86      35      55
+GatPoly     21.24      21.80      15      -
+Metal1      32.50      29.62      35      60
+Metal2      19.37      22.18      35      60
+Metal3      23.42      25.48      35      60
+Metal4      25.99      27.82      35      60
+Metal5      26.49      29.09      35      60
+TopMetal1   35.92      37.70      25      70
+TopMetal2   0.00       40.53      25      70
+=========== ========== ========== ======= =======
 
 Activ, GatPoly, TopMetal1 and TopMetal2 meet their minimum, and no maximum
 is exceeded. Metal1 to Metal5 stay below 35% at both levels, and some of
@@ -681,8 +699,8 @@ edges, and the SRAM halos lie inside the outline.
 11 Sources of the figures
 =========================
 
-The figures of these notes come from the sources below. Each check read the
-final layouts of runs ch-15 and top-12, unless the table names earlier runs.
+The figures of these notes come from the sources below, on the layouts
+that the table names.
 
 =================================== ==========================================
 Figures                             Source
@@ -690,14 +708,15 @@ Figures                             Source
 Outline, rows, pins (section 2),    final DEF of each level, the pin table by
 channel places (section 8), supply  ``scripts/integration/pin_table.py``
 straps (section 9.1)
-View read-back (section 1)          ``make views`` on runs ch-15 and top-12
+View read-back (section 1)          ``make views`` on runs ch-16 and top-14
                                     (run record views)
-Skew window and insertion delay of  ``make clock-skew``
-the crossings (section 3.1)
+Skew window and insertion delay of  ``make clock-skew`` on runs ch-16 and
+the crossings (section 3.1)         top-14
 Clock insertion delay (section 3.2) flat timing of both levels, function mode
-                                    (run record flat-timing)
+                                    (run record flat-timing), runs ch-15 and
+                                    top-12
 Port-register clock arrival         sign-off of bb_top and bb_channel, clock
-(section 3.2), port slacks (section and slack checks
+(section 3.2), port slacks (section and slack checks, runs ch-15 and top-12
 4.2), reset pin timing (section
 6.1), shift-mode slack (section
 7.2)
@@ -705,19 +724,18 @@ Reset pulse lengths (section 6.1)   four-state reset check (run record
                                     reset-x)
 Chain lengths (section 7.1)         scan shift simulation (run record
                                     scan-flush)
-IR drop and electromigration        physical checks on runs ch-15 and top-12
+IR drop and electromigration        physical checks on runs ch-16 and top-14
 (sections 9.2, 9.3)                 (run record phys-checks), sign-off's IR
                                     check
 Strap drop and current (sections    estimate from the kit's TopMetal2 sheet
 9.2, 9.3)                           resistance and the power of section 9.4
-Power (section 9.4)                 ``make power`` on runs ch-15 and top-12
+Power (section 9.4)                 ``make power`` on runs ch-16 and top-14
                                     (run record power)
 Antennas (section 10.1)             final DEF of bb_top, sign-off's antenna
                                     check, ``make antenna-strict`` on runs
-                                    ch-15 and top-12
-Layer density (section 10.2)        ``make density-global``, the kit's density
-                                    deck on runs ch-15 and top-12 (run record
-                                    density)
+                                    ch-16 and top-14
+Layer density and fill (section     ``make density-global`` on runs ch-16 and
+10.2)                               top-14 (run record fill)
 =================================== ==========================================
 
 Figures marked as estimates rest on a model rather than on the workload

@@ -1161,10 +1161,11 @@ buffers and smaller cells. Slacks are compared in whole picoseconds, and
 every stage of both levels must be covered.
 
 The measured drift of every stage of the final layouts stands next to its
-margin in the margin run record, section 5 (runs ch-15 and top-12). Every
-stage of the top is covered. The channel's clock-tree stage drifts -0.171
-ns against its 0.15 ns margin and is listed as a miss, since a margin of
-0.2 ns changes the channel's layout, which has not been signed off.
+margin in the margin run record, section 6 (runs ch-16 and top-14).
+Every stage of both levels is covered. The channel's clock-tree stage,
+which drifted -0.171 ns in run ch-15, drifts +0.006 ns against its margin
+of 0.30 ns, and the top's stages drift +0.031 to +0.092 ns after
+placement.
 
 10.8 Transitions and wire length
 --------------------------------
@@ -1205,7 +1206,10 @@ x2          0.188 pF        about 1,050 um
 x4          0.374 pF        about 2,140 um
 =========== =============== ===================
 
-Every repair of transitions in the flow keeps 10% of the limit in hand
+Synthesis times no wires, so it reads neither the limits nor the channel's
+output load of 0.180 pF, and keeps the 20 fF gate load at the outputs. With them, the channel's synthesized cell area had grown
+by 1%, and its starting utilization at the outline goal came to 54.04%
+against 53% +- 1%. Every repair of transitions in the flow keeps 10% of the limit in hand
 (SLEW_MARGIN), since the estimates before routing differ from extraction by
 up to 10% on a layer. The length limit is applied once after the first
 repair at placement (MAX_WIRE_LENGTH_UM, ``flow/common/long_wires.tcl``),
@@ -1292,15 +1296,15 @@ channel's layout. The counts without buffers are given in parentheses.
 Level               Planned, each Instances   Planned, all Measured, each    Measured, all
 =================== ============= =========== ============ ================= ================
 bb_channel          16,000        4           64,000       17,234 (16,387)   68,936
-bb_top, own logic   13,000        1           13,000       21,108 (20,092)   21,108
-Block                                         77,000                         90,044
+bb_top, own logic   13,000        1           13,000       21,133 (20,141)   21,133
+Block                                         77,000                         90,069
 =================== ============= =========== ============ ================= ================
 
 The channel came to 19,407 cells at TAPS = 24 and 16,608 at TAPS = 16, so
 TAPS is set to 16, the accepted value nearest the planned 16,000 (each tap
 costs about 350 cells: two 20-bit accumulators with their clear gating and
 the tap read-out). The finer code loop of section 5.3 added 26 more. The
-top's own logic is 8,108 cells (62%) over its estimate. Most of the excess
+top's own logic is 8,133 cells (63%) over its estimate. Most of the excess
 is the Kalman engine at about 11,800 cells, of which the FP32 multiply-add
 takes 5,400 (radix-4 Booth multiplier, 74-bit alignment window, four
 pipeline stages with 441 flip-flops), against the 5,000 to 6,000 allowed
@@ -1310,9 +1314,15 @@ estimates, and the block comes to 17% over the 77,000 cells of the plan.
 Synthesis buffers more under the transition limits and the channel's
 output load of section 10.8 (847 buffers in a channel, against 712 before),
 which took the channel from 16,695 to 17,234 cells. After placement, the
-clock trees, hold repair and the diodes, a channel holds 22,426 cells and
-the top 31,441 of its own, 121,145 placed cells in all (runs ch-16 and
+clock trees, hold repair and the diodes, a channel holds 22,860 cells and
+the top 31,090 of its own, 122,530 placed cells in all (runs ch-16 and
 top-14), against 112,653 in runs ch-15 and top-12.
+
+These counts are those of release 1.1, whose synthesis still read the
+transition limits and the channel's output load. The flow after it keeps
+both out of synthesis (section 10.8), which brings the channel's starting
+utilization to 53.72%. Its layouts were built to the placed floorplan
+check and have not been counted or signed off.
 
 The placed cells of each level are counted by class from its final layout
 (``make cells``) in the table below. Fill and decap cells, the fill shapes
@@ -1325,37 +1335,37 @@ before the transition limits, are given for comparison.
 Class                                Channel,     Channel,     Top,         Top,
                                      ch-15        ch-16        top-12       top-14
 ==================================== ============ ============ ============ ============
-Synthesized logic                    15,637       15,178       19,710       19,383
-Setup repair buffers                 3,002        4,374        4,543        7,733
-Design-rule repair buffers           279          290          781          434
-Logic rewritten by setup repair      0            440          106          316
-Clock-tree buffers and inverters     871          864          1,044        992
-Hold delay cells                     319          462          728          975
-Tie cells                            520          520          789          782
-Antenna diodes                       120          119          645          622
-Port buffers                         268          175          221          198
+Synthesized logic                    15,637       15,435       19,710       19,569
+Setup repair buffers                 3,002        4,397        4,543        6,670
+Design-rule repair buffers           279          536          781          834
+Logic rewritten by setup repair      0            219          106          292
+Clock-tree buffers and inverters     871          822          1,044        927
+Hold delay cells                     319          631          728          1,197
+Tie cells                            520          520          789          776
+Antenna diodes                       120          119          645          619
+Port buffers                         268          177          221          200
 Scan output gates                    4            4            6            6
-Placed                               21,020       22,426       28,573       31,441
+Placed                               21,020       22,860       28,573       31,090
 ==================================== ============ ============ ============ ============
 
 The transition limits of section 10.8 account for most of the change.
 Timing-driven global placement repairs the transitions of its trial
 placements and keeps those buffers, which count as setup repair buffers
-(+1,372 in a channel, +3,190 on the top). A trial that kept none of them
+(+1,395 in a channel, +2,127 on the top). A trial that kept none of them
 lost 0.73 ns of the channel's setup slack and was dropped (run record
 rc-correlation, section 11). Fill adds no cells: the metal fill is drawn in
 the database and the Activ and GatPoly fill on the GDS.
 
 The classes above 2% of a level have the causes below.
 
-- Setup repair buffers (19.5% of a channel, 24.6% of the top) are placed
+- Setup repair buffers (19.2% of a channel, 21.5% of the top) are placed
   by timing-driven global placement, for timing and for the transition
   limits, and by the repair to the placement margin of section 10.7. They
   take the place of the buffers that synthesis inserted (847 in a channel)
   and that are removed before placement.
-- Clock-tree cells (3.9% and 3.2%) are the leaves and the levels above
+- Clock-tree cells (3.6% and 3.0%) are the leaves and the levels above
   them, at the Liberty fanout limit of 8.
-- Hold delay cells (2.1% and 3.1%) feed register data, the SRAM data and
+- Hold delay cells (2.8% and 3.8%) feed register data, the SRAM data and
   mask pins and the scan inputs. The channel's SRAM clock pins are built
   0.9 ns early (SRAM_CLOCK_ADVANCE), and the routed repair keeps a hold
   margin of 0.05 ns, which covers the measured drift of its extraction to
@@ -1365,8 +1375,8 @@ The classes above 2% of a level have the causes below.
 - Tie cells (2.3% and 2.5%) hold one SRAM pin or register pin each: the
   SRAMs' BIST, bit-mask and delay pins in the channel, and at the top also
   the reset pins of the registers that have no reset.
-- Logic rewritten by setup repair (2.0% of a channel) is logic that the
-  repair rebuilt in place of the synthesized gates.
+- Design-rule repair buffers (2.3% and 2.7%) fix transitions, capacitance
+  and fanout, now against the transition limits of section 10.8.
 - Antenna diodes (2.0% of the top) sit beside the top's gates that a
   channel pin drives, placed by the flow before global route, and a few
   come from the router's antenna repair.

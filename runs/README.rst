@@ -103,7 +103,8 @@ iterations, and are corrected here. DRC is the count of the kit's deck and
 the router's checker together (rt marks the router's alone), and area is
 the die's.
 The trials ch-A to top-B ran sign-off's slack check alone, and n/r marks
-figures that were not recorded.
+figures that were not recorded. The DRC of top-14 had not ended when
+release 1.1 was recorded, and the run was stopped there.
 
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 Run      Stage reached     WNS ns  TNS ns  Hold ns slow/fast  Overflow DRC     Area um2     Verdict
@@ -126,6 +127,8 @@ ch-14    GDS, slack        +0.757  0.000   n/r / +0.116       0        0 (rt)  1
 top-11   GDS, slack        +0.741  0.000   n/r / +0.126       0        0 (rt)  6,814,248    slack only
 ch-15    GDS, sign-off     +1.161  0.000   +0.287 / +0.090    0        0       1,131,623    PASS
 top-12   GDS, sign-off     +0.462  0.000   +0.221 / +0.078    4        0       6,814,248    PASS
+ch-16    GDS, sign-off     +1.091  0.000   +0.351 / +0.094    0        0       1,131,623    OPEN
+top-14   GDS, sign-off     +0.564  0.000   +0.270 / +0.091    1        stopped 6,814,248    stopped
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 
 The changes from one run to the next were:
@@ -175,6 +178,27 @@ The changes from one run to the next were:
   eco). Both levels were built and signed off from a clean checkout of
   commit e0c96bd (``make signoff SIGNOFF_ARGS=--record``).
 
+- ch-16, top-14: release 1.1. Each level estimates with its own layer
+  RC, priced at each layer's own extracted capacitance per micron; the
+  constraints limit transitions (0.600 ns data, 0.230 ns clock) and
+  wires over 1 mm are buffered; the channel's outputs are loaded with the
+  top's wire (0.180 pF); the top's global-route adjustments follow its
+  detailed routing; both levels are filled; the channel's clock-tree
+  repair keeps 0.30 ns; the top's south register band is 88 um (run
+  records rc-correlation, section 11, fill and top-13). Both levels were
+  built from a clean checkout of commit 8acbdce (``make``), and ``make
+  signoff SIGNOFF_ARGS=--record`` ran there. The channel's run ended OPEN
+  on the density rules, and its release run failed on them. The top's run
+  passed or opened every check but DRC, whose filled layout had not
+  finished after about 80 minutes, and was stopped there with the top's
+  release run, so the top has no verdict. Its slack figures come from a
+  slack-only run of the sign-off command on the same build. A later commit
+  keeps the transition limits and the channel's output load out of
+  synthesis, since the channel's floorplan had come to 54.04% against 53%
+  +- 1%; its layouts are not signed off (design review, F18). The trial layouts that led to
+  them, each built by the full flow, are given in the run record
+  rc-correlation, section 11.1, and the run record top-13.
+
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
 NUM_CORES=6``, ``make final-top NUM_CORES=8``). Another count gives
@@ -219,8 +243,12 @@ The runs that decided something have their own record:
   state SRAMs and along the top's TopMetal1 stripes.
 - ``eco.rst``: the routed repair as a stage of its own, and its changes on
   the final layouts.
-- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-15
-  and top-12, and of the release runs.
+- ``top-13-register-band.rst``: the top's last overflow in the register
+  band between u_cov0 and u_cov1.
+- ``fill.rst``: metal fill in the database and Activ and GatPoly fill by
+  the kit's rules, at both levels.
+- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-16
+  and top-14, and of the release runs.
 
 The project's own checks keep records of their own: ``scan-flush.rst``,
 ``reset-x.rst``, ``flat-timing.rst``, ``phys-checks.rst``,

@@ -320,14 +320,47 @@ router's timing with and without fill came from a session that read each
 routed database with the slow or fast libraries, extracted it and reported
 the worst slack.
 
-8 Not checked
-=============
+9 Released layouts
+==================
 
-- The top's drc, main, extra and density rules alike (section 4).
-- The top's LVS item for the channel, which waits on a passing drc run of
-  the channel.
-- A clean build of both levels from scratch with the fill stages.
-- The own checks other than density (equivalence, flat timing, physical
-  checks, views) on the filled layouts.
+The layouts of runs ch-16 and top-14 carry the fill of sections 1 and 2.
+The table below gives their global density (%) from ``make
+density-global``, which the kit's deck repeats on the channel.
+
+=========== ========== ========== ======= =======
+Layer       bb_channel bb_top     Minimum Maximum
+=========== ========== ========== ======= =======
+Activ       38.38      37.86      35      55
+GatPoly     21.24      21.80      15      -
+Metal1      32.50      29.62      35      60
+Metal2      19.37      22.18      35      60
+Metal3      23.42      25.48      35      60
+Metal4      25.99      27.82      35      60
+Metal5      26.49      29.09      35      60
+TopMetal1   35.92      37.70      25      70
+TopMetal2   0.00       40.53      25      70
+=========== ========== ========== ======= =======
+
+Sign-off's DRC with density fails the rules M1.j to M5.j, M2Fil.h to
+M5Fil.h and TM2.c on the channel, each listed in signoff/pending. The
+top's DRC had not finished after about 80 minutes, when release 1.1 was
+recorded: its density deck took 25 minutes for the 800 um windows of
+Metal2 alone, and was at Metal3's when the run was stopped. The channel's TopMetal2 is empty by
+design, since the top fills that layer over the channels. No spacing rule
+of the fill was broken at either level, and LVS passed on each level's own
+layout.
+
+The top's front-end fill took 851 s and 9.98 GB in a working build of the
+same flow, and the whole ``make -j4`` of a clean checkout 28 minutes.
+
+
+10 Not checked
+==============
+
+- The top's extra DRC rules, which its configuration leaves out, as a
+  release run does, since they run on one core and had not finished after
+  50 minutes on the filled top.
+- The top's LVS item for the channel, which needs a channel run that is
+  signed off and stays open with the channel's density rules.
 - The top's front-end fill with the channels in place, for time and memory.
 - Metal fill with smaller shapes in the flow, its DRC and its timing.

@@ -195,7 +195,56 @@ the miss is listed in signoff/pending. The channel's clock-tree stage kept
 +1.332 ns of slack, far above either margin, and its extracted slack is
 +1.161 ns.
 
-6 Not checked
+6 Release layouts
+=================
+
+The channel's repair behind the tree now keeps its own margin
+(CTS_SETUP_MARGIN, 0.30 ns; design specification, section 10.7). Its
+cause was traced on a trial layout of the release flow: at the channel's
+30 worst extracted endpoints the clock-tree stage read the data paths 0.01
+to 0.24 ns faster than extraction, while the launch and capture clock
+arrivals agreed within 0.02 ns. On the worst endpoint
+(u_loop.x_result[24]) the data path took 5.446 ns at the stage and 5.601
+ns extracted, and the skew 0.135 against 0.154 ns. The drift lies in the
+placement estimates of the data paths' wires, not in the tree or the SRAM
+clock advance. The check ran on the stage databases of runs ch-16 and
+top-14, in the clean-checkout run of ``make signoff``. The table below
+gives the channel's stages against its extracted setup slack of +1.162 ns,
+in ns.
+
+================== ========= ===== ============= ====== ====== =======
+Stage              Stage WNS TNS   Extracted WNS Drift  Margin Covered
+================== ========= ===== ============= ====== ====== =======
+Synthesis          +1.236    0.000 +1.162        -0.074 0.800  yes
+Floorplan          +1.075    0.000 +1.162        +0.087 0.800  yes
+Global placement   +0.700    0.000 +1.162        +0.462 0.000  yes
+Detailed placement +0.859    0.000 +1.162        +0.303 0.700  yes
+Clock tree         +1.156    0.000 +1.162        +0.006 0.300  yes
+Global route       +1.004    0.000 +1.162        +0.158 0.150  yes
+================== ========= ===== ============= ====== ====== =======
+
+The table below gives the top's stages against its extracted setup slack
+of +0.564 ns. The top's full sign-off run had not finished its DRC when
+this was recorded, so the extracted slack is that of a run of the sign-off
+command's slack check alone on the same build, which ``make margin``'s
+report read in place of the full run's report.
+
+================== ========= ======== ============= ======== ====== =======
+Stage              Stage WNS TNS      Extracted WNS Drift    Margin Covered
+================== ========= ======== ============= ======== ====== =======
+Synthesis          -101.508  -406.033 +0.564        +102.072 0.800  yes
+Floorplan          -105.432  -421.730 +0.564        +105.996 0.800  yes
+Global placement   -3.966    -422.375 +0.564        +4.530   0.000  yes
+Detailed placement +0.490    0.000    +0.564        +0.074   0.700  yes
+Clock tree         +0.472    0.000    +0.564        +0.092   0.150  yes
+Global route       +0.533    0.000    +0.564        +0.031   0.150  yes
+================== ========= ======== ============= ======== ====== =======
+
+Every stage of both levels is covered, and the channel's clock-tree stage,
+which release 1.0 missed by 0.021 ns, now drifts +0.006 ns against its
+0.30 ns margin.
+
+7 Not checked
 =============
 
 - Only setup in function mode at the slow corner is compared. Hold, shift

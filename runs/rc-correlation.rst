@@ -704,15 +704,15 @@ transitions of the extracted layouts at the slow corner.
 Figure                      Channel    Channel    Top        Top
                             ch-15      ch-16      top-12     top-14
 =========================== ========== ========== ========== ==========
-Worst data transition (ns)  1.571      0.442      1.772      0.517
-Data nets over 0.5 ns       834        0          1,871      1
+Worst data transition (ns)  1.571      0.455      1.772      0.512
+Data nets over 0.5 ns       834        0          1,871      2
 Data nets over 0.6 ns       574        0          1,402      0
-Worst clock transition (ns) 0.166      0.186      0.175      0.194
+Worst clock transition (ns) 0.166      0.193      0.175      0.212
 =========================== ========== ========== ========== ==========
 
 ``make slews`` gives these figures from the extracted layout and fails on
-any net over its limit. The top's one net over 0.5 ns is ``net3044``, a
-1,644 um net driven by an inv_16, at 0.517 ns.
+any net over its limit. The top's worst data net is ``net11177``, 393 um
+from a buf_1, at 0.512 ns.
 
 Before the change the channel's outputs drove the top's wires to the hub
 from cells sized for 20 fF, and 260 of the top's nets over 0.6 ns were
@@ -787,36 +787,52 @@ against those of release 1.0.
 Figure                              bb_channel   bb_channel   bb_top       bb_top
                                     ch-15        ch-16        top-12       top-14
 =================================== ============ ============ ============ ============
-Paths beyond 5% of their delay      13 of 200    5 of 200     16 of 200    0 of 200
-Worst path delay error              -10.6%       -8.62%       +8.2%        +4.19%
-Mean absolute path delay error      2.34%        1.91%        1.93%        0.60%
-Metal2 capacitance error            -2.0%        -1.3%        +0.0%        +5.7%
-Metal3 capacitance error            +2.0%        -4.2%        +0.9%        +6.1%
-Metal4 capacitance error            -13.8%       +1.6%        -14.0%       +1.2%
-Metal5 capacitance error            +10.3%       +11.1%       +13.3%       +9.2%
-Slack error, mean / largest (ns)    0.115/0.435  0.086/0.244  0.109/0.579  0.046/0.261
+Paths beyond 5% of their delay      13 of 200    4 of 200     16 of 200    6 of 200
+Worst path delay error              -10.6%       -11.13%      +8.2%        +8.05%
+Mean absolute path delay error      2.34%        1.71%        1.93%        1.68%
+Metal2 capacitance error            -2.0%        -1.5%        +0.0%        +5.7%
+Metal3 capacitance error            +2.0%        -3.2%        +0.9%        +5.5%
+Metal4 capacitance error            -13.8%       +1.0%        -14.0%       +2.2%
+Metal5 capacitance error            +10.3%       +9.1%        +13.3%       +12.5%
+Slack error, mean / largest (ns)    0.115/0.435  0.079/0.254  0.109/0.579  0.096/0.460
 =================================== ============ ============ ============ ============
 
 The failing lines of ``make rc-corr`` on these layouts are the following:
 
 .. code-block:: text
 
-   FAIL report: bb_channel path 46 u_ctrl.rec_data[23]$_DFF_PN0_/Q -> rec_data[23]: data path 1.188 ns under fit against 1.300 ns extracted, -8.6% exceeds 5%
-   FAIL report: bb_channel path 51 u_ctrl.rec_data[17]$_DFF_PN0_/Q -> rec_data[17]: data path 1.190 ns under fit against 1.286 ns extracted, -7.5% exceeds 5%
-   FAIL report: bb_channel path 58 u_ctrl.rec_data[25]$_DFF_PN0_/Q -> rec_data[25]: data path 1.200 ns under fit against 1.271 ns extracted, -5.6% exceeds 5%
-   FAIL report: bb_channel path 79 scan_in[1] -> u_dump.sram1_din[28]$_DFF_PN0_/SCD: data path 0.671 ns under fit against 0.729 ns extracted, -8.0% exceeds 5%
-   FAIL report: bb_channel path 109 u_loop.measured[48]$_DFFE_PN0P_/Q -> meas_phase[48]: data path 1.248 ns under fit against 1.163 ns extracted, +7.3% exceeds 5%
-   FAIL report: bb_channel Metal5 capacitance 59.89 pF under fit against 53.93 pF extracted, +11.1% exceeds 5%
-   FAIL report: bb_channel slack error under fit, mean 0.086 ns and largest 0.244 ns, exceeds 0.075 and 0.376 ns
-   FAIL report: bb_top Metal2 capacitance 86.91 pF under fit against 82.26 pF extracted, +5.7% exceeds 5%
-   FAIL report: bb_top Metal3 capacitance 155.07 pF under fit against 146.20 pF extracted, +6.1% exceeds 5%
-   FAIL report: bb_top Metal5 capacitance 149.94 pF under fit against 137.27 pF extracted, +9.2% exceeds 5%
+   FAIL report: bb_top path 99 u_kf.u_fma.s2_product[2]$_DFF_PP0_/Q -> u_kf.u_fma.s3_shift[2]$_DFF_PP0_/D: data path 6.205 ns under fit against 5.883 ns extracted, +5.5% exceeds 5%
+   FAIL report: bb_top path 104 u_kf.phase[1]$_DFFE_PP0P_/Q -> u_kf.cov_addr_q[7]$_DFF_PP0_/D: data path 6.158 ns under fit against 5.851 ns extracted, +5.2% exceeds 5%
+   FAIL report: bb_top path 119 u_kf.reg_pr[28]$_DFF_PP0_/Q -> u_cov0.u_macro/A_DIN[23]: data path 7.304 ns under fit against 6.760 ns extracted, +8.0% exceeds 5%
+   FAIL report: bb_top path 124 u_kf.u_fma.s2_product[2]$_DFF_PP0_/Q -> u_kf.u_fma.s3_shift[0]$_DFF_PP0_/D: data path 6.135 ns under fit against 5.841 ns extracted, +5.0% exceeds 5%
+   FAIL report: bb_top path 133 u_kf.reg_pr[28]$_DFF_PP0_/Q -> u_cov1.u_macro/A_DIN[23]: data path 7.304 ns under fit against 6.761 ns extracted, +8.0% exceeds 5%
+   FAIL report: bb_top path 163 u_kf.u_fma.s2_product[2]$_DFF_PP0_/Q -> u_kf.u_fma.s3_zero$_DFF_PP0_/D: data path 6.107 ns under fit against 5.794 ns extracted, +5.4% exceeds 5%
+   FAIL report: bb_top Metal2 capacitance 81.54 pF under fit against 77.16 pF extracted, +5.7% exceeds 5%
+   FAIL report: bb_top Metal3 capacitance 144.07 pF under fit against 136.57 pF extracted, +5.5% exceeds 5%
+   FAIL report: bb_top Metal5 capacitance 138.39 pF under fit against 122.99 pF extracted, +12.5% exceeds 5%
+   FAIL report: bb_top slack error under fit, mean 0.096 ns and largest 0.460 ns, exceeds 0.075 and 0.376 ns
+   FAIL report: bb_channel path 72 u_loop.measured[22]$_DFFE_PN0P_/Q -> meas_phase[22]: data path 1.232 ns under fit against 1.305 ns extracted, -5.6% exceeds 5%
+   FAIL report: bb_channel path 137 u_ctrl.rec_data[3]$_DFF_PN0_/Q -> rec_data[3]: data path 1.278 ns under fit against 1.190 ns extracted, +7.4% exceeds 5%
+   FAIL report: bb_channel path 146 frame_number[4] -> u_ctrl.in_frame[4]$_DFF_PN0_/D: data path 0.687 ns under fit against 0.773 ns extracted, -11.1% exceeds 5%
+   FAIL report: bb_channel path 186 frame_number[5] -> u_ctrl.in_frame[5]$_DFF_PN0_/D: data path 0.761 ns under fit against 0.723 ns extracted, +5.3% exceeds 5%
+   FAIL report: bb_channel Metal5 capacitance 60.09 pF under fit against 55.06 pF extracted, +9.1% exceeds 5%
+   FAIL report: bb_channel slack error under fit, mean 0.079 ns and largest 0.254 ns, exceeds 0.075 and 0.376 ns
 
-The top's path target is met. Its layers miss 5% on Metal2, Metal3 and
-Metal5, where the global route lays 5 to 9% more wire than detailed
-routing. Four of the channel's five paths beyond 5% are short paths of
-about 1.2 ns to the output ports (rec_data, meas_phase), whose buses run
-side by side to the east edge (section 11.4), where 0.1 ns is 8%, and the
-fifth a 0.7 ns scan path from a port. Its Metal5 is priced 11.1% high. The layouts built with the fits moved
-them by less than 2% on every layer (channel largest -1.9%, top +1.1% after
-the second fit). Both targets stay open in signoff/pending.
+The channel's four paths beyond 5% are short port paths of 0.7 to 1.3 ns
+(meas_phase and rec_data outputs, frame_number inputs), where 0.1 ns is 8
+to 14% and the buses to the east edge run side by side (section 11.4). Its
+Metal5 is priced 9.1% high. On the top the FMA's product stage and the
+covariance write data from u_kf.reg_pr[28] are 5 to 8% slow under the
+estimate, and Metal5 is priced 12.5% high, where the global route lays
+more wire than detailed routing.
+
+A build of the same flow in which the channel was ten sites wider (run
+ch-16 was then held to its outline goal) gave the top no path beyond 5%
+(worst +4.19%) and Metal2, Metal3 and Metal5 at +5.7%, +6.1% and +9.2%,
+and the channel five paths (worst -8.62%). The path figures thus move by
+several percent with small changes of the layout.
+
+The released channel moved its fit by 1.1% at most, and the first fit
+stands. The released top moved the second fit by -1.8%, -3.7%, -2.7% and
+-3.9% on Metal2 to Metal5, beyond 2% again, and was not fitted a third
+time. Both targets stay open in signoff/pending.

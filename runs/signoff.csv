@@ -1,18 +1,18 @@
 name,figure,value
 bb_channel,bench_cycles,65949
 bb_channel,bench_missed_samples,0
-bb_channel,cell_area_um2,420328
+bb_channel,cell_area_um2,439459
 bb_channel,core_area_um2,1.05326e+06
 bb_channel,die_area_um2,1.13162e+06
 bb_channel,excepted_endpoints,0
 bb_channel,exceptions,2
-bb_channel,hold_slack_ns,0.089913
+bb_channel,hold_slack_ns,0.093991
 bb_channel,period_ns,7.519
-bb_channel,power_mw,10.732
-bb_channel,setup_slack_ns,1.16102
-bb_channel,synth_cells,16692
+bb_channel,power_mw,11.0074
+bb_channel,setup_slack_ns,1.091
+bb_channel,synth_cells,17231
 bb_channel,timed_endpoints,25146
-bb_channel,wire_length_um,1.60447e+06
+bb_channel,wire_length_um,1.57233e+06
 bb_top,bench_update_cycles,2044
 bb_top,cell_area_um2,516063
 bb_top,core_area_um2,6.75758e+06

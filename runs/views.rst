@@ -396,6 +396,35 @@ synchronizer with the top's netlist and SPEF under the bound of the
 constraints (7.519 ns, clock latency ignored), or take the view's recovery
 slack less the figures above.
 
+8.6 Release layouts
+-------------------
+
+``make views`` passed on the final layouts of runs ch-16 and top-14, with
+the same tolerances. The top's reference figures came from a run of the
+sign-off command's slack check alone on the same build, since its full run
+had not finished its DRC (README, status). The netlists with their SPEF
+gave sign-off's worst slack within 0.1 ps at both levels. The table below
+gives the view's port slack minus the netlist's, in ns.
+
+========== ====== ========= ===== ======= ======= =======
+Level      Corner Direction Timed Least   Median  Most
+========== ====== ========= ===== ======= ======= =======
+bb_channel slow   input     118   -0.057  -0.030  -0.013
+bb_channel slow   output    145   +0.008  +0.031  +0.051
+bb_channel fast   input     118   +0.037  +0.048  +0.056
+bb_channel fast   output    145   -0.068  -0.050  -0.040
+bb_top     slow   input     124   -0.020  +0.004  +0.007
+bb_top     slow   output    91    -0.028  -0.020  -0.006
+bb_top     fast   input     124   -0.007  -0.003  +0.012
+bb_top     fast   output    91    +0.003  +0.010  +0.014
+========== ====== ========= ===== ======= ======= =======
+
+Every input of the top, the four scan inputs of section 8.4 among them,
+now lies within the tolerance without the lumped-charge allowance. The
+resets read +1.987 (rst_n), +0.296 (axi_rst_n) and +0.449 ns (adc_rst_n)
+better in the view than in the netlist, and stay unjudged. ``make
+views-selftest`` was not run on these layouts.
+
 9 Not checked
 =============
 
