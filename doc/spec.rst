@@ -1206,10 +1206,16 @@ x2          0.188 pF        about 1,050 um
 x4          0.374 pF        about 2,140 um
 =========== =============== ===================
 
-Synthesis times no wires, so it reads neither the limits nor the channel's
-output load of 0.180 pF, and keeps the 20 fF gate load at the outputs. With them, the channel's synthesized cell area had grown
-by 1%, and its starting utilization at the outline goal came to 54.04%
-against 53% +- 1%. Every repair of transitions in the flow keeps 10% of the limit in hand
+The channel's outputs each drive up to about 1 mm of the top's wire to
+the hub, 0.17 pF at the fitted layer values, and one gate, so the
+channel's constraints load them with 0.180 pF, and the channel sizes its
+own output drivers for the top's transition limit.
+
+Synthesis times no wires, so it reads neither the limits nor the
+channel's output load, and keeps a load of 20 fF at the outputs. With
+them, the channel's synthesized cell area had grown by 1%, and its
+starting utilization at the outline goal came to 54.04% against 53% +- 1%.
+Every repair of transitions in the flow keeps 10% of the limit in hand
 (SLEW_MARGIN), since the estimates before routing differ from extraction by
 up to 10% on a layer. The length limit is applied once after the first
 repair at placement (MAX_WIRE_LENGTH_UM, ``flow/common/long_wires.tcl``),

@@ -10,7 +10,7 @@ rc-correlation: layer RC fitted to OpenRCX on the channel
 ========
 
 The layer RC was fitted to OpenRCX extraction of the routed channel and
-written to ``flow/common/layer_rc.tcl``. The fit and the correlation were
+written to ``flow/common/layer_rc.tcl`` (one file a level since section 11). The fit and the correlation were
 made first on the layouts of runs ch-10 and top-07 (sections 3 and 4), and
 then again on the frozen RTL's layouts of runs ch-12 and top-09 (section
 6), from which the committed file now comes.
