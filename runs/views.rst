@@ -423,7 +423,8 @@ Every input of the top, the four scan inputs of section 8.4 among them,
 now lies within the tolerance without the lumped-charge allowance. The
 resets read +1.987 (rst_n), +0.296 (axi_rst_n) and +0.449 ns (adc_rst_n)
 better in the view than in the netlist, and stay unjudged. ``make
-views-selftest`` was not run on these layouts.
+views-selftest`` failed all four broken views on these layouts, as it
+must.
 
 9 Not checked
 =============
