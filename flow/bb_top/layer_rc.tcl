@@ -12,19 +12,19 @@
 # Routing layers
 # Metal1 carries no routed wire, so it keeps the platform's values.
 set_layer_rc -layer Metal1    -resistance 8.54576E-03 -capacitance 1.00000E-10
-set_layer_rc -layer Metal2    -resistance 4.35910E-04 -capacitance 1.59768E-04
-set_layer_rc -layer Metal3    -resistance 4.41156E-04 -capacitance 1.80776E-04
-set_layer_rc -layer Metal4    -resistance 4.37139E-04 -capacitance 1.85852E-04
-set_layer_rc -layer Metal5    -resistance 4.38991E-04 -capacitance 1.74544E-04
+set_layer_rc -layer Metal2    -resistance 4.33725E-04 -capacitance 1.56879E-04
+set_layer_rc -layer Metal3    -resistance 4.41472E-04 -capacitance 1.75137E-04
+set_layer_rc -layer Metal4    -resistance 4.40152E-04 -capacitance 1.82231E-04
+set_layer_rc -layer Metal5    -resistance 4.40648E-04 -capacitance 1.65652E-04
 
 # Vias
-set_layer_rc -via Via1    -resistance 2.00829E-02
-set_layer_rc -via Via2    -resistance 2.00745E-02
-set_layer_rc -via Via3    -resistance 2.00627E-02
-set_layer_rc -via Via4    -resistance 2.01520E-02
+set_layer_rc -via Via1    -resistance 2.01037E-02
+set_layer_rc -via Via2    -resistance 2.00616E-02
+set_layer_rc -via Via3    -resistance 2.00628E-02
+set_layer_rc -via Via4    -resistance 2.01165E-02
 set_layer_rc -via TopVia1 -resistance 4.00000E-04
 set_layer_rc -via TopVia2 -resistance 2.20000E-04
 
 # Placement estimates
-set_wire_rc -signal -resistance 4.38549E-04 -capacitance 1.76763E-04
-set_wire_rc -clock  -resistance 4.38695E-04 -capacitance 1.75885E-04
+set_wire_rc -signal -resistance 4.39509E-04 -capacitance 1.71260E-04
+set_wire_rc -clock  -resistance 4.38963E-04 -capacitance 1.70623E-04
