@@ -43,6 +43,8 @@ PNR_FLOW_VARS :=
 ECO_SCRIPT    := tools/routed_repair.tcl
 
 # The channel's tree builds the SRAM clock advance of the pre-CTS hook as
-# skew. The options replace the stock ones, so the cluster size of 8 is
-# given again.
-channel_PNR_FLOW_VARS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew"
+# skew. The options replace the stock ones, so the cluster size of 8 and
+# the distance between tree buffers (CTS_BUF_DISTANCE, design specification,
+# section 10.8) are given again.
+channel_PNR_FLOW_VARS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew \
+    -distance_between_buffers 200"
