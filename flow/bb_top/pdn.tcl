@@ -36,6 +36,19 @@ add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -pitch 151.20 -offset
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 13.60 \
     -extend_to_boundary
 
+# Column edges
+# The rails end at the channels, and the nearest straps of one net stood up
+# to 155 um from an edge, so those rails were fed from one end only. A VDD
+# and VSS pair stands just inside each edge, clear of the channels' 10 um
+# keep-out (design specification, section 11).
+set column_left  [expr {[[[[ord::get_db_block] findInst u_ch0] getBBox] xMax] / 1000.0}]
+set column_right [expr {[[[[ord::get_db_block] findInst u_ch2] getBBox] xMin] / 1000.0}]
+set edge_space   12.00
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -spacing 2.00 -pitch 1000.00 \
+    -offset [expr {$column_left + $edge_space}] -number_of_straps 1 -starts_with GROUND
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.20 -spacing 2.00 -pitch 1000.00 \
+    -offset [expr {$column_right - $edge_space - 6.40}] -number_of_straps 1 -starts_with POWER
+
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
 
