@@ -1206,6 +1206,34 @@ x2          0.188 pF        about 1,050 um
 x4          0.374 pF        about 2,140 um
 =========== =============== ===================
 
+Clock wires are bounded by the tree builder's distance between buffers,
+because the data nets' length limit does not reach the tree. A tree buffer
+drives its wire and the clock pins of the next stage. At the slow corner,
+with an input transition at the 0.230 ns limit, the fitted clock layer
+values (0.44 ohm/um, 0.176 fF/um) and the far end's transition taken as
+the driver's table value combined with ln 9 times the wire's Elmore delay,
+the wire that keeps the far end within 90% of the limit (0.207 ns, the
+margin of the other repairs) is given below.
+
+============ ================ ====================== ======================
+Driver       Sinks            Sink pin capacitance   Longest wire
+============ ================ ====================== ======================
+buf_8        8 x buf_16       0.0159 pF              520 um
+buf_16       8 x buf_8        0.0080 pF              1,080 um
+buf_16       4 x buf_16       0.0159 pF              1,085 um
+buf_16       8 x buf_16       0.0159 pF              830 um
+============ ================ ====================== ======================
+
+The distance bounds each branch from one tree buffer to the next, and a
+trunk buffer of the release 1.2 channel tree drove six branches and
+2,715 um of wire (0.322 ns). The distance is set to 200 um at both levels
+(CTS_BUF_DISTANCE), so that a trunk buffer with four branches drives at
+most 800 um, within the 830 um of a buf_16 with a full cluster. A buf_8 that drives
+eight buf_16 inputs is allowed only 520 um, so such a net could still
+exceed the limit at 200 um a branch. Leaf nets are bounded by the cluster
+size of 8 instead. The routed layouts are
+checked against the limit net by net (``make slews``).
+
 The channel's outputs each drive up to about 1 mm of the top's wire to
 the hub, 0.17 pF at the fitted layer values, and one gate, so the
 channel's constraints load them with 0.180 pF, and the channel sizes its
