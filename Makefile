@@ -602,7 +602,7 @@ doc/figures/bb_top_routed.png:     $(top_FINAL)/bb_top.png
 doc/figures/bb_channel_routed.png doc/figures/bb_top_routed.png:
 	convert $< -resize 1000x -colors 32 $@
 
-# The top's global-route congestion: wires a gcell from the route guides,
+# Global-route congestion of each level: wires a gcell from the route guides,
 # and the edges that the main global route left over capacity (none when
 # its log shows that it ended clear and wrote no report).
 figures: doc/figures/bb_top_congestion_after.png
@@ -613,6 +613,16 @@ $(top_DIR)/bb_top_congestion.png: $(top_FINAL)/bb_top.def flow/common/congestion
 	    --report $(top_DIR)/reports/ihp-sg13g2/bb_top/base/congestion.rpt \
 	    --log $(top_DIR)/logs/ihp-sg13g2/bb_top/base/5_1_grt.log --out $@
 doc/figures/bb_top_congestion_after.png: $(top_DIR)/bb_top_congestion.png
+	convert $< -resize 800x -colors 32 $@
+
+figures: doc/figures/bb_channel_congestion.png
+$(channel_DIR)/bb_channel_congestion.png: $(channel_FINAL)/bb_channel.def flow/common/congestion_map.py
+	python3 flow/common/congestion_map.py --def $< \
+	    --lef $(foreach m,$(channel_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	    --guide $(channel_RESULTS)/route.guide \
+	    --report $(channel_DIR)/reports/ihp-sg13g2/bb_channel/base/congestion.rpt \
+	    --log $(channel_DIR)/logs/ihp-sg13g2/bb_channel/base/5_1_grt.log --out $@
+doc/figures/bb_channel_congestion.png: $(channel_DIR)/bb_channel_congestion.png
 	convert $< -resize 800x -colors 32 $@
 
 # ===========================================================================
