@@ -75,6 +75,7 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(PLATFORM_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/pdn_edges.tcl
 
 # The keep-outs differ by side and are drawn as blockages by macro_place.tcl,
 # because a uniform 40 um halo would empty the 80 um register bands between

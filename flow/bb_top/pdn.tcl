@@ -40,7 +40,8 @@ add_pdn_stripe -grid top_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 
 # The rails end at the channels, and the nearest straps of one net stood up
 # to 155 um from an edge, so those rails were fed from one end only. A VDD
 # and VSS pair stands just inside each edge, clear of the channels' 10 um
-# keep-out (design specification, section 11).
+# keep-out (design specification, section 11). Beside the channels' pins
+# the pair drops no vias to the rails (pdn_edges.tcl).
 set column_left  [expr {[[[[ord::get_db_block] findInst u_ch0] getBBox] xMax] / 1000.0}]
 set column_right [expr {[[[[ord::get_db_block] findInst u_ch2] getBBox] xMin] / 1000.0}]
 set edge_space   12.00
