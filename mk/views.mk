@@ -79,16 +79,49 @@ $$($(1)_VIEWS)/$(2).func.sdc $$($(1)_VIEWS)/$(2).shift.sdc $$($(1)_VIEWS)/sdc.tc
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# Extracted from the final DEF with the kit's rules, as sign-off does.
-# Maximum RC scales every capacitance by 1.12 and minimum RC by 0.88.
-$$($(1)_VIEWS)/$(2).max.spef $$($(1)_VIEWS)/$(2).min.spef &: $$($(1)_VIEWS_STAMP) $(FLAT_SCRIPTS)/extract.tcl
-	mkdir -p $$($(1)_VIEWS) $$($(1)_VIEWS_WORK)
-	/usr/bin/time -f '%e s' -o $$($(1)_VIEWS_WORK)/extract.time \
+# Extracted by the router from the final database, which holds the metal
+# fill, with the kit's rules, one session a corner, as the channel's timing
+# views are. The slow session gives maximum RC, every capacitance x 1.12,
+# and the fast one minimum RC, x 0.88. Both sessions' nominal extractions
+# must be equal, and the channel's must equal those that its timing views
+# were written on (VIEWS_SPEF_MATCH).
+$(1)_VIEWS_EXTRACT := $$($(1)_VIEWS_WORK)/extract
+
+$$($(1)_VIEWS_EXTRACT)/$(2)_%.spef: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2).sdc $(VIEWS_SCRIPTS)/extract.tcl
+	mkdir -p $$(@D)
+	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc EXTRACT_CORNER=$$* \
+	EXTRACT_SPEF=$$@ EXTRACT_RULES=$(VIEWS_RULES) CORNER_LIBS="$$($(1)_VIEWS_LIBS_$$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	/usr/bin/time -f '%e s' -o $$(@D)/$(2)_$$*.time \
+	$(PNR_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/extract.tcl > $$(@D)/$(2)_$$*.log 2>&1
+
+$$($(1)_VIEWS)/$(2).max.spef $$($(1)_VIEWS)/$(2).min.spef $$($(1)_VIEWS_WORK)/$(2).nom.spef &: \
+        $$($(1)_VIEWS_EXTRACT)/$(2)_slow.spef $$($(1)_VIEWS_EXTRACT)/$(2)_fast.spef $$($(1)_VIEWS_SPEF_DEPEND)
+	cmp $$($(1)_VIEWS_EXTRACT)/$(2)_slow.spef.nominal $$($(1)_VIEWS_EXTRACT)/$(2)_fast.spef.nominal \
+	    || { echo "views-$(1): the slow and fast sessions extracted differently"; exit 1; }
+	for folder in $$($(1)_VIEWS_SPEF_MATCH); do \
+	    for file in $(2)_slow.spef $(2)_slow.spef.nominal $(2)_fast.spef $(2)_fast.spef.nominal; do \
+	        cmp $$($(1)_VIEWS_EXTRACT)/$$$$file $$$$folder/$$$$file \
+	            || { echo "views-$(1): $$$$file differs from that of $$$$folder"; exit 1; }; \
+	    done; \
+	done
+	mkdir -p $$($(1)_VIEWS)
+	cp $$($(1)_VIEWS_EXTRACT)/$(2)_slow.spef $$($(1)_VIEWS)/$(2).max.spef
+	cp $$($(1)_VIEWS_EXTRACT)/$(2)_fast.spef $$($(1)_VIEWS)/$(2).min.spef
+	cp $$($(1)_VIEWS_EXTRACT)/$(2)_slow.spef.nominal $$($(1)_VIEWS_WORK)/$(2).nom.spef
+
+# Fill-free reference: the open extraction of the final DEF, which, like
+# sign-off's, does not see the fill. It stays in the work folder, for the
+# fill's effect on the ports.
+$(1)_VIEWS_FILL_FREE := $$($(1)_VIEWS_WORK)/fill_free
+
+$$($(1)_VIEWS_FILL_FREE)/$(2).max.spef $$($(1)_VIEWS_FILL_FREE)/$(2).min.spef &: $$($(1)_VIEWS_STAMP) \
+        $(FLAT_SCRIPTS)/extract.tcl
+	mkdir -p $$($(1)_VIEWS_FILL_FREE)
+	/usr/bin/time -f '%e s' -o $$($(1)_VIEWS_FILL_FREE)/extract.time \
 	env FLAT_LEFS="$$($(1)_LEFS)" FLAT_LIBS="$$($(1)_SLOW)" FLAT_DEF=$$($(1)_VIEWS_DEF) \
-	FLAT_LEVEL=$(2) FLAT_SPEF_DIR=$$($(1)_VIEWS) FLAT_PARASITICS=extracted \
+	FLAT_LEVEL=$(2) FLAT_SPEF_DIR=$$($(1)_VIEWS_FILL_FREE) FLAT_PARASITICS=extracted \
 	FLAT_RULES=$(VIEWS_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD_VIEW_EXE) -exit -no_splash $(FLAT_SCRIPTS)/extract.tcl > $$($(1)_VIEWS_WORK)/extract.log 2>&1
-	mv $$($(1)_VIEWS)/$(2).nom.spef $$($(1)_VIEWS_WORK)/$(2).nom.spef
+	$(OPENROAD_VIEW_EXE) -exit -no_splash $(FLAT_SCRIPTS)/extract.tcl > $$($(1)_VIEWS_FILL_FREE)/extract.log 2>&1
 
 # ---------------------------------------------------------------------------
 # LEF and Liberty
@@ -215,6 +248,13 @@ top_VIEWS_LIB_SPEF        = $(top_VIEWS)/bb_top.max.spef $(top_VIEWS)/bb_top.min
 views_spef_slow = $(top_VIEWS)/bb_top.max.spef
 views_spef_typ  = $(top_VIEWS_WORK)/bb_top.nom.spef
 views_spef_fast = $(top_VIEWS)/bb_top.min.spef
+
+# The channel's delivered SPEF must come from the extraction that its views
+# were written on, and the top's views are written on its delivered SPEF.
+channel_VIEWS_SPEF_DEPEND = $(channel_VIEWS)/bb_channel_slow.lib $(channel_VIEWS)/bb_channel_fast.lib
+channel_VIEWS_SPEF_MATCH  = $(channel_VIEWS_WORK)/abstract $(CHANNEL_VIEWS)
+top_VIEWS_SPEF_DEPEND    :=
+top_VIEWS_SPEF_MATCH     :=
 
 # The channel's views must be the ones that the top was built against.
 channel_VIEWS_MATCH = $(addprefix $(CHANNEL_VIEWS)/,bb_channel.lef bb_channel_slow.lib bb_channel_typ.lib bb_channel_fast.lib)
