@@ -19,6 +19,8 @@ parser.add_argument("--source", required=True)
 parser.add_argument("--target", required=True)
 parser.add_argument("--pin", help="liberty: output pin whose arcs are scaled")
 parser.add_argument("--paths", help="spef: a path report whose worst path names the net")
+parser.add_argument("--whole-path", action="store_true",
+                    help="spef: every net that a pin of the worst path's arrival drives, not only the last")
 parser.add_argument("--scale", type=float, default=1.5)
 args = parser.parse_args()
 
@@ -52,7 +54,7 @@ if args.kind == "liberty":
     print(f"break: {count} delay tables of pin {args.pin} scaled by {args.scale}")
 
 # ---------------------------------------------------------------------------
-# SPEF: the net that drives the worst path's endpoint
+# SPEF: the net into the worst path's endpoint, or every net of the path
 # ---------------------------------------------------------------------------
 elif args.kind == "spef":
     with open(args.paths) as handle:
@@ -61,33 +63,50 @@ elif args.kind == "spef":
     drivers = re.findall(r"^\s+[-\d.]+\s+[-\d.]+ [\^v] (\S+)/(\S+) \(", arrival, re.M)
     if len(drivers) < 2:
         fail(f"{args.paths} has no worst path")
-    instance, pin = drivers[-2]
     names = {}
     for index, name in re.findall(r"^\*(\d+) (\S+)$", text[:text.index("*D_NET")], re.M):
         names[name.replace("\\", "")] = index
-    if instance not in names:
-        fail(f"{instance} is not in the SPEF's name map")
-    driver = f"*{names[instance]}:{pin}"
-    nets = re.finditer(r"^\*D_NET (\S+) (\S+)\n(.*?)^\*END$", text, re.M | re.S)
-    for net in nets:
-        if re.search(rf"^\*I {re.escape(driver)} O", net.group(3), re.M):
-            break
-    else:
-        fail(f"no net is driven by {driver}")
-    body = net.group(3)
-    caps_start = body.index("*CAP")
-    caps_end = body.find("*RES")
-    caps_end = len(body) if caps_end < 0 else caps_end
-    caps = []
-    for line in body[caps_start:caps_end].splitlines()[1:]:
-        fields = line.split()
-        fields[-1] = f"{float(fields[-1]) * args.scale:.6g}"
-        caps.append(" ".join(fields))
-    caps = "*CAP\n" + "\n".join(caps) + "\n"
-    replaced = (f"*D_NET {net.group(1)} {float(net.group(2)) * args.scale:.6g}\n"
+    chosen = drivers[:-1] if args.whole_path else [drivers[-2]]
+    wanted = {}
+    for instance, pin in chosen:
+        if instance not in names:
+            if args.whole_path:
+                continue
+            fail(f"{instance} is not in the SPEF's name map")
+        wanted[f"*{names[instance]}:{pin}"] = f"{instance}/{pin}"
+
+    def scaled(net):
+        body = net.group(3)
+        caps_start = body.index("*CAP")
+        caps_end = body.find("*RES")
+        caps_end = len(body) if caps_end < 0 else caps_end
+        caps = []
+        for line in body[caps_start:caps_end].splitlines()[1:]:
+            fields = line.split()
+            fields[-1] = f"{float(fields[-1]) * args.scale:.6g}"
+            caps.append(" ".join(fields))
+        caps = "*CAP\n" + "\n".join(caps) + "\n"
+        return (f"*D_NET {net.group(1)} {float(net.group(2)) * args.scale:.6g}\n"
                 + body[:caps_start] + caps + body[caps_end:] + "*END")
-    text = text[:net.start()] + replaced + text[net.end():]
-    print(f"break: capacitance of the net driven by {instance}/{pin} ({net.group(1)}) scaled by {args.scale}")
+
+    pieces = []
+    position = 0
+    found = []
+    for net in re.finditer(r"^\*D_NET (\S+) (\S+)\n(.*?)^\*END$", text, re.M | re.S):
+        driven = [wanted[name] for name in re.findall(r"^\*I (\S+) O", net.group(3), re.M) if name in wanted]
+        if not driven:
+            continue
+        pieces.append(text[position:net.start()])
+        pieces.append(scaled(net))
+        position = net.end()
+        found.append(f"{driven[0]} ({net.group(1)})")
+        if not args.whole_path:
+            break
+    if not found:
+        fail(f"no net is driven by {', '.join(wanted) or 'a pin of the worst path'}")
+    pieces.append(text[position:])
+    text = "".join(pieces)
+    print(f"break: capacitance of {len(found)} nets scaled by {args.scale}: {', '.join(found)}")
 
 # ---------------------------------------------------------------------------
 # Netlist: cut in half
