@@ -9,14 +9,16 @@ VIEWS_CASES   := $(ROOT)/tests/cases/views
 VIEWS_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_THREADS ?= 3
 
-# Sign-off's figures of the signed-off layouts
+# Sign-off's figures of the signed-off layouts, shown beside the read-back
+# and not judged, since sign-off's extraction does not see the metal fill
 VIEWS_REPORT_bb_channel ?= $(BUILD)/signoff/bb_channel/report.json
 VIEWS_REPORT_bb_top     ?= $(BUILD)/signoff/bb_top/report.json
 
 # Read-back tolerances (ns)
-# The netlist, SPEF and SDC of a level must give sign-off's worst slack
-# within 10 ps. A timing view must give each port path the netlist's slack
-# within 1% of the clk period (runs/views.rst, section 3).
+# The netlist, SPEF and SDC of a level must give the worst slack of the
+# filled final database on the same SPEF (filled_timing.mk) within 10 ps. A
+# timing view must give each port path the netlist's slack within 1% of the
+# clk period (runs/views.rst, section 3).
 VIEWS_SLACK_TOLERANCE := 0.010
 VIEWS_PORT_TOLERANCE  := 0.075
 
@@ -123,6 +125,11 @@ $$($(1)_VIEWS_FILL_FREE)/$(2).max.spef $$($(1)_VIEWS_FILL_FREE)/$(2).min.spef &:
 	FLAT_RULES=$(VIEWS_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(FLAT_SCRIPTS)/extract.tcl > $$($(1)_VIEWS_FILL_FREE)/extract.log 2>&1
 
+$$($(1)_VIEWS_WORK)/capacitance.txt: $$($(1)_VIEWS_WORK)/$(2).nom.spef $$($(1)_VIEWS_FILL_FREE)/$(2).max.spef \
+        $(VIEWS_SCRIPTS)/capacitance.py
+	python3 $(VIEWS_SCRIPTS)/capacitance.py --spef fill-free $$($(1)_VIEWS_FILL_FREE)/$(2).nom.spef \
+	    --spef delivered $$($(1)_VIEWS_WORK)/$(2).nom.spef --out $$@ > /dev/null
+
 # ---------------------------------------------------------------------------
 # LEF and Liberty
 # ---------------------------------------------------------------------------
@@ -175,6 +182,19 @@ $$($(1)_VIEWS_WORK)/timing/%/figures.txt: $$($(1)_VIEW_FILES) $(VIEWS_SCRIPTS)/t
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $$(@D)/session.log 2>&1
 	test -f $$@ || echo "FAIL: session ended early (see session.log)" > $$@
 
+# The same in function mode on the fill-free SPEF, for the fill's effect on
+# each port, which is listed and not judged
+$$($(1)_VIEWS_FILL_FREE)/timing/%/figures.txt: $$($(1)_VIEW_FILES) $$($(1)_VIEWS_FILL_FREE)/$(2).max.spef \
+        $(VIEWS_SCRIPTS)/timing.tcl
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	-VIEWS_OUT=$$(@D) VIEWS_DESIGN=$(2) VIEWS_LIBS="$$($(1)_VIEWS_LIBS_$$(lastword $$(subst ., ,$$*)))" \
+	VIEWS_LEFS="$$($(1)_LEFS)" VIEWS_NETLIST=$$($(1)_VIEWS)/$(2).v \
+	VIEWS_SPEF=$$($(1)_VIEWS_FILL_FREE)/$(2).$$(views_rc_$$(lastword $$(subst ., ,$$*))).spef \
+	VIEWS_SDC=$$($(1)_VIEWS)/$(2).$$(firstword $$(subst ., ,$$*)).sdc VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_PORTS=1 \
+	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $$(@D)/session.log 2>&1
+	test -f $$@ || echo "FAIL: session ended early (see session.log)" > $$@
+
 # ---------------------------------------------------------------------------
 # Read-back: LEF and Liberty
 # ---------------------------------------------------------------------------
@@ -210,13 +230,15 @@ $$($(1)_VIEWS_WORK)/gds.tsv: $$($(1)_VIEWS)/$(2).gds $$($(1)_VIEWS)/$(2).lef $(V
 # ---------------------------------------------------------------------------
 .PHONY: views-$(1)-results views-$(1)
 views-$(1)-results: $$($(1)_VIEW_FILES) $$(addsuffix /figures.txt,$$($(1)_VIEWS_SESSIONS)) \
-        $$(foreach corner,slow fast,$$($(1)_VIEWS_WORK)/wrapper/$$(corner)/figures.txt) $$($(1)_VIEWS_WORK)/gds.tsv
+        $$(foreach corner,slow fast,$$($(1)_VIEWS_WORK)/wrapper/$$(corner)/figures.txt) $$($(1)_VIEWS_WORK)/gds.tsv \
+        $$(foreach corner,slow fast,$$($(1)_VIEWS_FILL_FREE)/timing/func.$$(corner)/figures.txt) \
+        $$(filled_$(2)_FIGURES) $$($(1)_VIEWS_WORK)/capacitance.txt
 
 views-$(1): views-$(1)-results $(VIEWS_SCRIPTS)/compare.py
-	python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $$($(1)_VIEWS_WORK) --report $$(VIEWS_REPORT_$(2)) \
+	python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $$($(1)_VIEWS_WORK) $$(call views_reference_args,$(1),$(2)) \
 	    --slack-tolerance $(VIEWS_SLACK_TOLERANCE) --port-tolerance $(VIEWS_PORT_TOLERANCE) \
 	    --unjudged $$($(1)_VIEWS_UNJUDGED) --view-lib $$($(1)_VIEWS)/$(2)_slow.lib --lumped-slope $(VIEWS_LUMPED_SLOPE) \
-	    --out $$($(1)_VIEWS_WORK)/comparison.txt
+	    --fill-effect $$($(1)_VIEWS_WORK)/fill_effect.tsv --out $$($(1)_VIEWS_WORK)/comparison.txt
 	@for file in $$($(1)_VIEWS_MATCH); do \
 	    cmp -s $$($(1)_VIEWS)/$$$$(basename $$$$file) $$$$file \
 	        || { echo "views-$(1): $$$$(basename $$$$file) differs from $$$$file"; exit 1; }; \
@@ -260,6 +282,11 @@ top_VIEWS_SPEF_MATCH     :=
 channel_VIEWS_MATCH = $(addprefix $(CHANNEL_VIEWS)/,bb_channel.lef bb_channel_slow.lib bb_channel_typ.lib bb_channel_fast.lib)
 top_VIEWS_MATCH     :=
 
+# The netlist sessions' references: filled timing judged, sign-off shown,
+# and the fill-free sessions and capacitance for the fill's effect
+views_reference_args = --filled $(FILLED_DIR)/$(2) --report $(VIEWS_REPORT_$(2)) \
+    --fill-free $($(1)_VIEWS_FILL_FREE)/timing --capacitance $($(1)_VIEWS_WORK)/capacitance.txt
+
 # The merged GDS must hold each macro and hardened block that the DEF places.
 channel_VIEWS_GDS_ARGS = --macros $(channel_MACROS)
 top_VIEWS_GDS_ARGS     = --macros $(top_MACROS) --block bb_channel $(BUILD)/bb_channel/final/bb_channel.gds \
@@ -287,10 +314,12 @@ views_case = rm -rf $(VIEWS_CASES_DIR)/$(1) && mkdir -p $(VIEWS_CASES_DIR)/$(1)/
     for part in timing/func.slow timing/func.fast timing/shift.slow timing/shift.fast wrapper/slow wrapper/fast gds.tsv; do \
         ln -s $($(2)_VIEWS_WORK)/$$part $(VIEWS_CASES_DIR)/$(1)/$$part; done
 
-# views_expect CASE DESIGN UNJUDGED: the comparison must fail with the case's faults
-views_expect = if python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $(VIEWS_CASES_DIR)/$(1) --report $(VIEWS_REPORT_$(2)) \
+# views_expect CASE DESIGN UNJUDGED SHORT: the comparison must fail with the case's faults
+views_expect = if python3 $(VIEWS_SCRIPTS)/compare.py --level $(2) --work $(VIEWS_CASES_DIR)/$(1) \
+        $(call views_reference_args,$(4),$(2)) \
         --slack-tolerance $(VIEWS_SLACK_TOLERANCE) --port-tolerance $(VIEWS_PORT_TOLERANCE) --unjudged $(3) \
         --view-lib $(VIEWS_DIR)/$(2)/$(2)_slow.lib --lumped-slope $(VIEWS_LUMPED_SLOPE) \
+        --fill-effect $(VIEWS_CASES_DIR)/$(1)/fill_effect.tsv \
         --out $(VIEWS_CASES_DIR)/$(1)/comparison.txt > $(VIEWS_CASES_DIR)/$(1)/compare.log 2>&1; then \
         echo "views-selftest: the comparison passed the case $(1)"; exit 1; fi; \
     grep -P '^$(1)\t' $(VIEWS_CASES)/expected_faults.txt | cut -f2 | while read -r text; do \
@@ -312,7 +341,7 @@ views-selftest: views-channel-results views-top-results $(VIEWS_SCRIPTS)/break.p
 	VIEWS_NETLIST=$(top_VIEWS_WORK)/wrapper/slow/wrapper.v VIEWS_SPEF= VIEWS_SDC=$(top_VIEWS_WORK)/wrapper/slow/wrapper.sdc \
 	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_PORTS=1 \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $(VIEWS_CASES_DIR)/slow_arc/session.log 2>&1
-	$(call views_expect,slow_arc,bb_top,$(top_VIEWS_UNJUDGED))
+	$(call views_expect,slow_arc,bb_top,$(top_VIEWS_UNJUDGED),top)
 	$(call views_case,spef_net,channel)
 	rm $(VIEWS_CASES_DIR)/spef_net/timing/func.slow
 	mkdir -p $(VIEWS_CASES_DIR)/spef_net/timing/func.slow
@@ -320,7 +349,7 @@ views-selftest: views-channel-results views-top-results $(VIEWS_SCRIPTS)/break.p
 	    --paths $(channel_VIEWS_WORK)/timing/func.slow/setup_paths.txt --target $(VIEWS_CASES_DIR)/spef_net/bb_channel.max.spef
 	-$(call views_netlist_env,spef_net,$(channel_VIEWS)/bb_channel.v,$(VIEWS_CASES_DIR)/spef_net/bb_channel.max.spef) \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $(VIEWS_CASES_DIR)/spef_net/session.log 2>&1
-	$(call views_expect,spef_net,bb_channel)
+	$(call views_expect,spef_net,bb_channel,,channel)
 	$(call views_case,truncated_netlist,channel)
 	rm $(VIEWS_CASES_DIR)/truncated_netlist/timing/func.slow
 	mkdir -p $(VIEWS_CASES_DIR)/truncated_netlist/timing/func.slow
@@ -328,13 +357,13 @@ views-selftest: views-channel-results views-top-results $(VIEWS_SCRIPTS)/break.p
 	    --target $(VIEWS_CASES_DIR)/truncated_netlist/bb_channel.v
 	-$(call views_netlist_env,truncated_netlist,$(VIEWS_CASES_DIR)/truncated_netlist/bb_channel.v,$(channel_VIEWS)/bb_channel.max.spef) \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $(VIEWS_CASES_DIR)/truncated_netlist/session.log 2>&1
-	$(call views_expect,truncated_netlist,bb_channel)
+	$(call views_expect,truncated_netlist,bb_channel,,channel)
 	$(call views_case,bad_outline,channel)
 	rm $(VIEWS_CASES_DIR)/bad_outline/gds.tsv
 	-$(PYTHON_EXE) $(VIEWS_SCRIPTS)/gds.py --design bb_channel --gds $(channel_VIEWS)/bb_channel.gds \
 	    --def $(VIEWS_CASES)/bad_channel.def --lef $(channel_VIEWS)/bb_channel.lef $(channel_VIEWS_GDS_ARGS) \
 	    --out $(VIEWS_CASES_DIR)/bad_outline/gds.tsv > $(VIEWS_CASES_DIR)/bad_outline/gds.log 2>&1
-	$(call views_expect,bad_outline,bb_channel)
+	$(call views_expect,bad_outline,bb_channel,,channel)
 	@echo "views-selftest: all four broken views failed the comparison"
 
 # views_netlist_env CASE NETLIST SPEF: the channel's function-mode session at the slow corner

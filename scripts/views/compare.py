@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# compare.py : hand-off views against sign-off and the level's netlist
+# compare.py : hand-off views against filled timing and the netlist
 # ===========================================================================
 
 import argparse
@@ -15,7 +15,11 @@ CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--work", required=True)
-parser.add_argument("--report", required=True, help="sign-off's report.json of the level")
+parser.add_argument("--filled", required=True, help="the level's filled-timing sessions, MODE.CORNER/figures.txt")
+parser.add_argument("--report", required=True, help="sign-off's report.json of the level, shown and not judged")
+parser.add_argument("--fill-free", required=True, help="function-mode netlist sessions on the fill-free SPEF")
+parser.add_argument("--capacitance", required=True, help="total capacitance of the delivered and fill-free SPEF")
+parser.add_argument("--fill-effect", required=True, help="per-port table of the fill's effect, written here")
 parser.add_argument("--slack-tolerance", type=float, required=True)
 parser.add_argument("--port-tolerance", type=float, required=True)
 parser.add_argument("--unjudged", nargs="*", default=[],
@@ -64,31 +68,83 @@ def read_figures(folder):
 
 
 # ===========================================================================
-# Netlist, parasitics and constraints against sign-off
+# Netlist, parasitics and constraints against filled timing
 # ===========================================================================
+# The delivered SPEF is the router's extraction of the filled database, so
+# the netlist sessions must give the filled database's slack on that SPEF.
+# Sign-off's extraction does not see the fill, so its figures are shown as
+# information only.
+def read_filled(mode, corner):
+    folder = os.path.join(args.filled, f"{mode}.{corner}")
+    path = os.path.join(folder, "figures.txt")
+    if not os.path.isfile(path):
+        fault(f"{path} is missing")
+        return None
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("FAIL"):
+                fault(f"filled timing {mode}.{corner}: {line[5:].strip()}")
+                continue
+            parts = line.split()
+            if len(parts) == 2:
+                figures[parts[0]] = parts[1]
+    found = {}
+    for check in ("setup", "hold"):
+        value = number(figures.get(f"{check}_wns_ns", ""))
+        if value is None:
+            fault(f"filled timing {mode}.{corner}: no {check}_wns_ns figure")
+            return None
+        found[check] = value
+    return found
+
+
 try:
     with open(args.report) as handle:
         signed = json.load(handle)["figures"]
 except (OSError, ValueError, KeyError) as error:
-    fault(f"sign-off figures cannot be read from {args.report}: {error}")
-    signed = {}
+    signed = None
+    signed_error = error
 
-lines.append(f"{args.level}: worst slack of the views against sign-off (ns), tolerance {args.slack_tolerance:.3f}")
-lines.append(f"{'mode':6} {'corner':6} {'check':6} {'views':>8} {'sign-off':>9} {'difference':>10}")
+lines.append(f"{args.level}: worst slack of the netlist sessions against filled timing (ns), "
+             f"tolerance {args.slack_tolerance:.3f}")
+lines.append(f"{'mode':6} {'corner':6} {'check':6} {'views':>8} {'filled':>8} {'difference':>10}")
+against_signoff = []
 for mode in ("func", "shift"):
-    for corner, check in (("slow", "setup"), ("fast", "hold")):
+    for corner in ("slow", "fast"):
         figures = read_figures(os.path.join(args.work, "timing", f"{mode}.{corner}"))
-        key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
-        if figures is None:
+        filled = read_filled(mode, corner)
+        if figures is None or filled is None:
             continue
-        if key not in signed:
-            fault(f"sign-off has no figure {key}")
-            continue
-        value = float(figures[f"{check}_ns"])
-        difference = value - signed[key]
-        lines.append(f"{mode:6} {corner:6} {check:6} {value:+8.3f} {signed[key]:+9.3f} {difference:+10.4f}")
-        if abs(difference) > args.slack_tolerance:
-            fault(f"{mode} {corner} {check}: {value:+.4f} ns from the views, {signed[key]:+.4f} ns at sign-off")
+        for check in ("setup", "hold"):
+            value = float(figures[f"{check}_ns"])
+            difference = value - filled[check]
+            lines.append(f"{mode:6} {corner:6} {check:6} {value:+8.3f} {filled[check]:+8.3f} {difference:+10.4f}")
+            if abs(difference) > args.slack_tolerance:
+                fault(f"{mode} {corner} {check}: {value:+.4f} ns from the views, "
+                      f"{filled[check]:+.4f} ns in filled timing")
+            key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
+            if signed is not None and key in signed:
+                against_signoff.append(f"{mode:6} {corner:6} {check:6} {value:+8.3f} {signed[key]:+9.3f} "
+                                       f"{value - signed[key]:+10.4f}")
+            else:
+                against_signoff.append(f"{mode:6} {corner:6} {check:6} {value:+8.3f} {'-':>9} {'-':>10}")
+
+lines.append("")
+lines.append(f"{args.level}: the same against sign-off's figures, whose extraction does not see the fill "
+             f"(ns, information, not judged)")
+if signed is None:
+    lines.append(f"  sign-off figures cannot be read from {args.report}: {signed_error}")
+lines.append(f"{'mode':6} {'corner':6} {'check':6} {'views':>8} {'sign-off':>9} {'difference':>10}")
+lines.extend(against_signoff)
+
+lines.append("")
+lines.append(f"{args.level}: total net capacitance, nominal (information)")
+if not os.path.isfile(args.capacitance):
+    fault(f"{args.capacitance} is missing")
+else:
+    with open(args.capacitance) as handle:
+        lines.extend(f"  {line.rstrip()}" for line in handle if line.strip())
 
 # ===========================================================================
 # Timing view against the netlist, port by port
@@ -189,6 +245,46 @@ if unjudged:
 if lumped:
     lines.append(f"slow setup, inputs beyond the tolerance within their lumped charge, view minus netlist (ns): "
                  f"{', '.join(lumped)}")
+
+# ===========================================================================
+# Fill's effect at the ports
+# ===========================================================================
+# Each port's setup slack in function mode, the netlist on the delivered
+# SPEF less the netlist on the fill-free one. Listed, not judged.
+lines.append("")
+lines.append(f"{args.level}: fill's effect on port setup slack, function mode, delivered minus fill-free SPEF "
+             f"(ns, information, not judged)")
+lines.append(f"{'corner':6} {'dir':6} {'timed':>5} {'least':>8} {'median':>8} {'most':>8}  port of the least")
+effect = []
+for corner in ("slow", "fast"):
+    free_folder = os.path.join(args.fill_free, f"func.{corner}")
+    if read_figures(free_folder) is None:
+        continue
+    delivered = read_ports(os.path.join(args.work, "timing", f"func.{corner}"))
+    free = read_ports(free_folder)
+    if not delivered or not free:
+        fault(f"{corner}: no port table for the fill's effect")
+        continue
+    by_direction = {}
+    for port in sorted(set(delivered) & set(free)):
+        ours = number(delivered[port]["setup_ns"])
+        theirs = number(free[port]["setup_ns"])
+        if ours is None or theirs is None:
+            continue
+        direction = delivered[port]["direction"]
+        effect.append((corner, port, direction, theirs, ours, ours - theirs))
+        by_direction.setdefault(direction, []).append((ours - theirs, port))
+    if not by_direction:
+        fault(f"{corner}: no port is timed on both SPEF")
+    for direction, found in sorted(by_direction.items()):
+        found.sort()
+        lines.append(f"{corner:6} {direction:6} {len(found):5} {found[0][0]:+8.4f} {found[len(found) // 2][0]:+8.4f} "
+                     f"{found[-1][0]:+8.4f}  {found[0][1]}")
+with open(args.fill_effect, "w") as handle:
+    handle.write("corner\tport\tdirection\tfill_free_setup_ns\tdelivered_setup_ns\tdifference_ns\n")
+    for corner, port, direction, theirs, ours, difference in effect:
+        handle.write(f"{corner}\t{port}\t{direction}\t{theirs:+.4f}\t{ours:+.4f}\t{difference:+.4f}\n")
+lines.append(f"every port: {args.fill_effect}")
 
 # ===========================================================================
 # GDS and outline
