@@ -1,5 +1,5 @@
 # ===========================================================================
-# sta.tcl : one mode and corner of a level's filled final database
+# sta.tcl : one mode and corner of a filled final database
 # ===========================================================================
 
 set out_dir $::env(FILLED_OUT)
