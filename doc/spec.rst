@@ -1094,6 +1094,12 @@ starting utilization of 53.2%, and cells within 160 um of its north-east
 corner are held to 25% density. The top's u_kfstate keeps 30 um on its pin
 edge, and cells within 120 um of its north corners are held to 40%.
 
+After release 1.2 the channel's u_tapsum0 stands 11.52 um east of the west
+core edge as well, since the nets that pass its west end between the dump
+band and the loop overflowed the die margin there. The free core falls to
+701,665 um2, and the starting utilization rises to 53.4% of the synthesized
+cells, or 53.9% with the tap cells that the floorplan check counts.
+
 10.7 Setup margin by stage
 --------------------------
 

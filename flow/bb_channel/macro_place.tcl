@@ -34,10 +34,18 @@ set back_gap  100.0
 # corner where the loop's nets turn.
 set state_offset 18.72
 
+# The same nets pass the west end of u_tapsum0, and with the macro flush
+# with the core edge they had the die margin alone, which overflowed (run
+# ch-17). It stands one gcell (7.2 um) less far out than the state macro,
+# since at 18.72 um the starting utilization would pass 54%. Both of its
+# edges then lie within 0.64 um of a gcell boundary, so that no gcell beside
+# it keeps only a track or two.
+set tapsum0_offset [expr {$state_offset - 7.2}]
+
 set row_y $core_y
 fp::place $tapsum1 $core_x $row_y MX
 set row_y [expr {$row_y + [fp::height $tapsum1] + $dump_band}]
-fp::place $tapsum0 $core_x $row_y R0
+fp::place $tapsum0 [expr {$core_x + $tapsum0_offset}] $row_y R0
 set row_y [expr {$row_y + [fp::height $tapsum0] + $back_gap}]
 fp::place $chstate [expr {$core_x + $state_offset}] $row_y MX
 
