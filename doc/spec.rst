@@ -1277,6 +1277,35 @@ turn, because each stripe's via stacks to the rails take vertical routing
 tracks in the Kalman band (run record top-11). The SRAMs bring VDD!, VDDARRAY! and VSS! on Metal4
 stripes across the macro, and VDD! and VDDARRAY! are joined to VDD.
 
+The Metal1 rails end at the channels, so the rails of the column are fed
+from both ends only if a strap of each net stands near each column edge. A
+rail is 0.44 um wide at 0.135 ohm a square (0.307 ohm/um). With its load
+current i per um spread evenly, a rail between two straps of its net S
+apart drops r i S^2 / 8 at the middle, and a rail end of length d fed from
+one side drops r i d^2 / 2, which equals the middle's drop at d = S / 2. The
+column draws 54.8 mA (65.8 mW at 1.2 V and an activity of 0.2) on 239 VSS
+rails of 1,200 um, or 0.19 uA/um on average, and up to 1.3 uA/um where the
+datapath's drivers cluster at its east edge. The figures below are taken
+at that density.
+
+=================================== ========== ============ ===========
+Rail section                        Length     Fed from     Drop
+=================================== ========== ============ ===========
+between straps of one net           151.2 um   both ends    1.1 mV
+end beside a channel, release 1.2   154.5 um   one end      4.8 mV
+end beside a channel, edge pair     18.4 um    one end      0.07 mV
+=================================== ========== ============ ===========
+
+A VDD and VSS pair of TopMetal1 straps therefore stands 12 and 16.2 um
+inside each column edge, clear of the channels' 10 um keep-out. The edge
+straps take the column's 2.2 um width. An edge strap collects the rails of
+one side only, about half of an inner strap's current, and its TopMetal1
+segment between two TopMetal2 straps (75.6 um, 0.021 ohm a square) adds
+under 0.1 mV. Within 20 um of the channels' pins (y 537 to 1,281 um) the
+edge straps drop no vias to the rails, because the top's wires fan out
+along the edges there and the via stacks cost the global route 377 tracks,
+so the rails there stay fed from the inner straps as before.
+
 The static IR drop limit is 3% per rail (VDD and VSS each). A cell in a
 channel sees the top's drop at the channel's supply pins plus the channel's
 own drop, so the limit is shared as listed below.
