@@ -47,4 +47,4 @@ ECO_SCRIPT    := tools/routed_repair.tcl
 # the distance between tree buffers (CTS_BUF_DISTANCE, design specification,
 # section 10.8) are given again.
 channel_PNR_FLOW_VARS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew \
-    -distance_between_buffers 200"
+    -distance_between_buffers 400"
