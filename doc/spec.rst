@@ -1231,14 +1231,17 @@ buf_16       8 x buf_16       0.0159 pF              830 um
 ============ ================ ====================== ======================
 
 The distance bounds each branch from one tree buffer to the next, and a
-trunk buffer of the release 1.2 channel tree drove six branches and
-2,715 um of wire (0.322 ns). The distance is set to 200 um at both levels
-(CTS_BUF_DISTANCE), so that a trunk buffer with four branches drives at
-most 800 um, within the 830 um of a buf_16 with a full cluster. A buf_8 that drives
-eight buf_16 inputs is allowed only 520 um, so such a net could still
-exceed the limit at 200 um a branch. Leaf nets are bounded by the cluster
-size of 8 instead. The routed layouts are
-checked against the limit net by net (``make slews``).
+node of the tree drives two branches, so the distance is set to 400 um at
+both levels (CTS_BUF_DISTANCE), half the 830 um that a buf_16 with a full
+cluster may drive. The release 1.2 channel tree, built with no distance,
+had a trunk buffer driving six branches and 2,715 um of wire (0.322 ns). A
+trial at 200 um added 0.6 ns of insertion delay to the channel at the tree
+stage, and still left a gated subtree's root (sg13g2_inv_2, 473 um) at
+0.239 ns after routing, because that net is no tree branch. At 400 um the
+channel's routed clock nets all stayed within the limit (worst 0.192 ns)
+for 0.24 ns of added insertion delay. Leaf nets are bounded by the cluster
+size of 8 instead, and the routed layouts are checked against the limit net
+by net (``make slews``).
 
 The channel's outputs each drive up to about 1 mm of the top's wire to
 the hub, 0.17 pF at the fitted layer values, and one gate, so the

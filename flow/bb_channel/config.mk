@@ -76,10 +76,10 @@ export POST_RESIZE_TCL    = $(COMMON_FLOW)/long_wires.tcl
 # ---------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds the clock tree too. Hold into the SRAMs
 # (up to 1.05 ns on address and data) needs the 0.1 ns margin. Tree buffers
-# stand at most 200 um apart (design specification, section 10.8); the
+# stand at most 400 um apart (design specification, section 10.8); the
 # channel's tree options repeat both settings.
 export CTS_CLUSTER_SIZE   = 8
-export CTS_BUF_DISTANCE   = 200
+export CTS_BUF_DISTANCE   = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The SRAM clock pins are built 0.9 ns early, out of the 5.67 ns of setup

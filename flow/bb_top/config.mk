@@ -114,11 +114,11 @@ export POST_RESIZE_TCL    = $(COMMON_FLOW_DIR)/long_wires.tcl
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
-# Tree buffers stand at most 200 um apart, so that no tree buffer drives
+# Tree buffers stand at most 400 um apart, so that no tree buffer drives
 # more clock wire than keeps its transition within the clock limit at the
 # slow corner (design specification, section 10.8).
 export CTS_CLUSTER_SIZE   = 8
-export CTS_BUF_DISTANCE   = 200
+export CTS_BUF_DISTANCE   = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(COMMON_FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/channel_antennas.tcl
