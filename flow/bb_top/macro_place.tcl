@@ -184,14 +184,18 @@ if {$strip_end < $core_top} {
 # Every net between the interface band and the Kalman band passes an end of
 # u_kfstate and turns at its north corners. Cells within 120 um of those
 # corners are held to 40% density, so that the turns find free tracks
-# (run top-11).
+# (run top-11). The caps begin at the pin keep-out's north edge. The placer
+# leaves a capped area all but empty, and caps that reached down beside the
+# macro left the corridors between them and the channel strips 67 um wide,
+# with cells packed at up to 115% of the rows beside the channels' lowest
+# pins.
 set corner_reach   120.0
 set corner_density 40
 set state_inst [fp::macro_of u_kfstate $sram_cell]
 
 foreach corner_x [list [fp::left $state_inst] [fp::right $state_inst]] {
     create_blockage -max_density $corner_density -region [list \
-        [expr {$corner_x - $corner_reach}] [expr {[fp::top $state_inst] - $corner_reach}] \
+        [expr {$corner_x - $corner_reach}] [expr {[fp::top $state_inst] + $state_pins}] \
         [expr {$corner_x + $corner_reach}] [expr {[fp::top $state_inst] + $corner_reach}]]
 }
 
