@@ -1099,6 +1099,10 @@ core edge as well, since the nets that pass its west end between the dump
 band and the loop overflowed the die margin there. The free core falls to
 701,665 um2, and the starting utilization rises to 53.4% of the synthesized
 cells, or 53.9% with the tap cells that the floorplan check counts.
+The top's density caps at the north corners of u_kfstate begin at the
+north edge of its pin keep-out. The placer leaves a capped area all but
+empty, and the caps that reached down beside the macro packed the
+corridors next to the channels' lowest pins.
 
 10.7 Setup margin by stage
 --------------------------
