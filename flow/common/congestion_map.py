@@ -90,7 +90,7 @@ def read_overflow(path, log):
         raise SystemExit(f"congestion_map: {log} has no final congestion report")
     total = int(final.group(3))
     written = re.findall(r"wrote (\S+/congestion\.rpt) sha256=([0-9a-f]+)", log_text)
-    written = [digest for name, digest in written if os.path.abspath(name) == os.path.abspath(path)]
+    written = [digest for name, digest in written if os.path.realpath(name) == os.path.realpath(path)]
     if not written:
         if total:
             raise SystemExit(f"congestion_map: {log} ends {total} over capacity but wrote no {path}")
