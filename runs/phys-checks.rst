@@ -241,6 +241,66 @@ EM, least margin                3.2x (Metal1, VDD)   1.3x (Metal1, VSS)
 Outline, pins, orientations     as specified         as specified
 =============================== ==================== ====================
 
+3.7 Release 1.3
+---------------
+
+The top's VSS drop of release 1.2 came from an unchanged grid and a changed
+placement at the column's east edge. The rails between the last VSS strap
+(x 2,319.4 um) and channel u_ch2 (x 2,473.9 um) were 154.5 um long and fed
+from the strap's side only, as in release 1.1. Release 1.2's transition
+limits sized up and buffered the logic that the placer put there. The table
+below compares the cells between those x positions over y 280 to 380 um
+and the current that the VSS rails carried east of the strap, from the
+grid check of each release's final layout.
+
+=============================== ============== ==============
+Figure                          Release 1.1    Release 1.2
+=============================== ============== ==============
+Cells (no fill or taps)         492            626
+Cells of drive 2 or more        15             103
+Cell area                       7,417 um2      7,980 um2
+VSS current east of the strap   0.271 mA       0.641 mA
+Largest current on one rail     0.099 mA       0.202 mA
+Top's VSS drop                  0.504%         1.111%
+=============================== ============== ==============
+
+Release 1.1's layout was checked again for this table, with the channels'
+current power, so its drop reads 0.504% against the 0.491% of its own
+record. The current on those rail ends rose 2.4 times, and a rail end's drop grows
+with its current and with the square of its length (design specification,
+section 11). The grid of release 1.3 puts a VDD and VSS strap pair 12 and
+16.2 um inside each column edge, so that the rail ends beside the channels
+are at most 18.4 um long. Within 20 um of the channels' pins (y 537 to
+1,281 um) the edge straps drop no vias to the rails, and those rails stay
+fed from the inner straps. The figures below are from the final layouts of
+runs ch-18 and top-16.
+
+=============================== ============ ============ ============ ============
+Figure                          ch-17        ch-18        top-15       top-16
+=============================== ============ ============ ============ ============
+Starting utilization            53.19%       53.36%       40.50%       40.63%
+Final utilization               61.67%       61.97%       49.83%       49.98%
+Free core area (um2)            703,955      701,665      1,085,540    1,085,540
+IR drop VDD, grid check         0.144%       0.126%       0.510%       0.329%
+IR drop VSS, grid check         0.144%       0.174%       1.111%       0.416%
+EM, least margin                3.2x         2.8x         1.3x         2.1x
+                                (Metal1,     (Metal1,     (Metal1,     (Metal1,
+                                VDD)         VSS)         VSS)         VSS)
+IR drop, sign-off VDD / VSS     0.044% /     0.035% /     0.136% /     0.133% /
+                                0.054%       0.062%       0.161%       0.151%
+Outline, pins, orientations     as specified as specified as specified as specified
+=============================== ============ ============ ============ ============
+
+In the region of release 1.2's worst point (x 2,319 to 2,474 um, y 280 to
+380 um) the top's VSS drop fell from 13.34 to 0.96 mV. The top's worst
+points now lie at the column's west edge within the channels' pin band
+(VSS, x 1,307 um, y 839 um), where the edge straps have no vias to the
+rails, and in the Kalman band (VDD, x 1,676 um, y 843 um). The least EM
+margin is on a Metal1 rail beside the VSS strap at x 1,563.4 um (0.47 mA/um
+against 1.0 mA/um). The channel's grid is unchanged, and its figures moved
+with its new placement.
+
+
 4 Self-test
 ===========
 
