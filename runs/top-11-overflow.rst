@@ -277,3 +277,88 @@ tracks appear in every top run of this record and of top-10, and were not
 located. The top's last overflow stays listed
 (signoff/pending).
 
+
+9 Release 1.3
+=============
+
+Release 1.3 asks for no overflow in any global route of the flow: the main
+route and the three incremental routes after the repairs in the global-route
+stage, and the incremental route of the routed repair. The table below gives
+each level's overflow (tracks over the adjusted capacity, all on edges with
+free tracks) with the flow's placement, before and after the fixes of this
+section. The top's columns both have the grid and clock trees of release
+1.3. The channel's column before has the trial tree of 200 um (run record
+clock-tree, section 3).
+
+==================================== ============ ============ ============ ============
+Global route                         bb_channel   bb_channel   bb_top       bb_top
+                                     before       after        before       after
+==================================== ============ ============ ============ ============
+Main route                           17           0            1            9 (5 edges)
+After repair_design                  17           0            9            5 (4 edges)
+After repair_timing                  17           0            40           14
+After power recovery                 17           0            26           4
+Routed repair                        not run      0            206          142 (135 edges)
+Setup / hold at global route (ns)    +0.970/0.100 +0.498/0.100 +0.67/0.10   +0.66/0.10
+==================================== ============ ============ ============ ============
+
+The channel's 17 edges, one track each on Metal2 and Metal4, lay at x 0 to
+7.2 um and y 274 to 396 um, in the 17.5 um die margin beside u_tapsum0,
+which stood flush with the core's west edge. The nets between the dump band
+and the loop north of u_chstate pass the macro's west end, where only the
+margin carried vertical tracks (52 route guides at y 330 against about 51
+tracks). u_tapsum0 now stands 11.52 um east of the core edge, one gcell less
+than u_chstate, so that the starting utilization stays within 54% (53.90% in
+the floorplan check), and the margin carries 47 guides against about 86
+tracks. A region adjustment was tried first, but in this router it can only
+cut capacity. Every global route of the channel now ends clear, the routed
+repair's included, and detailed routing is clean. With the final tree of
+400 um the flush layout also ended clear (setup +1.194 ns at global route),
+but with the margin's gcells exactly at capacity (20, 22 and 9 guides), and
+a change of the grid's via stacks overflowed it again by 17 tracks, so the
+offset is kept for the margin that it gives. The setup at global route
+moves by about 0.5 ns from one placement seed to another (+0.498, +0.912
+and +1.024 ns with the offset), so the figures of the table above differ
+within that noise.
+
+The top's overflow has three causes, located on the congestion reports and
+density maps.
+
+- Vertical edges along the column's edges (x 1,281 to 1,353 and 2,376 to
+  2,462 um, y 562 to 700 um), where the channels' lowest pins fan out. The
+  40% density caps at u_kfstate's north corners reached 120 um down beside
+  the macro, and the placer leaves a capped area nearly empty. The cells of
+  u_sched and u_merge (west) and u_kf.u_fma (east) were packed at 80 to 117%
+  into the 67 um strips between the caps and the channels' keep-out. The
+  caps now begin at the north edge of the macro's pin keep-out (y 636.4 um),
+  so they still cover the turns at the corners but no longer the corridors.
+- Edges on the columns of the TopMetal1 stripes (x 1,411.1 um and every
+  75.6 um), whose via stacks to the rails take 3 of 21 horizontal and 5 of
+  18 vertical tracks. In the Kalman band, the hub and the interface band
+  the remaining edges lie almost all on these columns. Cell-free lanes under
+  the stripes did not help, so the load is passing traffic.
+- The 560 to 700 hold buffers that the repairs add in the dense bands, after
+  which the incremental route is the worst.
+
+The corner caps' change halved the top's overflow (76 tracks in the four
+routes of the global-route stage to 32, and from 39 and 59 to 33 and 31 at
+two other placement seeds), with setup and hold at global route unchanged.
+The main route alone reads worse at the flow's seed (9 tracks on 5 edges,
+on the stripe columns at x 1,864.7 and 2,242.7 um). A Metal5 reservation of
+0.25 instead of 0.35 gave 11, 26, 45 and 18 tracks and was dropped. The
+router's incremental routes make up to three passes whatever the main
+route's iterations are.
+
+The routed repair's figure counts the finished wires of a clean detailed
+route against the global route's reservations. Before it reroutes anything,
+the top's routed wires already stand 254 tracks over those reservations
+(249 in release 1.2). Layer adjustments of zero in the repair's session
+were ignored by its route (254 and 142 again).
+
+The top's overflow stays open (signoff/pending). The remaining causes are
+the stripes' via stacks across the dense bands and the hold buffers. Fewer
+stacks there would cost the top's IR drop, stripes moved off the densest
+columns would change the grid, and lower reservations on Metal3 would move
+the correlation figures; none was tried in this release. Detailed routing is
+clean at both levels. The congestion pictures of both levels are in
+``doc/figures`` (``make figures``).
