@@ -491,7 +491,58 @@ TopMetal1   17.76      4.08
 TopMetal2   2.00       2.00
 =========== ========== ==========
 
-11 Not checked
+11 Timing of the filled block (release 1.3)
+===========================================
+
+Sign-off's extraction gives the same wire capacitance and slacks with and
+without the database fill (section 5), so the signed-off slacks leave out
+capacitance that the delivered block has. That stays open as a property of
+the sign-off command (signoff/pending, row filled-timing), and the
+project's own check stands in for it. ``make filled-timing`` times the
+filled final database of each level in the router, on the router's own
+extraction of it (the delivered SPEF, run record views, section 8.8), with
+the committed constraints of both modes, slow cells with maximum RC and fast
+cells with minimum RC, and the constraints' own 5% derates and clock
+uncertainty, as sign-off applies them. It fails on negative setup or hold
+slack, on a missing input or unannotated net, on a session that ends early
+and on a figure that it cannot read. ``make filled-timing-selftest`` spoils
+six inputs (a clock period of 3.760 ns, every net of the worst setup path at
+20 times its capacitance, a SPEF of 100 nets, no SPEF, constraints that end
+the session, an unreadable figure), and each fails with its own fault.
+
+On the release 1.2 layouts the check passed, and the fill accounted for
+most of the difference from sign-off. Timed in the router on its extraction
+of the routed database before fill, the channel's setup read +1.164 ns
+against sign-off's +1.226 ns, and +1.038 ns with the fill.
+
+The table below gives the check's figures on runs ch-18 and top-16 (ns,
+worst slack, no failing endpoint), beside sign-off's fill-free figures.
+
+========== ===== ====== ========== ========== ========== ==========
+Level      Mode  Corner Setup      Setup      Hold       Hold
+                        filled     sign-off   filled     sign-off
+========== ===== ====== ========== ========== ========== ==========
+bb_channel func  slow   +0.640     +0.881     +0.306     +0.315
+bb_channel func  fast   +2.132     +2.125     +0.090     +0.092
+bb_channel shift slow   +25.780    +25.870    +0.306     +0.315
+bb_channel shift fast   +28.170    +28.148    +0.090     +0.092
+bb_top     func  slow   +0.460     +0.569     +0.344     +0.268
+bb_top     func  fast   +2.663     +2.662     +0.104     +0.081
+bb_top     shift slow   +5.772     +5.854     +0.344     +0.268
+bb_top     shift fast   +6.854     +6.877     +0.104     +0.081
+========== ===== ====== ========== ========== ========== ==========
+
+The check passes at both levels. The fill and the router's extraction cost
+the channel 0.241 ns and the top 0.109 ns of setup at the slow corner
+against sign-off, and the top's hold reads better than sign-off's (+0.344
+against +0.268 ns slow, +0.104 against +0.081 ns fast). The cause of the
+top's hold difference was not traced.
+
+The check does not see the GDS fill of Activ, GatPoly and TopMetal2, which
+no extraction here sees, and it times the top on the channel's timing
+views, which are written on the same filled extraction.
+
+12 Not checked
 ==============
 
 - The top's extra DRC rules, which its configuration leaves out, as a

@@ -24,8 +24,10 @@ File                             Contents and source
 ``_typ.lib``, ``_fast.lib``      fast_1p32V_m40C, one session a corner, from the final
                                  constraints without ``set_driving_cell``
 ``<level>.v``                    final netlist
-``<level>.max.spef``             OpenRCX parasitics of the final DEF, capacitance x 1.12
-                                 (maximum RC, for the slow corner)
+``<level>.max.spef``             the router's extraction of the final database, its metal
+                                 fill included, capacitance x 1.12 (maximum RC, for the slow
+                                 corner); from release 1.3 the extraction that the timing
+                                 views are written on (section 8.8)
 ``<level>.min.spef``             the same, capacitance x 0.88 (minimum RC, for the fast
                                  corner)
 ``<level>.func.sdc``,            the signed-off constraints of both modes, which source
@@ -467,6 +469,92 @@ pessimistic by up to 0.114 ns against sign-off's. The miss stays open in
 signoff/pending (views): either the views are written without the fill, as
 sign-off times the channel, or sign-off's extraction must see it.
 
+8.8 Release 1.3
+---------------
+
+The block is delivered with its metal fill, so from release 1.3 the
+delivered SPEF of each level is the router's extraction of the filled final
+database (``scripts/views/extract.tcl``), written with the commands of the
+flow's abstract script, one session a corner. The channel's recipe requires
+its SPEF to equal, byte for byte, the parasitics that its timing views were
+written on, so views and SPEF come from one extraction. The router's
+extraction of one database differs with what the session read before it
+(341,744 against 403,681 pieces of metal on the release 1.2 channel, with
+totals within 0.001 pF), which is why the commands are repeated exactly.
+The fill-free extraction of the final DEF, which times each level within a
+few ps of sign-off, is kept in the work folder as the reference for the
+fill's effect.
+
+The netlist sessions on the delivered SPEF are now held to the filled
+database's own timing (``make filled-timing``, run record fill, section 11)
+within the unchanged 10 ps, setup at the slow corner and hold at the fast
+one, where each is signed off. Setup at the fast corner and hold at the
+slow one are listed and not judged. There, output paths whose budget counts
+from a register's clock read up to 0.070 ns apart on the release 1.2
+layouts, because the router takes that register's early clock arrival and
+the views' timer its late one. Sign-off's fill-free figures are shown
+beside them and not judged. The port tolerance of 0.075 ns, the lumped
+allowance of section 8.4 and the unjudged resets of section 8.5 are
+unchanged.
+
+``make views`` passed at both levels on runs ch-18 and top-16. The table
+below gives the netlist sessions against filled timing and sign-off, in ns.
+
+========== ===== ====== ====== ======= ======= ========== ========
+Level      Mode  Corner Check  Views   Filled  Difference Sign-off
+========== ===== ====== ====== ======= ======= ========== ========
+bb_channel func  slow   setup  +0.640  +0.640  +0.0003    +0.881
+bb_channel func  fast   hold   +0.089  +0.090  -0.0008    +0.092
+bb_channel shift slow   setup  +25.783 +25.780 +0.0024    +25.870
+bb_channel shift fast   hold   +0.089  +0.090  -0.0008    +0.092
+bb_top     func  slow   setup  +0.458  +0.460  -0.0020    +0.569
+bb_top     func  fast   hold   +0.104  +0.104  +0.0000    +0.081
+bb_top     shift slow   setup  +5.772  +5.772  +0.0001    +5.854
+bb_top     shift fast   hold   +0.104  +0.104  -0.0001    +0.081
+========== ===== ====== ====== ======= ======= ========== ========
+
+The table below gives each view's port slack minus the netlist's on the
+delivered SPEF, in ns. The channel's outputs, 18 of which read up to 0.114
+ns late in release 1.2, now agree within 0.004 ns.
+
+========== ====== ========= ===== ======= ======= =======
+Level      Corner Direction Timed Least   Median  Most
+========== ====== ========= ===== ======= ======= =======
+bb_channel slow   input     118   -0.023  -0.001  -0.000
+bb_channel slow   output    145   -0.004  -0.002  +0.002
+bb_channel fast   input     118   +0.000  +0.000  +0.014
+bb_channel fast   output    145   -0.001  -0.000  +0.000
+bb_top     slow   input     124   -0.021  +0.004  +0.022
+bb_top     slow   output    91    -0.034  -0.028  -0.005
+bb_top     fast   input     124   -0.017  -0.003  +0.012
+bb_top     fast   output    91    +0.002  +0.015  +0.017
+========== ====== ========= ===== ======= ======= =======
+
+The top's largest difference is -0.034 ns (scan_out[1]), and its resets
+read +2.530 (rst_n), +0.294 (axi_rst_n) and +0.694 ns (adc_rst_n) better in
+the view and stay unjudged. ``make views-selftest`` failed all four broken
+views, as it must.
+
+The fill's effect on the ports is each port's setup slack on the delivered
+SPEF less its slack on the fill-free extraction, in function mode, listed
+below in ns (every port in ``build/views/check/<level>/fill_effect.tsv``).
+The difference holds the two extractions' own difference as well as the
+fill. Their total net capacitance is 237.92 pF fill-free against 265.53 pF
+delivered for the channel (+11.6%) and 439.47 pF against 487.15 pF (+10.9%) for the top.
+
+========== ====== ========= ===== ======= ======= ======= ================
+Level      Corner Direction Ports Least   Median  Most    Port of least
+========== ====== ========= ===== ======= ======= ======= ================
+bb_channel slow   input     118   -0.090  -0.004  +0.008  rst_n
+bb_channel slow   output    145   -0.036  +0.004  +0.035  adj_slot[2]
+bb_channel fast   input     118   -0.018  +0.003  +0.022  frame_number[11]
+bb_channel fast   output    145   -0.007  +0.011  +0.034  cfg_rdata[10]
+bb_top     slow   input     127   -0.182  -0.032  +0.039  scan_in[11]
+bb_top     slow   output    91    -0.111  -0.028  +0.014  scan_out[7]
+bb_top     fast   input     127   -0.046  -0.007  +0.010  scan_in[18]
+bb_top     fast   output    91    -0.057  -0.007  +0.002  scan_out[15]
+========== ====== ========= ===== ======= ======= ======= ================
+
 9 Not checked
 =============
 
@@ -477,6 +565,9 @@ sign-off times the channel, or sign-off's extraction must see it.
 - Crosstalk, since couplings are read as grounded capacitance.
 - The cause of the views' constant offsets at the ports (section 3.2),
   which section 8.1 traces to the wrapper and the parasitics for the top.
-  The channel's views are still written on the router's extraction.
+- Setup at the fast corner and hold at the slow corner of the netlist
+  sessions against filled timing (section 8.8).
+- The front-end and TopMetal2 fill that only the GDS holds, which no
+  extraction here sees.
 - The resets' recovery and removal arcs against the netlist under a
   common constraint (section 8.5).
