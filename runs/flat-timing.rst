@@ -274,6 +274,33 @@ channel alone reads 0.195 ns below sign-off here, and every path through
 a channel port keeps positive slack in the flat view (setup at least
 +1.130 ns, hold at least +0.302 ns at the fast corner).
 
+8.2 Release 1.3
+---------------
+
+The check ran on the final layouts of runs ch-18 and top-16 (release 1.3)
+and passes, as the table below shows, in ns. Sign-off gave +0.881 ns setup
+for the channel alone and +0.569 ns for the top. The flat view reads the
+fill-free extraction of both levels, as sign-off does.
+
+======= ===== ====== ========= ========= ======== ========
+View    Mode  Corner Setup WNS Setup TNS Hold WNS Hold TNS
+======= ===== ====== ========= ========= ======== ========
+flat    func  slow   +0.515    0         +0.328   0
+flat    func  fast   +2.652    0         +0.092   0
+flat    shift slow   +5.770    0         +0.328   0
+flat    shift fast   +6.852    0         +0.092   0
+top     func  slow   +0.515    0         +0.361   0
+top     func  fast   +2.609    0         +0.098   0
+channel func  slow   +0.641    0         +0.303   0
+channel func  fast   +2.065    0         +0.089   0
+======= ===== ====== ========= ========= ======== ========
+
+The flat figure is the top's, 54 ps below sign-off's top figure. Every
+path through a channel port keeps positive slack in the flat view (setup
+at least +0.782 ns, hold at least +0.319 ns at the fast corner). The
+channel's scan outputs read up to 0.156 ns worse in shift mode flat than
+in the channel alone, with 27.7 ns of slack left.
+
 9 Not checked
 =============
 

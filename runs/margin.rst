@@ -280,7 +280,44 @@ has no margin of its own, and the repair after it covers it. The cause of
 that change was not traced. The top's synthesis and floorplan stages end
 at u_ch0/rst_n, a channel's reset input, as in section 6.
 
-8 Not checked
+8 Release 1.3
+=============
+
+The check ran on the stage databases of runs ch-18 and top-16 (release
+1.3), against the extracted setup slack of each level's full sign-off
+run. The tables below give the stages in ns.
+
+================== ========= ===== ============= ====== ====== =======
+bb_channel stage   Stage WNS TNS   Extracted WNS Drift  Margin Covered
+================== ========= ===== ============= ====== ====== =======
+Synthesis          +1.310    0.000 +0.881        -0.429 0.800  yes
+Floorplan          +1.124    0.000 +0.881        -0.243 0.800  yes
+Global placement   +0.695    0.000 +0.881        +0.186 0.000  yes
+Detailed placement +0.843    0.000 +0.881        +0.038 0.700  yes
+Clock tree         +0.967    0.000 +0.881        -0.086 0.300  yes
+Global route       +0.668    0.000 +0.881        +0.213 0.150  yes
+================== ========= ===== ============= ====== ====== =======
+
+================== ========= ======== ============= ======== ====== =======
+bb_top stage       Stage WNS TNS      Extracted WNS Drift    Margin Covered
+================== ========= ======== ============= ======== ====== =======
+Synthesis          -102.015  -408.060 +0.569        +102.584 0.800  yes
+Floorplan          -105.947  -423.789 +0.569        +106.516 0.800  yes
+Global placement   -0.141    -0.167   +0.569        +0.710   0.000  yes
+Detailed placement +0.601    0.000    +0.569        -0.032   0.700  yes
+Clock tree         +0.324    0.000    +0.569        +0.245   0.150  yes
+Global route       +0.664    0.000    +0.569        -0.095   0.150  yes
+================== ========= ======== ============= ======== ====== =======
+
+Every stage of both levels is covered (``make margin`` passes). A negative
+drift is extraction reading worse than the stage, which the stage's margin
+must cover. The channel's clock-tree stage now drifts -0.086 ns against its
+0.30 ns margin (+0.160 ns in release 1.2), and its synthesis stage -0.429
+ns against 0.800 ns (-0.084 ns in release 1.2). The top's global-route
+stage drifts -0.095 ns against 0.15 ns. The top's synthesis and floorplan
+stages end at u_ch0/rst_n, as in section 6.
+
+9 Not checked
 =============
 
 - Only setup in function mode at the slow corner is compared. Hold, shift

@@ -140,6 +140,22 @@ Each channel (u_ch0 to 3)   7.03 to 7.05 1.26         8.29 to 8.31
 Block                       44.98        9.59         54.57
 =========================== ============ ============ ============
 
+5.2 Release 1.3
+---------------
+
+On the final layouts of runs ch-18 and top-16 (release 1.3) the block comes
+to 55.46 mW at the typical corner, as listed below, with every register and
+clock gate of both levels matched to its RTL signal. The clock group rose
+from 15.05 to 15.81 mW with the deeper clock trees.
+
+=========================== ============ ============ ============
+Level                       Cells (mW)   SRAMs (mW)   Total (mW)
+=========================== ============ ============ ============
+bb_top, own logic           17.42        4.54         21.96
+Each channel (u_ch0 to 3)   7.10 to 7.12 1.26         8.37 to 8.39
+Block                       45.87        9.59         55.46
+=========================== ============ ============ ============
+
 6 Not checked
 =============
 
