@@ -1364,8 +1364,8 @@ The planned sizes and the counts of the frozen RTL's syntheses are listed
 below. Cells are those of the synthesized netlist before scan insertion,
 with the SRAMs, clock gates and tie cells, at TAPS = 16, synthesized with
 the setup margin of section 10.7 and without the transition limits and
-port loads of section 10.8, which apply from placement on (runs ch-17 and
-top-15 of the run records, release 1.2). The top's
+port loads of section 10.8, which apply from placement on (runs ch-18 and
+top-16 of the run records, release 1.3). The top's
 synthesis reads the channel's timing views, so its count follows the
 channel's layout. The counts without buffers are given in parentheses.
 
@@ -1373,8 +1373,8 @@ channel's layout. The counts without buffers are given in parentheses.
 Level               Planned, each Instances   Planned, all Measured, each    Measured, all
 =================== ============= =========== ============ ================= ================
 bb_channel          16,000        4           64,000       16,695 (15,983)   66,780
-bb_top, own logic   13,000        1           13,000       21,086 (20,064)   21,086
-Block                                         77,000                         87,866
+bb_top, own logic   13,000        1           13,000       21,159 (20,179)   21,159
+Block                                         77,000                         87,939
 =================== ============= =========== ============ ================= ================
 
 The channel came to 19,407 cells at TAPS = 24 and 16,608 at TAPS = 16, so
@@ -1391,35 +1391,35 @@ estimates, and the block comes to 14% over the 77,000 cells of the plan.
 Release 1.1 synthesized under the transition limits and the channel's
 output load of section 10.8 (847 buffers in a channel, 17,234 cells);
 release 1.2 keeps them out of synthesis (712 buffers, 16,695 cells), which
-brings the channel's starting utilization to 53.72%. After placement, the
-clock trees, hold repair and the diodes, a channel holds 22,404 cells and
-the top 30,620 of its own, 120,236 placed cells in all (runs ch-17 and
-top-15), against 122,530 in runs ch-16 and top-14 and 112,653 in runs
-ch-15 and top-12.
+brings the channel's starting utilization to 53.72% (53.36% in release
+1.3, whose u_tapsum0 stands off the core edge). After placement, the clock
+trees, hold repair and the diodes, a channel holds 22,531 cells and the top
+30,724 of its own, 120,848 placed cells in all (runs ch-18 and top-16),
+against 120,236 in runs ch-17 and top-15, 122,530 in runs ch-16 and top-14
+and 112,653 in runs ch-15 and top-12.
 
 The placed cells of each level are counted by class from its final layout
 (``make cells``) in the table below. Fill and decap cells, the fill shapes
 and the macros are not counted, and the design's logic is what remains of
 the synthesized netlist after the buffers removed before placement and the
-cells that repair replaced. The layouts of runs ch-15 and top-12, built
-before the transition limits, and of release 1.1 (ch-16, top-14) are given
-for comparison.
+cells that repair replaced. The layouts of release 1.1 (ch-16, top-14)
+and release 1.2 (ch-17, top-15) are given for comparison.
 
 ==================================== ========= ========= ========= ========= ========= =========
 Class                                Channel,  Channel,  Channel,  Top,      Top,      Top,
-                                     ch-15     ch-16     ch-17     top-12    top-14    top-15
+                                     ch-16     ch-17     ch-18     top-14    top-15    top-16
 ==================================== ========= ========= ========= ========= ========= =========
-Synthesized logic                    15,637    15,435    15,394    19,710    19,569    19,420
-Setup repair buffers                 3,002     4,397     4,368     4,543     6,670     6,591
-Design-rule repair buffers           279       536       275       781       834       755
-Logic rewritten by setup repair      0         219       240       106       292       325
-Clock-tree buffers and inverters     871       822       819       1,044     927       954
-Hold delay cells                     319       631       497       728       1,197     939
-Tie cells                            520       520       520       789       776       781
-Antenna diodes                       120       119       119       645       619       653
-Port buffers                         268       177       168       221       200       196
+Synthesized logic                    15,435    15,394    15,632    19,569    19,420    19,499
+Setup repair buffers                 4,397     4,368     4,424     6,670     6,591     6,494
+Design-rule repair buffers           536       275       304       834       755       519
+Logic rewritten by setup repair      219       240       0         292       325       302
+Clock-tree buffers and inverters     822       819       867       927       954       1,047
+Hold delay cells                     631       497       496       1,197     939       1,246
+Tie cells                            520       520       520       776       781       790
+Antenna diodes                       119       119       119       619       653       624
+Port buffers                         177       168       165       200       196       197
 Scan output gates                    4         4         4         6         6         6
-Placed                               21,020    22,860    22,404    28,573    31,090    30,620
+Placed                               22,860    22,404    22,531    31,090    30,620    30,724
 ==================================== ========= ========= ========= ========= ========= =========
 
 The transition limits of section 10.8 account for most of the change.
@@ -1429,21 +1429,24 @@ placements and keeps those buffers, which count as setup repair buffers
 lost 0.73 ns of the channel's setup slack and was dropped (run record
 rc-correlation, section 11). Release 1.2 places 456 cells fewer in a
 channel, mostly design-rule buffers (-261) and hold cells (-134), and 470
-fewer on the top. Fill adds no cells: the metal fill is drawn in the
+fewer on the top. Release 1.3 adds 48 clock-tree cells in a channel and 93
+on the top with the distance between tree buffers (section 10.8), and the
+top places 307 more hold cells, 656 of its 1,246 on register data. The
+cause of the top's increase was not traced. Fill adds no cells: the metal fill is drawn in the
 database and the Activ, GatPoly and TopMetal2 fill on the GDS.
 
 The classes above 2% of a level have the causes below.
 
-The shares below are those of release 1.2.
+The shares below are those of release 1.3.
 
-- Setup repair buffers (19.5% of a channel, 21.5% of the top) are placed
+- Setup repair buffers (19.6% of a channel, 21.1% of the top) are placed
   by timing-driven global placement, for timing and for the transition
   limits, and by the repair to the placement margin of section 10.7. They
   take the place of the buffers that synthesis inserted (712 in a channel)
   and that are removed before placement.
-- Clock-tree cells (3.7% and 3.1%) are the leaves and the levels above
+- Clock-tree cells (3.8% and 3.4%) are the leaves and the levels above
   them, at the Liberty fanout limit of 8.
-- Hold delay cells (2.2% and 3.1%) feed register data, the SRAM data and
+- Hold delay cells (2.2% and 4.1%) feed register data, the SRAM data and
   mask pins and the scan inputs. The channel's SRAM clock pins are built
   0.9 ns early (SRAM_CLOCK_ADVANCE), and the routed repair keeps a hold
   margin of 0.05 ns, which covers the measured drift of its extraction to
@@ -1453,9 +1456,9 @@ The shares below are those of release 1.2.
 - Tie cells (2.3% and 2.6%) hold one SRAM pin or register pin each: the
   SRAMs' BIST, bit-mask and delay pins in the channel, and at the top also
   the reset pins of the registers that have no reset.
-- Design-rule repair buffers (1.2% and 2.5%) fix transitions, capacitance
+- Design-rule repair buffers (1.3% and 1.7%) fix transitions, capacitance
   and fanout, now against the transition limits of section 10.8.
-- Antenna diodes (2.1% of the top) sit beside the top's gates that a
+- Antenna diodes (2.0% of the top) sit beside the top's gates that a
   channel pin drives, placed by the flow before global route, and a few
   come from the router's antenna repair.
 
