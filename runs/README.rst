@@ -134,6 +134,8 @@ ch-16    GDS, sign-off     +1.091  0.000   +0.351 / +0.094    0        0       1
 top-14   GDS, sign-off     +0.564  0.000   +0.270 / +0.091    1        stopped 6,814,248    stopped
 ch-17    GDS, sign-off     +1.226  0.000   +0.321 / +0.095    17       0       1,131,623    PASS
 top-15   GDS, sign-off     +0.795  0.000   +0.216 / +0.052    0        0       6,814,248    PASS
+ch-18    GDS, sign-off     +0.881  0.000   +0.315 / +0.092    0        0       1,131,623    PASS
+top-16   GDS, sign-off     +0.569  0.000   +0.268 / +0.081    9        0       6,814,248    PASS
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 
 The changes from one run to the next were:
@@ -217,6 +219,19 @@ The changes from one run to the next were:
   GDS files of the same content. Both levels are signed off. The channel's main
   global route ends 17 tracks over on edges with free tracks, and the top's
   ends clear.
+- ch-18, top-16: release 1.3. Clock-tree buffers at most 400 um apart at
+  both levels (run record clock-tree), a VDD and VSS TopMetal1 strap pair
+  inside each edge of the top's column (run record phys-checks, section
+  3.7), u_tapsum0 off the channel's west core edge and the top's corner
+  caps at u_kfstate moved north (run record top-11, section 9), and the
+  top's layer RC fitted again (run record rc-correlation, section 14). The
+  channel's full run ran at commit c813397 with ``--record`` and its
+  release run at 1eadc30, which adds only its record; the top's full run ran at
+  947e547 with ``--record`` and its release run at d4a3b47, which adds its
+  record, the delivered SPEF's recipe, the congestion picture's script and
+  the pictures, none of which changes a layout. Both levels pass sign-off
+  and its release bars. Every global route of the channel ends clear; the
+  top's main route ends 9 tracks over on 5 edges with free tracks.
 
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
@@ -266,8 +281,10 @@ The runs that decided something have their own record:
   band between u_cov0 and u_cov1.
 - ``fill.rst``: metal fill in the database and Activ and GatPoly fill by
   the kit's rules, at both levels.
-- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-17
-  and top-15, and of the release runs.
+- ``clock-tree.rst``: the distance between clock-tree buffers at both
+  levels.
+- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-18
+  and top-16, and of the release runs.
 
 The project's own checks keep records of their own: ``scan-flush.rst``,
 ``reset-x.rst``, ``flat-timing.rst``, ``phys-checks.rst``,

@@ -3,72 +3,73 @@
 .. ===========================================================================
 
 =====================================
-Sign-off excerpts, ch-17 and top-15
+Sign-off excerpts, ch-18 and top-16
 =====================================
 
 1 Runs
 ======
 
-Release 1.2 was signed off from a checkout without local changes, on the
-build that ``make -j4`` made from the same files. The channel's full run
-(ch-17) ran at commit 7562b30 with ``--record``; the top's full run
-(top-15) and both levels' release runs ran at commit dd38cc5, which adds
-only the top's fill-edge step and the sign-off record to 7562b30, neither
-of which changes the channel's layout. The lines that each run printed are
-given below, with the failing and open items but without the notes, each
-item cut to one line. The excerpts are taken from the runs' console
-output.
+Release 1.3 was signed off from checkouts without local changes, on the
+build that ``make`` made from the same files. The channel's full run
+(ch-18) ran at commit c813397 with ``--record`` and its release run at
+1eadc30, which adds only the channel's record. The top's full run (top-16)
+ran at commit 947e547 with ``--record`` and its release run at d4a3b47,
+which adds the top's record, the delivered SPEF's recipe, the congestion
+picture's script and the pictures, none of which changes a layout. The
+lines that each run printed are given below, with the failing and open
+items but without the notes, each item cut to one line. The excerpts are
+taken from the runs' console output.
 
-2 bb_channel, run ch-17
+2 bb_channel, run ch-18
 =======================
 
 The channel's run printed the lines below.
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 6 s
-    PASS  placement    3 of 3 items passed, 20 s
-    PASS  structure    6 of 6 items passed, 32 s
-    PASS  grid         7 of 7 items passed, 48 s
-    PASS  antenna      1 of 1 items passed, 50 s
-    PASS  crossings    2 of 2 items passed, 131 s
-    PASS  equiv        6 of 6 items passed, 156 s
-    PASS  bench        10 of 10 items passed, 156 s
-    PASS  parasitics   3 of 3 items passed, 206 s
-    PASS  electrical   19 of 19 items passed, 208 s
-    PASS  corners      12 of 12 items passed, 208 s
-    PASS  slack        42 of 42 items passed, 211 s
-    PASS  macros       11 of 11 items passed, 337 s
-    PASS  exceptions   3 of 3 items passed, 338 s
-    PASS  clocks       10 of 10 items passed, 340 s
-    PASS  constrained  19 of 19 items passed, 341 s
-    PASS  sdc          20 of 20 items passed, 347 s
-    PASS  coverage     3 of 3 items passed, 359 s
-    PASS  gatesim      14 of 14 items passed, 372 s
-    PASS  power        3 of 3 items passed, 390 s
-    PASS  mutants      2 of 2 items passed, 410 s
-    PASS  routing      6 of 6 items passed, 424 s
-    PASS  rtl          7 of 7 items passed, 471 s
-    PASS  ir           2 of 2 items passed, 480 s
-    PASS  lvs          11 of 11 items passed, 564 s
-    PASS  drc          3 of 3 items passed, 1398 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  placement    3 of 3 items passed, 13 s
+    PASS  structure    6 of 6 items passed, 24 s
+    PASS  grid         7 of 7 items passed, 25 s
+    PASS  antenna      1 of 1 items passed, 42 s
+    PASS  crossings    2 of 2 items passed, 74 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    PASS  bench        10 of 10 items passed, 155 s
+    PASS  parasitics   3 of 3 items passed, 187 s
+    PASS  electrical   19 of 19 items passed, 189 s
+    PASS  corners      12 of 12 items passed, 189 s
+    PASS  slack        42 of 42 items passed, 194 s
+    PASS  macros       11 of 11 items passed, 278 s
+    PASS  coverage     3 of 3 items passed, 343 s
+    PASS  exceptions   3 of 3 items passed, 365 s
+    PASS  gatesim      14 of 14 items passed, 365 s
+    PASS  constrained  19 of 19 items passed, 366 s
+    PASS  clocks       10 of 10 items passed, 366 s
+    PASS  sdc          20 of 20 items passed, 366 s
+    PASS  power        3 of 3 items passed, 408 s
+    PASS  routing      6 of 6 items passed, 414 s
+    PASS  mutants      2 of 2 items passed, 435 s
+    PASS  rtl          7 of 7 items passed, 458 s
+    PASS  ir           2 of 2 items passed, 502 s
+    PASS  lvs          11 of 11 items passed, 540 s
+    PASS  drc          3 of 3 items passed, 1156 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       14 figures were written to runs/signoff.csv, not compared
-    figures: bench_missed_samples=0 bench_cycles=65949 synth_cells=16692 die_area_um2=1.1316e+06 core_area_um2=1.0533e+06 cell_area_um2=4.3413e+05 wire_length_um=1.5927e+06 power_mw=10.736 period_ns=7.519 setup_slack_ns=1.2256 hold_sl
+    figures: bench_missed_samples=0 bench_cycles=65949 synth_cells=16692 die_area_um2=1.1316e+06 core_area_um2=1.0533e+06 cell_area_um2=4.348e+05 wire_length_um=1.5658e+06 power_mw=10.809 period_ns=7.519 setup_slack_ns=0.88076 hold_sl
     SIGNOFF PASS bb_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-3 bb_top, run top-15
+3 bb_top, run top-16
 ====================
 
 The top's run printed the lines below. Its DRC, with the kit's density
 rules and without the extra rules (as a release run of over 10,000 cells),
-took 76 minutes.
+ended 53 minutes into the run.
 
 ::
 
@@ -76,37 +77,37 @@ took 76 minutes.
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 4 s
-    PASS  size         2 of 2 items passed, 8 s
-    PASS  placement    3 of 3 items passed, 27 s
-    PASS  structure    7 of 7 items passed, 48 s
-    PASS  grid         7 of 7 items passed, 56 s
-    PASS  antenna      1 of 1 items passed, 114 s
-    PASS  parasitics   3 of 3 items passed, 257 s
-    PASS  electrical   19 of 19 items passed, 259 s
-    PASS  crossings    5 of 5 items passed, 264 s
-    PASS  slack        42 of 42 items passed, 270 s
-    PASS  corners      12 of 12 items passed, 270 s
-    PASS  macros       11 of 11 items passed, 290 s
-    PASS  equiv        6 of 6 items passed, 291 s
-    PASS  constrained  19 of 19 items passed, 394 s
-    PASS  clocks       22 of 22 items passed, 394 s
-    PASS  exceptions   3 of 3 items passed, 395 s
-    PASS  sdc          22 of 22 items passed, 401 s
-    PASS  routing      6 of 6 items passed, 778 s
-    PASS  bench        15 of 15 items passed, 854 s
-    PASS  rtl          6 of 6 items passed, 869 s
-    PASS  gatesim      20 of 20 items passed, 1586 s
-    PASS  coverage     3 of 3 items passed, 1766 s
-    PASS  power        5 of 5 items passed, 1808 s
-    PASS  ir           2 of 2 items passed, 2074 s
-    PASS  lvs          11 of 11 items passed, 2262 s
-    PASS  mutants      2 of 2 items passed, 2268 s
-    PASS  drc          3 of 3 items passed, 4565 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 23 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  antenna      1 of 1 items passed, 82 s
+    PASS  crossings    5 of 5 items passed, 169 s
+    PASS  parasitics   3 of 3 items passed, 198 s
+    PASS  electrical   19 of 19 items passed, 198 s
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  slack        42 of 42 items passed, 208 s
+    PASS  corners      12 of 12 items passed, 208 s
+    PASS  macros       11 of 11 items passed, 315 s
+    PASS  exceptions   3 of 3 items passed, 439 s
+    PASS  clocks       22 of 22 items passed, 440 s
+    PASS  constrained  19 of 19 items passed, 441 s
+    PASS  bench        15 of 15 items passed, 442 s
+    PASS  sdc          22 of 22 items passed, 443 s
+    PASS  rtl          6 of 6 items passed, 652 s
+    PASS  gatesim      20 of 20 items passed, 1017 s
+    PASS  routing      6 of 6 items passed, 1075 s
+    PASS  coverage     3 of 3 items passed, 1162 s
+    PASS  power        5 of 5 items passed, 1204 s
+    PASS  ir           2 of 2 items passed, 1330 s
+    PASS  lvs          11 of 11 items passed, 1436 s
+    PASS  mutants      2 of 2 items passed, 1452 s
+    PASS  drc          3 of 3 items passed, 3176 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       14 figures were written to runs/signoff.csv, not compared
-    figures: bench_update_cycles=2044 synth_cells=21077 die_area_um2=6.8142e+06 core_area_um2=6.7576e+06 cell_area_um2=5.4091e+05 wire_length_um=2.7123e+06 power_mw=60.052 period_ns=7.519 setup_slack_ns=0.79519 hold_slack_ns=0.051991 
+    figures: bench_update_cycles=2044 synth_cells=21150 die_area_um2=6.8142e+06 core_area_um2=6.7576e+06 cell_area_um2=5.4256e+05 wire_length_um=2.8225e+06 power_mw=60.866 period_ns=7.519 setup_slack_ns=0.56928 hold_slack_ns=0.08145 t
     SIGNOFF PASS bb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 4 Release runs
@@ -116,81 +117,80 @@ The channel's release run printed the lines below.
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 4 s
-    PASS  size         2 of 2 items passed, 12 s
-    PASS  placement    3 of 3 items passed, 33 s
-    PASS  structure    6 of 6 items passed, 61 s
-    PASS  grid         7 of 7 items passed, 100 s
-    PASS  antenna      1 of 1 items passed, 135 s
-    PASS  crossings    2 of 2 items passed, 174 s
-    PASS  equiv        6 of 6 items passed, 334 s
-    PASS  bench        10 of 10 items passed, 464 s
-    PASS  parasitics   3 of 3 items passed, 490 s
-    PASS  electrical   19 of 19 items passed, 502 s
-    PASS  corners      12 of 12 items passed, 502 s
-    PASS  slack        42 of 42 items passed, 511 s
-    PASS  macros       11 of 11 items passed, 535 s
-    PASS  coverage     3 of 3 items passed, 545 s
-    PASS  exceptions   3 of 3 items passed, 656 s
-    PASS  constrained  19 of 19 items passed, 656 s
-    PASS  clocks       10 of 10 items passed, 656 s
-    PASS  sdc          20 of 20 items passed, 658 s
-    PASS  rtl          7 of 7 items passed, 704 s
-    PASS  gatesim      14 of 14 items passed, 731 s
-    PASS  power        3 of 3 items passed, 763 s
-    PASS  routing      6 of 6 items passed, 768 s
-    PASS  mutants      2 of 2 items passed, 846 s
-    PASS  ir           2 of 2 items passed, 951 s
-    PASS  lvs          11 of 11 items passed, 954 s
-    PASS  drc          3 of 3 items passed, 1322 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  placement    3 of 3 items passed, 14 s
+    PASS  structure    6 of 6 items passed, 27 s
+    PASS  grid         7 of 7 items passed, 31 s
+    PASS  antenna      1 of 1 items passed, 47 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  parasitics   3 of 3 items passed, 202 s
+    PASS  electrical   19 of 19 items passed, 204 s
+    PASS  corners      12 of 12 items passed, 205 s
+    PASS  crossings    2 of 2 items passed, 206 s
+    PASS  slack        42 of 42 items passed, 207 s
+    PASS  bench        10 of 10 items passed, 286 s
+    PASS  macros       11 of 11 items passed, 314 s
+    PASS  coverage     3 of 3 items passed, 335 s
+    PASS  exceptions   3 of 3 items passed, 357 s
+    PASS  constrained  19 of 19 items passed, 358 s
+    PASS  clocks       10 of 10 items passed, 358 s
+    PASS  sdc          20 of 20 items passed, 358 s
+    PASS  gatesim      14 of 14 items passed, 364 s
+    PASS  power        3 of 3 items passed, 370 s
+    PASS  routing      6 of 6 items passed, 390 s
+    PASS  mutants      2 of 2 items passed, 426 s
+    PASS  rtl          7 of 7 items passed, 428 s
+    PASS  ir           2 of 2 items passed, 447 s
+    PASS  lvs          11 of 11 items passed, 496 s
+    PASS  drc          3 of 3 items passed, 718 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       16 of 16 items passed, 0 s
-    figures: bench_missed_samples=0 bench_cycles=65949 synth_cells=16692 die_area_um2=1.1316e+06 core_area_um2=1.0533e+06 cell_area_um2=4.3413e+05 wire_length_um=1.5927e+06 power_mw=10.736 period_ns=7.519 setup_slack_ns=1.2256 hold_sl
+    figures: bench_missed_samples=0 bench_cycles=65949 synth_cells=16692 die_area_um2=1.1316e+06 core_area_um2=1.0533e+06 cell_area_um2=4.348e+05 wire_length_um=1.5658e+06 power_mw=10.809 period_ns=7.519 setup_slack_ns=0.88076 hold_sl
     SIGNOFF PASS bb_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's release run, which ran beside the top's run of section 3 on the
-same build, printed the lines below.
+The top's release run printed the lines below.
 
 ::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  size         2 of 2 items passed, 11 s
-    PASS  placement    3 of 3 items passed, 58 s
-    PASS  structure    7 of 7 items passed, 69 s
-    PASS  antenna      1 of 1 items passed, 180 s
-    PASS  grid         7 of 7 items passed, 218 s
-    PASS  crossings    5 of 5 items passed, 251 s
-    PASS  parasitics   3 of 3 items passed, 297 s
-    PASS  electrical   19 of 19 items passed, 299 s
-    PASS  equiv        6 of 6 items passed, 304 s
-    PASS  slack        42 of 42 items passed, 304 s
-    PASS  corners      12 of 12 items passed, 306 s
-    PASS  macros       11 of 11 items passed, 773 s
-    PASS  routing      6 of 6 items passed, 799 s
-    PASS  bench        15 of 15 items passed, 832 s
-    PASS  clocks       22 of 22 items passed, 1404 s
-    PASS  gatesim      20 of 20 items passed, 1405 s
-    PASS  constrained  19 of 19 items passed, 1406 s
-    PASS  exceptions   3 of 3 items passed, 1409 s
-    PASS  sdc          22 of 22 items passed, 1415 s
-    PASS  power        5 of 5 items passed, 1723 s
-    PASS  coverage     3 of 3 items passed, 1728 s
-    PASS  rtl          6 of 6 items passed, 1764 s
-    PASS  ir           2 of 2 items passed, 2060 s
-    PASS  lvs          11 of 11 items passed, 2218 s
-    PASS  mutants      2 of 2 items passed, 2290 s
-    PASS  drc          3 of 3 items passed, 4535 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  placement    3 of 3 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 40 s
+    PASS  antenna      1 of 1 items passed, 92 s
+    PASS  crossings    5 of 5 items passed, 141 s
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  parasitics   3 of 3 items passed, 219 s
+    PASS  electrical   19 of 19 items passed, 221 s
+    PASS  slack        42 of 42 items passed, 225 s
+    PASS  corners      12 of 12 items passed, 229 s
+    PASS  macros       11 of 11 items passed, 264 s
+    PASS  bench        15 of 15 items passed, 373 s
+    PASS  constrained  19 of 19 items passed, 535 s
+    PASS  clocks       22 of 22 items passed, 540 s
+    PASS  exceptions   3 of 3 items passed, 542 s
+    PASS  sdc          22 of 22 items passed, 903 s
+    PASS  gatesim      20 of 20 items passed, 923 s
+    PASS  coverage     3 of 3 items passed, 1088 s
+    PASS  routing      6 of 6 items passed, 1092 s
+    PASS  power        5 of 5 items passed, 1102 s
+    PASS  rtl          6 of 6 items passed, 1146 s
+    PASS  ir           2 of 2 items passed, 1225 s
+    PASS  lvs          11 of 11 items passed, 1336 s
+    PASS  mutants      2 of 2 items passed, 1396 s
+    PASS  drc          3 of 3 items passed, 3256 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       16 of 16 items passed, 0 s
-    figures: bench_update_cycles=2044 synth_cells=21077 die_area_um2=6.8142e+06 core_area_um2=6.7576e+06 cell_area_um2=5.4091e+05 wire_length_um=2.7123e+06 power_mw=60.052 period_ns=7.519 setup_slack_ns=0.79519 hold_slack_ns=0.051991 
+    figures: bench_update_cycles=2044 synth_cells=21150 die_area_um2=6.8142e+06 core_area_um2=6.7576e+06 cell_area_um2=5.4256e+05 wire_length_um=2.8225e+06 power_mw=60.866 period_ns=7.519 setup_slack_ns=0.56928 hold_slack_ns=0.08145 t
     SIGNOFF PASS bb_top: 31 passed; not applicable: frozen, rebuilt, faults
