@@ -323,41 +323,44 @@ F19  The block's own fill left Metal1 to Metal5 serious   Metal1 to Metal5 take 
      channel's inside with it.                            from its edge (run record fill, section 10).
                                                           Both levels now pass sign-off.
 
-F20  One clock trunk of the channel             minor     Open, listed as transition-limits. A trial   make slews (fails)
-     (clknet_2_0__f_clk, sg13g2_buf_16, fanout            tree with a distance between buffers of 200
-     6, 2,715 um) reaches 0.322 ns at the slow            um took the channel's longest clock net from
-     corner against the 0.230 ns clock limit of           1,174 to 849 um (half perimeter, 163 more
-     the design specification, section 10.8.              tree cells); it was not routed or timed.
-     The flow's wire-length repair covers data
+F20  One clock trunk of the channel             minor     Closed in release 1.3: tree buffers at most  make slews (runs ch-18,
+     (clknet_2_0__f_clk, sg13g2_buf_16, fanout            400 um apart at both levels, half the clock  top-16)
+     6, 2,715 um) reaches 0.322 ns at the slow            wire that a buf_16 may drive within the
+     corner against the 0.230 ns clock limit of           limit (design specification, section 10.8).
+     the design specification, section 10.8.              Worst clock net 0.192 ns (channel) and
+     The flow's wire-length repair covers data            0.197 ns (top), run record clock-tree.
      nets, and the tree builder, given no
      distance between buffers, left the trunk
      whole.
 
-F21  The top's VSS drop is 1.111% against 1.0%  minor     Open, listed as ir-top: a VSS and a VDD      make phys (fails)
-     in the project's grid check, at the                  strap at the column's east and west edges,
-     column's east edge (x 2,330 to 2,454 um, y           beside the channels, and a new build.
-     295 to 363 um), where the rails between
-     the last VSS strap (x 2,319.4 um) and
-     channel u_ch2 are fed from one side. The
-     grid is the one of release 1.1, which read
-     0.491%; the placement and its currents
-     differ. Sign-off's IR check reads 0.161%.
+F21  The top's VSS drop is 1.111% against 1.0%  minor     Closed in release 1.3: a VDD and VSS strap   make phys (run top-16)
+     in the project's grid check, at the                  pair 12 and 16.2 um inside each column edge,
+     column's east edge (x 2,330 to 2,454 um, y           without vias to the rails beside the
+     295 to 363 um), where the rails between              channels' pins (design specification,
+     the last VSS strap (x 2,319.4 um) and                section 11). Top VDD 0.329%, VSS 0.416%,
+     channel u_ch2 are fed from one side. The             least EM margin 2.1x; the cause was the
+     grid is the one of release 1.1, which read           current of the drivers that release 1.2
+     0.491%; the placement and its currents               sized up there (run record phys-checks,
+     differ. Sign-off's IR check reads 0.161%.            section 3.7).
 
-F22  Without the transition limits in synthesis minor     Open and listed with global-route-overflow;  global route logs of runs
-     (F18) the channel's main global route ends           detailed routing is clean at both levels.    ch-17 and top-15
-     17 tracks over its adjusted capacity on 17
-     gcell edges, all with free tracks, where
-     release 1.1 had none. The top's main route
-     now ends clear, and its incremental routes
-     2, 12 and 5 tracks over (F17).
+F22  Without the transition limits in synthesis minor     Channel closed in release 1.3: u_tapsum0     global route logs of runs
+     (F18) the channel's main global route ends           stands 11.52 um off the core's west edge,    ch-18 and top-16
+     17 tracks over its adjusted capacity on 17           and every global route ends clear. Top
+     gcell edges, all with free tracks, where             open and listed: the corner caps of
+     release 1.1 had none. The top's main route           u_kfstate no longer reach beside it, which
+     now ends clear, and its incremental routes           halved the overflow (9, 5, 14 and 4 tracks,
+     2, 12 and 5 tracks over (F17).                       142 in the routed repair); the rest lies on
+                                                          the TopMetal1 stripes' via stacks (run
+                                                          record top-11, section 9). Detailed routing
+                                                          is clean.
 
-F23  The channel's timing views, written on the minor     Open, listed as views: write the views       make views (fails on the
-     router's extraction, which sees the                  without the fill, as sign-off times the      channel)
-     database fill, read 18 output ports more             channel, or have sign-off's extraction see
-     than 0.075 ns slower at the slow corner              it (run record views, section 8.7).
-     than the netlist on sign-off's SPEF, which
-     does not (worst -0.114 ns); the denser
-     fill of F19 doubled the difference.
+F23  The channel's timing views, written on the minor     Closed in release 1.3: the delivered SPEF    make views, make
+     router's extraction, which sees the                  is the router's extraction of the filled     filled-timing (runs ch-18,
+     database fill, read 18 output ports more             database, from the sessions of the views,    top-16)
+     than 0.075 ns slower at the slow corner              and the netlist is held to the filled
+     than the netlist on sign-off's SPEF, which           database's timing; every channel port
+     does not (worst -0.114 ns); the denser               within 0.023 ns (run record views, section
+     fill of F19 doubled the difference.                  8.8).
 
 F24  The density self-test removed the markers  minor     The case plants an M2Fil.h marker where the  make density-selftest
      of M2Fil.h from the channel's deck report,           runner names no violated rule, and removes
@@ -371,4 +374,54 @@ F25  The congestion picture read the top's      minor     The picture reads the 
      capacity; a report left from an earlier              log's final congestion to be zero.
      build would have been drawn for a route
      that ended clear.
+==== ========================================== ========= ============================================ ==========================
+
+7 Review of release 1.3
+=======================
+
+Release 1.3 closes F20, F21 and F23 and the channel's part of F22, and both
+levels pass sign-off and its release bars (runs ch-18 and top-16). Its
+changes raised the findings below.
+
+==== ========================================== ========= ============================================ ==========================
+ID   Failing case                               Severity  Fix                                          Covered by
+==== ========================================== ========= ============================================ ==========================
+F26  Sign-off's extraction sees no metal fill,  minor     Open as a property of the sign-off command   make filled-timing
+     so its slacks leave out capacitance that             (pending row filled-timing, a 'tool:'
+     the delivered block has: the filled                  row). The project's check times the filled
+     channel reads +0.640 ns of setup in the              databases on the router's extraction and
+     router against sign-off's +0.881 ns.                 passes at both levels (run record fill,
+                                                          section 11).
+
+F27  The router's extraction of one database    minor     The delivered SPEF repeats the abstract      make views (the channel's
+     varies with what the session read before             script's commands, each corner's SPEF comes  SPEF equal to its views'
+     it: 341,744 against 403,681 pieces of                from the session of that corner's view, and  parasitics)
+     metal on one channel database, and the               the channel's must equal its views'
+     top's slow and fast sessions differ in the           parasitics byte for byte (run record views,
+     sixth digit.                                         section 8.8).
+
+F28  On output paths whose budget counts from a minor     The views' netlist sessions are held to      make views
+     register's clock, the router takes that              filled timing where each check is signed
+     register's early arrival and the views'              off (setup slow, hold fast); the other two
+     timer its late one, so fast-corner setup             are listed, not judged.
+     read 0.047 ns (channel) and 0.070 ns
+     (top) apart on release 1.2.
+
+F29  The column's edge straps dropped via       minor     The edge straps drop no vias within 20 um    make phys, global route
+     stacks to the rails beside the channels'             of the channels' pins; those rails stay fed  logs of run top-16
+     pins, where the top's wires fan out, and             from the inner straps, and the top's worst
+     the global route after repair ran 377                VSS point lies there (0.416%) (design
+     tracks over there.                                   specification, section 11).
+
+F30  A tree-buffer distance of 200 um added 0.6 minor     400 um, half the wire that a buf_16 may      make slews
+     ns of insertion delay to the channel and             drive (run record clock-tree). The top's
+     left a gated subtree's root at 0.239 ns.             insertion delay still rose by 0.62 ns with
+     The top's tree balances against the                  the channels' (2.732 ns), and it places
+     channels' insertion delay.                           307 more hold cells; both levels pass
+                                                          hold at sign-off.
+
+F31  The congestion picture compared the        minor     The paths are compared as real paths.        make figures
+     global-route log's path of the report
+     with its own by name, so that a build
+     folder reached through a link failed.
 ==== ========================================== ========= ============================================ ==========================

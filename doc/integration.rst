@@ -24,21 +24,23 @@ GDS          the merged layout of bb_top, channels and SRAMs included
 LEF          the block's outline, pins and obstructions
 Liberty      timing at the slow, typical and fast corners
 Netlist      the routed netlist of bb_top
-SPEF         the extracted parasitics of each level at maximum RC (slow)
-             and minimum RC (fast)
+SPEF         the parasitics of each level at maximum RC (slow) and minimum
+             RC (fast), extracted with the block's metal fill
 SDC          the constraints of the modes func and shift, with sdc.tcl,
              which they source
 ============ ===========================================================
 
 ``make views`` builds them under ``build/views/<level>`` and reads each one
-back against sign-off (run record views). The timing views' arcs are
+back (run record views). The delivered SPEF of each level is the router's
+extraction of its final database, which holds the block's Metal1 to Metal5
+fill, and the timing views are written on the same extraction, one session
+a corner. It does not see the fill that only the GDS holds (Activ, GatPoly
+and TopMetal2), and the sign-off command's own extraction sees no fill at
+all, so the signed-off slacks are up to 0.24 ns better than those of the
+delivered views (run record fill, section 11). The timing views' arcs are
 nominal, so the chip's timing applies its own derates to them (0.95 early
-and 1.05 late in these notes). On release 1.2 every port of the top reads
-within 0.06 ns of the netlist. The channel's views are written on the
-router's extraction, which sees the block's metal fill, and read its
-outputs up to 0.114 ns later at the slow corner than its netlist on
-sign-off's SPEF, which does not (run record views, section 8.7); the top's
-timing of the channel's outputs is pessimistic by that much. An input whose pin carries a long net of
+and 1.05 late in these notes). On release 1.3 every port of both levels
+reads within 0.034 ns of the netlist on the delivered SPEF. An input whose pin carries a long net of
 the block's wire may read worse at setup in the view, by the driver's
 delay into that capacitance, which is safe. The reset inputs (rst_n, axi_rst_n, adc_rst_n) are bounded in the SDC
 by set_max_delay with clock latency ignored, which a Liberty recovery arc
@@ -52,7 +54,7 @@ design, its clocking and its floorplan are given in the design
 specification.
 
 The figures of sections 1, 3.1, 9.2 to 9.4, 10.1 and 10.2 come from the
-final layouts of release 1.2, runs ch-17 (bb_channel) and top-15 (bb_top),
+final layouts of release 1.3, runs ch-18 (bb_channel) and top-16 (bb_top),
 both signed off, or from the project's own checks on them. The other
 figures (the pin table, insertion delays, port slacks, reset timing,
 chain lengths, shift slack and the count of diodes at the pins) were
@@ -162,26 +164,29 @@ Corner clk to     clk to     axi_clk to axi_clk to Window (ns)
        axi_clk    axi_clk    clk setup  clk hold
        setup (ns) hold (ns)  (ns)       (ns)
 ====== ========== ========== ========== ========== ==================
-slow   3.804      1.453      1.589      0.971      -0.971 to +1.453
-fast   5.923      0.543      4.940      0.394      -0.394 to +0.543
-Both                                               -0.394 to +0.543
+slow   2.296      2.894      0.515      1.362      -1.362 to +0.515
+fast   5.278      1.167      4.534      0.535      -0.535 to +1.167
+Both                                               -0.535 to +0.515
 ====== ========== ========== ========== ========== ==================
 
 The chip clock generator must therefore deliver each axi_clk edge to the
-block's pin between 0.394 ns before and 0.543 ns after the clk edge that it
-is aligned with. The two trees are separate, so their insertion delays
-differ, as listed below for the registers of the top from the clock pin.
-Each range runs from the least early to the greatest late arrival, so the
-timing derates make it wider than the arrivals of section 3.2, which lie
-midway between early and late.
+block's pin between 0.535 ns before and 0.515 ns after the clk edge that it
+is aligned with. In release 1.2 the window was -0.394 to +0.543 ns; the
+clk tree of release 1.3 is 0.6 ns deeper (design review F30), and the
+window's late edge is now set by setup from axi_clk to clk at the slow
+corner. The two trees are separate, so their insertion delays differ, as
+listed below for the registers of the top from the clock pin. Each range
+runs from the least early to the greatest late arrival, so the timing
+derates make it wider than the arrivals of section 3.2, which lie midway
+between early and late.
 
 ========= ==================== ====== ================ ================
 Clock     Sinks                Count  Slow (ns)        Fast (ns)
 ========= ==================== ====== ================ ================
-clk       top registers        4,260  2.115 to 2.481   0.824 to 0.995
-clk       crossing registers   88     2.134 to 2.408   0.838 to 0.958
-axi_clk   top registers        103    1.149 to 1.284   0.453 to 0.519
-axi_clk   crossing registers   43     1.152 to 1.284   0.455 to 0.519
+clk       top registers        4,260  2.701 to 3.108   1.094 to 1.317
+clk       crossing registers   88     2.704 to 3.053   1.105 to 1.266
+axi_clk   top registers        103    0.359 to 0.404   0.151 to 0.174
+axi_clk   crossing registers   43     0.359 to 0.404   0.151 to 0.174
 ========= ==================== ====== ================ ================
 
 Balanced trees, with the axi_clk tree delayed to match clk, were tried and
@@ -512,7 +517,9 @@ with them on TopMetal2, or through TopVia2 from a TopMetal1 ring outside the
 block. Inside, the top's grid has vertical TopMetal1 straps 2.20 um wide
 over the column and in the plain channel between the channels, with VSS and
 VDD alternating every 75.60 um (151.20 um a net, the first VSS strap at x =
-51.40 um), Metal1 rails, and a Metal5 grid over each top SRAM. The TopMetal2
+51.40 um), a VSS and VDD pair 12.00 and 16.20 um inside each edge of the
+column (x 1,285.92, 1,290.12, 2,455.52 and 2,459.72 um), Metal1 rails, and a
+Metal5 grid over each top SRAM. The TopMetal2
 straps cross the channels and join each channel's vertical TopMetal1 supply
 pins by vias. Both levels route signals on Metal1 to Metal5. The SRAMs' VDD!
 and VDDARRAY! are joined to VDD and their VSS! to VSS.
@@ -525,36 +532,35 @@ listed below, because a channel cell sees the top's drop and the channel's
 own. The table gives the worst drop of each level. The project's grid
 check feeds every supply pin ideally and draws a toggle activity of 0.2 on
 every input, so its drops are estimates. Its figures and sign-off's come
-from the final layouts of runs ch-17 and top-15, whose top grid has one
-TopMetal1 strap every 75.6 um, VDD and VSS in turn.
+from the final layouts of runs ch-18 and top-16, whose top grid has one
+TopMetal1 strap every 75.6 um, VDD and VSS in turn, and a VDD and VSS pair
+just inside each edge of the column.
 
 =========== ====== ================= ================= =================
 Level       Share  Grid check,       Grid check,       Sign-off,
                    VDD               VSS               VDD / VSS
 =========== ====== ================= ================= =================
-bb_channel  2.0%   0.144% (1.73 mV)  0.144% (1.73 mV)  0.044% / 0.054%
-bb_top      1.0%   0.510% (6.12 mV)  1.111% (13.34 mV) 0.136% / 0.161%
-Block       3.0%   0.654%            1.255%            0.180% / 0.215%
+bb_channel  2.0%   0.126% (1.51 mV)  0.174% (2.09 mV)  0.035% / 0.062%
+bb_top      1.0%   0.329% (3.95 mV)  0.416% (4.99 mV)  0.133% / 0.151%
+Block       3.0%   0.455%            0.590%            0.168% / 0.213%
 =========== ====== ================= ================= =================
 
-The top's VSS drop misses its 1.0% share in the grid check. Its worst
-point lies at the column's east edge (x 2,330 to 2,454 um, y 295 to
-363 um), where the rails between the column's last VSS strap (x 2,319.4
-um) and the channel u_ch2 are fed from one side; the column's west edge
-has the same arrangement for VSS. The grid is that of release 1.1, which
-read 0.491%; the placement and its currents differ. A VSS and a VDD strap
-at each edge of the column would feed these rails from both sides. The
-block's 3% in all is met (design review F21).
+The edge pairs feed the rails that end at the channels from both ends,
+except within 20 um of the channels' pins (y 537 to 1,281 um), where the
+edge straps drop no vias to the rails and the rails are fed from the inner
+straps. The top's worst VSS point lies there, at the column's west edge
+(x 1,307 um, y 839 um). Release 1.2, without the edge pairs, read 1.111%
+on VSS at the column's east edge (design review F21).
 
 The drop is counted from the block's supply pins. The chip grid's drop up
 to those pins is outside this budget. Both analyses hold each strap at the
 supply along its whole length, so the drop along a strap from the edge
 where the chip feeds it is in neither figure. It is estimated from the
 kit's TopMetal2 sheet resistance of 0.0145 ohm a square: a strap of
-3,747.84 x 4.00 um has 13.6 ohm, and with the block's 45.5 mA (section 9.4)
+3,747.84 x 4.00 um has 13.6 ohm, and with the block's 46.2 mA (section 9.4)
 spread evenly over 24 straps and fed from both ends, its centre lies
-1.90 mA x 13.6 ohm / 8 = 3.2 mV (0.27%) below its ends. This estimate
-brings the block to about 0.92% of the 3% on VDD and 1.52% on VSS. A strap fed from one edge
+1.93 mA x 13.6 ohm / 8 = 3.3 mV (0.27%) below its ends. This estimate
+brings the block to about 0.73% of the 3% on VDD and 0.86% on VSS. A strap fed from one edge
 alone would drop four times as much, so the chip grid must feed both ends.
 
 9.3 Electromigration
@@ -563,34 +569,35 @@ alone would drop four times as much, so the chip grid must feed both ends.
 Current density in every strap and via of both grids is held to the kit's
 DC limits (DCCURRENTDENSITY AVERAGE of the technology LEF). The least
 margin of each layer is listed below, over both nets and both levels, as
-the project's grid check measured it on the final layouts of runs ch-17
-and top-15.
+the project's grid check measured it on the final layouts of runs ch-18
+and top-16.
 
 =========== =========== ============ ============
 Layer       Limit       Worst        Margin
 =========== =========== ============ ============
-Metal1      1 mA/um     0.786 mA/um  1.3x
-Via1 to 4   0.4 mA      0.073 mA     5.5x
-Metal4      2 mA/um     0.026 mA/um  76.0x
-Metal5      2 mA/um     0.031 mA/um  65.2x
-TopVia1     1.4 mA      0.110 mA     12.8x
-TopMetal1   15 mA/um    0.417 mA/um  36.0x
-TopVia2     10 mA       0.486 mA     20.6x
+Metal1      1 mA/um     0.474 mA/um  2.1x
+Via1 to 4   0.4 mA      0.043 mA     9.3x
+Metal4      2 mA/um     0.016 mA/um  124.8x
+Metal5      2 mA/um     0.021 mA/um  97.7x
+TopVia1     1.4 mA      0.064 mA     21.7x
+TopMetal1   15 mA/um    0.232 mA/um  64.6x
+TopVia2     10 mA       0.265 mA     37.8x
 =========== =========== ============ ============
 
-The least margin, 1.3x, lies on the top's VSS Metal1 rail at (2,338.77,
-309.96) um, where the rails between the column's last VSS strap and the
-channel u_ch2 are fed from one side (section 9.2). The TopMetal2 straps carry no current along their length in the
-analysis, for the reason given in section 9.2. With the estimate above, a
-strap carries at most 1.90 mA / 2 = 0.95 mA from each end, or 0.24 mA/um
-against its 16 mA/um.
+The least margin, 2.1x, lies on the top's VSS Metal1 rail at (1,575.67,
+839.16) um, beside the VSS strap at x 1,563.4 um in the Kalman band. In
+release 1.2 it was 1.3x, at the column's east edge (section 9.2). The
+TopMetal2 straps carry no current along their length in the analysis, for
+the reason given in section 9.2. With the estimate above, a strap carries
+at most 1.93 mA / 2 = 0.96 mA from each end, or 0.24 mA/um against its
+16 mA/um.
 
 9.4 Power at the workload
 -------------------------
 
 The power below is an estimate for the top bench's workload run, at the
 typical corner (1.20 V, 25 C), computed on the final netlists and
-parasitics of runs ch-17 and top-15. Each register, clock gate and input of the
+parasitics of runs ch-18 and top-16. Each register, clock gate and input of the
 netlists takes the toggle rate and duty that the run gives its RTL
 counterpart, the timer carries them through the logic between registers,
 and the nets carry their extracted parasitics. The run lasts 945.2 us
@@ -601,11 +608,11 @@ activity is estimated rather than simulated.
 Group         Internal    Switching   Leakage     Total
               (mW)        (mW)        (mW)        (mW)
 ============= =========== =========== =========== ===========
-Sequential    26.04       0.25        0.015       26.30
-Combinational 1.17        2.44        0.013       3.62
-Clock         6.57        8.48        0.002       15.05
+Sequential    26.07       0.24        0.015       26.32
+Combinational 1.16        2.56        0.013       3.74
+Clock         7.21        8.59        0.002       15.81
 Macro         9.59        0           0.002       9.59
-Total         43.37       11.17       0.031       54.56
+Total         44.03       11.40       0.031       55.46
 ============= =========== =========== =========== ===========
 
 The table below splits the total by level.
@@ -613,13 +620,13 @@ The table below splits the total by level.
 =========================== ============ ============ ============
 Level                       Cells (mW)   SRAMs (mW)   Total (mW)
 =========================== ============ ============ ============
-bb_top, own logic           16.83        4.54         21.37
-Each channel (u_ch0 to 3)   7.03 to 7.05 1.26         8.29 to 8.31
-Block                       44.98        9.59         54.57
+bb_top, own logic           17.42        4.54         21.96
+Each channel (u_ch0 to 3)   7.10 to 7.12 1.26         8.37 to 8.39
+Block                       45.87        9.59         55.46
 =========================== ============ ============ ============
 
-The block draws about 45.5 mA from VDD at this activity. Sign-off's own
-power figure for bb_top, 60.05 mW, counts each channel with the 10.74 mW
+The block draws about 46.2 mA from VDD at this activity. Sign-off's own
+power figure for bb_top, 60.87 mW, counts each channel with the 10.81 mW
 of the channel bench's workload run rather than at the top bench's
 activity.
 
@@ -637,8 +644,8 @@ m_axis_tready, scan_mode, 29 of the 32 ADC data bits (ant*_i, ant*_q) and
 seven scan_in bits. Inside the block, each channel has a diode beside each
 of its input pins, and the top has one beside each gate that a channel
 output drives. Sign-off's antenna check finds no violation at either level,
-and the kit's stricter antenna deck found none on the layouts of runs ch-17
-and top-15. The chip's wire into a pin is not covered by these checks, so
+and the kit's stricter antenna deck found none on the layouts of runs ch-18
+and top-16. The count of diodes at the pins was taken on run top-15. The chip's wire into a pin is not covered by these checks, so
 its antenna ratio must be met at the chip level against the gate area that
 the block's LEF states.
 
@@ -653,21 +660,21 @@ rules. Activ, GatPoly and TopMetal2 are filled on the GDS: Activ and
 GatPoly by the kit's own fill rules, run from the kit, the top's TopMetal2
 by the kit's runner too, and the channel's TopMetal2 in lanes between the
 top's supply straps, by the kit's TopMetal2 fill rules. The table below
-gives the global density of each layer in the final GDS of runs ch-17 and
-top-15, as a percentage of the layout's extent, against the kit's global
+gives the global density of each layer in the final GDS of runs ch-18 and
+top-16, as a percentage of the layout's extent, against the kit's global
 limits, from ``make density-global``.
 
 =========== ========== ========== ======= =======
 Layer       bb_channel bb_top     Minimum Maximum
 =========== ========== ========== ======= =======
-Activ       38.30      37.82      35      55
-GatPoly     21.32      21.86      15      -
-Metal1      46.53      47.18      35      60
-Metal2      36.79      40.48      35      60
-Metal3      36.68      39.86      35      60
-Metal4      45.42      46.80      35      60
-Metal5      49.66      51.67      35      60
-TopMetal1   35.92      37.70      25      70
+Activ       38.35      37.78      35      55
+GatPoly     21.30      21.87      15      -
+Metal1      46.59      47.19      35      60
+Metal2      37.10      40.48      35      60
+Metal3      37.40      39.97      35      60
+Metal4      45.64      46.71      35      60
+Metal5      49.95      51.92      35      60
+TopMetal1   35.92      37.53      25      70
 TopMetal2   41.60      44.11      25      70
 =========== ========== ========== ======= =======
 
@@ -692,11 +699,11 @@ Layer       Least distance of the block's fill from its boundary
 =========== ====================================================
 Activ       2.28
 GatPoly     2.84
-Metal1      0.51
+Metal1      0.46
 Metal2      0.68
-Metal3      0.86
+Metal3      1.04
 Metal4      0.68
-Metal5      0.85
+Metal5      0.82
 TopMetal1   4.08
 TopMetal2   2.00
 =========== ====================================================
@@ -705,11 +712,11 @@ The chip's TopMetal2 fill and metal must keep 1.0 um from the block's
 boundary, since the block's TopMetal2 fill comes 2.00 um inside it and the
 kit wants 3.0 um.
 
-Sign-off's extraction and the delivered SPEF do not hold the metal fill,
-and the Activ, GatPoly and TopMetal2 fill is in the GDS alone. The router's
-own extraction, which the channel's timing views use, sees the database
-fill. With and without it the router's slack moved by 31 ps or less (run
-record fill, section 10).
+The delivered SPEF and the timing views hold the database's metal fill
+(section 1). Sign-off's extraction does not, and the Activ, GatPoly and
+TopMetal2 fill is in the GDS alone, which no extraction here sees. The
+filled databases meet setup and hold at both levels in the router's timing
+(run record fill, section 11).
 
 10.3 Keep-outs
 --------------
@@ -732,10 +739,11 @@ Figures                             Source
 Outline, rows, pins (section 2),    final DEF of each level, the pin table by
 channel places (section 8), supply  ``scripts/integration/pin_table.py``
 straps (section 9.1)
-View read-back (section 1)          ``make views`` on runs ch-17 and top-15
-                                    (run record views)
-Skew window and insertion delay of  ``make clock-skew`` on runs ch-17 and
-the crossings (section 3.1)         top-15
+View read-back (section 1)          ``make views`` and ``make
+                                    filled-timing`` on runs ch-18 and top-16
+                                    (run records views and fill)
+Skew window and insertion delay of  ``make clock-skew`` on runs ch-18 and
+the crossings (section 3.1)         top-16
 Clock insertion delay (section 3.2) flat timing of both levels, function mode
                                     (run record flat-timing), runs ch-15 and
                                     top-12
@@ -748,19 +756,20 @@ Reset pulse lengths (section 6.1)   four-state reset check (run record
                                     reset-x)
 Chain lengths (section 7.1)         scan shift simulation (run record
                                     scan-flush)
-IR drop and electromigration        physical checks on runs ch-17 and top-15
+IR drop and electromigration        physical checks on runs ch-18 and top-16
 (sections 9.2, 9.3)                 (run record phys-checks), sign-off's IR
                                     check
 Strap drop and current (sections    estimate from the kit's TopMetal2 sheet
 9.2, 9.3)                           resistance and the power of section 9.4
-Power (section 9.4)                 ``make power`` on runs ch-17 and top-15
+Power (section 9.4)                 ``make power`` on runs ch-18 and top-16
                                     (run record power)
-Antennas (section 10.1)             final DEF of bb_top, sign-off's antenna
-                                    check, ``make antenna-strict`` on runs
-                                    ch-17 and top-15
-Layer density and fill (section     ``make density-global`` and ``make
-10.2)                               density-windows`` on runs ch-17 and
-                                    top-15 (run record fill)
+Antennas (section 10.1)             final DEF of bb_top (run top-15),
+                                    sign-off's antenna check and ``make
+                                    antenna-strict`` on runs ch-18 and
+                                    top-16
+Layer density and fill (section     ``make density-global`` and
+10.2)                               ``make density-windows`` on runs ch-18
+                                    and top-16 (run record fill)
 =================================== ==========================================
 
 Figures marked as estimates rest on a model rather than on the workload
