@@ -232,8 +232,25 @@ RW registers read back what was written, in the bits listed; other bits read
 0. The top's 16-bit event counters (LOST_RECORDS, ADC_RESTARTS,
 KF_LOSTMEAS) stop at 0xFFFF. A write loads the written value into
 LOST_RECORDS and ADC_RESTARTS. KF_LOSTMEAS is read only and clears with a
-core reset. The channels' counters (CH_MISSED, CH_LOST, CH_ABORTS) are read only and wrap at
-16 bits.
+core reset. The channels' counters (CH_MISSED, CH_LOST, CH_ABORTS) are read
+only and clear with a core reset. How they end their range depends on the
+revision, which ID[15:8] gives, as the following table shows.
+
+======== ========== ===================================================================
+Revision ID[15:8]   Channel counters CH_MISSED, CH_LOST and CH_ABORTS
+======== ========== ===================================================================
+0        0x00       wrap at 16 bits: 0xFFFF plus one event reads 0x0000
+1        0x01       stop at 0xFFFF and hold it under further events until a core reset
+======== ========== ===================================================================
+
+CH_MISSED can count two samples in one cycle: a sample that arrives while no
+window accepts it, and a stored sample that leaves the channel's sample buffer
+unused because no window runs (design specification, section 5.5). In
+revision 1, two such events at 0xFFFE give 0xFFFF, and at 0xFFFF the count
+stays 0xFFFF. In revision 0 the same case gives 0x0000 and 0x0001. A read
+returns the count of the cycle in which the channel took the read, so a
+counter that stops between two polls reads 0xFFFF at the second. Everything
+else in this document holds for both revisions.
 
 4.1 Global registers (0x0000 to 0x00FF)
 ---------------------------------------
@@ -243,7 +260,7 @@ The global registers are listed below.
 ========= ============= ==== =============================================================
 Address   Name          Type Fields
 ========= ============= ==== =============================================================
-0x0000    ID            RO   [31:16] 0xBB01, [15:8] 0x00, [7:0] TAPS
+0x0000    ID            RO   [31:16] 0xBB01, [15:8] revision (0x00 or 0x01), [7:0] TAPS
 0x0004    CTRL          RW   [0] RUN: count frames and correlate; [1] KF_EN: run the filter;
                              [5:4] ADJ_CH: channel whose request steers the frame;
                              [6] ADJ_HOST: the host steers the frame; [11:8] ADJ_SLOT: slot
