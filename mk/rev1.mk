@@ -82,11 +82,17 @@ $(eval $(call rev1_synth,top,bb_top))
 REV1_PREFIX  := eco1_
 REV1_RECOVER := 0
 
+# Setup margin of the cone repair on placement estimates (ns): the goal of
+# 0.05 ns below release 1.4's worst channel slack (0.512 ns), and 0.1 ns
+# for the drift from estimates to extraction
+REV1_PLACED_SETUP_MARGIN := 0.6
+
 define rev1_eco
 $(1)_REV1_RESULTS := $$($(1)_DIR)/results/ihp-sg13g2/$(2)/rev1
 $(1)_REV1_EDIT    := $$($(1)_REV1_DIR)/eco/edit.tcl
 $(1)_REV1_FINAL   := $$($(1)_REV1_DIR)/final
-ORFS_REV1_$(1)     = $$(ORFS_$(1)) FLOW_VARIANT=rev1 $$($(1)_REV1_FLOW_VARS)
+ORFS_REV1_$(1)     = $$(ORFS_$(1)) FLOW_VARIANT=rev1 LAYER_PARASITICS_FILE=$(ROOT)/flow/common/eco_layer_rc.tcl \
+                     $$($(1)_REV1_FLOW_VARS)
 
 .PHONY: rev1-cones-$(1) rev1-$(1) rev1-db-$(1)
 rev1-cones-$(1): $$($(1)_REV1_EDIT)
@@ -102,13 +108,14 @@ $$($(1)_REV1_EDIT): $$($(1)_SYNTH) $$($(1)_REV1_SYNTH) $$($(1)_FINAL)/$(2).v flo
 	mv $$@.part $$@
 
 # Edit, placement and incremental routing
-$$($(1)_REV1_RESULTS)/5_2_detail_route.odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_REV1_EDIT) flow/common/functional_eco.tcl
+$$($(1)_REV1_RESULTS)/5_2_detail_route.odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_REV1_EDIT) flow/common/functional_eco.tcl \
+        flow/common/eco_layer_rc.tcl
 	mkdir -p $$(dir $$@)
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_REV1_RESULTS)/5_0_release.odb
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_REV1_RESULTS)/5_0_release.sdc
 	cp $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_REV1_RESULTS)/5_1_grt.sdc
 	ECO_START=5_0_release.odb ECO_START_SDC=5_0_release.sdc ECO_EDIT=$$($(1)_REV1_EDIT) \
-	ECO_PREFIX=$(REV1_PREFIX) ECO_OUTPUT=5_2_detail_route.odb \
+	ECO_PREFIX=$(REV1_PREFIX) ECO_OUTPUT=5_2_detail_route.odb ECO_PLACED_SETUP_MARGIN=$(REV1_PLACED_SETUP_MARGIN) \
 	$$(ORFS_REV1_$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/functional_eco.tcl RUN_LOG_NAME_STEM=5_1_functional_eco
 	test -f $$@
 

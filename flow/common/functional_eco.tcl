@@ -216,55 +216,120 @@ global_connect
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# Each new cell starts at the mean of the placed cells and ports that it
-# connects to, then legalization places it with every start cell locked.
-proc pin_point {iterm} {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-        return {}
-    }
+# A new cell sees the driver of each of its inputs and the loads of its
+# output, placed start cells fixed and new cells where they stand. Each
+# starts at the registers that it feeds, and a few rounds of averaging then
+# spread the cones along their paths. The last gate before a register
+# stays beside it. Legalization places them with every
+# start cell locked.
+proc cell_point {inst} {
     set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set new_cells [dict create]
+foreach inst $added {
+    dict set new_cells [$inst getName] 1
+}
+
+proc neighbours {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} {
+            continue
+        }
+        set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || ([$other getIoType] eq "OUTPUT") == $output} {
+                continue
+            }
+            if {$output && ![dict exists $::new_cells [$other_inst getName]] && [$other getMTerm] ne "NULL"
+                && [lsearch -exact $::sink_pins [$other getName]] < 0} {
+                continue
+            }
+            lappend points [cell_point $other_inst]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    return $points
+}
+
+set sink_pins [lmap sink $eco_sinks {string cat [lindex $sink 0] / [lindex $sink 1]}]
+
+# Registers fed by each new cell
+set fed [dict create]
+foreach sink $eco_sinks {
+    set register [$block findInst [lindex $sink 0]]
+    set point [cell_point $register]
+    set queue [list [[$register findITerm [lindex $sink 1]] getNet]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "OUTPUT" || ![dict exists $new_cells [$inst getName]]
+                || [dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            dict lappend fed [$inst getName] $point
+            foreach input [$inst getITerms] {
+                if {[$input getIoType] eq "INPUT" && ![$input isSpecial] && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+}
+
+proc mean_point {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc put {inst point} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([lindex $point 0] - [$master getWidth] / 2.0)}] \
+                      [expr {round([lindex $point 1] - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
 }
 
 foreach inst $added {
-    $inst setPlacementStatus UNPLACED
+    if {![dict exists $fed [$inst getName]]} {
+        error "functional_eco.tcl: [$inst getName] feeds no moved register"
+    }
+    put $inst [mean_point [dict get $fed [$inst getName]]]
 }
-for {set pass 0} {$pass < 4} {incr pass} {
-    foreach inst $added {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst} {
-                    set point [pin_point $other]
-                    if {$point ne {}} {
-                        lappend xs [lindex $point 0]
-                        lappend ys [lindex $point 1]
-                    }
-                }
-            }
-            foreach bterm [$net getBTerms] {
-                set box [$bterm getBBox]
-                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
-        }
-        if {[llength $xs] > 0} {
-            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
+# Gates that drive a moved register stay beside it
+set anchored [dict create]
+foreach sink $eco_sinks {
+    set net [[[$block findInst [lindex $sink 0]] findITerm [lindex $sink 1]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            dict set anchored [[$iterm getInst] getName] 1
         }
     }
 }
-foreach inst $added {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-        error "functional_eco.tcl: no placed neighbour for [$inst getName]"
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $added {
+        if {[dict exists $anchored [$inst getName]]} {
+            continue
+        }
+        set points [neighbours $inst]
+        if {[llength $points] > 0} {
+            put $inst [mean_point $points]
+        }
     }
 }
 
@@ -279,14 +344,51 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 detailed_placement
-check_placement
+
+# The new cones are repaired on placement estimates with the platform's
+# wire values, start cells and nets kept as they are, so that their long
+# nets get buffers before routing.
+source $::env(PLATFORM_DIR)/setRC.tcl
 dict for {name status} $start_cells {
-    [$block findInst $name] setPlacementStatus $status
+    [$block findInst $name] setDoNotTouch 1
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin [setting ECO_PLACED_SETUP_MARGIN] -skip_pin_swap
+detailed_placement
+check_placement
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+dict for {name status} $start_cells {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+        lappend added $inst
+    }
 }
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+            dict set touched_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
 foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
