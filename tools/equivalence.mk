@@ -97,3 +97,22 @@ equivalence-selftest: $(4) $$($(1)_SYNTH)
 	grep -o '"why":"[^"]*"' $$($(1)_SELFTEST_EQUIV)/run/report.json
 	@echo "equivalence check found the planted difference"
 endef
+
+# $(call equivalence_refuted,SHORT,DESIGN,CLOCKS,NAME,NETLIST,SOURCES,STAGES,SCAN_OUTPUTS,EXPECTED)
+# defines equivalence-NAME, which passes only when the netlist is not
+# proved equal to SOURCES and the registers that eqcheck names as failing
+# are exactly those that EXPECTED lists (patterns of REGISTER/D, one a line).
+# The diagnosis lists up to max_reported_differences registers (16 unless set).
+# Against the RTL before an ECO, eqcheck finds no relation between the
+# registers and ends undecided (exit 2), and its diagnosis names the
+# registers whose next state differs.
+define equivalence_refuted
+$(4)_EQUIV := $$(or $$(realpath $(EQUIV_ROOT)),$(EQUIV_ROOT))/$(2)/equivalence_$(4)
+
+.PHONY: equivalence-$(4)
+equivalence-$(4): $(5)
+	$$(call equivalence_job,$$($(4)_EQUIV),$(2),$$($(1)_SLOW),$(6),$(3),$$(patsubst %.def,%.v,$(5)),$(7),$(8),$$(EQUIV_KEYS_$(2)) 'max_reported_differences: 200')
+	cd $$($(4)_EQUIV) && { $(EQUIV_EXE) --config job.yaml; echo $$$$? > status; }
+	test "$$$$(cat $$($(4)_EQUIV)/status)" != 0 || { echo "equivalence-$(4): the netlist was proved equal"; exit 1; }
+	python3 -B $(ROOT)/tools/equivalence_refuted.py --report $$($(4)_EQUIV)/report.json --expected $(9)
+endef
