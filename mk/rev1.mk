@@ -215,3 +215,30 @@ $(channel_REV1_ABSTRACT)/lef_check.txt: $(channel_REV1_ABSTRACT)/bb_channel.lef 
 	@echo "rev1-lef-check: the channel's LEF of revision 1 equals release 1.4's"
 
 $(top_REV1_RESULTS)/5_2_detail_route.odb: $(channel_REV1_VIEWS) $(channel_REV1_ABSTRACT)/lef_check.txt
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# Each ECO's final netlist is proved equal to the patched RTL, and the
+# check is refuted against release 1.4's RTL on exactly the registers that
+# eco/DESIGN.changed lists.
+rev1-channel_SLOW    = $(channel_SLOW)
+rev1-channel_SOURCES = $(channel_REV1_SOURCES)
+rev1-channel_SYNTH   = $(channel_REV1_SYNTH)
+rev1-channel_DIR     = $(channel_REV1_DIR)
+rev1-top_SLOW        = $(top_SLOW)
+rev1-top_SOURCES     = $(top_REV1_SOURCES)
+rev1-top_SYNTH       = $(top_REV1_SYNTH)
+rev1-top_DIR         = $(top_REV1_DIR)
+
+EQUIV_ROOT_FROZEN := $(EQUIV_ROOT)
+EQUIV_ROOT        := $(REV1)
+$(eval $(call equivalence_check,rev1-channel,bb_channel,'clk',final,$(channel_REV1_FINAL)/bb_channel.def,scan_out))
+$(eval $(call equivalence_check,rev1-top,bb_top,$(TOP_EQUIV_CLOCKS),final,$(top_REV1_FINAL)/bb_top.def,scan_out))
+$(eval $(call equivalence_refuted,channel,bb_channel,'clk',rev1-channel-release14,$(channel_REV1_FINAL)/bb_channel.def,$(channel_SOURCES),$(channel_REV1_DIR)/synth/stages,scan_out,eco/bb_channel.changed))
+$(eval $(call equivalence_refuted,top,bb_top,$(TOP_EQUIV_CLOCKS),rev1-top-release14,$(top_REV1_FINAL)/bb_top.def,$(top_SOURCES),$(top_REV1_DIR)/synth/stages,scan_out,eco/bb_top.changed))
+EQUIV_ROOT        := $(EQUIV_ROOT_FROZEN)
+
+.PHONY: rev1-equivalence
+rev1-equivalence: equivalence-rev1-channel-final equivalence-rev1-top-final \
+                  equivalence-rev1-channel-release14 equivalence-rev1-top-release14
