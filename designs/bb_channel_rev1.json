@@ -45,7 +45,8 @@
       "+test=stall",
       "+test=adjust",
       "+test=edges",
-      "+test=track"
+      "+test=track",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

@@ -78,7 +78,8 @@
       "+test=phase",
       "+test=stall",
       "+test=status_race",
-      "+test=lostmeas"
+      "+test=lostmeas",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",
