@@ -242,3 +242,19 @@ EQUIV_ROOT        := $(EQUIV_ROOT_FROZEN)
 .PHONY: rev1-equivalence
 rev1-equivalence: equivalence-rev1-channel-final equivalence-rev1-top-final \
                   equivalence-rev1-channel-release14 equivalence-rev1-top-release14
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+# The channel of revision 1 with the cells that the ECO added highlighted
+$(channel_REV1_DIR)/added_cells.txt: $(channel_FINAL)/bb_channel.def $(channel_REV1_FINAL)/bb_channel.def flow/common/eco_added.py
+	python3 flow/common/eco_added.py --before $(channel_FINAL)/bb_channel.def --after $(channel_REV1_FINAL)/bb_channel.def > $@.part
+	mv $@.part $@
+
+$(channel_REV1_DIR)/bb_channel_eco.png: $(channel_REV1_FINAL)/bb_channel.def $(channel_REV1_DIR)/added_cells.txt flow/common/picture.tcl
+	PICTURE_LEFS="$(channel_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_MARK=$(channel_REV1_DIR)/added_cells.txt \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEW_EXE) -gui -no_init flow/common/picture.tcl > $(@:.png=.picture.log) 2>&1
+
+figures: doc/figures/bb_channel_rev1_eco.png
+doc/figures/bb_channel_rev1_eco.png: $(channel_REV1_DIR)/bb_channel_eco.png
+	convert $< -resize 1000x -colors 32 $@

@@ -8,6 +8,7 @@
 #   PICTURE_DEF    the layout
 #   PICTURE_PNG    the picture to write
 #   PICTURE_WIDTH  width in pixels (default 1600)
+#   PICTURE_MARK   file of cell names to highlight (optional)
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -26,6 +27,25 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 16
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
+
+# Cells named in PICTURE_MARK, one a line, are highlighted.
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+    set file [open $::env(PICTURE_MARK)]
+    set marked 0
+    foreach name [split [string trim [read $file]] \n] {
+        if {[$block findInst $name] eq "NULL"} {
+            error "picture.tcl: no instance $name to mark"
+        }
+        select -type Inst -name $name -highlight 0
+        incr marked
+    }
+    close $file
+
+    # Wires would hide the marked cells, so only cells and macros are drawn.
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    puts "picture.tcl: $marked cells marked"
+}
 
 # The viewer has no window size of its own offscreen, so the area is given.
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
