@@ -107,11 +107,12 @@ endef
 # registers and ends undecided (exit 2), and its diagnosis names the
 # registers whose next state differs.
 define equivalence_refuted
-$(4)_EQUIV := $$(or $$(realpath $(EQUIV_ROOT)),$(EQUIV_ROOT))/$(2)/equivalence_$(4)
+$(4)_EQUIV  := $$(or $$(realpath $(EQUIV_ROOT)),$(EQUIV_ROOT))/$(2)/equivalence_$(4)
+$(4)_CLOCKS := $(3)
 
 .PHONY: equivalence-$(4)
 equivalence-$(4): $(5)
-	$$(call equivalence_job,$$($(4)_EQUIV),$(2),$$($(1)_SLOW),$(6),$(3),$$(patsubst %.def,%.v,$(5)),$(7),$(8),$$(EQUIV_KEYS_$(2)) 'max_reported_differences: 200')
+	$$(call equivalence_job,$$($(4)_EQUIV),$(2),$$($(1)_SLOW),$(6),$$($(4)_CLOCKS),$$(patsubst %.def,%.v,$(5)),$(7),$(8),$$(EQUIV_KEYS_$(2)) 'max_reported_differences: 200')
 	cd $$($(4)_EQUIV) && { $(EQUIV_EXE) --config job.yaml; echo $$$$? > status; }
 	test "$$$$(cat $$($(4)_EQUIV)/status)" != 0 || { echo "equivalence-$(4): the netlist was proved equal"; exit 1; }
 	python3 -B $(ROOT)/tools/equivalence_refuted.py --report $$($(4)_EQUIV)/report.json --expected $(9)
