@@ -486,6 +486,30 @@ centre line (design specification, section 10.3), and the plain channel
 between the two channels of each side is 26.46 um. Chip integration sees
 the channel only inside the block's views.
 
+8.1 Accuracy of the channel's views
+-----------------------------------
+
+Release 1.4's channel views read the layer RC before their extraction, and
+the router then took the layer RC's wire resistance in place of the
+extraction rules'. The views therefore give the channel's internal clock and
+data paths as too fast. Against flat timing of the release 1.4 layouts
+(all 116 inputs of the four instances, function mode), their hold
+requirement at the inputs is 0.011 to 0.039 ns too low at the slow corner
+and 0.013 to 0.035 ns too low at the fast corner, and their clock-to-output
+at the slow corner is up to 0.170 ns early (rec_valid and rec_data). At
+cfg_valid the hold error is 0.020 ns (slow) and 0.016 ns (fast), and flat
+timing meets hold there by 0.99 ns or more at the slow corner and 0.40 ns
+or more at the fast corner. This error is far smaller than the 0.25 ns by
+which the views and flat timing differed at cfg_valid on the trial layout
+of run top-17, which no longer exists, so that difference is not explained
+by the views alone.
+
+Revision 1's views read the layer RC after the extraction. Written that way
+from the release 1.4 layouts, the views' hold and setup requirements at every
+input agree with flat timing within 0.008 ns at both corners, and their
+output arcs within 0.037 ns (u_ch3 rec_valid, fast corner). Revision 1's views are those that ``make views`` delivers, and
+no hold window beyond them is needed at the channel inputs.
+
 9 Power
 =======
 

@@ -1625,3 +1625,139 @@ its read. Short project scripts cover what the sign-off command does not:
 
 The sign-off configurations are signoff/bb_channel.toml and
 signoff/bb_top.toml, each with the modes func and shift.
+
+15 Revision 1
+=============
+
+Revision 1 is a functional ECO on release 1.4. It changes two things, both
+given in the interface specification, section 4. The channels' event
+counters CH_MISSED, CH_LOST and CH_ABORTS stop at 0xFFFF instead of wrapping
+at 16 bits, and ID[15:8] reads 0x01. Nothing else changes function, and
+the channel's pins and obstructions stay those of release 1.4, so the top's
+floorplan, pins and routes around the channels stand as they are.
+
+15.1 Changed registers
+----------------------
+
+The registers whose next state changes are listed below. Every other
+register, macro input and output port of both levels keeps its function,
+which the cone comparison of section 15.2 proves.
+
+========== ===================================== ====== ========================================
+Level      Registers                             Bits   Next state in revision 1
+========== ===================================== ====== ========================================
+bb_channel u_ctrl.missed_count                   16     count + push + pop, held at 0xFFFF
+bb_channel u_ctrl.lost_count                     16     count + drop, held at 0xFFFF
+bb_channel u_ctrl.abort_count                    16     count + abort, held at 0xFFFF
+bb_top     u_regs.global_word, bit 8             1      ID[8] = 1 when the global index is 0
+========== ===================================== ====== ========================================
+
+Each counter's sum is formed 17 bits wide, and a carry into bit 16 loads
+0xFFFF. The read path of the counters is unchanged. On the top only bit 8
+of the global read word changes, since ID[15:8] = 0x01.
+
+15.2 How the ECO is built
+-------------------------
+
+The committed RTL, models and testbenches stay those of release 1.4, so that
+``make`` still builds release 1.4 exactly. The changes are patches in
+``eco/`` (RTL, reference model and testbench), which ``make rev1-sources``
+applies to a copy in the build folder. ``make rev1`` then builds each level
+of revision 1 from release 1.4's final database, in these steps:
+
+1. The patched RTL is synthesized with release 1.4's synthesis script,
+   settings, constraints and libraries.
+2. ``flow/common/eco_cones.py`` compares the old and new synthesized
+   netlists. Registers, macros and ports keep their names between them.
+   Every register input, macro input and output port is compared as a
+   function of the registers, macros and inputs that feed it, by random
+   simulation and by proof in z3, with internal nets that are proved equal
+   taken as cut points. The registers that change must be exactly those
+   that ``eco/<level>.changed`` lists, or the step stops. Their new fan-in
+   cones are written as an edit of the layout, in which a net that is
+   proved equal to a gate output that the layout still holds is taken from
+   the layout.
+3. ``flow/common/functional_eco.tcl`` reads release 1.4's final database,
+   takes out fillers and metal fill, adds the new cones, moves the register
+   inputs to them and removes the gates that then drive nothing. The new
+   cells start beside the registers that they feed and are legalized with
+   every start cell locked. The new cones alone are repaired on placement
+   estimates, with start cells and nets held. Only the nets whose pins
+   changed are routed again, and antennas are repaired.
+4. The routed repair of release 1.4 runs on extracted parasitics with its
+   margins (0.30 ns setup, 0.05 ns hold) and without area recovery.
+5. The start fillers come back where no new cell stands, the gaps get new
+   fillers, and the metal fill, GDS merge and front-end fill follow as for
+   release 1.4.
+
+The ECO stages read no layer RC ahead of extraction. In the same session the
+layer RC would replace the resistance of the extraction rules, which timed
+the first ECO layouts of the channel 0.23 ns better than sign-off did. The
+top of revision 1 takes the channel of revision 1 through its views and GDS.
+The channel's views of revision 1 read the layer RC after their extraction
+(integration notes, section 8.1).
+
+15.3 Sign-off of revision 1
+---------------------------
+
+Each level of revision 1 has its own sign-off configuration,
+``signoff/bb_channel_rev1.toml`` and ``signoff/bb_top_rev1.toml``, with the
+same locked limits as release 1.4. Its [frozen] table starts from release
+1.4's final DEF and keeps the ports, pins, pin order, outline, clock tree
+and placement, with the removed gates of the old cones listed. Its goals,
+derived before the first full run, are given below.
+
+=========================== ================= ================= =================================
+Goal                        bb_channel        bb_top            Derivation
+=========================== ================= ================= =================================
+Cells added                 at most 439       at most 604       2% of release 1.4's placed cells
+                                                                (21,936 and 30,182)
+Start cells moved           0                 0                 the ECO places around them
+Setup, every mode, slow     at least +0.512   at least +0.396   release 1.4's +0.562 and +0.446
+                                                                less 0.05
+Hold, every mode, fast      at least +0.028   at least +0.039   release 1.4's +0.078 and +0.089
+                                                                less 0.05
+Flat timing, setup / hold   at least +0.200 / +0.027            release 1.4's +0.250 / +0.077
+                                                                less 0.05
+Filled timing, setup / hold at least +0.207 / at least +0.338 /  release 1.4's less 0.05
+                            +0.040            +0.038
+=========================== ================= ================= =================================
+
+``make rev1-equivalence`` proves each final netlist of revision 1 equal to
+the patched RTL, and refutes it against release 1.4's RTL on exactly the
+registers of section 15.1.
+
+15.4 What a metal-only change would need
+----------------------------------------
+
+Revision 1 places new cells, so its base layers differ from release 1.4's.
+A metal-only change of the same function would have needed spare cells of
+the right kinds within reach of the changed registers, as the following
+table of the cells that revision 1 added shows.
+
+========== ===== ==================================================================
+Level      Added Kinds (count)
+========== ===== ==================================================================
+bb_channel 135   o21ai_1 (35), nand2_1 (32), nor2b_1 (13), nor2_1 (9), a21oi_1 (6),
+                 xnor2_1 (6), buf_1 (6), buf_2 (5), inv_1 (4), and2_1 (4),
+                 nand2b_1 (4), and3_2 (3), nand2_2 (2), 8 others of one each
+bb_top     8     nor2b_1 (2), a22oi_1 (2), a221oi_1, a21oi_1, nand4_1, buf_1
+========== ===== ==================================================================
+
+The channel's counters lie in a strip about 150 um wide and 700 um tall at
+the east edge of the control logic, so the spare cells would have to lie
+within about 100 um of that strip. Mapped onto a small set of spare kinds
+(nand2, nor2, o21ai, a21oi, xnor2, inv and buf_2), the 135 cells become about
+200, since the and, nand3 and nand4 cells each take two or three spare
+gates. The kit has no gate-array filler that metal alone can turn into
+logic, so the spares must be ordinary cells placed in advance.
+
+For the next ECO to be metal-only, the flow would place clusters of 24
+spare cells (6 nand2, 4 o21ai, 4 nor2, 2 a21oi, 2 xnor2, 2 inv, 2 buf_2 and
+2 scan flops) on a grid of about 150 um, which is 40 clusters and 960 cells
+in a channel (4.4% of its placed cells, about 1% of its core area) and about
+90 clusters on the top. The clusters would be placed and fixed after global
+placement, their inputs tied to a shared tie cell in each cluster, kept out
+of timing repair and scan by a do-not-touch mark, and their flops clocked
+by the nearest leaf of the tree. The [frozen] table of such an ECO would
+then keep base_layers. None of this is in release 1.4 or revision 1.
