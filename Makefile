@@ -556,7 +556,12 @@ check-floorplan-selftest: $(PLATFORM_LIST)
 # CI
 # ===========================================================================
 .PHONY: ci ci-flow ci-signoff early-top-synth
-ci: ci-signoff ci-flow early-top-synth ci-checks
+# The own checks run on release 1.4's final netlists, and the scan and
+# reset checks again on revision 1's, whose databases are built for them.
+ci: ci-signoff ci-flow early-top-synth
+	$(MAKE) --no-print-directory ci-checks REVISION=1.4
+	$(MAKE) --no-print-directory rev1-db-channel rev1-db-top
+	$(MAKE) --no-print-directory scan-flush reset-x REVISION=rev1
 
 ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
          equivalence-channel-synth equivalence-channel-placed equivalence-channel-final equivalence-selftest \
@@ -567,8 +572,9 @@ ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel
 ci-checks: coverage-channel coverage-top coverage-selftest phys-selftest scan-flush scan-flush-selftest reset-x \
            antenna-strict-selftest
 
-# Sources only: lock, design file and bench of each level
-ci-signoff: ci-signoff-channel ci-signoff-top
+# Sources only: lock, design file and bench of each level, and of each level
+# of revision 1 on the patched copies (its mutants run in make signoff)
+ci-signoff: ci-signoff-channel ci-signoff-top ci-signoff-rev1-channel ci-signoff-rev1-top
 
 .PHONY: ci-signoff-channel ci-signoff-top
 ci-signoff-channel:
@@ -577,6 +583,13 @@ ci-signoff-top:
 	signoff run signoff/bb_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bb_top.ci
 
 CI_CHECKS ?= lock,design,bench,mutants
+CI_REV1_CHECKS ?= lock,design,bench
+
+.PHONY: ci-signoff-rev1-channel ci-signoff-rev1-top
+ci-signoff-rev1-channel: rev1-sources
+	signoff run signoff/bb_channel_rev1.toml --only $(CI_REV1_CHECKS) --out $(BUILD)/signoff/bb_channel_rev1.ci
+ci-signoff-rev1-top: rev1-sources
+	signoff run signoff/bb_top_rev1.toml --only $(CI_REV1_CHECKS) --out $(BUILD)/signoff/bb_top_rev1.ci
 
 # The top is not placed in CI, so its early run reads the synthesized netlist.
 early-top-synth: $(top_SYNTH) abstract-channel
@@ -644,11 +657,15 @@ gds: final-channel final-top
 # SIGNOFF_ARGS passes --record or --release to both runs.
 SIGNOFF_ARGS ?=
 
-signoff: gds abstract-channel
+# Revision 1 follows release 1.4, and its own checks run on its layouts.
+signoff: gds abstract-channel rev1 rev1-abstract-channel
 	status=0; \
 	signoff run signoff/bb_channel.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_channel || status=1; \
 	signoff run signoff/bb_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_top || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/bb_channel_rev1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_channel_rev1 || status=1; \
+	signoff run signoff/bb_top_rev1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_top_rev1 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks REVISION=1.4 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks REVISION=rev1 rev1-equivalence || status=1; \
 	exit $$status
 
 # ===========================================================================

@@ -2,7 +2,9 @@
 # antenna.mk : stricter antenna check of the final GDS
 # ===========================================================================
 
-ANTENNA_DIR     := $(BUILD)/antenna
+include $(ROOT)/mk/revision.mk
+
+ANTENNA_DIR     := $(REVISION_DIR)/antenna
 ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK    := $(ANTENNA_DIR)/strict.drc
 ANTENNA_THREADS ?= 4
@@ -36,12 +38,12 @@ antenna-strict: antenna-strict-channel antenna-strict-top antenna-strict-selftes
 
 antenna-strict-channel: $(ANTENNA_DECK)
 	rm -f $(ANTENNA_DIR)/bb_channel.lyrdb
-	$(call antenna_run,bb_channel,$(channel_FINAL)/bb_channel.gds,bb_channel)
+	$(call antenna_run,bb_channel,$(call revision_final,bb_channel).gds,bb_channel)
 	python3 scripts/antenna/count.py --report $(ANTENNA_DIR)/bb_channel.lyrdb --level bb_channel
 
 antenna-strict-top: $(ANTENNA_DECK)
 	rm -f $(ANTENNA_DIR)/bb_top.lyrdb
-	$(call antenna_run,bb_top,$(top_FINAL)/bb_top.gds,bb_top)
+	$(call antenna_run,bb_top,$(call revision_final,bb_top).gds,bb_top)
 	python3 scripts/antenna/count.py --report $(ANTENNA_DIR)/bb_top.lyrdb --level bb_top
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,9 @@
 # cells.mk : placed cells by class and origin, and clock skew
 # ===========================================================================
 
-CELLS_DIR     := $(BUILD)/cells
+include $(ROOT)/mk/revision.mk
+
+CELLS_DIR     := $(REVISION_DIR)/cells
 CELLS_SCRIPTS := $(ROOT)/scripts/cells
 CELLS_CASES   := $(ROOT)/tests/cases/cells
 
@@ -18,8 +20,8 @@ cells:
 	status=0; \
 	for level in bb_channel bb_top; do \
 	    python3 $(CELLS_SCRIPTS)/count_cells.py --level $$level \
-	        --def $(BUILD)/$$level/final/$$level.def --verilog $(BUILD)/$$level/final/$$level.v \
-	        --synth $(BUILD)/$$level/synth/$$level.v --out $(CELLS_DIR)/$$level.txt || status=1; \
+	        --def $(call revision_final,$$level).def --verilog $(call revision_final,$$level).v \
+	        $(call revision_synth_args,$$level) --out $(CELLS_DIR)/$$level.txt || status=1; \
 	done; \
 	exit $$status
 
@@ -37,8 +39,17 @@ cells-selftest:
 # times it. The layouts are read as they stand.
 ORIGIN_DIR     := $(CELLS_DIR)/origin
 ORIGIN_STAGES  := 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized \
-                  3_5_place_dp 3_6_place_repair_timing 4_1_cts 5_1_grt 5_2_detail_route 5_2_eco 6_final
+                  3_5_place_dp 3_6_place_repair_timing 4_1_cts 5_1_grt 5_2_detail_route 5_2_eco
 ORIGIN_THREADS ?= 4
+
+# Revision 1's ECO starts from release 1.4's final database, so its own
+# stages follow release 1.4's.
+ifeq ($(REVISION),rev1)
+ORIGIN_REVISION_STAGES := 5_2_detail_route 5_2_eco
+endif
+
+# origin_list DATABASE LIST
+origin_list = CELLS_DB=$(1) CELLS_OUT=$(2) $(PNR_EXE) -exit -no_splash $(CELLS_SCRIPTS)/stage_cells.tcl
 
 # origin_level SHORT DESIGN
 define origin_level
@@ -47,16 +58,23 @@ cell-origin-$(2):
 	rm -rf $(ORIGIN_DIR)/$(2) $(ORIGIN_DIR)/$(2).txt
 	mkdir -p $(ORIGIN_DIR)/$(2)
 	for stage in $(ORIGIN_STAGES); do \
-	    CELLS_DB=$$($(1)_RESULTS)/$$$$stage.odb CELLS_OUT=$(ORIGIN_DIR)/$(2)/$$$$stage.txt \
-	    $(PNR_EXE) -exit -no_splash $(CELLS_SCRIPTS)/stage_cells.tcl >> $(ORIGIN_DIR)/$(2)/stages.log 2>&1 \
-	        || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/stages.log; exit 1; }; \
+	    $$(call origin_list,$$($(1)_RESULTS)/$$$$stage.odb,$(ORIGIN_DIR)/$(2)/$$$$stage.txt) \
+	        >> $(ORIGIN_DIR)/$(2)/stages.log 2>&1 || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/stages.log; exit 1; }; \
 	done
-	CELLS_LIBS="$$($(1)_SLOW)" CELLS_ODB=$$($(1)_RESULTS)/6_final.odb CELLS_SPEF=$(BUILD)/views/$(2)/$(2).max.spef \
+	for stage in $(ORIGIN_REVISION_STAGES); do \
+	    $$(call origin_list,$(call revision_results,$(2))/$$$$stage.odb,$(ORIGIN_DIR)/$(2)/$(REVISION).$$$$stage.txt) \
+	        >> $(ORIGIN_DIR)/$(2)/stages.log 2>&1 || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/stages.log; exit 1; }; \
+	done
+	$$(call origin_list,$(call revision_results,$(2))/6_final.odb,$(ORIGIN_DIR)/$(2)/6_final.txt) \
+	    >> $(ORIGIN_DIR)/$(2)/stages.log 2>&1 || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/stages.log; exit 1; }
+	CELLS_LIBS="$$(call revision_views,$$($(1)_SLOW))" CELLS_ODB=$(call revision_results,$(2))/6_final.odb \
+	CELLS_SPEF=$(REVISION_DIR)/views/$(2)/$(2).max.spef \
 	CELLS_SDC=$(ROOT)/constraints/$(2).func.sdc CELLS_OUT=$(ORIGIN_DIR)/$(2)/slack.txt CELLS_THREADS=$(ORIGIN_THREADS) \
 	    $(PNR_EXE) -exit -no_splash $(CELLS_SCRIPTS)/cell_slack.tcl > $(ORIGIN_DIR)/$(2)/slack.log 2>&1 \
 	    || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/slack.log; exit 1; }
 	python3 $(CELLS_SCRIPTS)/cell_origin.py --level $(2) --stages $(ORIGIN_DIR)/$(2) \
-	    --def $$($(1)_FINAL)/$(2).def --verilog $$($(1)_FINAL)/$(2).v --synth $(BUILD)/$(2)/synth/$(2).v \
+	    $(if $(ORIGIN_REVISION_STAGES),--revision $(REVISION)) \
+	    --def $(call revision_final,$(2)).def --verilog $(call revision_final,$(2)).v $$(call revision_synth_args,$(2)) \
 	    --slack $(ORIGIN_DIR)/$(2)/slack.txt --out $(ORIGIN_DIR)/$(2).txt
 endef
 $(eval $(call origin_level,channel,bb_channel))
@@ -87,7 +105,7 @@ cell-origin-selftest:
 # extracted parasitics and the channel's timing views, as flat timing does.
 SKEW_DIR := $(CELLS_DIR)/clock_skew
 skew_env = SKEW_CORNER=$(1) SKEW_OUT=$(2) SKEW_DESIGN=bb_top SKEW_CORE_CLOCK=clk SKEW_HOST_CLOCK=axi_clk \
-    SKEW_LIBS="$(call flat_top_LIBS,$(1))" SKEW_NETLIST=$(top_FINAL)/bb_top.v \
+    SKEW_LIBS="$(call flat_top_LIBS,$(1))" SKEW_NETLIST=$(call revision_final,bb_top).v \
     SKEW_SPEF=$(call flat_top_SPEF,$(1)) SKEW_SDC=$(ROOT)/constraints/bb_top.func.sdc
 
 # Slow cells take maximum RC, fast cells minimum RC.
@@ -97,7 +115,7 @@ skew_rc_fast := min
 # skew_session CORNER
 define skew_session
 .PHONY: clock-skew-$(1)
-clock-skew-$(1): $(BUILD)/flat_timing/spef/bb_top.$(skew_rc_$(1)).spef
+clock-skew-$(1): $(REVISION_DIR)/flat_timing/spef/bb_top.$(skew_rc_$(1)).spef
 	mkdir -p $(SKEW_DIR)/$(1)
 	-$$(call skew_env,$(1),$(SKEW_DIR)/$(1)) \
 	    $(PNR_EXE) -exit -no_splash $(CELLS_SCRIPTS)/clock_skew.tcl > $(SKEW_DIR)/$(1)/session.log 2>&1
@@ -110,7 +128,7 @@ clock-skew: clock-skew-slow clock-skew-fast
 
 # Each case must fail with its own fault. The sessions run on the slow
 # corner's layout with a wrong clock name and without parasitics.
-clock-skew-selftest: $(BUILD)/flat_timing/spef/bb_top.max.spef
+clock-skew-selftest: $(REVISION_DIR)/flat_timing/spef/bb_top.max.spef
 	rm -rf $(SKEW_DIR)/selftest
 	mkdir -p $(SKEW_DIR)/selftest
 	-$(call skew_env,slow,$(SKEW_DIR)/selftest/wrong_clock) SKEW_HOST_CLOCK=axi_clock \

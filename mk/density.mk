@@ -2,7 +2,9 @@
 # density.mk : layer density of both levels' final GDS
 # ===========================================================================
 
-DENSITY_DIR     := $(BUILD)/density
+include $(ROOT)/mk/revision.mk
+
+DENSITY_DIR     := $(REVISION_DIR)/density
 DENSITY_SCRIPTS := $(ROOT)/scripts/density
 DENSITY_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 DENSITY_THREADS ?= 3
@@ -15,7 +17,7 @@ DENSITY_THREADS ?= 3
 # density_level SHORT DESIGN
 define density_level
 $(1)_DENSITY_DIR := $(DENSITY_DIR)/$(2)
-$(1)_DENSITY_GDS := $(BUILD)/$(2)/final/$(2).gds
+$(1)_DENSITY_GDS := $(call revision_final,$(2)).gds
 
 .PHONY: density-layout-$(1)
 $$($(1)_DENSITY_DIR)/layout.sha256: density-layout-$(1)

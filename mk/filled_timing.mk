@@ -2,7 +2,9 @@
 # filled_timing.mk : timing of the filled final databases
 # ===========================================================================
 
-FILLED_DIR     := $(BUILD)/filled_timing
+include $(ROOT)/mk/revision.mk
+
+FILLED_DIR     := $(REVISION_DIR)/filled_timing
 FILLED_SCRIPTS := $(ROOT)/scripts/filled_timing
 FILLED_CASES   := $(ROOT)/tests/cases/filled_timing
 FILLED_MODES   := func shift
@@ -13,7 +15,7 @@ FILLED_THREADS ?= 1
 
 # Delivered SPEF of each level and the views' breaker for the self-test
 # (views.mk, which is read after this file)
-FILLED_SPEF_DIR := $(BUILD)/views
+FILLED_SPEF_DIR := $(REVISION_DIR)/views
 FILLED_BREAK    := $(ROOT)/scripts/views/break.py
 
 # Corners: slow cells with maximum RC, fast cells with minimum RC, with the
@@ -31,7 +33,8 @@ filled_libs_fast := FAST
 # constraints, one session for each level, mode and corner.
 #
 # filled_env SHORT DESIGN CORNER OUT SPEF SDC
-filled_env = FILLED_OUT=$(4) FILLED_LIBS="$($(1)_$(filled_libs_$(3)))" FILLED_ODB=$($(1)_RESULTS)/6_final.odb \
+filled_env = FILLED_OUT=$(4) FILLED_LIBS="$(call revision_views,$($(1)_$(filled_libs_$(3))))" \
+    FILLED_ODB=$(call revision_results,$(2))/6_final.odb \
     FILLED_SPEF=$(5) FILLED_SDC=$(6) FILLED_THREADS=$(FILLED_THREADS)
 
 # filled_session SHORT DESIGN MODE CORNER
@@ -61,10 +64,18 @@ filled_bb_top_FIGURES     := $(foreach mode,$(FILLED_MODES),$(foreach corner,$(F
 # ===========================================================================
 # Fails on negative setup or hold slack, and on a session that did not
 # write every figure.
+#
+# Revision 1 may read no more than 0.05 ns below release 1.4's worst slack
+# of each level: channel +0.257 ns setup and +0.090 ns hold, top +0.388 ns
+# and +0.088 ns.
+ifeq ($(REVISION),rev1)
+FILLED_LEAST := --least bb_channel=0.207,0.040 --least bb_top=0.338,0.038
+endif
+
 .PHONY: filled-timing
 filled-timing: $(filled_bb_channel_FIGURES) $(filled_bb_top_FIGURES) $(FILLED_SCRIPTS)/judge.py
 	python3 $(FILLED_SCRIPTS)/judge.py $(addprefix --session ,$(dir $(filled_bb_channel_FIGURES) $(filled_bb_top_FIGURES))) \
-	    --out $(FILLED_DIR)/figures.txt
+	    $(FILLED_LEAST) --out $(FILLED_DIR)/figures.txt
 
 # ===========================================================================
 # Self-test

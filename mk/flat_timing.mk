@@ -2,8 +2,10 @@
 # flat_timing.mk : flat timing across the channel and the top
 # ===========================================================================
 
+include $(ROOT)/mk/revision.mk
+
 FLAT_STAGE   ?= final
-FLAT_DIR     := $(BUILD)/flat_timing
+FLAT_DIR     := $(REVISION_DIR)/flat_timing
 FLAT_SCRIPTS := $(ROOT)/scripts/flat_timing
 FLAT_CASES   := $(ROOT)/tests/cases/flat_timing
 FLAT_MODES   := func shift
@@ -21,9 +23,9 @@ ifeq ($(FLAT_STAGE),final)
 flat_OUT            := $(FLAT_DIR)
 flat_PARASITICS     := extracted
 flat_CLOCKS         := propagated
-flat_channel_LAYOUT := $(BUILD)/bb_channel/final/bb_channel
-flat_top_LAYOUT     := $(BUILD)/bb_top/final/bb_top
-flat_DEPEND          = $(1)
+flat_channel_LAYOUT := $(call revision_final,bb_channel)
+flat_top_LAYOUT     := $(call revision_final,bb_top)
+flat_DEPEND          = $(if $(filter 1.4,$(REVISION)),$(1),$(flat_OUT)/layout.sha256)
 else ifeq ($(FLAT_STAGE),placed)
 flat_OUT            := $(FLAT_DIR)/placed
 flat_PARASITICS     := estimated
@@ -37,6 +39,17 @@ endif
 
 flat_SPEF := $(flat_OUT)/spef
 
+# Revision 1's layouts and channel views are read as they stand, and their
+# checksums stand in for them (revision.mk).
+flat_STAMPED := $(flat_channel_LAYOUT).def $(flat_channel_LAYOUT).v $(flat_top_LAYOUT).def $(flat_top_LAYOUT).v \
+                $(foreach corner,$(FLAT_CORNERS),$(REVISION_CHANNEL_VIEWS)/bb_channel_$(corner).lib)
+
+.PHONY: flat-layout
+$(flat_OUT)/layout.sha256: flat-layout
+	@for file in $(flat_STAMPED); do test -f $$file || { echo "flat-timing: $$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $@)
+	@sha256sum $(flat_STAMPED) | cmp -s - $@ || sha256sum $(flat_STAMPED) > $@
+
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------
@@ -47,7 +60,7 @@ flat_rc_slow  := max
 flat_rc_fast  := min
 
 flat_flat_LIBS    = $(call corner_libs,$(flat_lib_$(1)),$(channel_MACROS) $(top_MACROS))
-flat_top_LIBS     = $(call corner_libs,$(flat_lib_$(1)),$(top_MACROS)) $(CHANNEL_VIEWS)/bb_channel_$(1).lib
+flat_top_LIBS     = $(call corner_libs,$(flat_lib_$(1)),$(top_MACROS)) $(REVISION_CHANNEL_VIEWS)/bb_channel_$(1).lib
 flat_channel_LIBS = $(call corner_libs,$(flat_lib_$(1)),$(channel_MACROS))
 
 flat_flat_NETLISTS    := $(flat_channel_LAYOUT).v $(flat_top_LAYOUT).v
@@ -56,7 +69,7 @@ flat_channel_NETLISTS := $(flat_channel_LAYOUT).v
 
 # The netlist is copied out together with its DEF, which stands for both.
 flat_flat_LAYOUTS    := $(flat_channel_LAYOUT).def $(flat_top_LAYOUT).def
-flat_top_LAYOUTS     := $(flat_top_LAYOUT).def $(foreach corner,$(FLAT_CORNERS),$(CHANNEL_VIEWS)/bb_channel_$(corner).lib)
+flat_top_LAYOUTS     := $(flat_top_LAYOUT).def $(foreach corner,$(FLAT_CORNERS),$(REVISION_CHANNEL_VIEWS)/bb_channel_$(corner).lib)
 flat_channel_LAYOUTS := $(flat_channel_LAYOUT).def
 
 flat_flat_DESIGN    := bb_top
@@ -74,7 +87,8 @@ spef-top:     $(flat_SPEF)/bb_top.max.spef $(flat_SPEF)/bb_top.min.spef
 define flat_extract
 $(flat_SPEF)/$(1).max.spef $(flat_SPEF)/$(1).min.spef &: $(call flat_DEPEND,$(flat_$(2)_LAYOUT).def) $(FLAT_SCRIPTS)/extract.tcl
 	mkdir -p $(flat_SPEF)
-	FLAT_LEFS="$$($(2)_LEFS)" FLAT_LIBS="$$($(2)_SLOW)" FLAT_DEF=$(flat_$(2)_LAYOUT).def \
+	FLAT_LEFS="$$(call revision_views,$$($(2)_LEFS))" FLAT_LIBS="$$(call revision_views,$$($(2)_SLOW))" \
+	FLAT_DEF=$(flat_$(2)_LAYOUT).def \
 	FLAT_LEVEL=$(1) FLAT_SPEF_DIR=$(flat_SPEF) FLAT_PARASITICS=$(flat_PARASITICS) \
 	FLAT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_EXE) -exit -no_splash $(FLAT_SCRIPTS)/extract.tcl > $(flat_SPEF)/$(1).log 2>&1
@@ -120,12 +134,18 @@ flat_SESSIONS := $(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(for
 # Check
 # ===========================================================================
 # Each level's own sign-off report is read for comparison where it exists.
-FLAT_LEVEL_REPORTS ?= bb_channel=$(BUILD)/signoff/bb_channel/report.json bb_top=$(BUILD)/signoff/bb_top/report.json
+FLAT_LEVEL_REPORTS ?= bb_channel=$(call revision_report,bb_channel) bb_top=$(call revision_report,bb_top)
+
+# Revision 1 may read no more than 0.05 ns below release 1.4's flat view
+# (setup +0.250 ns, hold +0.077 ns, worst of every mode and corner).
+ifeq ($(REVISION),rev1)
+FLAT_LEAST := --least-setup 0.200 --least-hold 0.027
+endif
 
 .PHONY: flat-timing flat-timing-placed
 flat-timing: $(addsuffix /verdict.txt,$(flat_SESSIONS)) $(FLAT_SCRIPTS)/compare.py
 	python3 $(FLAT_SCRIPTS)/compare.py --stage $(FLAT_STAGE) --out $(flat_OUT) \
-	    --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --copies 4 \
+	    --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --copies 4 $(FLAT_LEAST) \
 	    $(addprefix --level-report ,$(FLAT_LEVEL_REPORTS))
 
 flat-timing-placed:

@@ -2,6 +2,8 @@
 # phys.mk : utilization, outline, pins, IR-drop share and EM
 # ===========================================================================
 
+include $(ROOT)/mk/revision.mk
+
 PHYS_STAGE   ?= final
 PHYS_SCRIPTS := $(ROOT)/scripts/phys
 PHYS_CASES   := $(ROOT)/tests/cases/phys
@@ -12,9 +14,9 @@ PHYS_CASES   := $(ROOT)/tests/cases/phys
 # The placed layouts have their grid but no tree, so they serve to try the
 # checks out. They are read as they stand and never remade from here.
 ifeq ($(PHYS_STAGE),final)
-PHYS_DIR         := $(BUILD)/phys
-PHYS_CHANNEL_DEF ?= $(BUILD)/bb_channel/final/bb_channel.def
-PHYS_TOP_DEF     ?= $(BUILD)/bb_top/final/bb_top.def
+PHYS_DIR         := $(REVISION_DIR)/phys
+PHYS_CHANNEL_DEF ?= $(call revision_final,bb_channel).def
+PHYS_TOP_DEF     ?= $(call revision_final,bb_top).def
 PHYS_CLOCK_TREE  := 1
 else ifeq ($(PHYS_STAGE),placed)
 PHYS_DIR         := $(BUILD)/phys/placed
@@ -41,7 +43,7 @@ phys_channel_DESIGN := bb_channel
 phys_channel_DEF     = $(PHYS_CHANNEL_DEF)
 phys_channel_LEFS    = $(channel_LEFS)
 phys_channel_LIBS    = $(channel_TYP)
-phys_channel_NETLIST = $(channel_SYNTH)
+phys_channel_NETLIST = $(call revision_synth,bb_channel)
 phys_channel_HALO   := 40
 phys_channel_TARGET := --target 0.53 --tolerance 0.01
 phys_channel_IR_PCT := 2.0
@@ -49,9 +51,9 @@ phys_channel_BLOCKS :=
 
 phys_top_DESIGN     := bb_top
 phys_top_DEF         = $(PHYS_TOP_DEF)
-phys_top_LEFS        = $(top_LEFS)
+phys_top_LEFS        = $(call revision_views,$(top_LEFS))
 phys_top_LIBS        = $(filter-out $(top_EXTRA_TYP_LIBS),$(top_TYP))
-phys_top_NETLIST     = $(top_SYNTH)
+phys_top_NETLIST     = $(call revision_synth,bb_top)
 phys_top_HALO       := 10
 phys_top_TARGET     :=
 phys_top_IR_PCT     := 1.0

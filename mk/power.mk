@@ -3,8 +3,9 @@
 # ===========================================================================
 
 include $(ROOT)/tools/sim.mk
+include $(ROOT)/mk/revision.mk
 
-POWER_DIR     := $(BUILD)/power
+POWER_DIR     := $(REVISION_DIR)/power
 POWER_SCRIPTS := $(ROOT)/scripts/power
 POWER_CASES   := $(ROOT)/tests/cases/power
 POWER_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,9 +15,10 @@ POWER_STA     ?= sta
 # ---------------------------------------------------------------------------
 # Bench run
 # ---------------------------------------------------------------------------
-# The top bench's workload run on the RTL, with the kit's cell and SRAM
-# models. Every register bit, memory arrays included, goes to the VCD.
-POWER_DESIGN  := designs/bb_top.json
+# The top bench's workload run on the revision's RTL, with the kit's cell
+# and SRAM models. Every register bit, memory arrays included, goes to the
+# VCD.
+POWER_DESIGN  := $(call revision_design,bb_top)
 POWER_TEST    := workload
 POWER_SCOPE   := bb_top_tb.dut
 POWER_CLOCKS  := clk axi_clk adc_clk
@@ -35,7 +37,7 @@ ifndef activity_sim
 endif
 	rm -f $@
 	mkdir -p $(POWER_DIR)
-	printf '%s\n' +define+FUNCTIONAL +incdir+$(ROOT)/rtl +incdir+$(ROOT)/model +incdir+$(ROOT)/tb \
+	printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+$(REVISION_SOURCES)/,rtl model tb) \
 	    $(POWER_MODELS) $(call design_files,$(POWER_DESIGN)) $(POWER_BENCH) > $(POWER_DIR)/files.f
 	$(call activity_sim,$(POWER_BENCH_TOP),$(POWER_DIR)/files.f,$@.part,+test=$(POWER_TEST)) \
 	    > $(POWER_DIR)/bench.log 2>&1 || { tail -5 $(POWER_DIR)/bench.log; exit 1; }
@@ -49,8 +51,8 @@ endif
 # ---------------------------------------------------------------------------
 # Toggle rate and duty of every register, clock gate and input bit of the
 # final netlists, matched by name to the RTL's registers.
-POWER_TOP_NETLIST     := $(BUILD)/bb_top/final/bb_top.v
-POWER_CHANNEL_NETLIST := $(BUILD)/bb_channel/final/bb_channel.v
+POWER_TOP_NETLIST     := $(call revision_final,bb_top).v
+POWER_CHANNEL_NETLIST := $(call revision_final,bb_channel).v
 POWER_ACTIVITY_ARGS    = --scope $(POWER_SCOPE) --top $(POWER_TOP_NETLIST) \
                          --block bb_channel=$(POWER_CHANNEL_NETLIST) --period $(POWER_PERIOD) \
                          $(addprefix --clock ,$(POWER_CLOCKS))
@@ -65,8 +67,8 @@ $(POWER_DIR)/activity.tcl: $(POWER_DIR)/rtl.vcd $(POWER_SCRIPTS)/activity.py $(P
 # ---------------------------------------------------------------------------
 # The final layouts are read as they stand. A checksum stands in for them,
 # so that this target never starts the flow that writes them.
-POWER_CHANNEL_DEF := $(BUILD)/bb_channel/final/bb_channel.def
-POWER_TOP_DEF     := $(BUILD)/bb_top/final/bb_top.def
+POWER_CHANNEL_DEF := $(call revision_final,bb_channel).def
+POWER_TOP_DEF     := $(call revision_final,bb_top).def
 
 .PHONY: power-layout
 $(POWER_DIR)/layout.sha256: power-layout
@@ -84,7 +86,7 @@ $(POWER_DIR)/bb_channel.spef: $(POWER_DIR)/layout.sha256 $(POWER_SCRIPTS)/extrac
 	mv $@.part $@
 
 $(POWER_DIR)/bb_top.spef: $(POWER_DIR)/layout.sha256 $(POWER_SCRIPTS)/extract.tcl
-	POWER_LEFS="$(top_LEFS)" POWER_DEF=$(POWER_TOP_DEF) POWER_RULES=$(POWER_RULES) POWER_SPEF=$@.part \
+	POWER_LEFS="$(call revision_views,$(top_LEFS))" POWER_DEF=$(POWER_TOP_DEF) POWER_RULES=$(POWER_RULES) POWER_SPEF=$@.part \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(POWER_SCRIPTS)/extract.tcl > $(POWER_DIR)/extract_top.log 2>&1 \
 	    || { tail -5 $(POWER_DIR)/extract_top.log; exit 1; }
 	mv $@.part $@
@@ -118,7 +120,9 @@ power: $(POWER_DIR)/activity.tcl $(POWER_DIR)/bb_channel.spef $(POWER_DIR)/bb_to
 .PHONY: power-groups
 power-groups:
 	python3 $(POWER_SCRIPTS)/power_groups.py --instances $(POWER_DIR)/instances.txt \
-	    --top-synth $(BUILD)/bb_top/synth/bb_top.v --channel-synth $(BUILD)/bb_channel/synth/bb_channel.v \
+	    --top-synth $(top_SYNTH) --channel-synth $(channel_SYNTH) \
+	    $(if $(filter rev1,$(REVISION)),--top-revision-synth $(REV1_PREFIX)=$(call revision_synth,bb_top) \
+	    --channel-revision-synth $(REV1_PREFIX)=$(call revision_synth,bb_channel)) \
 	    --out $(POWER_DIR)/groups.txt
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,9 @@
 # rc_corr.mk : layer RC fit and parasitics correlation
 # ===========================================================================
 
-RC_DIR        := $(BUILD)/rc_corr
+include $(ROOT)/mk/revision.mk
+
+RC_DIR        := $(REVISION_DIR)/rc_corr
 RC_SCRIPTS    := $(ROOT)/scripts/rc_corr
 RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
 RC_LAYERS     := Metal2 Metal3 Metal4 Metal5
@@ -33,7 +35,7 @@ RC_ROUTING := MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 # rc_level SHORT DESIGN
 define rc_level
 $(1)_RC_DIR    := $(RC_DIR)/$(2)
-$(1)_RC_DEF    := $(BUILD)/$(2)/final/$(2).def
+$(1)_RC_DEF    := $(call revision_final,$(2)).def
 $(1)_RC_SDC    := $(ROOT)/constraints/$(2).func.sdc
 $(1)_RC_STAMP  := $(RC_DIR)/$(2)/layout.sha256
 $(1)_RC_LAYER_FILE := $(ROOT)/flow/$(2)/layer_rc.tcl
@@ -55,7 +57,8 @@ $$($(1)_RC_STAMP): rc-layout-$(1)
 # ---------------------------------------------------------------------------
 $$($(1)_RC_DIR)/nets.csv: $$($(1)_RC_STAMP) $(RC_SCRIPTS)/extract.py
 	mkdir -p $$(dir $$@)
-	RC_LEFS="$$($(1)_LEFS)" RC_DEF=$$($(1)_RC_DEF) RC_RULES=$(RC_RULES) RC_CAP_SCALE=$(RC_CAP_SCALE) \
+	RC_LEFS="$$(call revision_views,$$($(1)_LEFS))" RC_DEF=$$($(1)_RC_DEF) RC_RULES=$(RC_RULES) \
+	RC_CAP_SCALE=$(RC_CAP_SCALE) \
 	RC_SPEF=$$($(1)_RC_DIR)/extracted.spef RC_SPEF_MAX=$$($(1)_RC_DIR)/extracted_max.spef RC_NETS=$$@.part \
 	$(OPENROAD_VIEW_EXE) -python -exit $(RC_SCRIPTS)/extract.py > $$($(1)_RC_DIR)/extract.log 2>&1 \
 	    || { grep '^FAIL' $$($(1)_RC_DIR)/extract.log; exit 1; }
@@ -67,7 +70,8 @@ $$($(1)_RC_DIR)/nets.csv: $$($(1)_RC_STAMP) $(RC_SCRIPTS)/extract.py
 $$($(1)_RC_DIR)/estimate/fit.spef: $$($(1)_RC_STAMP) $$($(1)_RC_LAYER_FILE) $(RC_FASTROUTE) $(RC_SCRIPTS)/estimate.tcl
 	rm -rf $$(dir $$@)
 	mkdir -p $$(dir $$@)
-	RC_LIBS="$$($(1)_SLOW)" RC_LEFS="$$($(1)_LEFS)" RC_DEF=$$($(1)_RC_DEF) RC_SDC=$$($(1)_RC_SDC) \
+	RC_LIBS="$$(call revision_views,$$($(1)_SLOW))" RC_LEFS="$$(call revision_views,$$($(1)_LEFS))" \
+	RC_DEF=$$($(1)_RC_DEF) RC_SDC=$$($(1)_RC_SDC) \
 	RC_FILES="platform $(PLATFORM_DIR)/setRC.tcl fit $$($(1)_RC_LAYER_FILE)" RC_LAYERS="$(RC_LAYERS)" \
 	RC_OUT=$$(dir $$@) RC_FASTROUTE=$(RC_FASTROUTE) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(2) $(RC_ROUTING) \
 	$(PNR_EXE) -exit -no_splash $(RC_SCRIPTS)/estimate.tcl > $$(dir $$@)estimate.log 2>&1 \
@@ -77,7 +81,8 @@ $$($(1)_RC_DIR)/estimate/fit.spef: $$($(1)_RC_STAMP) $$($(1)_RC_LAYER_FILE) $(RC
 # Timing
 # ---------------------------------------------------------------------------
 $$($(1)_RC_DIR)/paths.csv: $$($(1)_RC_DIR)/nets.csv $$($(1)_RC_DIR)/estimate/fit.spef $(RC_SCRIPTS)/timing.tcl
-	RC_LIBS="$$($(1)_SLOW)" RC_LEFS="$$($(1)_LEFS)" RC_DEF=$$($(1)_RC_DEF) RC_SDC=$$($(1)_RC_SDC) \
+	RC_LIBS="$$(call revision_views,$$($(1)_SLOW))" RC_LEFS="$$(call revision_views,$$($(1)_LEFS))" \
+	RC_DEF=$$($(1)_RC_DEF) RC_SDC=$$($(1)_RC_SDC) \
 	RC_SETS="extracted $$($(1)_RC_DIR)/extracted_max.spef platform $$($(1)_RC_DIR)/estimate/platform.spef \
 	         fit $$($(1)_RC_DIR)/estimate/fit.spef" \
 	RC_PATHS=$(RC_PATHS) RC_CSV=$$@.part RC_REPORTS=$$($(1)_RC_DIR)/reports \

@@ -3,8 +3,9 @@
 # ===========================================================================
 
 include $(ROOT)/tools/sim.mk
+include $(ROOT)/mk/revision.mk
 
-RESET_X_DIR     := $(BUILD)/reset_x
+RESET_X_DIR     := $(REVISION_DIR)/reset_x
 RESET_X_SCRIPTS := $(ROOT)/scripts/reset_x
 RESET_X_CASES   := $(ROOT)/tests/cases/reset_x/mutants.txt
 RESET_X_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -13,7 +14,7 @@ RESET_X_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Netlists and models
 # ---------------------------------------------------------------------------
 # The routed netlist of each level
-reset_x_netlist = $(BUILD)/$(1)/final/$(1).v
+reset_x_netlist = $(call revision_final,$(1)).v
 
 RESET_X_CHANNEL_NETLIST ?= $(call reset_x_netlist,bb_channel)
 RESET_X_TOP_NETLIST     ?= $(call reset_x_netlist,bb_top)
@@ -80,13 +81,13 @@ RESET_X_TOP_FILES := $(RESET_X_CHANNEL_NETLIST) $(RESET_X_TOP_NETLIST)
 .PHONY: reset-x reset-x-channel reset-x-top reset-x-selftest
 reset-x: reset-x-channel reset-x-top reset-x-selftest
 
-reset-x-channel: $(RESET_X_CHANNEL_NETLIST)
-	$(call reset_x_sim,$(RESET_X_DIR)/channel,$<,,$(RESET_X_CHANNEL_MACROS),$<,reset_x_channel_tb)
+reset-x-channel: $(call revision_layouts,$(RESET_X_CHANNEL_NETLIST))
+	$(call reset_x_sim,$(RESET_X_DIR)/channel,$(RESET_X_CHANNEL_NETLIST),,$(RESET_X_CHANNEL_MACROS),$(RESET_X_CHANNEL_NETLIST),reset_x_channel_tb)
 	$(call reset_x_pass,$(RESET_X_DIR)/channel,reset-x-channel)
 
 # The top reads the channel's netlist for module bb_channel.
-reset-x-top: $(RESET_X_TOP_FILES)
-	$(call reset_x_sim,$(RESET_X_DIR)/top,$(RESET_X_TOP_NETLIST),$(RESET_X_TOP_BLOCK),$(RESET_X_TOP_MACROS),$^,reset_x_top_tb)
+reset-x-top: $(call revision_layouts,$(RESET_X_TOP_FILES))
+	$(call reset_x_sim,$(RESET_X_DIR)/top,$(RESET_X_TOP_NETLIST),$(RESET_X_TOP_BLOCK),$(RESET_X_TOP_MACROS),$(RESET_X_TOP_FILES),reset_x_top_tb)
 	$(call reset_x_pass,$(RESET_X_DIR)/top,reset-x-top)
 
 # ---------------------------------------------------------------------------
@@ -105,15 +106,15 @@ RESET_X_BAD_TOP      := $(RESET_X_BAD)/bb_top.bad.v
 .PHONY: reset-x-selftest-channel reset-x-selftest-top
 reset-x-selftest: reset-x-selftest-channel reset-x-selftest-top
 
-reset-x-selftest-channel: $(RESET_X_CHANNEL_NETLIST) $(RESET_X_CASES)
+reset-x-selftest-channel: $(call revision_layouts,$(RESET_X_CHANNEL_NETLIST)) $(RESET_X_CASES)
 	@test -n "$(RESET_X_CHANNEL_CASE)" || { echo "reset-x-selftest: no channel case"; exit 1; }
 	mkdir -p $(RESET_X_BAD)
-	python3 $(RESET_X_SCRIPTS)/strip_reset.py --netlist $< \
+	python3 $(RESET_X_SCRIPTS)/strip_reset.py --netlist $(RESET_X_CHANNEL_NETLIST) \
 	    --register '$(word 1,$(RESET_X_CHANNEL_CASE))' --out $(RESET_X_BAD_CHANNEL)
 	$(call reset_x_sim,$(RESET_X_BAD)/channel,$(RESET_X_BAD_CHANNEL),,$(RESET_X_CHANNEL_MACROS),$(RESET_X_BAD_CHANNEL),reset_x_channel_tb)
 	$(call reset_x_caught,$(RESET_X_BAD)/channel,reset-x-selftest-channel,$(wordlist 2,99,$(RESET_X_CHANNEL_CASE)))
 
-reset-x-selftest-top: $(RESET_X_TOP_FILES) $(RESET_X_CASES)
+reset-x-selftest-top: $(call revision_layouts,$(RESET_X_TOP_FILES)) $(RESET_X_CASES)
 	@test -n "$(RESET_X_TOP_CASE)" || { echo "reset-x-selftest: no top case"; exit 1; }
 	mkdir -p $(RESET_X_BAD)
 	python3 $(RESET_X_SCRIPTS)/strip_reset.py --netlist $(RESET_X_TOP_NETLIST) \

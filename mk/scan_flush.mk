@@ -3,13 +3,18 @@
 # ===========================================================================
 
 include $(ROOT)/tools/sim.mk
+include $(ROOT)/mk/revision.mk
 
-SCAN_FLUSH_DIR     := $(BUILD)/scan_flush
+SCAN_FLUSH_DIR     := $(REVISION_DIR)/scan_flush
 SCAN_FLUSH_SCRIPTS := $(ROOT)/scripts/scan_flush
 SCAN_FLUSH_SEED    ?= 1
 
-SCAN_FLUSH_CHANNEL_NETLIST ?= $(BUILD)/bb_channel/final/bb_channel.v
-SCAN_FLUSH_TOP_NETLIST     ?= $(BUILD)/bb_top/final/bb_top.v
+SCAN_FLUSH_CHANNEL_NETLIST ?= $(call revision_final,bb_channel).v
+SCAN_FLUSH_TOP_NETLIST     ?= $(call revision_final,bb_top).v
+
+# The synchronizers are named from the revision's RTL.
+SCAN_FLUSH_CHANNEL_RTL := $(call revision_sources,$(channel_SOURCES))
+SCAN_FLUSH_TOP_RTL     := $(call revision_sources,$(top_SOURCES))
 
 # ---------------------------------------------------------------------------
 # Models
@@ -56,12 +61,12 @@ endef
 .PHONY: scan-flush scan-flush-channel scan-flush-top scan-flush-selftest
 scan-flush: scan-flush-channel scan-flush-top
 
-scan-flush-channel: $(SCAN_FLUSH_CHANNEL_NETLIST)
-	$(call scan_flush_run,$(SCAN_FLUSH_DIR)/channel,bb_channel,$(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS),$(channel_SOURCES),rst_n=1)
+scan-flush-channel: $(call revision_layouts,$(SCAN_FLUSH_CHANNEL_NETLIST))
+	$(call scan_flush_run,$(SCAN_FLUSH_DIR)/channel,bb_channel,$(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS),$(SCAN_FLUSH_CHANNEL_RTL),rst_n=1)
 	$(call scan_flush_verdict,$(SCAN_FLUSH_DIR)/channel)
 
-scan-flush-top: $(SCAN_FLUSH_TOP_NETLIST) $(SCAN_FLUSH_CHANNEL_NETLIST)
-	$(call scan_flush_run,$(SCAN_FLUSH_DIR)/top,bb_top,$(SCAN_FLUSH_TOP_NETLIST) $(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS) $(top_MACROS),$(top_SOURCES),)
+scan-flush-top: $(call revision_layouts,$(SCAN_FLUSH_TOP_NETLIST) $(SCAN_FLUSH_CHANNEL_NETLIST))
+	$(call scan_flush_run,$(SCAN_FLUSH_DIR)/top,bb_top,$(SCAN_FLUSH_TOP_NETLIST) $(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS) $(top_MACROS),$(SCAN_FLUSH_TOP_RTL),)
 	$(call scan_flush_verdict,$(SCAN_FLUSH_DIR)/top)
 
 # ---------------------------------------------------------------------------
@@ -86,16 +91,16 @@ define scan_flush_expect
 	@echo "scan flush failed $(notdir $(1)) on all $$(wc -l < $(2)) expected faults and no other"
 endef
 
-scan-flush-selftest: $(SCAN_FLUSH_CHANNEL_NETLIST) $(SCAN_FLUSH_TOP_NETLIST)
-	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/channel_good,bb_channel,$(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS),$(channel_SOURCES),rst_n=1)
+scan-flush-selftest: $(call revision_layouts,$(SCAN_FLUSH_CHANNEL_NETLIST) $(SCAN_FLUSH_TOP_NETLIST))
+	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/channel_good,bb_channel,$(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS),$(SCAN_FLUSH_CHANNEL_RTL),rst_n=1)
 	python3 -B $(SCAN_FLUSH_SCRIPTS)/edit_netlist.py --netlist $(SCAN_FLUSH_CHANNEL_NETLIST) \
 	    --chains $(SCAN_FLUSH_TEST)/channel_good/chains.json --recipe $(SCAN_FLUSH_CASE)/bad_channel.recipe \
 	    --out $(SCAN_FLUSH_TEST)/bb_channel.v
-	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/channel,bb_channel,$(SCAN_FLUSH_TEST)/bb_channel.v,$(channel_MACROS),$(channel_SOURCES),rst_n=1)
+	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/channel,bb_channel,$(SCAN_FLUSH_TEST)/bb_channel.v,$(channel_MACROS),$(SCAN_FLUSH_CHANNEL_RTL),rst_n=1)
 	$(call scan_flush_expect,$(SCAN_FLUSH_TEST)/channel,$(SCAN_FLUSH_CASE)/bad_channel.faults)
-	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/top_good,bb_top,$(SCAN_FLUSH_TOP_NETLIST) $(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS) $(top_MACROS),$(top_SOURCES),)
+	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/top_good,bb_top,$(SCAN_FLUSH_TOP_NETLIST) $(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS) $(top_MACROS),$(SCAN_FLUSH_TOP_RTL),)
 	python3 -B $(SCAN_FLUSH_SCRIPTS)/edit_netlist.py --netlist $(SCAN_FLUSH_TOP_NETLIST) \
 	    --chains $(SCAN_FLUSH_TEST)/top_good/chains.json --recipe $(SCAN_FLUSH_CASE)/bad_top.recipe \
 	    --out $(SCAN_FLUSH_TEST)/bb_top.v
-	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/top,bb_top,$(SCAN_FLUSH_TEST)/bb_top.v $(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS) $(top_MACROS),$(top_SOURCES),)
+	$(call scan_flush_run,$(SCAN_FLUSH_TEST)/top,bb_top,$(SCAN_FLUSH_TEST)/bb_top.v $(SCAN_FLUSH_CHANNEL_NETLIST),$(channel_MACROS) $(top_MACROS),$(SCAN_FLUSH_TOP_RTL),)
 	$(call scan_flush_expect,$(SCAN_FLUSH_TEST)/top,$(SCAN_FLUSH_CASE)/bad_top.faults)

@@ -2,7 +2,9 @@
 # slews.mk : transitions of both levels' final layouts
 # ===========================================================================
 
-SLEW_DIR     := $(BUILD)/slews
+include $(ROOT)/mk/revision.mk
+
+SLEW_DIR     := $(REVISION_DIR)/slews
 SLEW_SCRIPTS := $(ROOT)/scripts/slews
 
 # Nets over this transition are counted as well as those over the limits
@@ -15,7 +17,8 @@ slew_limit = $(shell sed -n 's/^ *set_max_transition \([0-9.]*\) -$(2)_path .*cl
 define slew_level
 $$(SLEW_DIR)/$(2)/slews.csv: $$($(1)_RC_DIR)/nets.csv $(SLEW_SCRIPTS)/slews.tcl constraints/$(2).func.sdc
 	mkdir -p $$(dir $$@)
-	SLEW_LIBS="$$($(1)_SLOW)" SLEW_LEFS="$$($(1)_LEFS)" SLEW_DEF=$$($(1)_RC_DEF) \
+	SLEW_LIBS="$$(call revision_views,$$($(1)_SLOW))" SLEW_LEFS="$$(call revision_views,$$($(1)_LEFS))" \
+	SLEW_DEF=$$($(1)_RC_DEF) \
 	SLEW_SPEF=$$($(1)_RC_DIR)/extracted_max.spef SLEW_SDC=$(ROOT)/constraints/$(2).func.sdc SLEW_CSV=$$@.part \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(SLEW_SCRIPTS)/slews.tcl > $$(dir $$@)slews.log 2>&1 \
 	    || { grep '^FAIL' $$(dir $$@)slews.log; exit 1; }

@@ -2,7 +2,9 @@
 # views.mk : hand-off views of both levels and their read-back
 # ===========================================================================
 
-VIEWS_DIR     := $(BUILD)/views
+include $(ROOT)/mk/revision.mk
+
+VIEWS_DIR     := $(REVISION_DIR)/views
 VIEWS_WORK    := $(VIEWS_DIR)/check
 VIEWS_SCRIPTS := $(ROOT)/scripts/views
 VIEWS_CASES   := $(ROOT)/tests/cases/views
@@ -11,8 +13,8 @@ VIEWS_THREADS ?= 3
 
 # Sign-off's figures of the signed-off layouts, shown beside the read-back
 # and not judged, since sign-off's extraction does not see the metal fill
-VIEWS_REPORT_bb_channel ?= $(BUILD)/signoff/bb_channel/report.json
-VIEWS_REPORT_bb_top     ?= $(BUILD)/signoff/bb_top/report.json
+VIEWS_REPORT_bb_channel ?= $(call revision_report,bb_channel)
+VIEWS_REPORT_bb_top     ?= $(call revision_report,bb_top)
 
 # Read-back tolerances (ns)
 # The netlist, SPEF and SDC of a level must give the worst slack of the
@@ -35,8 +37,9 @@ views_rc_fast  := min
 define views_level
 $(1)_VIEWS      := $(VIEWS_DIR)/$(2)
 $(1)_VIEWS_WORK := $(VIEWS_WORK)/$(2)
-$(1)_VIEWS_ODB  := $$($(1)_RESULTS)/6_final.odb
-$(1)_VIEWS_DEF  := $$($(1)_FINAL)/$(2).def
+$(1)_VIEWS_FINAL := $(call revision_final,$(2))
+$(1)_VIEWS_ODB  := $(call revision_results,$(2))/6_final.odb
+$(1)_VIEWS_DEF  := $$($(1)_VIEWS_FINAL).def
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -47,20 +50,20 @@ $(1)_VIEWS_STAMP := $$($(1)_VIEWS_WORK)/layout.sha256
 
 .PHONY: views-layout-$(1)
 $$($(1)_VIEWS_STAMP): views-layout-$(1)
-	@for file in $$($(1)_VIEWS_ODB) $$($(1)_FINAL)/$(2).{def,v,gds,sdc}; do \
+	@for file in $$($(1)_VIEWS_ODB) $$($(1)_VIEWS_FINAL).{def,v,gds,sdc}; do \
 	    test -f $$$$file || { echo "views-$(1): $$$$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $$(dir $$@)
-	@sha256sum $$($(1)_VIEWS_ODB) $$($(1)_FINAL)/$(2).{def,v,gds} | cmp -s - $$@ \
-	    || sha256sum $$($(1)_VIEWS_ODB) $$($(1)_FINAL)/$(2).{def,v,gds} > $$@
+	@sha256sum $$($(1)_VIEWS_ODB) $$($(1)_VIEWS_FINAL).{def,v,gds} | cmp -s - $$@ \
+	    || sha256sum $$($(1)_VIEWS_ODB) $$($(1)_VIEWS_FINAL).{def,v,gds} > $$@
 
 # ---------------------------------------------------------------------------
 # GDS and netlist
 # ---------------------------------------------------------------------------
 $$($(1)_VIEWS)/$(2).gds $$($(1)_VIEWS)/$(2).v &: $$($(1)_VIEWS_STAMP)
 	mkdir -p $$($(1)_VIEWS)
-	cp $$($(1)_FINAL)/$(2).gds $$($(1)_VIEWS)/$(2).gds
-	cp $$($(1)_FINAL)/$(2).v $$($(1)_VIEWS)/$(2).v
+	cp $$($(1)_VIEWS_FINAL).gds $$($(1)_VIEWS)/$(2).gds
+	cp $$($(1)_VIEWS_FINAL).v $$($(1)_VIEWS)/$(2).v
 
 # ---------------------------------------------------------------------------
 # Constraints
@@ -89,13 +92,16 @@ $$($(1)_VIEWS)/$(2).func.sdc $$($(1)_VIEWS)/$(2).shift.sdc $$($(1)_VIEWS)/sdc.tc
 # database varies slightly with the libraries that the session read, so the
 # two corners' nominal extractions are not required to be equal (the top's
 # differ in the sixth digit). The channel's must equal those that its
-# timing views were written on (VIEWS_SPEF_MATCH).
+# timing views were written on (VIEWS_SPEF_MATCH). Revision 1 reads the
+# layer RC after the extraction, as its channel views were written, and
+# release 1.4 before it (REVISION_LAYER_RC).
 $(1)_VIEWS_EXTRACT := $$($(1)_VIEWS_WORK)/extract
 
 $$($(1)_VIEWS_EXTRACT)/$(2)_%.spef: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2).sdc $(VIEWS_SCRIPTS)/extract.tcl
 	mkdir -p $$(@D)
 	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc EXTRACT_CORNER=$$* \
 	EXTRACT_SPEF=$$@ EXTRACT_RULES=$(VIEWS_RULES) CORNER_LIBS="$$($(1)_VIEWS_LIBS_$$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	ABSTRACT_LAYER_RC=$(REVISION_LAYER_RC) \
 	/usr/bin/time -f '%e s' -o $$(@D)/$(2)_$$*.time \
 	$(PNR_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/extract.tcl > $$(@D)/$(2)_$$*.log 2>&1
 
@@ -121,7 +127,7 @@ $$($(1)_VIEWS_FILL_FREE)/$(2).max.spef $$($(1)_VIEWS_FILL_FREE)/$(2).min.spef &:
         $(FLAT_SCRIPTS)/extract.tcl
 	mkdir -p $$($(1)_VIEWS_FILL_FREE)
 	/usr/bin/time -f '%e s' -o $$($(1)_VIEWS_FILL_FREE)/extract.time \
-	env FLAT_LEFS="$$($(1)_LEFS)" FLAT_LIBS="$$($(1)_SLOW)" FLAT_DEF=$$($(1)_VIEWS_DEF) \
+	env FLAT_LEFS="$$($(1)_VIEWS_LEFS)" FLAT_LIBS="$$($(1)_VIEWS_LIBS_slow)" FLAT_DEF=$$($(1)_VIEWS_DEF) \
 	FLAT_LEVEL=$(2) FLAT_SPEF_DIR=$$($(1)_VIEWS_FILL_FREE) FLAT_PARASITICS=extracted \
 	FLAT_RULES=$(VIEWS_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(FLAT_SCRIPTS)/extract.tcl > $$($(1)_VIEWS_FILL_FREE)/extract.log 2>&1
@@ -141,7 +147,7 @@ $$($(1)_VIEWS_WORK)/capacitance.txt: $$($(1)_VIEWS_WORK)/$(2).nom.spef $$($(1)_V
 # section 8).
 $$($(1)_VIEWS_WORK)/abstract/$(2).sdc: $$($(1)_VIEWS_STAMP)
 	mkdir -p $$(dir $$@)
-	grep -v '^set_driving_cell' $$($(1)_FINAL)/$(2).sdc > $$@
+	grep -v '^set_driving_cell' $$($(1)_VIEWS_FINAL).sdc > $$@
 
 $$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2).sdc $$($(1)_VIEWS_LIB_SCRIPT) \
         $$($(1)_VIEWS_LIB_SPEF)
@@ -149,7 +155,7 @@ $$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2
 	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc ABSTRACT_CORNER=$$* VIEW_CORNER=$$* \
 	ABSTRACT_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib VIEW_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib \
 	VIEW_SPEF=$$(if $$($(1)_VIEWS_LIB_SPEF),$$(views_spef_$$*)) \
-	CORNER_LIBS="$$(if $$(filter slow,$$*),$$($(1)_SLOW),$$(if $$(filter fast,$$*),$$($(1)_FAST),$$($(1)_TYP)))" \
+	CORNER_LIBS="$$($(1)_VIEWS_LIBS_$$*)" ABSTRACT_LAYER_RC=$(REVISION_LAYER_RC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_splash $$($(1)_VIEWS_LIB_SCRIPT) \
 	    > $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.log 2>&1
 	cp $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib $$@
@@ -167,8 +173,10 @@ $(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/$(2),.gds .v .lef _slow.lib _typ.
 # Read-back: netlist, parasitics and constraints
 # ---------------------------------------------------------------------------
 # One session for each mode and corner, as sign-off times them.
-$(1)_VIEWS_LIBS_slow = $$($(1)_SLOW)
-$(1)_VIEWS_LIBS_fast = $$($(1)_FAST)
+$(1)_VIEWS_LIBS_slow = $$(call revision_views,$$($(1)_SLOW))
+$(1)_VIEWS_LIBS_fast = $$(call revision_views,$$($(1)_FAST))
+$(1)_VIEWS_LIBS_typ  = $$(call revision_views,$$($(1)_TYP))
+$(1)_VIEWS_LEFS      = $$(call revision_views,$$($(1)_LEFS))
 
 $(1)_VIEWS_SESSIONS := $$(foreach mode,func shift,$$(foreach corner,slow fast,$$($(1)_VIEWS_WORK)/timing/$$(mode).$$(corner)))
 
@@ -176,7 +184,7 @@ $$($(1)_VIEWS_WORK)/timing/%/figures.txt: $$($(1)_VIEW_FILES) $(VIEWS_SCRIPTS)/t
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	-VIEWS_OUT=$$(@D) VIEWS_DESIGN=$(2) VIEWS_LIBS="$$($(1)_VIEWS_LIBS_$$(lastword $$(subst ., ,$$*)))" \
-	VIEWS_LEFS="$$($(1)_LEFS)" VIEWS_NETLIST=$$($(1)_VIEWS)/$(2).v \
+	VIEWS_LEFS="$$($(1)_VIEWS_LEFS)" VIEWS_NETLIST=$$($(1)_VIEWS)/$(2).v \
 	VIEWS_SPEF=$$($(1)_VIEWS)/$(2).$$(views_rc_$$(lastword $$(subst ., ,$$*))).spef \
 	VIEWS_SDC=$$($(1)_VIEWS)/$(2).$$(firstword $$(subst ., ,$$*)).sdc VIEWS_THREADS=$(VIEWS_THREADS) \
 	VIEWS_PORTS=$$(if $$(filter func.%,$$*),1,0) \
@@ -190,7 +198,7 @@ $$($(1)_VIEWS_FILL_FREE)/timing/%/figures.txt: $$($(1)_VIEW_FILES) $$($(1)_VIEWS
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	-VIEWS_OUT=$$(@D) VIEWS_DESIGN=$(2) VIEWS_LIBS="$$($(1)_VIEWS_LIBS_$$(lastword $$(subst ., ,$$*)))" \
-	VIEWS_LEFS="$$($(1)_LEFS)" VIEWS_NETLIST=$$($(1)_VIEWS)/$(2).v \
+	VIEWS_LEFS="$$($(1)_VIEWS_LEFS)" VIEWS_NETLIST=$$($(1)_VIEWS)/$(2).v \
 	VIEWS_SPEF=$$($(1)_VIEWS_FILL_FREE)/$(2).$$(views_rc_$$(lastword $$(subst ., ,$$*))).spef \
 	VIEWS_SDC=$$($(1)_VIEWS)/$(2).$$(firstword $$(subst ., ,$$*)).sdc VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_PORTS=1 \
 	$(OPENROAD_VIEW_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/timing.tcl > $$(@D)/session.log 2>&1
@@ -275,12 +283,13 @@ views_spef_fast = $(top_VIEWS)/bb_top.min.spef
 # The channel's delivered SPEF must come from the extraction that its views
 # were written on, and the top's views are written on its delivered SPEF.
 channel_VIEWS_SPEF_DEPEND = $(channel_VIEWS)/bb_channel_slow.lib $(channel_VIEWS)/bb_channel_fast.lib
-channel_VIEWS_SPEF_MATCH  = $(channel_VIEWS_WORK)/abstract $(CHANNEL_VIEWS)
+channel_VIEWS_SPEF_MATCH  = $(channel_VIEWS_WORK)/abstract $(REVISION_CHANNEL_VIEWS)
 top_VIEWS_SPEF_DEPEND    :=
 top_VIEWS_SPEF_MATCH     :=
 
 # The channel's views must be the ones that the top was built against.
-channel_VIEWS_MATCH = $(addprefix $(CHANNEL_VIEWS)/,bb_channel.lef bb_channel_slow.lib bb_channel_typ.lib bb_channel_fast.lib)
+channel_VIEWS_MATCH = $(addprefix $(REVISION_CHANNEL_VIEWS)/,bb_channel.lef bb_channel_slow.lib bb_channel_typ.lib \
+                      bb_channel_fast.lib)
 top_VIEWS_MATCH     :=
 
 # The netlist sessions' references: filled timing judged, sign-off shown,
@@ -290,7 +299,7 @@ views_reference_args = --filled $(FILLED_DIR)/$(2) --report $(VIEWS_REPORT_$(2))
 
 # The merged GDS must hold each macro and hardened block that the DEF places.
 channel_VIEWS_GDS_ARGS = --macros $(channel_MACROS)
-top_VIEWS_GDS_ARGS     = --macros $(top_MACROS) --block bb_channel $(BUILD)/bb_channel/final/bb_channel.gds \
+top_VIEWS_GDS_ARGS     = --macros $(top_MACROS) --block bb_channel $(call revision_final,bb_channel).gds \
                          --threads $(VIEWS_THREADS)
 
 $(eval $(call views_level,channel,bb_channel))

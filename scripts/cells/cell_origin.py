@@ -9,7 +9,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from count_cells import COUNTED, classify, plain, read_def, read_verilog  # noqa: E402
+from count_cells import COUNTED, classify, plain, read_def, read_verilog, revision_gates  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -45,6 +45,13 @@ COLUMNS = [
     ("grt",       "global-route repair and port diodes (5_1)"),
     ("route",     "detailed route (5_2_detail_route)"),
     ("eco",       "routed repair (5_2_eco)"),
+]
+# Stages of a revision whose ECO starts from the release's final database:
+# the changed cones with their incremental route, and the routed repair.
+# Their lists are named REVISION.STAGE.
+REVISION_STAGES = [
+    ("5_2_detail_route", "cones",  "changed cones and their route ({}, 5_2_detail_route)"),
+    ("5_2_eco",          "repair", "routed repair of the ECO ({}, 5_2_eco)"),
 ]
 SLACK_LIMITS = (0.15, 0.5, 1.0)
 
@@ -87,10 +94,10 @@ def read_slack(path):
 # ---------------------------------------------------------------------------
 # Origin and changes
 # ---------------------------------------------------------------------------
-def origin(name, synth, lists):
+def origin(name, synth, lists, stages):
     """Column of the stage after which the cell stays to the end."""
     column = "synth" if name in synth else None
-    for stage, stage_column in STAGES:
+    for stage, stage_column in stages:
         if name not in lists[stage]:
             column = None
         elif column is None:
@@ -102,10 +109,10 @@ def is_scan_swap(before, after):
     return before.startswith("sg13g2_dfrbpq") and after.startswith("sg13g2_sdfrbpq")
 
 
-def changes(synth, lists):
+def changes(synth, lists, stages):
     rows = []
     previous = synth
-    for stage in [stage for stage, _ in STAGES] + [FINAL_STAGE]:
+    for stage in [stage for stage, _ in stages] + [FINAL_STAGE]:
         current = lists[stage]
         added = [name for name in current if name not in previous]
         removed = [name for name in previous if name not in current]
@@ -142,11 +149,18 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--revision", help="name of the revision whose ECO stages follow the release's")
+    parser.add_argument("--revision-synth", action="append", default=[], metavar="PREFIX=NETLIST",
+                        help="the revision's synthesized netlist, whose changed cones the ECO placed")
     parser.add_argument("--slack", required=True, help="worst setup slack by instance")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    paths = {stage: os.path.join(args.stages, stage + ".txt") for stage, _ in STAGES + [(FINAL_STAGE, None)]}
+    stages, columns = list(STAGES), list(COLUMNS)
+    if args.revision:
+        stages += [(f"{args.revision}.{stage}", column) for stage, column, _ in REVISION_STAGES]
+        columns += [(column, label.format(args.revision)) for _, column, label in REVISION_STAGES]
+    paths = {stage: os.path.join(args.stages, stage + ".txt") for stage, _ in stages + [(FINAL_STAGE, None)]}
     for entry in args.list:
         stage, _, path = entry.partition("=")
         if stage not in paths or not path:
@@ -159,11 +173,17 @@ def main():
         placed = read_def(args.def_path)
         netlist, _ = read_verilog(args.verilog)
         synth, _ = read_verilog(args.synth)
+        revised = revision_gates(args.revision_synth)
         lists = {stage: read_pairs(path, f"stage list {stage}") for stage, path in paths.items()}
         slacks = read_slack(args.slack)
     except (OSError, ValueError, Fault) as error:
         print(f"FAIL cell-origin: {error}")
         return 1
+
+    # The placed gates of the revision count as synthesized logic, and the
+    # stage changes start from the release's synthesized netlist.
+    release_synth = dict(synth)
+    synth.update({name: master for name, master in revised.items() if name in placed})
 
     # The final list and the final layout must hold the same cells, and the
     # timed cells must be among them.
@@ -192,7 +212,7 @@ def main():
     for name, cls in classes.items():
         if cls not in shown:
             continue
-        column = origin(name, synth, lists)
+        column = origin(name, synth, lists, stages)
         if column is None:
             unattributed.append(name)
             continue
@@ -200,7 +220,7 @@ def main():
         origins[name] = column
     if unattributed:
         faults.append(f"{len(unattributed)} final cells cannot be attributed to a stage, since they are "
-                      f"absent from {STAGES[-1][0]}, e.g. {sorted(unattributed)[0]}")
+                      f"absent from {stages[-1][0]}, e.g. {sorted(unattributed)[0]}")
 
     # Slack by class
     slack_rows = []
@@ -211,7 +231,7 @@ def main():
                           + [f"{min(values):.3f}" if values else "-"])
 
     origin_rows = []
-    for column, _ in COLUMNS:
+    for column, _ in columns:
         names = [name for name, item in origins.items() if item == column and classes[name] in COUNTED]
         values = [slacks[name] for name in names if name in slacks]
         origin_rows.append([column, len(names), len(values)] + [sum(1 for value in values if value > limit)
@@ -224,21 +244,21 @@ def main():
     lines = [f"level {args.level}", f"def {args.def_path}", f"netlist {args.verilog}",
              f"synthesized {args.synth}", f"stage lists {args.stages}", f"slack {args.slack}", ""]
     lines.append("Final cells by class and by the stage that inserted them")
-    header = ["class"] + [column for column, _ in COLUMNS] + ["total"]
+    header = ["class"] + [column for column, _ in columns] + ["total"]
     rows = []
     for cls in shown:
-        counts = [by_origin[cls, column] for column, _ in COLUMNS]
+        counts = [by_origin[cls, column] for column, _ in columns]
         rows.append([cls] + counts + [sum(counts)])
-    counted_totals = [sum(by_origin[cls, column] for cls in COUNTED) for column, _ in COLUMNS]
+    counted_totals = [sum(by_origin[cls, column] for cls in COUNTED) for column, _ in columns]
     rows.append(["placed"] + counted_totals + [sum(counted_totals)])
     lines += table(header, rows, 8)
-    lines += ["", "Columns"] + [f"  {column:10} {label}" for column, label in COLUMNS]
+    lines += ["", "Columns"] + [f"  {column:10} {label}" for column, label in columns]
     lines += ["", "placed counts every class but macros, fill and taps, as the cell count does."]
 
     lines += ["", "Cells added, removed and resized by each stage (all cells, against the stage before)"]
     header = ["stage", "cells", "added", "removed", "of synth", "resized", "scan swap"]
     rows = [[row["stage"], row["instances"], row["added"], row["removed"], row["removed_synth"],
-             row["resized"], row["scan_swaps"]] for row in changes(synth, lists)]
+             row["resized"], row["scan_swaps"]] for row in changes(release_synth, lists, stages)]
     lines += table(header, rows, 24)
 
     lines += ["", "Worst setup slack through the final cells (slow corner, function mode, extracted)"]

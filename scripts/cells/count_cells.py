@@ -14,10 +14,11 @@ import sys
 # ---------------------------------------------------------------------------
 # Rules are tried in order. A rule matches on the instance name, the master
 # or both. Instances of the synthesized netlist keep their names through the
-# flow, so the design's logic is recognized by name, not by prefix.
+# flow, so the design's logic is recognized by name, not by prefix. Fillers
+# that an ECO puts back carry its prefix.
 CLASSES = [
     ("macro",      "macros and hardened blocks",        None,                                     r"RM_IHPSG13_.*|bb_channel"),
-    ("fill",       "fill and decap",                    r"FILLER.*|DECAP.*",                       r"sg13g2_fill_\d+|sg13g2_decap_\d+"),
+    ("fill",       "fill and decap",                    r"(eco\d+_)?(FILLER|DECAP).*",             r"sg13g2_fill_\d+|sg13g2_decap_\d+"),
     ("tap",        "well taps and end caps",            r"TAP.*|PHY_EDGE.*",                       None),
     ("diode",      "antenna diodes",                    r"ANTENNA.*|port_diode_.*|channel_diode_.*", r"sg13g2_antennanp"),
     ("tie",        "tie cells",                         None,                                     r"sg13g2_tie(lo|hi)"),
@@ -108,6 +109,21 @@ def read_verilog(path):
     if not cells:
         raise ValueError(f"{path}: no instances read")
     return cells, pins
+
+
+def revision_gates(entries):
+    """Gates of revised synthesized netlists under the names that an ECO
+    gives them in the layout. Each entry is PREFIX=NETLIST, and the ECO names
+    a gate with its prefix and the gate's name in plain characters."""
+    gates = {}
+    for entry in entries:
+        prefix, _, path = entry.partition("=")
+        if not prefix or not path:
+            raise ValueError(f"--revision-synth {entry}: PREFIX=NETLIST expected")
+        cells, _ = read_verilog(path)
+        for name, master in cells.items():
+            gates[prefix + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")] = master
+    return gates
 
 
 # ---------------------------------------------------------------------------
@@ -211,6 +227,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--revision-synth", action="append", default=[], metavar="PREFIX=NETLIST",
+                        help="a revision's synthesized netlist, whose changed cones an ECO placed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -219,9 +237,12 @@ def main():
         placed = read_def(args.def_path)
         netlist, pins = read_verilog(args.verilog)
         synth, _ = read_verilog(args.synth)
+        revised = revision_gates(args.revision_synth)
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
+    # The placed gates of a revision count as synthesized logic.
+    synth.update({name: master for name, master in revised.items() if name in placed})
 
     port_match = re.search(r"module\s+\w+\s*\((.*?)\);", open(args.verilog).read(), re.S)
     if port_match:
@@ -282,7 +303,8 @@ def main():
     if counts["clock"] and not leaves:
         faults.append("clock tree has no leaves with register or macro clock pins")
 
-    lines = [f"level {args.level}", f"def {args.def_path}", f"netlist {args.verilog}", f"synthesized {args.synth}", ""]
+    lines = [f"level {args.level}", f"def {args.def_path}", f"netlist {args.verilog}", f"synthesized {args.synth}"]
+    lines += [f"revision {entry}" for entry in args.revision_synth] + [""]
     lines.append(f"{'class':8} {'cells':>8} {'share':>7}  description")
     for cls in COUNTED:
         lines.append(f"{cls:8} {counts[cls]:8d} {100.0 * counts[cls] / max(total, 1):6.1f}%  {LABELS[cls]}")

@@ -173,6 +173,32 @@ def check(args):
                               f"{figures.get('unconstrained_endpoints', '-'):>9}")
     report.append("")
 
+    # Targets on the flat view's worst slack
+    for side, bound in (("setup", args.least_setup), ("hold", args.least_hold)):
+        if bound is None:
+            continue
+        worst = None
+        for mode in args.modes:
+            for corner in args.corners:
+                figures = sessions.get(("flat", mode, corner))
+                if figures is None:
+                    continue
+                try:
+                    value = float(figures.get(f"{side}_wns_ns", ""))
+                except ValueError:
+                    faults.append(f"flat {mode} {corner}: {side} slack not readable "
+                                  f"({figures.get(f'{side}_wns_ns')!r})")
+                    continue
+                worst = value if worst is None else min(worst, value)
+        if worst is None:
+            faults.append(f"flat view: no {side} slack to hold against {bound:+.3f} ns")
+            continue
+        report.append(f"Flat view's worst {side} slack {worst:+.3f} ns, target at least {bound:+.3f} ns")
+        if worst < bound:
+            faults.append(f"flat view: worst {side} slack {worst:+.3f} ns is below the target {bound:+.3f} ns")
+    if args.least_setup is not None or args.least_hold is not None:
+        report.append("")
+
     # Boundary
     report.append("Channel boundary: worst slack of the paths through the channel's ports")
     report.append("")
@@ -273,6 +299,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--copies", type=int, default=4)
     parser.add_argument("--level-report", action="append", help="LEVEL=report.json of its sign-off run")
+    parser.add_argument("--least-setup", type=float, help="least worst setup slack of the flat view (ns)")
+    parser.add_argument("--least-hold", type=float, help="least worst hold slack of the flat view (ns)")
     parser.add_argument("--selftest", type=Path)
     parser.add_argument("--base", type=Path, help="session of the unchanged inputs")
     args = parser.parse_args()

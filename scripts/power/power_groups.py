@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cells"))
-from count_cells import classify, plain, read_verilog  # noqa: E402
+from count_cells import classify, plain, read_verilog, revision_gates  # noqa: E402
 
 GROUPS = ["clock", "registers", "combinational", "macros"]
 GROUP_LABELS = {
@@ -39,6 +39,10 @@ def main():
     parser.add_argument("--instances", required=True, help="name master internal switching leakage total (W)")
     parser.add_argument("--top-synth", required=True)
     parser.add_argument("--channel-synth", required=True)
+    parser.add_argument("--top-revision-synth", action="append", default=[], metavar="PREFIX=NETLIST",
+                        help="the top's revised synthesized netlist, whose changed cones an ECO placed")
+    parser.add_argument("--channel-revision-synth", action="append", default=[], metavar="PREFIX=NETLIST",
+                        help="the channel's revised synthesized netlist, whose changed cones an ECO placed")
     parser.add_argument("--channels", nargs="+", default=["u_ch0", "u_ch1", "u_ch2", "u_ch3"])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -46,6 +50,8 @@ def main():
     try:
         top_synth, _ = read_verilog(args.top_synth)
         channel_synth, _ = read_verilog(args.channel_synth)
+        top_synth.update(revision_gates(args.top_revision_synth))
+        channel_synth.update(revision_gates(args.channel_revision_synth))
     except (OSError, ValueError) as error:
         print(f"FAIL power-groups: {error}")
         return 1
