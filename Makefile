@@ -561,7 +561,7 @@ check-floorplan-selftest: $(PLATFORM_LIST)
 ci: ci-signoff ci-flow early-top-synth
 	$(MAKE) --no-print-directory ci-checks REVISION=1.4
 	$(MAKE) --no-print-directory rev1-db-channel rev1-db-top
-	$(MAKE) --no-print-directory scan-flush reset-x REVISION=rev1
+	$(MAKE) --no-print-directory scan-flush reset-x rev1-counters rev1-counters-selftest REVISION=rev1
 
 ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
          equivalence-channel-synth equivalence-channel-placed equivalence-channel-final equivalence-selftest \
@@ -665,7 +665,7 @@ signoff: gds abstract-channel rev1 rev1-abstract-channel
 	signoff run signoff/bb_channel_rev1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_channel_rev1 || status=1; \
 	signoff run signoff/bb_top_rev1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_top_rev1 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks REVISION=1.4 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks REVISION=rev1 rev1-equivalence || status=1; \
+	$(MAKE) --no-print-directory -k own-checks REVISION=rev1 rev1-equivalence rev1-counters rev1-counters-selftest || status=1; \
 	exit $$status
 
 # ===========================================================================
