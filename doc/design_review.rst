@@ -468,3 +468,48 @@ F36  The channels' timing views read hold at    minor     The latency targets st
      flat timing once the top's registers
      launch 0.8 ns ahead of the channel's.
 ==== ========================================== ========= ============================================ ==========================
+
+Revision 1 is a functional ECO on release 1.4 (design specification,
+section 15). A review of release 1.4's documents and views, and the ECO
+itself, raised the findings below.
+
+==== ========================================== ========= ============================================ ==========================
+ID   Failing case                               Severity  Fix                                          Covered by
+==== ========================================== ========= ============================================ ==========================
+F37  The README's target table gave the top's   minor     Every figure names the run that made it:     README, runs ch-19,
+     release 1.4 power as a placeholder, and              57.49 mW (-5.6%) from top-18, and the        top-18
+     its overflow row named record top-11 for             overflow row names top-18.
+     figures of run top-18.
+
+F38  The channel's views read the layer RC      major     Revision 1's views read the layer RC after   make views, make
+     before extraction, which replaced the                the extraction, and then agree with flat     flat-timing
+     rules' wire resistance: the inputs' hold             timing within 0.008 ns at the inputs
+     requirement read 0.011 to 0.039 ns low               (integration notes, section 8.1). Release
+     and the outputs up to 0.170 ns early.                1.4 keeps its views so that make rebuilds
+                                                          it.
+
+F39  The top's global-route overflow grew in    minor     Open, listed (global-route-overflow,         run record rev1-eco,
+     release 1.4 (23 tracks against 9) and its            top-hold-cells). The ECO's own incremental   section 6
+     hold cells rose to 1,431.                            route printed no overflow; the top's routed
+                                                          repair starts 431 tracks over its
+                                                          reservations against 273.
+
+F40  The first ECO layouts of the channel       major     The ECO stages read no layer RC ahead of     ch-rev1 sign-off slack
+     met the router's own timing by +0.445 ns             extraction, the new cones are repaired on    and electrical checks
+     but sign-off's by +0.145 ns, with 9 slew             placement estimates, and the last gate of
+     faults: the last gate of a counter bit               each cone stands beside its register
+     stood 355 um from its register.                      (+0.562 ns, no slew fault).
+
+F41  The case of a push and a pop of            minor     The sign-off bench reaches nothing inside    make rev1-counters,
+     CH_MISSED in one cycle was never seen at             the design, so the case is set up by         make rev1-equivalence
+     the ports in any test, and CH_LOST and               register preload in the project's own
+     CH_ABORTS would need 37 and 72 million               counter check, on the patched RTL and the
+     cycles to reach 0xFFFF through them.                 channel's netlist (design specification,
+                                                          section 15.4).
+
+F42  The first counter bench preloaded the      major     The bench was rewritten without it, and the  sign-off design check,
+     counters by a module bound into the                  preload moved to the own counter check.      make rev1-counters
+     channel's control unit, which the sign-off
+     design check refuses (the bench reaches
+     inside the design).
+==== ========================================== ========= ============================================ ==========================

@@ -1727,7 +1727,48 @@ Filled timing, setup / hold at least +0.207 / at least +0.338 /  release 1.4's l
 the patched RTL, and refutes it against release 1.4's RTL on exactly the
 registers of section 15.1.
 
-15.4 What a metal-only change would need
+15.4 Tests of revision 1
+------------------------
+
+The patched testbenches add a run to each bench, and every top run checks
+that ID reads 0xBB01_01xx. The sign-off benches reach nothing inside the
+design, so a counter near its ceiling that the ports would take too long to
+reach is preloaded only in the project's own counter check, as the table
+below shows.
+
+================ ===================================================================
+Test             Checks
+================ ===================================================================
+channel counters CH_MISSED past 0xFFFF through the ports by samples that no window
+                 accepts, read at 0xFFF0, 0xFFFE and 0xFFFF and after 40 more; one
+                 stalled round of 24 windows (23 dropped records, 12 cut profiles)
+                 with all three counters against the model; a core reset clearing the
+                 stopped CH_MISSED, which then counts again
+top counters     every channel's counters 0 after reset; channel 3 enabled in a
+                 window's middle and its CH_MISSED counted; CH_LOST and CH_ABORTS of
+                 channels 0 to 2 after a stall against the model; a core reset
+                 clearing them; ID again
+rev1-counters    own check, on the patched RTL and on the channel's final netlist of
+                 revision 1: CH_MISSED preloaded to 0xFFFE, CH_LOST to 0xFFFD and
+                 CH_ABORTS to 0xFFFE, then events through the ports up to the ceiling
+                 and beyond, and a core reset; a push and a pop of CH_MISSED in one
+                 clock edge at 0x0000, 0xFFFE and 0xFFFF, set up by preloading the
+                 sample buffer's write pointer one entry ahead of its read pointer
+================ ===================================================================
+
+The own check forces each register variable for one clock edge in the RTL,
+and each flop's D pin for one rising edge in the netlist, with scan_en held
+at 0. Its self-test runs it on release 1.4's RTL and final netlist, where it
+must fail on the wrapping counters. Bringing CH_LOST and CH_ABORTS to
+0xFFFF through the ports would take about 37 and 72 million cycles, since a
+window waits about 550 cycles for its loop and a transmitter holds one cut
+profile at a time.
+
+A push and a pop in one cycle was never seen at the ports in any test, so
+that case rests on the preload and on the equivalence of the netlists with
+the patched RTL.
+
+15.5 What a metal-only change would need
 ----------------------------------------
 
 Revision 1 places new cells, so its base layers differ from release 1.4's.
