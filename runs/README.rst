@@ -139,6 +139,8 @@ top-16   GDS, sign-off     +0.569  0.000   +0.268 / +0.081    9        0       6
 ch-19    GDS, sign-off     +0.562  0.000   +0.208 / +0.078    0        0       1,131,623    PASS
 top-17   GDS, sign-off     +0.574  0.000   +0.148 / +0.088    5        0       6,814,248    PASS
 top-18   GDS, sign-off     +0.446  0.000   +0.245 / +0.089    23       0       6,814,248    PASS
+ch-rev1  ECO, sign-off     +0.562  0.000   +0.208 / +0.079    ECO      0       1,131,623    PASS
+top-rev1 ECO, sign-off     +0.445  0.000   +0.245 / +0.089    ECO      0       6,814,248    PASS
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 
 The changes from one run to the next were:
@@ -254,6 +256,13 @@ The changes from one run to the next were:
   by ``make`` into an empty build folder at that commit: the top's final
   DEF has the checksum of top-18's (f2d95e34...).
 
+- ch-rev1, top-rev1: revision 1, a functional ECO on the final databases
+  of ch-19 and top-18 (run record rev1-eco). No main global route runs, so
+  the overflow column reads ECO: the ECO's incremental route printed no
+  overflow, and the top's routed repair started 431 tracks over its
+  reservations. Their full runs ran with ``--record`` on the layouts of
+  ``make rev1``.
+
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
 NUM_CORES=6``, ``make final-top NUM_CORES=8``). Another count gives
@@ -306,8 +315,10 @@ The runs that decided something have their own record:
   levels.
 - ``area-power.rst``: where the placed cells and the power of release 1.3
   came from, and the changes and trials of release 1.4 that recover them.
-- ``signoff-excerpts.rst``: the lines of the full sign-off runs of ch-19
-  and top-18, and of the release runs.
+- ``rev1-eco.rst``: revision 1, the functional ECO on release 1.4, its
+  changed cones, layout changes, timing and trials.
+- ``signoff-excerpts.rst``: the lines of the sign-off runs of release 1.5,
+  of release 1.4 and of revision 1.
 
 The project's own checks keep records of their own: ``scan-flush.rst``,
 ``reset-x.rst``, ``flat-timing.rst``, ``phys-checks.rst``,
