@@ -30,10 +30,10 @@
   "bench": {
     "top": "bb_channel_tb",
     "files": [
-      "model/ch_model_pkg.sv",
-      "tb/ch_stim_pkg.sv",
-      "tb/ch_rec_port_check.sv",
-      "tb/bb_channel_tb.sv"
+      "build/src/model/ch_model_pkg.sv",
+      "build/src/tb/ch_stim_pkg.sv",
+      "build/src/tb/ch_rec_port_check.sv",
+      "build/src/tb/bb_channel_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -45,11 +45,12 @@
       "+test=stall",
       "+test=adjust",
       "+test=edges",
-      "+test=track"
+      "+test=track",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/ch_model_pkg.sv",
+  "model": "build/src/model/ch_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -60,10 +60,10 @@
   "bench": {
     "top": "bb_top_tb",
     "files": [
-      "model/fp32_model_pkg.sv",
-      "model/kf_model_pkg.sv",
-      "tb/top_check_pkg.sv",
-      "tb/bb_top_tb.sv"
+      "build/src/model/fp32_model_pkg.sv",
+      "build/src/model/kf_model_pkg.sv",
+      "build/src/tb/top_check_pkg.sv",
+      "build/src/tb/bb_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -78,11 +78,12 @@
       "+test=phase",
       "+test=stall",
       "+test=status_race",
-      "+test=lostmeas"
+      "+test=lostmeas",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/kf_model_pkg.sv",
+  "model": "build/src/model/kf_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",

@@ -872,7 +872,16 @@ module ch_ctrl (
   // Counters
   // ==========================================================================
 
-  logic record_drop;
+  logic        record_drop;
+  logic [16:0] missed_sum;
+  logic [16:0] lost_sum;
+  logic [16:0] abort_sum;
+
+  // The sums carry into bit 16, and a counter that would pass 0xFFFF
+  // stops there, also when two misses arrive at 0xFFFE.
+  assign missed_sum = {1'b0, missed_count} + {16'd0, missed_push} + {16'd0, missed_pop};
+  assign lost_sum   = {1'b0, lost_count} + {16'd0, record_drop};
+  assign abort_sum  = {1'b0, abort_count} + {16'd0, abort_sent};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -881,9 +890,9 @@ module ch_ctrl (
       abort_count  <= '0;
       rec_drop     <= 1'b0;
     end else begin
-      missed_count <= missed_count + {15'd0, missed_push} + {15'd0, missed_pop};
-      lost_count   <= lost_count + {15'd0, record_drop};
-      abort_count  <= abort_count + {15'd0, abort_sent};
+      missed_count <= missed_sum[16] ? 16'hFFFF : missed_sum[15:0];
+      lost_count   <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+      abort_count  <= abort_sum[16] ? 16'hFFFF : abort_sum[15:0];
       rec_drop     <= record_drop;
     end
   end
