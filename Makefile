@@ -60,6 +60,38 @@ design_files = $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(*json
 SETTING_NAMES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO CORE_MARGIN DIE_AREA CORE_AREA
 
 # ===========================================================================
+# Sources
+# ===========================================================================
+# The models and testbenches in model/ and tb/ are locked. The delivered
+# design's models and benches are those files with the patches in patches/
+# applied, in a copy under build/src that is rewritten only when its content
+# changes. The copy holds the RTL too, so that every check reads one tree.
+SRC        := $(BUILD)/src
+SRC_STAMP  := $(SRC)/sources.sha256
+SRC_PATCHES   := $(sort $(wildcard patches/*.patch))
+SRC_ORIGINALS := $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+
+.PHONY: sources sources-check
+sources: $(SRC_STAMP)
+
+$(SRC_STAMP): sources-check
+	@test -f $@ || { echo "sources: $@ was not made"; exit 1; }
+
+sources-check: $(SRC_PATCHES) $(SRC_ORIGINALS)
+	rm -rf $(BUILD)/src.new
+	mkdir -p $(BUILD)/src.new
+	cp -r rtl model tb $(BUILD)/src.new/
+	for patch in $(SRC_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(BUILD)/src.new < $$patch || exit 1; \
+	done
+	cd $(BUILD)/src.new && sha256sum rtl/*.sv model/*.sv tb/*.sv > sources.sha256
+	if cmp -s $(BUILD)/src.new/sources.sha256 $(SRC_STAMP); then \
+	    rm -rf $(BUILD)/src.new; \
+	else \
+	    rm -rf $(SRC) && mv $(BUILD)/src.new $(SRC); \
+	fi
+
+# ===========================================================================
 # Router settings
 # ===========================================================================
 # The stages depend on the router and the settings that it takes from
@@ -556,12 +588,9 @@ check-floorplan-selftest: $(PLATFORM_LIST)
 # CI
 # ===========================================================================
 .PHONY: ci ci-flow ci-signoff early-top-synth
-# The own checks run on release 1.4's final netlists, and the scan and
-# reset checks again on revision 1's, whose databases are built for them.
+# The own checks that need no sign-off run, on the final netlists
 ci: ci-signoff ci-flow early-top-synth
-	$(MAKE) --no-print-directory ci-checks REVISION=1.4
-	$(MAKE) --no-print-directory rev1-db-channel rev1-db-top
-	$(MAKE) --no-print-directory scan-flush reset-x rev1-counters rev1-counters-selftest REVISION=rev1
+	$(MAKE) --no-print-directory ci-checks
 
 ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel check-floorplan-selftest \
          equivalence-channel-synth equivalence-channel-placed equivalence-channel-final equivalence-selftest \
@@ -570,26 +599,18 @@ ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel
 # Own checks that need no sign-off run
 .PHONY: ci-checks
 ci-checks: coverage-channel coverage-top coverage-selftest phys-selftest scan-flush scan-flush-selftest reset-x \
-           antenna-strict-selftest
+           antenna-strict-selftest counters counters-selftest
 
-# Sources only: lock, design file and bench of each level, and of each level
-# of revision 1 on the patched copies (its mutants run in make signoff)
-ci-signoff: ci-signoff-channel ci-signoff-top ci-signoff-rev1-channel ci-signoff-rev1-top
+# Sources only: lock, design file, bench, mutants and coverage of each level
+ci-signoff: ci-signoff-channel ci-signoff-top
 
 .PHONY: ci-signoff-channel ci-signoff-top
-ci-signoff-channel:
+ci-signoff-channel: $(SRC_STAMP)
 	signoff run signoff/bb_channel.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bb_channel.ci
-ci-signoff-top:
+ci-signoff-top: $(SRC_STAMP)
 	signoff run signoff/bb_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bb_top.ci
 
-CI_CHECKS ?= lock,design,bench,mutants
-CI_REV1_CHECKS ?= lock,design,bench
-
-.PHONY: ci-signoff-rev1-channel ci-signoff-rev1-top
-ci-signoff-rev1-channel: rev1-sources
-	signoff run signoff/bb_channel_rev1.toml --only $(CI_REV1_CHECKS) --out $(BUILD)/signoff/bb_channel_rev1.ci
-ci-signoff-rev1-top: rev1-sources
-	signoff run signoff/bb_top_rev1.toml --only $(CI_REV1_CHECKS) --out $(BUILD)/signoff/bb_top_rev1.ci
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The top is not placed in CI, so its early run reads the synthesized netlist.
 early-top-synth: $(top_SYNTH) abstract-channel
@@ -657,15 +678,11 @@ gds: final-channel final-top
 # SIGNOFF_ARGS passes --record or --release to both runs.
 SIGNOFF_ARGS ?=
 
-# Revision 1 follows release 1.4, and its own checks run on its layouts.
-signoff: gds abstract-channel rev1 rev1-abstract-channel
+signoff: gds abstract-channel $(SRC_STAMP)
 	status=0; \
 	signoff run signoff/bb_channel.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_channel || status=1; \
 	signoff run signoff/bb_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_top || status=1; \
-	signoff run signoff/bb_channel_rev1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_channel_rev1 || status=1; \
-	signoff run signoff/bb_top_rev1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bb_top_rev1 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks REVISION=1.4 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks REVISION=rev1 rev1-equivalence rev1-counters rev1-counters-selftest || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # ===========================================================================
@@ -679,6 +696,6 @@ OWN_CHECKS := scan-flush scan-flush-selftest reset-x flat-timing flat-timing-sel
               equivalence-selftest equivalence-top-synth power power-selftest eco-selftest-channel \
               power-groups cells cells-selftest clock-skew clock-skew-selftest filled-timing filled-timing-selftest \
               views views-selftest cell-origin cell-origin-selftest \
-              density-global density-windows density-selftest
+              density-global density-windows density-selftest counters counters-selftest
 
 own-checks: $(OWN_CHECKS)

@@ -42,12 +42,6 @@ ORIGIN_STAGES  := 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3
                   3_5_place_dp 3_6_place_repair_timing 4_1_cts 5_1_grt 5_2_detail_route 5_2_eco
 ORIGIN_THREADS ?= 4
 
-# Revision 1's ECO starts from release 1.4's final database, so its own
-# stages follow release 1.4's.
-ifeq ($(REVISION),rev1)
-ORIGIN_REVISION_STAGES := 5_2_detail_route 5_2_eco
-endif
-
 # origin_list DATABASE LIST
 origin_list = CELLS_DB=$(1) CELLS_OUT=$(2) $(PNR_EXE) -exit -no_splash $(CELLS_SCRIPTS)/stage_cells.tcl
 
@@ -61,10 +55,6 @@ cell-origin-$(2):
 	    $$(call origin_list,$$($(1)_RESULTS)/$$$$stage.odb,$(ORIGIN_DIR)/$(2)/$$$$stage.txt) \
 	        >> $(ORIGIN_DIR)/$(2)/stages.log 2>&1 || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/stages.log; exit 1; }; \
 	done
-	for stage in $(ORIGIN_REVISION_STAGES); do \
-	    $$(call origin_list,$(call revision_results,$(2))/$$$$stage.odb,$(ORIGIN_DIR)/$(2)/$(REVISION).$$$$stage.txt) \
-	        >> $(ORIGIN_DIR)/$(2)/stages.log 2>&1 || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/stages.log; exit 1; }; \
-	done
 	$$(call origin_list,$(call revision_results,$(2))/6_final.odb,$(ORIGIN_DIR)/$(2)/6_final.txt) \
 	    >> $(ORIGIN_DIR)/$(2)/stages.log 2>&1 || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/stages.log; exit 1; }
 	CELLS_LIBS="$$(call revision_views,$$($(1)_SLOW))" CELLS_ODB=$(call revision_results,$(2))/6_final.odb \
@@ -73,7 +63,6 @@ cell-origin-$(2):
 	    $(PNR_EXE) -exit -no_splash $(CELLS_SCRIPTS)/cell_slack.tcl > $(ORIGIN_DIR)/$(2)/slack.log 2>&1 \
 	    || { grep '^FAIL' $(ORIGIN_DIR)/$(2)/slack.log; exit 1; }
 	python3 $(CELLS_SCRIPTS)/cell_origin.py --level $(2) --stages $(ORIGIN_DIR)/$(2) \
-	    $(if $(ORIGIN_REVISION_STAGES),--revision $(REVISION)) \
 	    --def $(call revision_final,$(2)).def --verilog $(call revision_final,$(2)).v $$(call revision_synth_args,$(2)) \
 	    --slack $(ORIGIN_DIR)/$(2)/slack.txt --out $(ORIGIN_DIR)/$(2).txt
 endef
@@ -103,6 +92,8 @@ cell-origin-selftest:
 # ---------------------------------------------------------------------------
 # The top's final layout is timed in function mode at each corner, with
 # extracted parasitics and the channel's timing views, as flat timing does.
+# The check fails when the measured window is narrower than the one that
+# the integration notes state (section 3.1).
 SKEW_DIR := $(CELLS_DIR)/clock_skew
 skew_env = SKEW_CORNER=$(1) SKEW_OUT=$(2) SKEW_DESIGN=bb_top SKEW_CORE_CLOCK=clk SKEW_HOST_CLOCK=axi_clk \
     SKEW_LIBS="$(call flat_top_LIBS,$(1))" SKEW_NETLIST=$(call revision_final,bb_top).v \
@@ -124,7 +115,7 @@ $(foreach corner,slow fast,$(eval $(call skew_session,$(corner))))
 
 .PHONY: clock-skew clock-skew-selftest
 clock-skew: clock-skew-slow clock-skew-fast
-	python3 $(CELLS_SCRIPTS)/skew_window.py $(SKEW_DIR)/slow/skew.txt $(SKEW_DIR)/fast/skew.txt
+	python3 $(CELLS_SCRIPTS)/skew_window.py --stated doc/integration.rst $(SKEW_DIR)/slow/skew.txt $(SKEW_DIR)/fast/skew.txt
 
 # Each case must fail with its own fault. The sessions run on the slow
 # corner's layout with a wrong clock name and without parasitics.

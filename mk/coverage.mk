@@ -41,7 +41,7 @@ $(1)_COV_BENCH  := $$(call coverage_bench,designs/$(2).json)
 $(1)_COV_TOP    := $$(call coverage_top,designs/$(2).json)
 $(1)_COV_BIN    := $$($(1)_COV_DIR)/obj/bench
 
-$$($(1)_COV_BIN): $$(call design_files,designs/$(2).json) $$($(1)_COV_BENCH) designs/$(2).json
+$$($(1)_COV_BIN): $$(filter-out $(BUILD)/%,$$(call design_files,designs/$(2).json) $$($(1)_COV_BENCH)) $(SRC_STAMP) designs/$(2).json
 	rm -rf $$($(1)_COV_DIR)/obj
 	mkdir -p $$($(1)_COV_DIR)
 	$(VERILATOR) --binary --timing --coverage-line --timescale 1ns/1ps -DFUNCTIONAL \
@@ -49,7 +49,7 @@ $$($(1)_COV_BIN): $$(call design_files,designs/$(2).json) $$($(1)_COV_BENCH) des
 	    --x-initial unique --x-assign unique --output-groups $(COVERAGE_JOBS) \
 	    --output-split-cfuncs 1000 -j $(COVERAGE_JOBS) --build-jobs $(COVERAGE_JOBS) \
 	    --Mdir $$($(1)_COV_DIR)/obj --prefix Vbench -o bench --top-module $$($(1)_COV_TOP) \
-	    -I$(ROOT)/rtl -I$(ROOT)/model -I$(ROOT)/tb \
+	    -I$(SRC)/rtl -I$(SRC)/model -I$(SRC)/tb \
 	    $(COVERAGE_CELLS) $$(call coverage_macros,designs/$(2).json) \
 	    $$(call design_files,designs/$(2).json) $$($(1)_COV_BENCH) > $$($(1)_COV_DIR)/build.log 2>&1 \
 	    || { tail -20 $$($(1)_COV_DIR)/build.log; exit 1; }

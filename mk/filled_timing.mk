@@ -64,13 +64,6 @@ filled_bb_top_FIGURES     := $(foreach mode,$(FILLED_MODES),$(foreach corner,$(F
 # ===========================================================================
 # Fails on negative setup or hold slack, and on a session that did not
 # write every figure.
-#
-# Revision 1 may read no more than 0.05 ns below release 1.4's worst slack
-# of each level: channel +0.257 ns setup and +0.090 ns hold, top +0.388 ns
-# and +0.088 ns.
-ifeq ($(REVISION),rev1)
-FILLED_LEAST := --least bb_channel=0.207,0.040 --least bb_top=0.338,0.038
-endif
 
 .PHONY: filled-timing
 filled-timing: $(filled_bb_channel_FIGURES) $(filled_bb_top_FIGURES) $(FILLED_SCRIPTS)/judge.py

@@ -25,7 +25,7 @@ flat_PARASITICS     := extracted
 flat_CLOCKS         := propagated
 flat_channel_LAYOUT := $(call revision_final,bb_channel)
 flat_top_LAYOUT     := $(call revision_final,bb_top)
-flat_DEPEND          = $(if $(filter 1.4,$(REVISION)),$(1),$(flat_OUT)/layout.sha256)
+flat_DEPEND          = $(1)
 else ifeq ($(FLAT_STAGE),placed)
 flat_OUT            := $(FLAT_DIR)/placed
 flat_PARASITICS     := estimated
@@ -135,12 +135,6 @@ flat_SESSIONS := $(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(for
 # ===========================================================================
 # Each level's own sign-off report is read for comparison where it exists.
 FLAT_LEVEL_REPORTS ?= bb_channel=$(call revision_report,bb_channel) bb_top=$(call revision_report,bb_top)
-
-# Revision 1 may read no more than 0.05 ns below release 1.4's flat view
-# (setup +0.250 ns, hold +0.077 ns, worst of every mode and corner).
-ifeq ($(REVISION),rev1)
-FLAT_LEAST := --least-setup 0.200 --least-hold 0.027
-endif
 
 .PHONY: flat-timing flat-timing-placed
 flat-timing: $(addsuffix /verdict.txt,$(flat_SESSIONS)) $(FLAT_SCRIPTS)/compare.py

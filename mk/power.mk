@@ -31,7 +31,7 @@ POWER_MODELS  := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(foreach macro,$(channel_MACROS) $(top_MACROS),$(POWER_KIT)/sg13g2_sram/verilog/$(macro).v)
 
-$(POWER_DIR)/rtl.vcd: $(call design_files,$(POWER_DESIGN)) $(POWER_BENCH) $(POWER_DESIGN)
+$(POWER_DIR)/rtl.vcd: $(filter-out $(BUILD)/%,$(call design_files,$(POWER_DESIGN)) $(POWER_BENCH)) $(SRC_STAMP) $(POWER_DESIGN)
 ifndef activity_sim
 	@echo "FAIL power: tools/sim.mk has no activity_sim rule for the bench run"; exit 1
 endif
@@ -121,8 +121,6 @@ power: $(POWER_DIR)/activity.tcl $(POWER_DIR)/bb_channel.spef $(POWER_DIR)/bb_to
 power-groups:
 	python3 $(POWER_SCRIPTS)/power_groups.py --instances $(POWER_DIR)/instances.txt \
 	    --top-synth $(top_SYNTH) --channel-synth $(channel_SYNTH) \
-	    $(if $(filter rev1,$(REVISION)),--top-revision-synth $(REV1_PREFIX)=$(call revision_synth,bb_top) \
-	    --channel-revision-synth $(REV1_PREFIX)=$(call revision_synth,bb_channel)) \
 	    --out $(POWER_DIR)/groups.txt
 
 # ---------------------------------------------------------------------------

@@ -12,9 +12,9 @@ SCAN_FLUSH_SEED    ?= 1
 SCAN_FLUSH_CHANNEL_NETLIST ?= $(call revision_final,bb_channel).v
 SCAN_FLUSH_TOP_NETLIST     ?= $(call revision_final,bb_top).v
 
-# The synchronizers are named from the revision's RTL.
-SCAN_FLUSH_CHANNEL_RTL := $(call revision_sources,$(channel_SOURCES))
-SCAN_FLUSH_TOP_RTL     := $(call revision_sources,$(top_SOURCES))
+# The synchronizers are named from the RTL.
+SCAN_FLUSH_CHANNEL_RTL := $(channel_SOURCES)
+SCAN_FLUSH_TOP_RTL     := $(top_SOURCES)
 
 # ---------------------------------------------------------------------------
 # Models

@@ -92,16 +92,13 @@ $$($(1)_VIEWS)/$(2).func.sdc $$($(1)_VIEWS)/$(2).shift.sdc $$($(1)_VIEWS)/sdc.tc
 # database varies slightly with the libraries that the session read, so the
 # two corners' nominal extractions are not required to be equal (the top's
 # differ in the sixth digit). The channel's must equal those that its
-# timing views were written on (VIEWS_SPEF_MATCH). Revision 1 reads the
-# layer RC after the extraction, as its channel views were written, and
-# release 1.4 before it (REVISION_LAYER_RC).
+# timing views were written on (VIEWS_SPEF_MATCH).
 $(1)_VIEWS_EXTRACT := $$($(1)_VIEWS_WORK)/extract
 
 $$($(1)_VIEWS_EXTRACT)/$(2)_%.spef: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2).sdc $(VIEWS_SCRIPTS)/extract.tcl
 	mkdir -p $$(@D)
 	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc EXTRACT_CORNER=$$* \
 	EXTRACT_SPEF=$$@ EXTRACT_RULES=$(VIEWS_RULES) CORNER_LIBS="$$($(1)_VIEWS_LIBS_$$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	ABSTRACT_LAYER_RC=$(REVISION_LAYER_RC) \
 	/usr/bin/time -f '%e s' -o $$(@D)/$(2)_$$*.time \
 	$(PNR_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/extract.tcl > $$(@D)/$(2)_$$*.log 2>&1
 
@@ -155,7 +152,7 @@ $$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEWS_STAMP) $$($(1)_VIEWS_WORK)/abstract/$(2
 	DESIGN_ODB=$$($(1)_VIEWS_ODB) DESIGN_SDC=$$($(1)_VIEWS_WORK)/abstract/$(2).sdc ABSTRACT_CORNER=$$* VIEW_CORNER=$$* \
 	ABSTRACT_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib VIEW_LIB=$$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib \
 	VIEW_SPEF=$$(if $$($(1)_VIEWS_LIB_SPEF),$$(views_spef_$$*)) \
-	CORNER_LIBS="$$($(1)_VIEWS_LIBS_$$*)" ABSTRACT_LAYER_RC=$(REVISION_LAYER_RC) \
+	CORNER_LIBS="$$($(1)_VIEWS_LIBS_$$*)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_splash $$($(1)_VIEWS_LIB_SCRIPT) \
 	    > $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.log 2>&1
 	cp $$($(1)_VIEWS_WORK)/abstract/$(2)_$$*.lib $$@

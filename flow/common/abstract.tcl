@@ -16,16 +16,6 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(DESIGN_ODB)
 read_sdc $::env(DESIGN_SDC)
 
-# Layer RC read before the extraction replaces the resistance of the
-# extraction rules, which made release 1.4's views about 0.02 ns early at
-# the inputs and up to 0.17 ns early at the outputs. Release 1.4 keeps
-# that order so that make rebuilds it, and later views read the layer RC
-# after the extraction (ABSTRACT_LAYER_RC = after).
-set layer_rc_after [expr {[info exists ::env(ABSTRACT_LAYER_RC)] && $::env(ABSTRACT_LAYER_RC) eq "after"}]
-if {!$layer_rc_after} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-}
-
 # The top's own clock tree stands in front of the clock port, so the view
 # takes no source latency. Its constraints carry no driving cells.
 set_clock_latency -source 0 [all_clocks]
@@ -52,8 +42,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 read_spef $spef
-if {$layer_rc_after} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-}
+# Layer RC after the extraction, which it would otherwise override
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 write_timing_model -scene $corner $::env(ABSTRACT_LIB)

@@ -3,6 +3,7 @@
 # skew_window.py : skew window of the clk and axi_clk crossings
 # ===========================================================================
 
+import argparse
 import re
 import sys
 
@@ -36,9 +37,29 @@ def read(path):
     return corner, values, ranges, verdict
 
 
-def main(paths):
+def stated_window(path):
+    """The row Both of the skew table in the integration notes, section 3.1"""
+    section = False
+    for line in open(path):
+        if re.match(r"^3\.1\s", line):
+            section = True
+        elif re.match(r"^\d+\.\d+\s", line):
+            section = False
+        match = re.match(r"^Both\s+([-+]\d+\.\d+) to ([-+]\d+\.\d+)\s*$", line)
+        if section and match:
+            return float(match.group(1)), float(match.group(2))
+    raise ValueError(f"{path}: no stated window (row Both of section 3.1)")
+
+
+def main(paths, stated_path):
     faults = []
     rows = []
+    stated = None
+    if stated_path:
+        try:
+            stated = stated_window(stated_path)
+        except (OSError, ValueError) as error:
+            faults.append(str(error))
     for path in paths:
         try:
             rows.append(read(path))
@@ -74,6 +95,11 @@ def main(paths):
             print(f"{corner:8} {key[len('insertion_'):]:32} {first:7.3f} {last:7.3f} {count:6d}")
     if low > high:
         faults.append("no skew meets every crossing path at every corner")
+    if stated:
+        print(f"stated   {'':14} {'':13} {'':14} {'':13} {stated[0]:+12.3f} to {stated[1]:+.3f}")
+        if low > stated[0] + 0.0005 or high < stated[1] - 0.0005:
+            faults.append(f"the measured window {low:+.3f} to {high:+.3f} ns is narrower than the stated "
+                          f"{stated[0]:+.3f} to {stated[1]:+.3f} ns")
     for text in faults:
         print(f"FAIL: {text}")
     print("FAIL" if faults else "PASS")
@@ -81,4 +107,8 @@ def main(paths):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stated", help="document whose section 3.1 states the window")
+    parser.add_argument("corners", nargs="*", help="skew.txt of each corner")
+    arguments = parser.parse_args()
+    sys.exit(main(arguments.corners, arguments.stated))

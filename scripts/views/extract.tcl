@@ -4,10 +4,7 @@
 
 # The router's extraction of one database changes with what the session
 # read before it (libraries, constraints, layer RC), so these commands are
-# the flow's abstract script's, in its order, up to its SPEF. Layer RC read
-# before the extraction replaces the resistance of the extraction rules.
-# Release 1.4 reads it there, and later revisions not at all, since nothing
-# is timed here after the extraction (ABSTRACT_LAYER_RC = after).
+# the flow's abstract script's, in its order, up to its SPEF.
 set corner $::env(EXTRACT_CORNER)
 define_corners $corner
 foreach lib $::env(CORNER_LIBS) {
@@ -15,10 +12,6 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(DESIGN_ODB)
 read_sdc $::env(DESIGN_SDC)
-set layer_rc_after [expr {[info exists ::env(ABSTRACT_LAYER_RC)] && $::env(ABSTRACT_LAYER_RC) eq "after"}]
-if {!$layer_rc_after} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-}
 
 set_clock_latency -source 0 [all_clocks]
 set_propagated_clock [all_clocks]

@@ -1,9 +1,9 @@
 // ===========================================================================
-// rev1_counters_tb.sv : channel event counters near their ceiling
+// counters_tb.sv : channel event counters near their ceiling
 // ===========================================================================
 
 // CH_MISSED is preloaded to 0xFFFE, CH_LOST to 0xFFFD and CH_ABORTS to
-// 0xFFFE by rev1_counters_preload, which forces the registers across one
+// 0xFFFE by counters_preload, which forces the registers across one
 // rising edge on the RTL and the D pin of each of their flops on a netlist.
 // For a push and a pop of CH_MISSED in one cycle it also preloads the sample
 // buffer's write pointer one entry ahead of its read pointer, with the window
@@ -13,7 +13,7 @@
 
 `timescale 1ns/1ps
 
-module rev1_counters_tb;
+module counters_tb;
 
   import ch_model_pkg::*;
 
@@ -105,7 +105,7 @@ module rev1_counters_tb;
     .adj_slot     (adj_slot)
   );
 
-  rev1_counters_preload u_preload ();
+  counters_preload u_preload ();
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
@@ -118,7 +118,7 @@ module rev1_counters_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("rev1 counters: FAIL %s", message);
+    $display("counters: FAIL %s", message);
   endfunction
 
   // =========================================================================
@@ -190,7 +190,7 @@ module rev1_counters_tb;
     if (data !== {16'd0, expected})
       fail($sformatf("%s reads %08h, expected %08h", name, data, {16'd0, expected}));
     else
-      $display("rev1 counters: %s = %04h at cycle %0d", name, expected, cycle);
+      $display("counters: %s = %04h at cycle %0d", name, expected, cycle);
   endtask
 
   // =========================================================================
@@ -388,7 +388,7 @@ module rev1_counters_tb;
     expect_counter(A_LOST, lost_start, "CH_LOST preloaded");
     expect_counter(A_ABORTS, aborts_start, "CH_ABORTS preloaded");
     stalled_round();
-    $display("rev1 counters: %0d drops and %0d aborts in the first stalled round", drops, aborts);
+    $display("counters: %0d drops and %0d aborts in the first stalled round", drops, aborts);
     if ((drops < 3) || (aborts < 2))
       fail($sformatf("bench: %0d drops and %0d aborts, at least 3 and 2 needed", drops, aborts));
     expect_counter(A_LOST, counter_value(lost_start, drops), "CH_LOST past its ceiling");
@@ -396,7 +396,7 @@ module rev1_counters_tb;
 
     // Held under further events
     stalled_round();
-    $display("rev1 counters: %0d drops and %0d aborts after the second stalled round", drops, aborts);
+    $display("counters: %0d drops and %0d aborts after the second stalled round", drops, aborts);
     expect_counter(A_LOST, counter_value(lost_start, drops), "CH_LOST held");
     expect_counter(A_ABORTS, counter_value(aborts_start, aborts), "CH_ABORTS held");
     expect_counter(A_MISSED, counter_value(missed_start, 6), "CH_MISSED held");
@@ -411,16 +411,16 @@ module rev1_counters_tb;
     expect_counter(A_MISSED, 16'd1, "CH_MISSED counting after core reset");
 
     if ((errors == 0) && (checks > 0))
-      $display("rev1 counters: PASS %0d checks in %0d cycles", checks, cycle);
+      $display("counters: PASS %0d checks in %0d cycles", checks, cycle);
     else
-      $error("rev1 counters: FAIL %0d of %0d checks", errors, checks);
+      $error("counters: FAIL %0d of %0d checks", errors, checks);
     $finish;
   end
 
   // Watchdog
   initial begin
     #(PERIOD_NS * 200000);
-    $error("rev1 counters: FAIL watchdog at cycle %0d", cycle);
+    $error("counters: FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
 
