@@ -60,7 +60,9 @@ rst_n       Clears the whole core domain: slot scheduler, register file,
             reset through a synchronizer, up to two axi_clk cycles late. A read
             or write accepted before it has seen the reset and not yet answered
             ends with
-            RRESP or BRESP = SLVERR (2'b10) and RDATA = 0. m_axis_tvalid is
+            RRESP or BRESP = SLVERR (2'b10) and RDATA = 0. A write whose data
+            was accepted before the slave saw the reset ends the same way, even
+            when its address is accepted after the release. m_axis_tvalid is
             low during reset and the first cycle after.
 axi_rst_n   Clears the AXI4-Lite slave and its outstanding transfer, without a
             response. The core side sees the AXI reset through a synchronizer
@@ -143,9 +145,9 @@ value from -8 to 7.
 
 AXI4-Lite: the slave takes one transfer at a time. AW and W may arrive in any
 order; the write executes when both have been accepted. Reads and writes are
-served in the order in which their address was accepted; a read and a write
-presented in the same cycle are served read first. The low two address bits
-are ignored.
+served in the order in which their address was accepted, and a read and a
+write that both wait when the slave is free are served read first. The low
+two address bits are ignored.
 
 Scan chains: scan_in[4n+3:4n] and scan_out[4n+3:4n] belong to channel n
 (n = 0 to 3). Chains 16 to 19 hold top flip-flops on clk, chain 20 those on
@@ -231,7 +233,8 @@ window read 0 and ignore writes, with OKAY, and write-only registers read 0.
 RW registers read back what was written, in the bits listed; other bits read
 0. The top's 16-bit event counters (LOST_RECORDS, ADC_RESTARTS,
 KF_LOSTMEAS) stop at 0xFFFF. A write loads the written value into
-LOST_RECORDS and ADC_RESTARTS. KF_LOSTMEAS is read only and clears with a
+LOST_RECORDS and ADC_RESTARTS. A drop or restart in the cycle of such a
+write is not counted. KF_LOSTMEAS is read only and clears with a
 core reset. The channels' counters (CH_MISSED, CH_LOST, CH_ABORTS) are read
 only and clear with a core reset. How they end their range depends on the
 revision, which ID[15:8] gives, as the following table shows.
@@ -267,20 +270,20 @@ Address   Name          Type Fields
                              whose loop request is taken; [15:12] INT_PERIOD: integration
                              period minus one, in frames (1 to 16)
 0x0008    STATUS        RO   [0] ALIGNED; [1] KF_BUSY; [2] ADC_RUN (both FIFO sides run);
-                             [3] KF_CLAMP: some update clamped since the last read of
-                             KF_STATUS
+                             [3] KF_CLAMP: KF_STATUS[16] or [17] is 1
 0x000C    FRAME_ADJ     W    [1:0] signed host adjustment, taken when ADJ_HOST = 1 and
                              applied once at the next frame boundary
 0x0010    FRAME_PHASE   W    [15:0] index given to the next sample (0 to 40,919), and
-                             ALIGNED is set. Only the index moves: the next frame
-                             boundary comes when the index wraps to 0.
+                             ALIGNED is set. The next frame boundary comes at the next
+                             sample with index 0, a written 0 included.
 0x0014    FRAME_COUNT   RO   [15:0] frames since RUN was set
 0x0018    LOST_RECORDS  RW   [15:0] records dropped on stream stall (write 0 to clear)
 0x001C    ADC_RESTARTS  RW   [15:0] restarts of the ADC FIFO after an ADC-domain reset
                              (write 0 to clear)
 0x0020    KF_STATUS     RO   [15:0] measurement updates done; [16] S clamp seen; [17]
-                             diagonal floor seen; [18] rebase seen. Reading clears
-                             those of [18:16] that it returns as 1.
+                             diagonal floor seen (set at each floored diagonal); [18]
+                             rebase seen. Reading clears those of [18:16] that it
+                             returns as 1.
 0x0024    KF_COMMIT     RW   write [0] = 1: the next operation samples the other copy of the
                              geometry and noise parameters; a second commit while one is
                              pending has no further effect. Read: [0] copy in use,
@@ -292,7 +295,10 @@ Address   Name          Type Fields
 ========= ============= ==== =============================================================
 
 Frame timing changes (slot table, FRAME_ADJ) take effect at the next frame
-boundary. FRAME_PHASE takes effect at once.
+boundary. FRAME_PHASE takes effect at once. It must be written only while no
+window is open, with an index at least 500 samples before the next enabled
+window's start. Otherwise the windows around the write may be cut, lost or
+started from a state that their transmitter's loop has not yet written back.
 
 4.2 Slot table (0x0100 to 0x01BF)
 ---------------------------------
@@ -358,8 +364,10 @@ loop alone. The loop's write-back never replaces a pending seed. A second
 commit while PENDING is 1 replaces the first. The seed words are read at the
 state load, so the host must change them only while PENDING is 0. A state
 read of a transmitter above 11 or a word above 4 reads address 5 tx + word
-modulo 64. While CH_CTRL.EN is 0 the channel ignores its samples and counts
-nothing.
+modulo 64. The loop reads CH_CTRL[16:1], CH_LOCKMIN and CH_TARGET until it
+writes the state back, so they must be changed only while no loop runs. While
+CH_CTRL.EN is 0 the channel opens no window, and a window already open runs to
+its end as usual.
 
 4.4 Kalman windows (0x1000 to 0x38FF)
 -------------------------------------
@@ -399,7 +407,8 @@ Bits    Field
         fills in the channel number
 [25:22] transmitter
 [21:18] slot
-[17]    VALID: the frame was aligned
+[17]    VALID: STATUS.ALIGNED was 1 at the frame's first sample
+        and at the window's first sample
 [16]    LOCK
 [15:0]  frame number
 ======= ==========================================================
@@ -423,7 +432,8 @@ Word Content
 3    code phase at the window start, signed 16.16 chips (bits [47:16] of p)
 4    prompt I, signed, sign-extended
 5    prompt Q, signed, sign-extended
-6    [31:16] correlated samples, [15:0] blanked samples
+6    [31:16] correlated samples (window samples not blanked),
+     [15:0] blanked samples
 7    carrier frequency, signed, 2^32 = 1 cycle per sample
 ==== ================================================================
 
@@ -432,7 +442,7 @@ Word Content
 
 At the end of a transmitter's integration period the channel sends its tap
 sums: after the header, tap k's I sum then its Q sum, each 24-bit signed and
-sign-extended, for k = 0 to TAPS-1. If the stream stalls until the
+sign-extended, for k = 0 to TAPS-1. If the profile has not left when the
 transmitter's next window ends, the profile is cut short: the word already
 presented is still sent, then an abort word (TYPE 15, other header fields as
 the profile's) with tlast, and CH_ABORTS counts it. A profile cut before its
@@ -453,8 +463,9 @@ state record).
 5.5 Stall and loss
 ------------------
 
-A channel holds one measurement record. When its loop finishes a window while
-the previous measurement record has not left, the new record is dropped and
+A channel holds one measurement record. When its loop hands a new record over
+(design specification, section 5.5) while the previous measurement record has
+not left (its last word has not been presented), the new record is dropped and
 CH_LOST counts it. The carrier phase still goes to the filter: the
 measurement port to the filter does not wait for the stream. The top merges
 the channels and the filter round-robin at record boundaries and never drops a
@@ -504,7 +515,7 @@ Values      Content
 248-255     noise copy 1
 256-303     reference of antenna a and transmitter j at 256 + 12a + j,
             integer cycles, unsigned 32-bit
-304-511     unused
+304-511     not used by the engine and hold what the host writes
 =========== ================================================================
 
 6.3 Covariance (u_cov0 to u_cov3, 256 x 64 each)

@@ -361,14 +361,16 @@ frame's first sample. When CTRL.ADJ_HOST = 1 the host alone steers the
 frame: the adjustment is the FRAME_ADJ value written during the previous
 frame, else 0. When ADJ_HOST = 0 it is the last request made during the
 previous frame by the loop of channel CTRL.ADJ_CH for slot CTRL.ADJ_SLOT,
-else 0. Each request or write replaces the previous one. Every channel
+else 0. Each request or write replaces the previous one. A request is made
+when the channel sends it (adj_valid, with the state write-back), and ADJ_CH
+and ADJ_SLOT are compared then. Every channel
 receives the applied value as frame_adj with each window's first sample and
 uses it in its loop, so all channels follow one frame.
 
 While CTRL.RUN is 0 no sample reaches the channels and the index is held at
 zero. Setting RUN starts frame 0 at the next sample with i = 0. FRAME_PHASE
-sets i for the next sample, and the next frame boundary comes when i wraps to
-0.
+sets i for the next sample, and the next frame boundary comes at the next
+sample with i = 0, a written 0 included.
 
 4 Top data flow
 ===============
@@ -423,8 +425,9 @@ with tlast on its last word, and never drops a record itself. While m_axis
 stalls, it takes no words, and the sources hold theirs. The sources follow
 the rules of the interface specification, sections 5.3 and 5.5:
 
-* A channel holds one measurement record. A record finished while the
-  previous one has not left is dropped whole and counted.
+* A channel holds one measurement record. A record that its loop hands over
+  while the previous one has not left (its last word has not been
+  presented) is dropped whole and counted.
 * A profile is read from the tap-sum SRAMs while it is sent. If the
   transmitter's next window ends before the profile has left, its sums are
   about to be reused, so the profile is ended with an abort word and counted.
@@ -448,8 +451,11 @@ Records are therefore lost only when the sink holds m_axis_tready low.
 ----------------------------------
 
 The carrier phase reaches the filter on its own path, which never waits for
-the stream. When its loop ends, a channel sends meas_valid with meas_tx,
-meas_phase and meas_ok. The merge holds one measurement per channel, and the
+the stream. A channel sends meas_valid with meas_tx, meas_phase and meas_ok
+as soon as its loop has the phase, before its state write-back (section 5.5).
+The time of each meas_valid depends on its loop and is not specified, so the
+order in which measurements of windows that end together reach the engine is
+not specified either. The merge holds one measurement per channel, and the
 engine takes them round-robin (section 7.1). A stalled stream therefore costs
 records but never filter updates.
 
@@ -513,7 +519,8 @@ xor G2[3] xor G2[6] xor G2[8] xor G2[9] xor G2[10]. Chip bit 0 stands for
 
 Delay line. Stage 0 takes the sample's chip value (or invalid), and stage k
 takes stage k-1's value of the previous sample of the window, so tap k sees
-the replica delayed by k samples. All stages are invalid at the first sample.
+the replica delayed by k samples. At the window's first sample stage 0 holds
+that sample's chip value and the other stages are invalid.
 
 Correlator. Tap k (0 to TAPS-1) holds 20-bit signed sums A_I[k] and A_Q[k],
 cleared at the window's first sample. For each sample whose stage k is valid,
@@ -607,8 +614,11 @@ Phi_m, p0, P_I, P_Q, the counts and f (interface section 5.2).
 -----------------------------
 
 At each window's start the channel reads words 0 to 2 of the window's
-transmitter, or takes a pending seed (interface section 4.3). The loop writes
-the five words back when it ends. A window's first sample that arrives while
+transmitter, or takes a pending seed (interface section 4.3). The loop sends
+meas_valid and hands its measurement record over in the same cycle, then sends
+its frame adjustment request and writes the five words back. A host state
+read between meas_valid and the write-back returns the words from before the
+loop. A window's first sample that arrives while
 a window is still open ends that window as if its last sample had come.
 CH_MISSED counts window samples lost because the channel's sample buffer was
 full, and window samples that arrive with EN = 1 while no window is open. A host state read is served when the port
@@ -650,7 +660,9 @@ from the same channel replaces it and KF_LOSTMEAS counts the loss. A
 measurement with meas_ok = 0, or of a transmitter above 11, is dropped
 without an update. Between operations the engine serves a waiting host
 access first, then a pending measurement, then a pending time update.
-Clearing CTRL.KF_EN cancels a pending time update.
+Clearing CTRL.KF_EN cancels a pending time update. While KF_EN is 0 the engine
+takes each measurement in its round-robin turn and drops it, without an update
+or a KF_LOSTMEAS count.
 
 7.2 Measurement conversion
 --------------------------
