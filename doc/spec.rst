@@ -259,7 +259,7 @@ wr_run     adc_clk   the FIFO's write side writes
 core_up    clk       the FIFO's read side is out of reset and has seen wr_run low
 rd_run     clk       the FIFO's read side reads (STATUS.ADC_RUN)
 a_run      axi_clk   the AXI slave is out of reset and has cleared its request
-core_ready clk       the core is out of reset and may take requests
+core_ready clk       the core is out of reset, has no request left from before an AXI reset, and may take requests
 ========== ========= ============================================================
 
 2.4.1 ADC FIFO
@@ -304,8 +304,10 @@ The toggle handshake of section 2.2 behaves as follows under reset:
   in progress is dropped without a response. a_run falls with it, but a_req
   and the request fields keep their values. The core sees a_run low through
   a two-stage synchronizer and detaches. A request that it has already begun
-  is completed, and while detached it keeps c_done equal to a_req, so that no
-  request is taken later. The slave clears a_req and the request fields on
+  is completed, except that a Kalman access that still waits while the
+  engine runs an operation is withdrawn, which the engine cannot have begun.
+  While detached the core keeps c_done equal to a_req, so that no request is
+  taken later, and holds core_ready low until the old request has ended. The slave clears a_req and the request fields on
   the second axi_clk edge after its reset ends, when the core has stopped
   looking, and sets a_run on the third. The core attaches again when it sees
   a_run high and has no request in progress. So an interrupted request is
@@ -315,7 +317,9 @@ The toggle handshake of section 2.2 behaves as follows under reset:
   reset. The slave sees core_ready low through a two-stage synchronizer. It
   then holds AWREADY, WREADY and ARREADY low and ends an outstanding transfer
   itself with SLVERR and read data 0. A transfer accepted after the core
-  reset began, but before the slave saw it, ends the same way. After the
+  reset began, but before the slave saw it, ends the same way, and so does a
+  write whose data was accepted before the slave saw the reset, even when its
+  address is accepted after the release. After the
   release the core stays detached until it sees a_run, keeps c_done equal to
   a_req meanwhile, and sets core_ready four cycles after the release. The
   slave accepts transfers again once it sees core_ready high, within the

@@ -231,10 +231,14 @@ module axi_regs #(
       // Restart after the AXI reset
       start_shift <= {start_shift[1:0], 1'b1};
 
-      // A transfer accepted before a core reset ends with SLVERR
+      // A transfer accepted before a core reset ends with SLVERR. The dispatch
+      // of a stale write clears w_stale with w_held, so abort keeps the error
+      // for the response.
       if (axi_state_next == AXI_IDLE) begin
         abort <= 1'b0;
       end else if (!core_up && (axi_state != AXI_IDLE)) begin
+        abort <= 1'b1;
+      end else if ((axi_state == AXI_DISPATCH) && dispatch_error) begin
         abort <= 1'b1;
       end
       if (!w_held_next) begin
@@ -379,6 +383,8 @@ module axi_regs #(
 
   // Attach to the AXI side. core_ready stays low for at least four clk cycles
   // after any core reset, so that the AXI side's synchronizer never misses one.
+  // It is also low while a request begun before an AXI reset is still in
+  // progress, because the detached core answers new requests unexecuted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_live   <= 1'b0;
@@ -391,7 +397,7 @@ module axi_regs #(
       if (ready_count != 2'd2) begin
         ready_count <= ready_count + 2'd1;
       end
-      core_ready <= (ready_count == 2'd2);
+      core_ready <= (ready_count == 2'd2) & (attached | (core_state == CORE_IDLE));
     end
   end
 
@@ -511,10 +517,15 @@ module axi_regs #(
           end
         end
 
+        // A detached core withdraws its request only while the engine runs
+        // an operation, because the engine cannot have begun the access then.
         CORE_KALMAN: begin
           if (host_ack) begin
             host_req   <= 1'b0;
             core_state <= CORE_RESPOND;
+          end else if (!attached && kf_busy) begin
+            host_req   <= 1'b0;
+            core_state <= CORE_IDLE;
           end
         end
 

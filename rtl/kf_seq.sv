@@ -395,9 +395,15 @@ module kf_seq (
   logic [5:0]  x_partner;
 
   assign idle_host = (phase == P_IDLE) && host_req && !host_ack;
-  assign idle_meas = (phase == P_IDLE) && !idle_host && mq_valid && !mq_take;
+  assign idle_meas = (phase == P_IDLE) && !idle_host && mq_valid;
   assign idle_drop = idle_meas && !(enable && mq_ok && mq_tx < 4'd12);
   assign idle_time = (phase == P_IDLE) && !idle_host && !idle_meas && tu_pending;
+
+  // The take is combinational, so the merge removes exactly the entry sampled
+  // here, keeps one that arrives in the same cycle, and presents the next
+  // waiting measurement in the following cycle. A drop therefore never lets a
+  // pending time update start ahead of a waiting measurement.
+  assign mq_take = idle_meas;
 
   assign geo_word   = 8'd84 + (copy_sel ? 8'd18 : 8'd0) + 8'((6'(meas_tx) * 6'd3) >> 1);
   assign noise_word = 8'd120 + (copy_sel ? 8'd4 : 8'd0);
@@ -1193,7 +1199,6 @@ module kf_seq (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mq_take        <= 1'b0;
       tu_pending     <= 1'b0;
       copy_sel       <= 1'b0;
       commit_pending <= 1'b0;
@@ -1204,10 +1209,6 @@ module kf_seq (
       wait_count     <= '0;
       host_wait_max  <= '0;
     end else begin
-      // The registered take leaves the old measurement presented for one
-      // more cycle, so idle_meas skips the cycle in which mq_take is high.
-      mq_take <= idle_meas;
-
       if (!enable) begin
         tu_pending <= 1'b0;
       end else if (frame_start) begin
@@ -1228,12 +1229,16 @@ module kf_seq (
 
       host_ack <= (phase == P_HOST) && ((host_write && step == 11'd0) || (!host_write && step == 11'd3));
 
+      // A request withdrawn after an AXI reset ends without an acknowledge,
+      // so the count also clears whenever no request waits.
       if (host_ack) begin
         wait_count <= '0;
         if (wait_count > host_wait_max) begin
           host_wait_max <= wait_count;
         end
-      end else if (host_req && wait_count != 16'hFFFF) begin
+      end else if (!host_req) begin
+        wait_count <= '0;
+      end else if (wait_count != 16'hFFFF) begin
         wait_count <= wait_count + 16'd1;
       end
     end
