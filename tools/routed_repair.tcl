@@ -82,6 +82,14 @@ set reports $::env(REPORTS_DIR)
 load_design $input 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# Sign-off times the slow corner with 12% more wire capacitance than this
+# extraction, so the data transition limit is held 10% tighter here.
+if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne ""} {
+    foreach clock [all_clocks] {
+        set_max_transition $::env(ECO_SLEW_LIMIT) -data_path $clock
+    }
+}
+
 set masters_before [cell_masters]
 set wires_before   [net_wires]
 set timing_before  [timing_figures $rules]
