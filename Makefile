@@ -116,12 +116,18 @@ $(PNR_SETTINGS): pnr-settings
 ECO_SETUP_MARGIN := 0.30
 ECO_HOLD_MARGIN  := 0.05
 ECO_RECOVER      := 1
+
+# The repair holds data transitions to 0.54 ns, 10% inside the constraints'
+# 0.600 ns, since sign-off's slow corner takes 12% more wire capacitance
+# than the router's extraction. Hold buffers that the repair placed 480 um
+# apart read 0.619 ns at sign-off with the constraints' limit alone.
+ECO_SLEW_LIMIT   := 0.54
 ECO_SETTINGS     := $(BUILD)/eco_settings.txt
 
 .PHONY: eco-settings
 $(ECO_SETTINGS): eco-settings
 	mkdir -p $(dir $@)
-	echo 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVER=$(ECO_RECOVER)' > $@.new
+	echo 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVER=$(ECO_RECOVER) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Metal fill of the routed layout (Metal1 to TopMetal1): the platform's fill
@@ -283,7 +289,7 @@ $$($(1)_RESULTS)/5_2_detail_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUT
 # Routed repair on extracted parasitics. It reroutes only the nets that it
 # changes and reports its changes in reports/.../5_2_eco.rpt.
 $$($(1)_RESULTS)/5_2_eco.odb: $$($(1)_RESULTS)/5_2_detail_route.odb $(ECO_SCRIPT) $(ECO_SETTINGS)
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVER=$(ECO_RECOVER) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVER=$(ECO_RECOVER) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
 	ECO_INPUT=5_2_detail_route.odb ECO_OUTPUT=5_2_eco.odb \
 	$$(ORFS_$(1)) run RUN_SCRIPT=$(ROOT)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco
 	test -f $$@
