@@ -79,7 +79,10 @@
       "+test=stall",
       "+test=status_race",
       "+test=lostmeas",
-      "+test=counters"
+      "+test=counters",
+      "+test=kf_order",
+      "+test=axi_reset_kalman",
+      "+test=core_reset_write"
     ]
   },
   "spec": "doc/spec.rst",

@@ -67,8 +67,11 @@ rst_n       Clears the whole core domain: slot scheduler, register file,
 axi_rst_n   Clears the AXI4-Lite slave and its outstanding transfer, without a
             response. The core side sees the AXI reset through a synchronizer
             and clears its request and response registers synchronously on
-            clk, so a request is either executed whole or not at all. Core
-            registers keep their values.
+            clk, so a request is either executed whole or not at all. A Kalman
+            access that still waits for the engine is dropped. AWREADY, WREADY
+            and ARREADY stay low after the release until the core has finished
+            or dropped the interrupted request, and every transfer accepted
+            after the release is executed. Core registers keep their values.
 adc_rst_n   Clears the write side of the ADC FIFO. The read side sees the ADC
             reset through a synchronizer, stops reading, and restarts empty
             once the write side runs again. Samples are dropped while either
@@ -244,16 +247,18 @@ Revision ID[15:8]   Channel counters CH_MISSED, CH_LOST and CH_ABORTS
 ======== ========== ===================================================================
 0        0x00       wrap at 16 bits: 0xFFFF plus one event reads 0x0000
 1        0x01       stop at 0xFFFF and hold it under further events until a core reset
+2        0x02       as revision 1
 ======== ========== ===================================================================
 
 CH_MISSED can count two samples in one cycle: a sample that arrives while no
 window accepts it, and a stored sample that leaves the channel's sample buffer
-unused because no window runs (design specification, section 5.5). In
-revision 1, two such events at 0xFFFE give 0xFFFF, and at 0xFFFF the count
+unused because no window runs (design specification, section 5.5). From
+revision 1 on, two such events at 0xFFFE give 0xFFFF, and at 0xFFFF the count
 stays 0xFFFF. In revision 0 the same case gives 0x0000 and 0x0001. A read
 returns the count of the cycle in which the channel took the read, so a
 counter that stops between two polls reads 0xFFFF at the second. Everything
-else in this document holds for both revisions.
+else in this document holds for every revision. Revisions 0 and 1 depart
+from it where design specification, section 15, lists.
 
 4.1 Global registers (0x0000 to 0x00FF)
 ---------------------------------------
@@ -263,7 +268,7 @@ The global registers are listed below.
 ========= ============= ==== =============================================================
 Address   Name          Type Fields
 ========= ============= ==== =============================================================
-0x0000    ID            RO   [31:16] 0xBB01, [15:8] revision (0x00 or 0x01), [7:0] TAPS
+0x0000    ID            RO   [31:16] 0xBB01, [15:8] revision (0x00, 0x01 or 0x02), [7:0] TAPS
 0x0004    CTRL          RW   [0] RUN: count frames and correlate; [1] KF_EN: run the filter;
                              [5:4] ADJ_CH: channel whose request steers the frame;
                              [6] ADJ_HOST: the host steers the frame; [11:8] ADJ_SLOT: slot
@@ -291,7 +296,7 @@ Address   Name          Type Fields
 0x0028    KF_MAXCYC     RO   [15:0] longest measurement update so far, in clk cycles,
                              from its first FMA issue to its last covariance write
 0x002C    KF_LOSTMEAS   RO   [15:0] measurements overwritten before the engine took them
-0x0030    KF_HOSTWAIT   RO   [15:0] longest wait of a host Kalman access, in clk cycles
+0x0030    KF_HOSTWAIT   RO   [15:0] longest wait of a host Kalman access, in clk cycles (an access dropped by an AXI reset is not counted)
 ========= ============= ==== =============================================================
 
 Frame timing changes (slot table, FRAME_ADJ) take effect at the next frame
