@@ -939,8 +939,8 @@ pin of a macro lies on one long edge, on Metal2. The two tap-sum macros face
 each other across a band that holds the dump logic and their capture
 registers, and the state macro faces north into the loop and control logic.
 Their halos do not overlap, so the blockage above holds for this
-arrangement. A soft blockage keeps global placement out of the gap behind
-the macros, where only buffers are placed.
+arrangement. A hard blockage keeps every cell out of the gap behind the
+macros, which opens only at its east end.
 
 The channel's 269 signal pins lie on Metal3 in the northern 320 um of its
 east edge, at an average pitch of 1.19 um. Once the channel is placed, that

@@ -53,11 +53,9 @@ proc fp::place {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
-proc fp::soft_blockage {x1 y1 x2 y2} {
+proc fp::hard_blockage {x1 y1 x2 y2} {
     set scale [dbu]
-    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    return [odb::dbBlockage_create [ord::get_db_block] \
         [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
         [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]
-    $blockage setSoft
-    return $blockage
 }
