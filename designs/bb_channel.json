@@ -46,7 +46,10 @@
       "+test=adjust",
       "+test=edges",
       "+test=track",
-      "+test=counters"
+      "+test=counters",
+      "+test=handover",
+      "+test=order",
+      "+test=cuts"
     ]
   },
   "spec": "doc/spec.rst",

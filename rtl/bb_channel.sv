@@ -102,6 +102,8 @@ module bb_channel #(
   logic        dump_done;
   logic [3:0]  count_next;
   logic        abort_sent;
+  logic        cut_dropped;
+  logic [11:0] profile_wait;
   logic        profile_valid;
   logic        profile_last;
   logic [31:0] profile_data;
@@ -277,7 +279,9 @@ module bb_channel #(
     .profile_last  (profile_last),
     .profile_data  (profile_data),
     .profile_take  (profile_take),
-    .abort_sent    (abort_sent)
+    .abort_sent    (abort_sent),
+    .cut_dropped   (cut_dropped),
+    .profile_wait  (profile_wait)
   );
 
   ch_loop u_loop (
@@ -336,7 +340,9 @@ module bb_channel #(
     .adj_slot           (adj_slot)
   );
 
-  ch_ctrl u_ctrl (
+  ch_ctrl #(
+    .TAPS (TAPS)
+  ) u_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -387,6 +393,8 @@ module bb_channel #(
     .dump_lock          (dump_lock),
     .dump_done          (dump_done),
     .abort_sent         (abort_sent),
+    .cut_dropped        (cut_dropped),
+    .profile_wait       (profile_wait),
     .profile_valid      (profile_valid),
     .profile_last       (profile_last),
     .profile_data       (profile_data),

@@ -2,7 +2,9 @@
 // ch_ctrl.sv : window sequencing, state port, registers, record stream
 // ===========================================================================
 
-module ch_ctrl (
+module ch_ctrl #(
+  parameter int TAPS = 24
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -60,6 +62,8 @@ module ch_ctrl (
   output logic        dump_lock,
   input  logic        dump_done,
   input  logic        abort_sent,
+  input  logic        cut_dropped,
+  input  logic [11:0] profile_wait,
   input  logic        profile_valid,
   input  logic        profile_last,
   input  logic [31:0] profile_data,
@@ -112,9 +116,13 @@ module ch_ctrl (
   input  logic [63:0] state_dout
 );
 
-  // A burst of back-to-back samples fills about ten entries while a state load completes
-  localparam int DEPTH      = 16;
-  localparam int ADDR_BITS  = $clog2(DEPTH);
+  // A window ended by the next window's first sample holds that sample at the
+  // buffer head for TAPS + 19 cycles (drain, dump, hand-over, load). Samples
+  // arrive every 3.25 cycles with one cycle of jitter, so at most
+  // ceil((TAPS + 21) / 3.25) arrive by its pop, and two entries are spare.
+  localparam int HOLD_CYCLES = TAPS + 19;
+  localparam int DEPTH       = (4 * (HOLD_CYCLES + 2) + 12) / 13 + 2;
+  localparam int ADDR_BITS   = $clog2(DEPTH);
 
   // ==========================================================================
   // Port capture
@@ -382,6 +390,8 @@ module ch_ctrl (
   logic [11:0]        fifo_entry [DEPTH];
   logic [ADDR_BITS:0] write_pointer;
   logic [ADDR_BITS:0] read_pointer;
+  logic [ADDR_BITS:0] write_next;
+  logic [ADDR_BITS:0] read_next;
   logic               fifo_full;
   logic               fifo_empty;
   logic               push;
@@ -414,6 +424,12 @@ module ch_ctrl (
   assign fifo_full  = (write_pointer[ADDR_BITS-1:0] == read_pointer[ADDR_BITS-1:0]) &&
                       (write_pointer[ADDR_BITS] != read_pointer[ADDR_BITS]);
   assign fifo_empty = write_pointer == read_pointer;
+
+  // Pointers wrap at DEPTH and flip their lap bit
+  assign write_next = (write_pointer[ADDR_BITS-1:0] == ADDR_BITS'(DEPTH - 1)) ?
+                      {~write_pointer[ADDR_BITS], ADDR_BITS'(0)} : write_pointer + 1'b1;
+  assign read_next  = (read_pointer[ADDR_BITS-1:0] == ADDR_BITS'(DEPTH - 1)) ?
+                      {~read_pointer[ADDR_BITS], ADDR_BITS'(0)} : read_pointer + 1'b1;
   assign head       = fifo_entry[read_pointer[ADDR_BITS-1:0]];
   assign head_marker = head[11];
   assign head_first  = head[10];
@@ -494,10 +510,10 @@ module ch_ctrl (
       next_valid    <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_next;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_next;
       end
 
       // A window whose end cannot be queued is closed by a marker
@@ -881,7 +897,7 @@ module ch_ctrl (
   // stops there, also when two misses arrive at 0xFFFE.
   assign missed_sum = {1'b0, missed_count} + {16'd0, missed_push} + {16'd0, missed_pop};
   assign lost_sum   = {1'b0, lost_count} + {16'd0, record_drop};
-  assign abort_sum  = {1'b0, abort_count} + {16'd0, abort_sent};
+  assign abort_sum  = {1'b0, abort_count} + {16'd0, abort_sent} + {16'd0, cut_dropped};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -917,8 +933,17 @@ module ch_ctrl (
   logic [2:0]  buffer_word;
   logic [31:0] buffer_data;
   logic        buffer_take;
+  logic        buffer_profile;
+  logic [15:0] profile_wait_read;
+  logic        measurement_due;
 
   assign record_drop = record_valid && buffer_full;
+
+  // Hold a record that arrives while a profile of its transmitter waits, since
+  // its own window's profile may be among them. The hold ends the first time
+  // no profile of that transmitter waits.
+  assign profile_wait_read = {4'd0, profile_wait};
+  assign measurement_due   = buffer_full && !(buffer_profile && profile_wait_read[buffer_tx]);
 
   always_comb begin
     case (buffer_word)
@@ -974,12 +999,17 @@ module ch_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_full <= 1'b0;
-      buffer_word <= '0;
+      buffer_full    <= 1'b0;
+      buffer_word    <= '0;
+      buffer_profile <= 1'b0;
     end else begin
+      if (!profile_wait_read[buffer_tx]) begin
+        buffer_profile <= 1'b0;
+      end
       if (record_valid && !buffer_full) begin
-        buffer_full <= 1'b1;
-        buffer_word <= '0;
+        buffer_full    <= 1'b1;
+        buffer_word    <= '0;
+        buffer_profile <= profile_wait_read[record_tx];
       end else if (buffer_take) begin
         buffer_word <= buffer_word + 3'd1;
         if (buffer_word == 3'd7) begin
@@ -998,12 +1028,12 @@ module ch_ctrl (
     SOURCE_PROFILE
   } source_t;
 
-  source_t source;
-  logic    pending;
-  logic    shown;
-  logic    taken;
-  logic    word_ready;
-  logic    load_word;
+  source_t     source;
+  logic        pending;
+  logic        shown;
+  logic        taken;
+  logic        word_ready;
+  logic        load_word;
 
   assign taken        = shown && in_rec_ready;
   assign rec_valid    = pending && !taken;
@@ -1020,7 +1050,7 @@ module ch_ctrl (
     end else begin
       case (source)
         SOURCE_NONE: begin
-          if (buffer_full) begin
+          if (measurement_due) begin
             source <= SOURCE_MEASUREMENT;
           end else if (profile_valid) begin
             source <= SOURCE_PROFILE;

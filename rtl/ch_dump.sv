@@ -37,7 +37,9 @@ module ch_dump #(
   output logic                        profile_last,
   output logic [31:0]                 profile_data,
   input  logic                        profile_take,
-  output logic                        abort_sent
+  output logic                        abort_sent,
+  output logic                        cut_dropped,
+  output logic [11:0]                 profile_wait
 );
 
   localparam int HALF       = TAPS / 2;
@@ -45,8 +47,12 @@ module ch_dump #(
   localparam int TAP_BITS   = $clog2(TAPS);
   localparam int LAST_STEP   = 2 * HALF + 5;
 
-  // Header words of pending and cut profiles sit above the tap sums, one per transmitter.
+  // Header words of pending and cut profiles sit above the tap sums, one per
+  // transmitter. Each transmitter holds two cut headers in u_tapsum1, at
+  // HEADER_TOP - tx and CUT_TOP - tx, which stay clear of the tap sums up to
+  // TAPS = 32.
   localparam logic [7:0] HEADER_TOP = 8'd255;
+  localparam logic [7:0] CUT_TOP    = 8'd243;
 
   // ==========================================================================
   // Dump sequencer
@@ -84,6 +90,9 @@ module ch_dump #(
   logic [23:0]           engine_sum;
   logic                  header_taken;
   logic                  started_now;
+  logic                  engine_done;
+  logic                  lower_waiting;
+  logic [7:0]            engine_cut_address;
 
   logic        busy;
   logic [5:0]  dump_step;
@@ -105,12 +114,26 @@ module ch_dump #(
 
   logic [11:0] pending;
   logic [11:0] cut_pending;
+  logic [11:0] cut_write;
+  logic [11:0] cut_read;
   logic [15:0] pending_read;
   logic [15:0] cut_pending_read;
+  logic [15:0] cut_write_read;
+  logic [15:0] cut_read_read;
+  logic [15:0] cut_full_read;
+  logic        cut_pop;
+  logic        cut_room;
+  logic        cut_push;
+  logic [7:0]  dump_cut_address;
 
   // Reads by a 4-bit transmitter number see 0 above transmitter 11
   assign pending_read     = {4'd0, pending};
   assign cut_pending_read = {4'd0, cut_pending};
+  assign cut_write_read   = {4'd0, cut_write};
+  assign cut_read_read    = {4'd0, cut_read};
+  assign cut_full_read    = {4'd0, cut_pending & ~(cut_write ^ cut_read)};
+
+  assign profile_wait = pending | cut_pending;
   logic        done_next;
 
   assign dump_base = 8'(HALF) * {4'd0, dump_tx};
@@ -219,6 +242,7 @@ module ch_dump #(
   assign candidates   = pending | cut_pending;
   assign header_taken = engine_state == ENGINE_HEADER_SEND && profile_take;
   assign started_now  = engine_started || header_taken;
+  assign engine_done  = profile_take && profile_last;
   assign engine_high  = engine_tap >= TAP_BITS'(HALF);
   assign engine_base  = 8'(HALF) * {4'd0, engine_tx};
   assign engine_index = engine_high ? INDEX_BITS'(engine_tap - TAP_BITS'(HALF)) : INDEX_BITS'(engine_tap);
@@ -236,6 +260,18 @@ module ch_dump #(
       end
     end
   end
+
+  // A profile whose header has not been taken gives way to a lower transmitter
+  assign lower_waiting = candidate_found && candidate < engine_tx;
+
+  // Cut header slots: the oldest for the engine, the free one for the dump
+  assign engine_cut_address = (cut_read_read[engine_tx] ? CUT_TOP : HEADER_TOP) - {4'd0, engine_tx};
+  assign dump_cut_address   = (cut_write_read[dump_tx] ? CUT_TOP : HEADER_TOP) - {4'd0, dump_tx};
+
+  // A cut that finds both slots of its transmitter held is dropped and counted
+  assign cut_pop  = engine_state == ENGINE_ABORT_SEND && profile_take && engine_cut;
+  assign cut_room = !cut_full_read[dump_tx] || (cut_pop && engine_tx == dump_tx);
+  assign cut_push = step_final && cut && cut_room;
 
   // The command slot belongs to the dump from its start pulse on
   assign engine_issue = !busy && !start &&
@@ -279,9 +315,13 @@ module ch_dump #(
       engine_started <= 1'b0;
       pending        <= '0;
       cut_pending    <= '0;
+      cut_write      <= '0;
+      cut_read       <= '0;
       abort_sent     <= 1'b0;
+      cut_dropped    <= 1'b0;
     end else begin
-      abort_sent <= 1'b0;
+      abort_sent  <= 1'b0;
+      cut_dropped <= step_final && cut && !cut_room;
 
       case (engine_state)
         ENGINE_IDLE: begin
@@ -292,20 +332,26 @@ module ch_dump #(
           end
         end
         ENGINE_HEADER_READ: begin
-          if (engine_issue) begin
+          if (lower_waiting) begin
+            engine_state <= ENGINE_IDLE;
+          end else if (engine_issue) begin
             engine_state <= ENGINE_HEADER_WAIT;
             engine_wait  <= 2'd2;
           end
         end
         ENGINE_HEADER_WAIT: begin
           engine_wait <= engine_wait - 2'd1;
-          if (engine_wait == 2'd0) begin
+          if (lower_waiting) begin
+            engine_state <= ENGINE_IDLE;
+          end else if (engine_wait == 2'd0) begin
             engine_header <= engine_cut ? sram1_dout[21:0] : sram0_dout[21:0];
             engine_state  <= ENGINE_HEADER_SEND;
           end
         end
         ENGINE_HEADER_SEND: begin
-          if (profile_take) begin
+          if (!profile_take && lower_waiting) begin
+            engine_state <= ENGINE_IDLE;
+          end else if (profile_take) begin
             engine_started <= 1'b1;
             engine_tap     <= '0;
             engine_half    <= 1'b0;
@@ -355,9 +401,6 @@ module ch_dump #(
             engine_started <= 1'b0;
             engine_abort   <= 1'b0;
             abort_sent     <= 1'b1;
-            if (engine_cut) begin
-              cut_pending[engine_tx] <= 1'b0;
-            end
           end
         end
         default: begin
@@ -370,9 +413,11 @@ module ch_dump #(
         engine_data_ok <= 1'b0;
       end
 
-      // A dump of the engine's own transmitter cuts the profile short or cancels its start
+      // A dump of the engine's own transmitter cuts the profile short or cancels
+      // its start. A profile whose last word is taken in the start cycle has
+      // left, and the abort would otherwise stay set into the next profile.
       if (start && engine_tx == tx && engine_state != ENGINE_IDLE) begin
-        if (started_now && !engine_cut) begin
+        if (started_now && !engine_cut && !engine_done) begin
           engine_abort <= 1'b1;
         end else if (!started_now) begin
           engine_state <= ENGINE_IDLE;
@@ -383,13 +428,18 @@ module ch_dump #(
       if (start && !(header_taken && engine_tx == tx)) begin
         pending[tx] <= 1'b0;
       end
-      if (done_next) begin
-        if (trigger) begin
-          pending[dump_tx] <= 1'b1;
-        end
-        if (cut) begin
-          cut_pending[dump_tx] <= 1'b1;
-        end
+      if (done_next && trigger) begin
+        pending[dump_tx] <= 1'b1;
+      end
+
+      // Cut header queue, two slots a transmitter
+      if (cut_pop) begin
+        cut_read[engine_tx]    <= ~cut_read[engine_tx];
+        cut_pending[engine_tx] <= cut_write[engine_tx] == cut_read[engine_tx];
+      end
+      if (cut_push) begin
+        cut_write[dump_tx]   <= ~cut_write[dump_tx];
+        cut_pending[dump_tx] <= 1'b1;
       end
     end
   end
@@ -437,9 +487,9 @@ module ch_dump #(
         sram0_men  <= trigger;
         sram0_wen  <= trigger;
         sram0_addr <= HEADER_TOP - {4'd0, dump_tx};
-        sram1_men  <= cut;
-        sram1_wen  <= cut;
-        sram1_addr <= HEADER_TOP - {4'd0, dump_tx};
+        sram1_men  <= cut_push;
+        sram1_wen  <= cut_push;
+        sram1_addr <= dump_cut_address;
       end else if (engine_issue) begin
         if (engine_state == ENGINE_HEADER_READ) begin
           sram0_men  <= !engine_cut;
@@ -447,7 +497,7 @@ module ch_dump #(
           sram0_addr <= HEADER_TOP - {4'd0, engine_tx};
           sram1_men  <= engine_cut;
           sram1_ren  <= engine_cut;
-          sram1_addr <= HEADER_TOP - {4'd0, engine_tx};
+          sram1_addr <= engine_cut_address;
         end else begin
           sram0_men  <= !engine_high;
           sram0_ren  <= !engine_high;
