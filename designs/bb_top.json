@@ -80,9 +80,7 @@
       "+test=status_race",
       "+test=lostmeas",
       "+test=counters",
-      "+test=kf_order",
-      "+test=axi_reset_kalman",
-      "+test=core_reset_write"
+      "+test=order_resets"
     ]
   },
   "spec": "doc/spec.rst",

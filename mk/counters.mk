@@ -86,7 +86,7 @@ counters-selftest: $(SRC_STAMP) $(COUNTERS_CASE)/wrap.sed
 	mkdir -p $(COUNTERS_WRAP_DIR)
 	cp $(channel_SOURCES) $(COUNTERS_WRAP_DIR)/
 	sed -i -f $(COUNTERS_CASE)/wrap.sed $(COUNTERS_WRAP_DIR)/ch_ctrl.sv
-	test $$(grep -c "_count <= .*_sum\[15:0\];" $(COUNTERS_WRAP_DIR)/ch_ctrl.sv) -eq 3 \
+	test $$(grep -c "_count *<= [a-z]*_sum\[15:0\];" $(COUNTERS_WRAP_DIR)/ch_ctrl.sv) -eq 3 \
 	    || { echo "counters-selftest: wrap.sed did not take out all three ceilings"; exit 1; }
 	$(call counters_run,$(COUNTERS_DIR)/selftest/rtl,$(COUNTERS_WRAP_RTL),preload_rtl)
 	$(call counters_caught,$(COUNTERS_DIR)/selftest/rtl,counters-selftest)
