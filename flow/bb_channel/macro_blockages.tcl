@@ -13,22 +13,8 @@ foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
 
-# The back-to-back gap between u_tapsum0 and u_chstate faces no pins, and
-# its only mouth is at its east end, about 650 um from the core's west edge.
-# A hard blockage keeps every cell out of it: a leaf of the clock tree whose
-# flops were legalized into it took 2.7 mm of wire and a 373 ps transition.
 set halo $::env(MACRO_HALO_UM)
-set tapsum0 [fp::macro_of u_tapsum0 RM_IHPSG13_1P_256x48_c2_bm_bist]
 set chstate [fp::macro_of u_chstate RM_IHPSG13_1P_64x64_c2_bm_bist]
-set core_x  [fp::um [[$block getCoreArea] xMin]]
-set gap_low  [expr {[fp::top $tapsum0] + $halo}]
-set gap_high [expr {[fp::bottom $chstate] - $halo}]
-set gap_east [expr {[fp::right $tapsum0] + $halo}]
-if {$gap_high <= $gap_low} {
-    utl::error FLW 912 "no gap left between u_tapsum0 and u_chstate"
-}
-fp::hard_blockage $core_x $gap_low $gap_east $gap_high
-utl::info FLW 913 "hard blockage $core_x $gap_low $gap_east $gap_high"
 
 # Nets between the loop north of u_chstate and the correlator and dump band
 # south of it turn at the macro's north-east corner. Cells near the corner

@@ -22,10 +22,12 @@ set chstate [fp::macro_of u_chstate RM_IHPSG13_1P_64x64_c2_bm_bist]
 # south-west. The tap-sum macros face each other across the dump band, and
 # the state macro faces north into the loop and control logic. The pins of
 # these macros are on their bottom edge, so MX turns them north. The dump
-# band holds two halos and 60 um of rows, and the back-to-back gap two halos
-# and 20 um that a soft blockage covers.
+# band holds two halos and 60 um of rows. The backs of u_tapsum0 and
+# u_chstate face no pins and stand 60 um apart, so their halos overlap and
+# no cell is placed between them, where a cell could only be reached from
+# the east end, 650 um away.
 set dump_band 140.0
-set back_gap  100.0
+set back_gap  60.0
 
 # The state macro stands clear of the west core edge. Nets between the logic
 # north of it and the dump band pass its west end, and the 17.8 um die margin

@@ -52,10 +52,3 @@ proc fp::place {inst x y orient} {
     set y [expr {$origin_y + ceil(($y - $origin_y) / $step_y - 1e-6) * $step_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
-
-proc fp::hard_blockage {x1 y1 x2 y2} {
-    set scale [dbu]
-    return [odb::dbBlockage_create [ord::get_db_block] \
-        [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
-        [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]
-}
