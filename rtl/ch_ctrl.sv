@@ -387,7 +387,7 @@ module ch_ctrl #(
   // ==========================================================================
 
   // Entry: close marker, first, last, blank, I and Q
-  logic [11:0]        fifo_entry [DEPTH];
+  logic [11:0]        fifo_entry [2**ADDR_BITS];
   logic [ADDR_BITS:0] write_pointer;
   logic [ADDR_BITS:0] read_pointer;
   logic [ADDR_BITS:0] write_next;
@@ -470,6 +470,11 @@ module ch_ctrl #(
     end
 
     assign fifo_entry[e] = entry;
+  end
+
+  // Indexes past the last entry are never reached and read 0
+  for (genvar e = DEPTH; e < 2**ADDR_BITS; e++) begin : g_unused
+    assign fifo_entry[e] = '0;
   end
 
   lib_clock_gate u_next_gate (

@@ -434,11 +434,11 @@ module ch_dump #(
 
       // Cut header queue, two slots a transmitter
       if (cut_pop) begin
-        cut_read[engine_tx]    <= ~cut_read[engine_tx];
-        cut_pending[engine_tx] <= cut_write[engine_tx] == cut_read[engine_tx];
+        cut_read[engine_tx]    <= ~cut_read_read[engine_tx];
+        cut_pending[engine_tx] <= cut_write_read[engine_tx] == cut_read_read[engine_tx];
       end
       if (cut_push) begin
-        cut_write[dump_tx]   <= ~cut_write[dump_tx];
+        cut_write[dump_tx]   <= ~cut_write_read[dump_tx];
         cut_pending[dump_tx] <= 1'b1;
       end
     end
