@@ -500,16 +500,57 @@ F40  The first ECO layouts of the channel       major     The ECO stages read no
      faults: the last gate of a counter bit               each cone stands beside its register
      stood 355 um from its register.                      (+0.562 ns, no slew fault).
 
-F41  The case of a push and a pop of            minor     The sign-off bench reaches nothing inside    make rev1-counters,
+F41  The case of a push and a pop of            minor     The sign-off bench reaches nothing inside    make counters,       
      CH_MISSED in one cycle was never seen at             the design, so the case is set up by         make rev1-equivalence
      the ports in any test, and CH_LOST and               register preload in the project's own
      CH_ABORTS would need 37 and 72 million               counter check, on the patched RTL and the
      cycles to reach 0xFFFF through them.                 channel's netlist (design specification,
-                                                          section 15.4).
+                                                          section 15.2).
 
 F42  The first counter bench preloaded the      major     The bench was rewritten without it, and the  sign-off design check,
-     counters by a module bound into the                  preload moved to the own counter check.      make rev1-counters
+     counters by a module bound into the                  preload moved to the own counter check.      make counters
      channel's control unit, which the sign-off
      design check refuses (the bench reaches
      inside the design).
+F43  A window ended by the next window's first  major     The buffer's depth follows TAPS (design      channel bench handover,
+     sample dropped a sample at TAPS = 32: the            specification, section 5.5): 14 entries at   make taps-bench
+     16-entry sample buffer filled during the             the built TAPS = 16, 19 at 32.
+     drain, dump, hand-over and load.
+
+F44  Waiting profiles left out of transmitter   major     The engine chooses again when the port       channel bench order
+     order when a lower transmitter completed             frees.
+     after the engine had chosen.
+
+F45  A window's measurement record could leave  major     A measurement record waits while a profile   channel bench order
+     before its own profile.                              of its transmitter waits.
+
+F46  A second cut of one transmitter's profile  major     Each transmitter holds two cut headers, and  channel bench cuts
+     in one stall hid the first, which was                a third cut while both wait is counted in
+     neither sent nor counted.                            CH_ABORTS (interface specification, section
+                                                          5.3).
+
+F47  A profile that ended in the cycle of its   major     The flag is set only for a profile still     channel bench cuts
+     cut left the cut flag set, so the next               leaving, and cleared with the abort word.
+     profile was cut with the port open.
+
+F48  After a dropped measurement the Kalman     major     The take is made in the cycle of the sample. top bench kf_order
+     engine started a waiting time update ahead
+     of waiting measurements.
+
+F49  After an AXI reset during a Kalman access  major     The detached core withdraws an access that   top bench axi_reset_kalman
+     every transfer was answered SLVERR until             waits on a running operation and holds
+     the engine's operation ended.                        core_ready low until its old request ends.
+
+F50  A write whose data was held across a core  major     The dispatch of a stale write sets the       top bench core_reset_write
+     reset was answered OKAY without effect.              transfer's error.
+
+F51  A full run of the earlier RTL on this flow major     The routed repair holds data transitions to  sign-off electrical and
+     failed sign-off's slow-corner transition             0.54 ns, and the gap is a hard placement     clocks checks
+     limit on 9 pins (0.653 ns) and its clock             blockage (design specification, section
+     transition limit on a leaf in the gap                10.2).
+     behind u_tapsum0 (373 ps).
+
+F52  The skew window of the integration notes   minor     The window is measured on the delivered      make clock-skew
+     was measured on an earlier release, and              layouts, and make clock-skew fails when it
+     the check failed only on an empty window.            is narrower than the stated one.
 ==== ========================================== ========= ============================================ ==========================

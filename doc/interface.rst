@@ -258,7 +258,7 @@ stays 0xFFFF. In revision 0 the same case gives 0x0000 and 0x0001. A read
 returns the count of the cycle in which the channel took the read, so a
 counter that stops between two polls reads 0xFFFF at the second. Everything
 else in this document holds for every revision. Revisions 0 and 1 depart
-from it where design specification, section 15, lists.
+from it where design specification, section 15.1, lists.
 
 4.1 Global registers (0x0000 to 0x00FF)
 ---------------------------------------
@@ -451,7 +451,9 @@ sign-extended, for k = 0 to TAPS-1. If the profile has not left when the
 transmitter's next window ends, the profile is cut short: the word already
 presented is still sent, then an abort word (TYPE 15, other header fields as
 the profile's) with tlast, and CH_ABORTS counts it. A profile cut before its
-first word leaves as its header and the abort word. When a window completes
+first word leaves as its header and the abort word. A channel holds two cut
+profiles of each transmitter; a further cut while both wait leaves nothing
+and is counted in CH_ABORTS too. When a window completes
 a profile, the profile leaves before that window's measurement record, and
 profiles that wait leave in transmitter order, lowest first. The header's
 LOCK bit is the lock loaded with the state at the window's start.
@@ -535,4 +537,6 @@ Word w lies in bank w mod 4 at address w/4. 798 words are used.
 Tap k of transmitter j is held in u_tapsum0 at address (TAPS/2) j + k for
 k < TAPS/2, and in u_tapsum1 at address (TAPS/2) j + k - TAPS/2 otherwise.
 Bits [47:24] hold the I sum and [23:0] the Q sum, 24-bit signed. Address
-255 - j of both SRAMs holds the header of transmitter j's waiting profile.
+255 - j of u_tapsum0 holds the header of transmitter j's waiting profile.
+Addresses 255 - j and 243 - j of u_tapsum1 hold the headers of up to two cut
+profiles of transmitter j, which leave oldest first.

@@ -432,6 +432,9 @@ the rules of the interface specification, sections 5.3 and 5.5:
 * A channel holds one measurement record. A record that its loop hands over
   while the previous one has not left (its last word has not been
   presented) is dropped whole and counted.
+* A measurement record that arrives while a profile of its transmitter
+  waits is held until no profile of that transmitter waits, so a window's
+  profile leaves before its measurement record.
 * A profile is read from the tap-sum SRAMs while it is sent. If the
   transmitter's next window ends before the profile has left, its sums are
   about to be reused, so the profile is ended with an abort word and counted.
@@ -627,6 +630,22 @@ a window is still open ends that window as if its last sample had come.
 CH_MISSED counts window samples lost because the channel's sample buffer was
 full, and window samples that arrive with EN = 1 while no window is open. A host state read is served when the port
 is free.
+
+The sample buffer must hold every sample that arrives while a window ended
+by the next window's first sample drains, dumps, hands over and loads the
+next state. That first sample waits at the buffer's head for TAPS + 19
+cycles. Samples arrive every 3.25 cycles on average, one cycle early at
+most, so at most ceil((TAPS + 21) / 3.25) arrive by its pop. The buffer
+holds two entries more, as the table below gives for the accepted tap
+counts. The channel bench runs at TAPS 24 and 32 too (``make taps-bench``).
+
+====== =========== =============
+TAPS   Hold cycles Depth
+====== =========== =============
+16     35          14
+24     43          16
+32     51          19
+====== =========== =============
 
 6 FP32 multiply-add
 ===================
@@ -1642,152 +1661,75 @@ its read. Short project scripts cover what the sign-off command does not:
 The sign-off configurations are signoff/bb_channel.toml and
 signoff/bb_top.toml, each with the modes func and shift.
 
-15 Revision 1
-=============
+15 Revisions
+============
 
-Revision 1 is a functional ECO on release 1.4. It changes two things, both
-given in the interface specification, section 4. The channels' event
-counters CH_MISSED, CH_LOST and CH_ABORTS stop at 0xFFFF instead of wrapping
-at 16 bits, and ID[15:8] reads 0x01. Nothing else changes function, and
-the channel's pins and obstructions stay those of release 1.4, so the top's
-floorplan, pins and routes around the channels stand as they are.
+ID[15:8] gives the revision. Every revision is built from its RTL by the
+flow of this document. The table below lists what each one changes.
 
-15.1 Changed registers
-----------------------
+======== ========== ================================================================
+Revision ID[15:8]   Change
+======== ========== ================================================================
+0        0x00       first release
+1        0x01       CH_MISSED, CH_LOST and CH_ABORTS stop at 0xFFFF (built as a
+                    functional ECO of revision 0's layout)
+2        0x02       the faults of section 15.1 mended, laid out again in full
+======== ========== ================================================================
 
-The registers whose next state changes are listed below. Every other
-register, macro input and output port of both levels keeps its function,
-which the cone comparison of section 15.2 proves.
+15.1 Faults of revisions 0 and 1
+--------------------------------
 
-========== ===================================== ====== ========================================
-Level      Registers                             Bits   Next state in revision 1
-========== ===================================== ====== ========================================
-bb_channel u_ctrl.missed_count                   16     count + push + pop, held at 0xFFFF
-bb_channel u_ctrl.lost_count                     16     count + drop, held at 0xFFFF
-bb_channel u_ctrl.abort_count                    16     count + abort, held at 0xFFFF
-bb_top     u_regs.global_word, bit 8             1      ID[8] = 1 when the global index is 0
-========== ===================================== ====== ========================================
+Revisions 0 and 1 depart from the interface specification in the cases
+below, which revision 2 meets.
 
-Each counter's sum is formed 17 bits wide, and a carry into bit 16 loads
-0xFFFF. The read path of the counters is unchanged. On the top only bit 8
-of the global read word changes, since ID[15:8] = 0x01.
+======================================== ==========================================
+Case                                     Revisions 0 and 1
+======================================== ==========================================
+A window ended by the next window's      at TAPS above 16 the sample buffer fills
+first sample (TAPS 16 to 32)             during the hand-over and one sample of
+                                         the new window is dropped
+Profiles that wait                       a profile chosen while the port is busy
+                                         leaves ahead of a lower transmitter's
+                                         that completes later
+A window that completes a profile        its measurement record can leave before
+                                         its profile
+Two cuts of one transmitter's profiles   the first cut leaves nothing and is not
+in one stall                             counted
+A profile that ends in the cycle of its  the transmitter's next profile is cut
+cut                                      with the port open
+A dropped measurement                    a waiting time update starts ahead of
+                                         waiting measurements
+An AXI reset during a Kalman access      transfers after the release are answered
+                                         SLVERR unexecuted until the engine's
+                                         operation ends
+A write whose data was held across a     answered OKAY without effect
+core reset
+======================================== ==========================================
 
-15.2 How the ECO is built
--------------------------
+15.2 Counter check
+------------------
 
-The committed RTL, models and testbenches stay those of release 1.4, so that
-``make`` still builds release 1.4 exactly. The changes are patches in
-``eco/`` (RTL, reference model and testbench), which ``make rev1-sources``
-applies to a copy in the build folder. ``make rev1`` then builds each level
-of revision 1 from release 1.4's final database, in these steps:
+The benches reach nothing inside the design, so counters near their ceiling
+that the ports would take too long to reach are preloaded only in the
+project's own counter check (``make counters``). It runs on the RTL and on
+the channel's final netlist. CH_MISSED is preloaded to 0xFFFE, CH_LOST to
+0xFFFD and CH_ABORTS to 0xFFFE, events then come through the ports up to the
+ceiling and beyond, and a core reset follows. A push and a pop of CH_MISSED
+in one clock edge at 0x0000, 0xFFFE and 0xFFFF is set up by preloading the
+sample buffer's write pointer one entry ahead of its read pointer. The check
+forces each register variable for one clock edge in the RTL, and each flop's
+D pin for one rising edge in the netlist, with scan_en held at 0. Its
+self-test runs it on a copy of the RTL whose counters wrap, where it must
+fail. Bringing CH_LOST and CH_ABORTS to 0xFFFF through the ports would take
+about 37 and 72 million cycles, since a window waits about 550 cycles for
+its loop. A push and a pop in one cycle was never seen at the ports in any
+test, so that case rests on the preload and on the equivalence of the
+netlists with the RTL.
 
-1. The patched RTL is synthesized with release 1.4's synthesis script,
-   settings, constraints and libraries.
-2. ``flow/common/eco_cones.py`` compares the old and new synthesized
-   netlists. Registers, macros and ports keep their names between them.
-   Every register input, macro input and output port is compared as a
-   function of the registers, macros and inputs that feed it, by random
-   simulation and by proof in z3, with internal nets that are proved equal
-   taken as cut points. The registers that change must be exactly those
-   that ``eco/<level>.changed`` lists, or the step stops. Their new fan-in
-   cones are written as an edit of the layout, in which a net that is
-   proved equal to a gate output that the layout still holds is taken from
-   the layout.
-3. ``flow/common/functional_eco.tcl`` reads release 1.4's final database,
-   takes out fillers and metal fill, adds the new cones, moves the register
-   inputs to them and removes the gates that then drive nothing. The new
-   cells start beside the registers that they feed and are legalized with
-   every start cell locked. The new cones alone are repaired on placement
-   estimates, with start cells and nets held. Only the nets whose pins
-   changed are routed again, and antennas are repaired.
-4. The routed repair of release 1.4 runs on extracted parasitics with its
-   margins (0.30 ns setup, 0.05 ns hold) and without area recovery.
-5. The start fillers come back where no new cell stands, the gaps get new
-   fillers, and the metal fill, GDS merge and front-end fill follow as for
-   release 1.4.
-
-The ECO stages read no layer RC ahead of extraction. In the same session the
-layer RC would replace the resistance of the extraction rules, which timed
-the first ECO layouts of the channel 0.23 ns better than sign-off did. The
-top of revision 1 takes the channel of revision 1 through its views and GDS.
-The channel's views of revision 1 read the layer RC after their extraction
-(integration notes, section 8.1).
-
-15.3 Sign-off of revision 1
----------------------------
-
-Each level of revision 1 has its own sign-off configuration,
-``signoff/bb_channel_rev1.toml`` and ``signoff/bb_top_rev1.toml``, with the
-same locked limits as release 1.4. Its [frozen] table starts from release
-1.4's final DEF and keeps the ports, pins, pin order, outline, clock tree
-and placement, with the removed gates of the old cones listed. Its goals,
-derived before the first full run, are given below.
-
-=========================== ================= ================= =================================
-Goal                        bb_channel        bb_top            Derivation
-=========================== ================= ================= =================================
-Cells added                 at most 439       at most 604       2% of release 1.4's placed cells
-                                                                (21,936 and 30,182)
-Start cells moved           0                 0                 the ECO places around them
-Setup, every mode, slow     at least +0.512   at least +0.396   release 1.4's +0.562 and +0.446
-                                                                less 0.05
-Hold, every mode, fast      at least +0.028   at least +0.039   release 1.4's +0.078 and +0.089
-                                                                less 0.05
-Flat timing, setup / hold   at least +0.200 / +0.027            release 1.4's +0.250 / +0.077
-                                                                less 0.05
-Filled timing, setup / hold at least +0.207 / at least +0.338 /  release 1.4's less 0.05
-                            +0.040            +0.038
-=========================== ================= ================= =================================
-
-``make rev1-equivalence`` proves each final netlist of revision 1 equal to
-the patched RTL, and refutes it against release 1.4's RTL on exactly the
-registers of section 15.1.
-
-15.4 Tests of revision 1
-------------------------
-
-The patched testbenches add a run to each bench, and every top run checks
-that ID reads 0xBB01_01xx. The sign-off benches reach nothing inside the
-design, so a counter near its ceiling that the ports would take too long to
-reach is preloaded only in the project's own counter check, as the table
-below shows.
-
-================ ===================================================================
-Test             Checks
-================ ===================================================================
-channel counters CH_MISSED past 0xFFFF through the ports by samples that no window
-                 accepts, read at 0xFFF0, 0xFFFE and 0xFFFF and after 40 more; one
-                 stalled round of 24 windows (23 dropped records, 12 cut profiles)
-                 with all three counters against the model; a core reset clearing the
-                 stopped CH_MISSED, which then counts again
-top counters     every channel's counters 0 after reset; channel 3 enabled in a
-                 window's middle and its CH_MISSED counted; CH_LOST and CH_ABORTS of
-                 channels 0 to 2 after a stall against the model; a core reset
-                 clearing them; ID again
-rev1-counters    own check, on the patched RTL and on the channel's final netlist of
-                 revision 1: CH_MISSED preloaded to 0xFFFE, CH_LOST to 0xFFFD and
-                 CH_ABORTS to 0xFFFE, then events through the ports up to the ceiling
-                 and beyond, and a core reset; a push and a pop of CH_MISSED in one
-                 clock edge at 0x0000, 0xFFFE and 0xFFFF, set up by preloading the
-                 sample buffer's write pointer one entry ahead of its read pointer
-================ ===================================================================
-
-The own check forces each register variable for one clock edge in the RTL,
-and each flop's D pin for one rising edge in the netlist, with scan_en held
-at 0. Its self-test runs it on release 1.4's RTL and final netlist, where it
-must fail on the wrapping counters. Bringing CH_LOST and CH_ABORTS to
-0xFFFF through the ports would take about 37 and 72 million cycles, since a
-window waits about 550 cycles for its loop and a transmitter holds one cut
-profile at a time.
-
-A push and a pop in one cycle was never seen at the ports in any test, so
-that case rests on the preload and on the equivalence of the netlists with
-the patched RTL.
-
-15.5 What a metal-only change would need
+15.3 What a metal-only change would need
 ----------------------------------------
 
-Revision 1 places new cells, so its base layers differ from release 1.4's.
+Revision 1 placed new cells, so its base layers differed from revision 0's.
 A metal-only change of the same function would have needed spare cells of
 the right kinds within reach of the changed registers, as the following
 table of the cells that revision 1 added shows.
@@ -1817,4 +1759,4 @@ in a channel (4.4% of its placed cells, about 1% of its core area) and about
 placement, their inputs tied to a shared tie cell in each cluster, kept out
 of timing repair and scan by a do-not-touch mark, and their flops clocked
 by the nearest leaf of the tree. The [frozen] table of such an ECO would
-then keep base_layers. None of this is in release 1.4 or revision 1.
+then keep base_layers. No revision holds such clusters.
