@@ -36,8 +36,9 @@ extraction of its final database, which holds the block's Metal1 to Metal5
 fill, and the timing views are written on the same extraction, one session
 a corner. It does not see the fill that only the GDS holds (Activ, GatPoly
 and TopMetal2), and the sign-off command's own extraction sees no fill at
-all, so the signed-off slacks are up to 0.24 ns better than those of the
-delivered views (run record fill, section 11). The timing views' arcs are
+all, so the signed-off slacks are up to 0.27 ns better than those of the
+delivered views (runs ch-22 and top-21: channel setup +0.488 ns at
+sign-off and +0.222 ns on the filled database, top +0.423 and +0.340 ns). The timing views' arcs are
 nominal, so the chip's timing applies its own derates to them (0.95 early
 and 1.05 late in these notes). On release 1.3 every port of both levels
 reads within 0.034 ns of the netlist on the delivered SPEF. An input whose pin carries a long net of
@@ -164,29 +165,32 @@ Corner clk to     clk to     axi_clk to axi_clk to Window (ns)
        axi_clk    axi_clk    clk setup  clk hold
        setup (ns) hold (ns)  (ns)       (ns)
 ====== ========== ========== ========== ========== ==================
-slow   2.296      2.894      0.515      1.362      -1.362 to +0.515
-fast   5.278      1.167      4.534      0.535      -0.535 to +1.167
-Both                                               -0.535 to +0.515
+slow   3.309      2.549      0.340      1.139      -1.139 to +0.340
+fast   5.642      1.026      4.509      0.414      -0.414 to +1.026
+Both                                               -0.414 to +0.340
 ====== ========== ========== ========== ========== ==================
 
-The chip clock generator must therefore deliver each axi_clk edge to the
-block's pin between 0.535 ns before and 0.515 ns after the clk edge that it
-is aligned with. In release 1.2 the window was -0.394 to +0.543 ns; the
-clk tree of release 1.3 is 0.6 ns deeper (design review F30), and the
-window's late edge is now set by setup from axi_clk to clk at the slow
-corner. The two trees are separate, so their insertion delays differ, as
-listed below for the registers of the top from the clock pin. Each range
-runs from the least early to the greatest late arrival, so the timing
-derates make it wider than the arrivals of section 3.2, which lie midway
-between early and late.
+The figures are those of the delivered layouts (runs ch-22 and top-21),
+from ``make clock-skew``, which fails when the measured window is narrower
+than the one stated here. The chip clock generator must therefore deliver
+each axi_clk edge to the block's pin between 0.414 ns before and 0.340 ns
+after the clk edge that it is aligned with. The late edge is set by setup
+from axi_clk to clk at the slow corner, the early edge by hold from axi_clk
+to clk at the fast corner. Sign-off times the crossings at zero skew
+between the pins, so this window is the only contract on the real skew. The
+two trees are separate, so their insertion delays differ, as listed below
+for the registers of the top from the clock pin. Each range runs from the
+least early to the greatest late arrival, so the timing derates make it
+wider than the arrivals of section 3.2, which lie midway between early and
+late.
 
 ========= ==================== ====== ================ ================
 Clock     Sinks                Count  Slow (ns)        Fast (ns)
 ========= ==================== ====== ================ ================
-clk       top registers        4,260  2.701 to 3.108   1.094 to 1.317
-clk       crossing registers   88     2.704 to 3.053   1.105 to 1.266
-axi_clk   top registers        103    0.359 to 0.404   0.151 to 0.174
-axi_clk   crossing registers   43     0.359 to 0.404   0.151 to 0.174
+clk       top registers        4,259  2.120 to 2.511   0.883 to 1.126
+clk       crossing registers   88     2.151 to 2.437   0.911 to 1.040
+axi_clk   top registers        103    0.371 to 0.416   0.162 to 0.186
+axi_clk   crossing registers   43     0.371 to 0.416   0.162 to 0.186
 ========= ==================== ====== ================ ================
 
 Balanced trees, with the axi_clk tree delayed to match clk, were tried and
@@ -201,26 +205,28 @@ Each clock has its own tree, which starts at its pin. The table below gives
 the clock latency from the pin to the clock pins of the registers and SRAMs
 of each level, with propagated clocks in function mode. The slow corner is
 1.08 V and 125 C with maximum RC, and the fast corner 1.32 V and -40 C with
-minimum RC. The channel rows span the four instances.
+minimum RC. The channel rows span the four instances. The clk rows come
+from flat timing of the delivered layouts (runs ch-22 and top-21, ``make
+flat-timing``); the axi_clk and adc_clk rows and the port-register table
+below were measured on runs ch-15 and top-12 and not again.
 
 ========= ==================== ====== ======================= =======================
 Clock     Sinks                Count  Slow min / mean / max   Fast min / mean / max
                                       (ns)                    (ns)
 ========= ==================== ====== ======================= =======================
-clk       top registers        4,260  2.078 / 2.164 / 2.251   0.838 / 0.887 / 0.976
-clk       top SRAMs            5      2.088 / 2.105 / 2.136   0.840 / 0.862 / 0.905
-clk       channel registers    4,062  2.304 / 2.360 to 2.365  0.936 / 0.968 to 0.994
-          (each instance)             / 2.444                 / 1.038
-clk       channel SRAMs        3      1.438 / 1.483 to 1.487  0.605 / 0.612 to 0.638
-          (each instance)             / 1.510                 / 0.642
+clk       top registers        4,259  2.231 / 2.301 / 2.392   0.929 / 0.985 / 1.073
+clk       top SRAMs            5      2.238 / 2.305 / 2.359   0.943 / 0.993 / 1.044
+clk       channel registers    4,064  2.116 / 2.196 to 2.200  0.909 / 0.949 to 0.963
+          (each instance)             / 2.277                 / 1.023
+clk       channel SRAMs        3      2.144 / 2.154 to 2.157  0.923 / 0.932 to 0.946
+          (each instance)             / 2.169                 / 0.954
 axi_clk   top registers        103    0.402 / 0.408 / 0.415   0.164 / 0.171 / 0.179
 adc_clk   top registers        301    0.785 / 0.803 / 0.818   0.340 / 0.348 / 0.365
 ========= ==================== ====== ======================= =======================
 
-The channel's SRAM clock pins are built about 0.9 ns ahead of its registers,
-so that the SRAMs' hold is met without delay cells. Inside the channel
-alone, clk reaches the registers 1.560 ns (slow) and 0.660 ns (fast) after
-the channel's clock pin, on average. The port budgets of section 4 count
+The channel's SRAM clock pins are not built ahead of its registers
+(SRAM_CLOCK_ADVANCE is 0.0), and hold into the SRAMs is met by delay cells.
+The port budgets of section 4 count
 from the mean arrival at the port registers, which the table below gives
 with the largest deviation from that mean.
 
@@ -311,8 +317,10 @@ rst_n and scan_en   0.30 x 7.519 =        5.038 ns for the buffer tree that
 =================== ===================== ====================================
 
 The minimum delays are 0 ns, so hold at the channel's ports is met inside
-the channel. Flat timing of the block with every channel in place reads
-+0.450 ns setup at the slow corner and +0.085 ns hold at the fast corner.
+the channel. Flat timing of the block with every channel in place, on the delivered
+SPEF with the block's metal fill, reads +0.222 ns setup at the slow corner
+and +0.091 ns hold at the fast corner (runs ch-22 and top-21, ``make
+flat-timing``).
 
 5 ADC front end
 ===============
@@ -392,7 +400,7 @@ cycles.
 ---------------
 
 The block has full scan with 22 chains, stitched by location after the
-first global placement. Every flip-flop is a scan flip-flop, 20,912 in all,
+first global placement. Every flip-flop is a scan flip-flop, 20,919 in all,
 and every one lies on exactly one chain. The chains of the final netlists
 are listed below.
 
@@ -403,7 +411,7 @@ Chains   scan_in, scan_out Instance     Domain     Flip-flops per chain
 4 to 7   [7:4]             u_ch1        clk        1,016, 1,016, 1,016, 1,014
 8 to 11  [11:8]            u_ch2        clk        1,016, 1,016, 1,016, 1,014
 12 to 15 [15:12]           u_ch3        clk        1,016, 1,016, 1,016, 1,014
-16 to 19 [19:16]           top          clk        1,065 each
+16 to 19 [19:16]           top          clk        1,065, 1,065, 1,065, 1,064
 20       [20]              top          axi_clk    103
 21       [21]              top          adc_clk    301
 ======== ================= ============ ========== ============================
@@ -556,7 +564,7 @@ listed below, because a channel cell sees the top's drop and the channel's
 own. The table gives the worst drop of each level. The project's grid
 check feeds every supply pin ideally and draws a toggle activity of 0.2 on
 every input, so its drops are estimates. Its figures and sign-off's come
-from the final layouts of runs ch-19 and top-18, whose top grid has one
+from the final layouts of runs ch-22 and top-21, whose top grid has one
 TopMetal1 strap every 75.6 um, VDD and VSS in turn, and a VDD and VSS pair
 just inside each edge of the column.
 
@@ -564,9 +572,9 @@ just inside each edge of the column.
 Level       Share  Grid check,       Grid check,       Sign-off,
                    VDD               VSS               VDD / VSS
 =========== ====== ================= ================= =================
-bb_channel  2.0%   0.118% (1.41 mV)  0.152% (1.83 mV)  0.046% / 0.039%
-bb_top      1.0%   0.344% (4.13 mV)  0.452% (5.42 mV)  top-18, sign-off 0.157% / 0.186%
-Block       3.0%   0.462%            0.604%            top-18, sign-off 0.203% / 0.225%
+bb_channel  2.0%   0.100% (1.20 mV)  0.115% (1.38 mV)  0.037% / 0.039%
+bb_top      1.0%   0.331% (3.97 mV)  0.478% (5.73 mV)  0.167% / 0.173%   
+Block       3.0%   0.431%            0.593%            0.205% / 0.212%  
 =========== ====== ================= ================= =================
 
 The edge pairs feed the rails that end at the channels from both ends,
@@ -580,10 +588,10 @@ to those pins is outside this budget. Both analyses hold each strap at the
 supply along its whole length, so the drop along a strap from the edge
 where the chip feeds it is in neither figure. It is estimated from the
 kit's TopMetal2 sheet resistance of 0.0145 ohm a square: a strap of
-3,747.84 x 4.00 um has 13.6 ohm, and with the block's 43.5 mA (section 9.4)
+3,747.84 x 4.00 um has 13.6 ohm, and with the block's 44.5 mA (section 9.4)
 spread evenly over 24 straps and fed from both ends, its centre lies
-1.81 mA x 13.6 ohm / 8 = 3.1 mV (0.26%) below its ends. This estimate
-brings the block to about 0.72% of the 3% on VDD and 0.86% on VSS. A strap fed from one edge
+1.85 mA x 13.6 ohm / 8 = 3.1 mV (0.26%) below its ends. This estimate
+brings the block to about 0.69% of the 3% on VDD and 0.85% on VSS. A strap fed from one edge
 alone would drop four times as much, so the chip grid must feed both ends.
 
 9.3 Electromigration
@@ -592,27 +600,26 @@ alone would drop four times as much, so the chip grid must feed both ends.
 Current density in every strap and via of both grids is held to the kit's
 DC limits (DCCURRENTDENSITY AVERAGE of the technology LEF). The least
 margin of each layer is listed below, over both nets and both levels, as
-the project's grid check measured it on the final layouts of runs ch-19
-and top-18.
+the project's grid check measured it on the final layouts of runs ch-22
+and top-21.
 
 =========== =========== ============ ============
 Layer       Limit       Worst        Margin
 =========== =========== ============ ============
-Metal1      1 mA/um     0.437 mA/um  2.3x
-Via1 to 4   0.4 mA      0.046 mA     8.8x
-Metal4      2 mA/um     0.026 mA/um  78.4x
-Metal5      2 mA/um     0.031 mA/um  65.3x
-TopVia1     1.4 mA      0.069 mA     20.4x
-TopMetal1   15 mA/um    0.273 mA/um  54.9x
+Metal1      1 mA/um     0.472 mA/um  2.1x
+Via1 to 4   0.4 mA      0.045 mA     8.8x
+Metal4      2 mA/um     0.017 mA/um  118.3x
+Metal5      2 mA/um     0.022 mA/um  90.4x
+TopVia1     1.4 mA      0.068 mA     20.6x
+TopMetal1   15 mA/um    0.259 mA/um  58.0x
 TopVia2     10 mA       0.318 mA     31.5x
 =========== =========== ============ ============
 
-The least margin, 2.3x, lies on the top's VSS Metal1 rail at (1,550.61,
-808.92) um, in the Kalman band. In release 1.3 it was 2.1x and in release
-1.2 1.3x, at the column's east edge (section 9.2). The
+The least margin, 2.1x, lies on the top's VSS Metal1 rail at (2,337.95,
+627.48) um, in the column. The
 TopMetal2 straps carry no current along their length in the analysis, for
 the reason given in section 9.2. With the estimate above, a strap carries
-at most 1.81 mA / 2 = 0.91 mA from each end, or 0.23 mA/um against its
+at most 1.85 mA / 2 = 0.93 mA from each end, or 0.23 mA/um against its
 16 mA/um.
 
 9.4 Power at the workload
@@ -620,39 +627,28 @@ at most 1.81 mA / 2 = 0.91 mA from each end, or 0.23 mA/um against its
 
 The power below is an estimate for the top bench's workload run, at the
 typical corner (1.20 V, 25 C), computed on the final netlists and
-parasitics of runs ch-19 and top-18. Each register, clock gate and input of the
-netlists takes the toggle rate and duty that the run gives its RTL
-counterpart, the timer carries them through the logic between registers,
-and the nets carry their extracted parasitics. The run lasts 945.2 us
-(125,706 clk cycles). Glitches are not counted, and the combinational
-activity is estimated rather than simulated.
+parasitics of runs ch-22 and top-21 (``make power`` and ``make
+power-groups``). Each register, clock gate and input of the netlists takes
+the toggle rate and duty that the run gives its RTL counterpart, the timer
+carries them through the logic between registers, and the nets carry their
+extracted parasitics. The run lasts 945.2 us (125,706 clk cycles). Glitches
+are not counted, and the combinational activity is estimated rather than
+simulated. The table below splits the dynamic power by group, with the
+leakage of every cell apart.
 
-============= =========== =========== =========== ===========
-Group         Internal    Switching   Leakage     Total
-              (mW)        (mW)        (mW)        (mW)
-============= =========== =========== =========== ===========
-Sequential    26.03       0.26        0.015       26.31
-Combinational 1.14        2.37        0.013       3.52
-Clock         4.82        7.98        0.001       12.81
-Macro         9.59        0           0.002       9.60
-Total         41.57       10.62       0.031       52.23
-============= =========== =========== =========== ===========
+=========================== ======= ========= ============= ====== ======= =======
+Level                       Clock   Registers Combinational SRAMs  Leakage Total
+                            (mW)    (mW)      (mW)          (mW)   (mW)    (mW)
+=========================== ======= ========= ============= ====== ======= =======
+bb_top, own logic           4.394   10.115    2.599         4.538  0.008   21.653
+Each channel (u_ch0 to 3)   2.238   4.215 to  0.206 to      1.263  0.006   7.939 to
+                                    4.234     0.222                        7.956
+Block                       13.346  27.018    3.459         9.589  0.031   53.444
+=========================== ======= ========= ============= ====== ======= =======
 
-The table below splits the total by level.
-
-=========================== ============ ============ ============
-Level                       Cells (mW)   SRAMs (mW)   Total (mW)
-=========================== ============ ============ ============
-bb_top, own logic           16.99        4.54         21.53
-Each channel (u_ch0 to 3)   6.40 to 6.42 1.26         7.67 to 7.69
-Block                       42.64        9.59         52.23
-=========================== ============ ============ ============
-
-The block draws about 43.5 mA from VDD at this activity (46.2 mA in
-release 1.3). Sign-off's own power figure for bb_top, TOPP mW, counts
-each channel with the 10.06 mW
-of the channel bench's workload run rather than at the top bench's
-activity.
+The block draws about 44.5 mA from VDD at this activity. Sign-off's own
+power figure for bb_channel is 10.33 mW at the channel bench's workload
+run, whose activity is higher than the top bench's.
 
 10 Physical notes
 =================
@@ -684,27 +680,28 @@ rules. Activ, GatPoly and TopMetal2 are filled on the GDS: Activ and
 GatPoly by the kit's own fill rules, run from the kit, the top's TopMetal2
 by the kit's runner too, and the channel's TopMetal2 in lanes between the
 top's supply straps, by the kit's TopMetal2 fill rules. The table below
-gives the global density of each layer in the final GDS of runs ch-18 and
-top-16, as a percentage of the layout's extent, against the kit's global
+gives the global density of each layer in the final GDS of runs ch-22 and
+top-21, as a percentage of the layout's extent, against the kit's global
 limits, from ``make density-global``.
 
 =========== ========== ========== ======= =======
 Layer       bb_channel bb_top     Minimum Maximum
 =========== ========== ========== ======= =======
-Activ       38.35      37.78      35      55
-GatPoly     21.30      21.87      15      -
-Metal1      46.59      47.19      35      60
-Metal2      37.10      40.48      35      60
-Metal3      37.40      39.97      35      60
-Metal4      45.64      46.71      35      60
-Metal5      49.95      51.92      35      60
+Activ       38.19      37.65      35      55
+GatPoly     21.51      22.05      15      -
+Metal1      46.38      47.12      35      60
+Metal2      37.32      41.07      35      60
+Metal3      36.19      39.50      35      60
+Metal4      44.10      45.80      35      60
+Metal5      48.38      51.03      35      60
 TopMetal1   35.92      37.53      25      70
 TopMetal2   41.60      44.11      25      70
 =========== ========== ========== ======= =======
 
-Every 800 x 800 um window of both levels lies within the kit's window
-limits (``make density-windows``; run record fill, section 10), and
-sign-off's DRC judges the density rules with the others.
+The 800 x 800 um windows were measured on release 1.2 (``make
+density-windows``; run record fill, section 10) and not again; sign-off's
+DRC judges the density rules, windows included, and passes on runs ch-22
+and top-21.
 
 The channel's TopMetal2 fill keeps 3.05 um from the top's TopMetal2 straps
 as the top's floorplan places them over the four channel instances. A

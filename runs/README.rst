@@ -141,6 +141,12 @@ top-17   GDS, sign-off     +0.574  0.000   +0.148 / +0.088    5        0       6
 top-18   GDS, sign-off     +0.446  0.000   +0.245 / +0.089    23       0       6,814,248    PASS
 ch-rev1  ECO, sign-off     +0.562  0.000   +0.208 / +0.079    ECO      0       1,131,623    PASS
 top-rev1 ECO, sign-off     +0.445  0.000   +0.245 / +0.089    ECO      0       6,814,248    PASS
+ch-20    GDS, slack        +0.523  0.000   n/r / +0.079       n/r      M3.j    1,131,623    FAIL
+top-19   GDS, slack        +0.380  0.000   n/r / +0.090       n/r      not run 6,814,248    slack only
+ch-21    GDS, sign-off     +0.644  0.000   n/r / +0.097       n/r      0       1,131,623    PASS
+top-20   GDS, slack        +0.485  0.000   n/r / +0.096       n/r      not run 6,814,248    stopped
+ch-22    GDS, sign-off     +0.488  0.000   +0.258 / +0.081    2        0       1,131,623    PASS
+top-21   GDS, sign-off     +0.423  0.000   +0.255 / +0.092    13       0       6,814,248    PASS
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 
 The changes from one run to the next were:
@@ -263,6 +269,16 @@ The changes from one run to the next were:
   reservations. Their full runs ran with ``--record`` on the layouts of
   ``make rev1``.
 
+- ch-20, top-19: release 1.5's RTL on the flow of revision 2 before its
+  last two changes. Sign-off's electrical check failed on 9 channel pins
+  (0.653 ns), its clocks check on a clock leaf in the gap behind u_tapsum0
+  and its drc check on the channel's Metal3 density (run record rev2).
+- ch-21, top-20: revision 2's RTL, with the routed repair holding data
+  transitions to 0.54 ns and a hard blockage in the gap. The channel passed
+  sign-off, but its floorplan check read 54.36% starting utilization.
+- ch-22, top-21: revision 2, with u_chstate 60 um from u_tapsum0's back
+  (run record rev2). The delivered layouts.
+
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
 NUM_CORES=6``, ``make final-top NUM_CORES=8``). Another count gives
@@ -317,6 +333,7 @@ The runs that decided something have their own record:
   came from, and the changes and trials of release 1.4 that recover them.
 - ``rev1-eco.rst``: revision 1, the functional ECO on release 1.4, its
   changed cones, layout changes, timing and trials.
+- ``rev2.rst``: revision 2, its mends, tests and runs.
 - ``signoff-excerpts.rst``: the lines of the sign-off runs of release 1.5,
   of release 1.4 and of revision 1.
 

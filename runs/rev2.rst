@@ -28,8 +28,8 @@ RTL and passes on revision 2's. The table below lists them.
 Fault                        Cause and mend                                Test
 ============================ ============================================= =====================
 Sample lost after a window   ch_ctrl held 16 samples; a window ended by    channel handover, at
-ended by the next first      the next first sample keeps that sample at    TAPS 32 in ``make
-sample (TAPS 32)             the head for TAPS + 19 cycles. The depth is   taps-bench``
+ended by the next first      the next first sample keeps that sample at    TAPS 32 in make
+sample (TAPS 32)             the head for TAPS + 19 cycles. The depth is   taps-bench
                              now derived from TAPS (14 at 16, 19 at 32).
 Profiles out of transmitter  ch_dump held its choice while the port was    channel order
 order                        busy; it now chooses again while the header
@@ -88,8 +88,9 @@ ch-21  revision 2       +0.644     +0.097     SIGNOFF PASS (29 checks), Metal3 3
                                               utilization, beyond 53% +- 1%
 top-20 revision 2       +0.485     +0.096     slack, electrical and clocks passed;
                                               stopped for ch-22
-ch-22  revision 2       RESULT_CH  HOLD_CH    RESULT_CH_V
-top-21 revision 2       RESULT_TOP HOLD_TOP   RESULT_TOP_V
+ch-22  revision 2       +0.488     +0.081     SIGNOFF PASS (29 checks), Metal3 36.19%,
+                                              starting utilization 53.33%
+top-21 revision 2       +0.423     +0.092     SIGNOFF PASS (30 checks)
 ====== ================ ========== ========== =========================================
 
 ch-20 is release 1.5's RTL on this flow, whose channel views read the layer
@@ -106,7 +107,7 @@ mouth is 650 um east; the leaf took 2.7 mm of wire. A hard blockage over
 the gap mended it, and ch-21 put u_chstate 60 um from u_tapsum0's back
 instead, so that their halos overlap and no row lies between them. The
 Metal3 density of ch-20 (33.94%, 34.47% with the blockage) was not
-mended by a change; the revision 2 layouts read METAL3_CH.
+mended by a change; the revision 2 layouts read 36.19% (channel) and 39.50% (top).
 
 ch-21 passed sign-off, but the floorplan check read a starting utilization
 of 54.36% against 53% +- 1%: the mends added 345 synthesized cells (2,675
@@ -116,7 +117,10 @@ ch-22 free 12,960 um2 of core, which gives 53.33%.
 4 Not checked
 =============
 
-- The project's equivalence jobs of the channel: EQUIV_CH.
+- The project's equivalence jobs of the channel failed to decide (exit 2)
+  on ch-21's netlists, whose RTL read past the sample buffer's array; with
+  that read removed they prove the synthesized, placed and final netlists
+  of ch-22.
 - The top bench's order_resets run was not run on release 1.5's RTL as one
   run; its three parts were, alone, before they were joined.
 - The whole ``make signoff`` target was not run as one command; its parts
