@@ -273,8 +273,9 @@ its inputs and clocks within these transitions.
 4.2 Use of the budgets
 ----------------------
 
-The table below gives the time that the block takes of each budget in
-function mode. The available time is the period less the external delay and
+The table below gives the time that the block took of each budget in
+function mode on runs ch-15 and top-12; it was not measured again on the
+delivered layouts. The available time is the period less the external delay and
 the 0.225 ns setup uncertainty. The worst slack is taken from sign-off's
 timing tables over the registers whose worst path starts at one of the
 ports, or over the output ports themselves, for setup at the slow corner
@@ -356,11 +357,11 @@ adc_rst_n   adc_clk   u_rst_adc      second rising edge of adc_clk after the
 
 Assertion reaches the registers of a domain without a clock edge. The reset
 pins are not timed against a clock. Each is held to one clk period
-(7.519 ns) from the pin to its synchronizer, and sign-off leaves at least
-5.757 ns of it at the slow corner (adc_rst_n). Recovery and removal of the
-synchronized resets are met at both levels, with at least 1.437 ns of
-recovery slack in the top and 0.184 ns of removal slack inside the
-channel.
+(7.519 ns) from the pin to its synchronizer, and sign-off left at least
+5.757 ns of it at the slow corner (adc_rst_n) on runs ch-15 and top-12, not
+measured again. Recovery and removal of the synchronized resets are met at
+both levels, with at least 1.626 ns of recovery slack in the top and
+0.138 ns of removal slack inside the channel (runs ch-22 and top-21).
 
 The four-state reset check of the final netlists asserts all three resets
 for 18 clk cycles at power-up, and each one alone for 16 clk cycles
@@ -437,8 +438,9 @@ In shift mode the reset synchronizers are bypassed, so the reset pins reach
 the flip-flops directly and must be held high. Clock gates take scan_en as
 their test enable, so every gated register shifts. The three clock ports may
 be driven from one tester clock, and each port has 20 ns in and out of the
-50 ns period. Sign-off meets setup in shift mode with 5.720 ns of slack at
-the slow corner and hold with 0.078 ns at the fast corner, both in the top.
+50 ns period. Sign-off meets setup in shift mode with 5.846 ns of slack at
+the slow corner, in the top, and hold with 0.081 ns at the fast corner, in
+the channel (runs ch-22 and top-21).
 A full load of the longest chain takes 1,065 x 50 ns = 53.25 us. While
 scan_en is 0, every scan_out bit is 0.
 
@@ -497,26 +499,15 @@ the channel only inside the block's views.
 8.1 Accuracy of the channel's views
 -----------------------------------
 
-Release 1.4's channel views read the layer RC before their extraction, and
-the router then took the layer RC's wire resistance in place of the
-extraction rules'. The views therefore give the channel's internal clock and
-data paths as too fast. Against flat timing of the release 1.4 layouts
-(all 116 inputs of the four instances, function mode), their hold
-requirement at the inputs is 0.011 to 0.039 ns too low at the slow corner
-and 0.013 to 0.035 ns too low at the fast corner, and their clock-to-output
-at the slow corner is up to 0.170 ns early (rec_valid and rec_data). At
-cfg_valid the hold error is 0.020 ns (slow) and 0.016 ns (fast), and flat
-timing meets hold there by 0.99 ns or more at the slow corner and 0.40 ns
-or more at the fast corner. This error is far smaller than the 0.25 ns by
-which the views and flat timing differed at cfg_valid on the trial layout
-of run top-17, which no longer exists, so that difference is not explained
-by the views alone.
-
-Revision 1's views read the layer RC after the extraction. Written that way
-from the release 1.4 layouts, the views' hold and setup requirements at every
-input agree with flat timing within 0.008 ns at both corners, and their
-output arcs within 0.037 ns (u_ch3 rec_valid, fast corner). Revision 1's views are those that ``make views`` delivers, and
-no hold window beyond them is needed at the channel inputs.
+The channel's views read the layer RC after their extraction, since read
+before it the layer RC replaces the extraction rules' wire resistance and
+makes the channel's paths too fast. Written that way from the release 1.4
+layouts, the views' hold and setup requirements at every input agreed
+with flat timing within 0.008 ns at both corners, and their output arcs
+within 0.037 ns. That comparison was not repeated on the delivered
+layouts; ``make views`` reads every view back against the filled
+database's timing (section 1), and flat timing of the delivered layouts
+meets setup and hold (section 4.2).
 
 9 Power
 =======
@@ -665,7 +656,8 @@ seven scan_in bits. Inside the block, each channel has a diode beside each
 of its input pins, and the top has one beside each gate that a channel
 output drives. Sign-off's antenna check finds no violation at either level,
 and the kit's stricter antenna deck found none on the layouts of runs ch-18
-and top-16. The count of diodes at the pins was taken on run top-15. The chip's wire into a pin is not covered by these checks, so
+and top-16, and on runs ch-22 and top-21. The count of diodes at the pins
+was taken on run top-15 and not again. The chip's wire into a pin is not covered by these checks, so
 its antenna ratio must be met at the chip level against the gate area that
 the block's LEF states.
 
@@ -761,36 +753,34 @@ Outline, rows, pins (section 2),    final DEF of each level, the pin table by
 channel places (section 8), supply  ``scripts/integration/pin_table.py``
 straps (section 9.1)
 View read-back (section 1)          ``make views`` and ``make
-                                    filled-timing`` on runs ch-18 and top-16
-                                    (run records views and fill)
-Skew window and insertion delay of  ``make clock-skew`` on runs ch-18 and
-the crossings (section 3.1)         top-16
-Clock insertion delay (section 3.2) flat timing of both levels, function mode
-                                    (run record flat-timing), runs ch-15 and
-                                    top-12
-Port-register clock arrival         sign-off of bb_top and bb_channel, clock
-(section 3.2), port slacks (section and slack checks, runs ch-15 and top-12
+                                    filled-timing`` on runs ch-22 and top-21
+Skew window and insertion delay of  ``make clock-skew`` on runs ch-22 and
+the crossings (section 3.1)         top-21
+clk insertion delay (section 3.2),  ``make flat-timing`` on runs ch-22 and
+flat timing (section 4.2)           top-21
+axi_clk and adc_clk insertion,      sign-off of bb_top and bb_channel, clock
+port-register clock arrival         and slack checks, runs ch-15 and top-12
+(section 3.2), port slacks (section
 4.2), reset pin timing (section
-6.1), shift-mode slack (section
-7.2)
+6.1)
+Recovery and removal (section 6.1), sign-off's slack check, runs ch-22 and
+shift-mode slack (section 7.2)      top-21
 Reset pulse lengths (section 6.1)   four-state reset check (run record
                                     reset-x)
-Chain lengths (section 7.1)         scan shift simulation (run record
-                                    scan-flush)
-IR drop and electromigration        physical checks on runs ch-18 and top-16
-(sections 9.2, 9.3)                 (run record phys-checks), sign-off's IR
-                                    check
+Chain lengths (section 7.1)         scan shift simulation on runs ch-22 and
+                                    top-21
+IR drop and electromigration        ``make phys`` on runs ch-22 and top-21,
+(sections 9.2, 9.3)                 sign-off's ir check
 Strap drop and current (sections    estimate from the kit's TopMetal2 sheet
 9.2, 9.3)                           resistance and the power of section 9.4
-Power (section 9.4)                 ``make power`` on runs ch-18 and top-16
-                                    (run record power)
+Power (section 9.4)                 ``make power`` and ``make power-groups``
+                                    on runs ch-22 and top-21
 Antennas (section 10.1)             final DEF of bb_top (run top-15),
                                     sign-off's antenna check and ``make
-                                    antenna-strict`` on runs ch-18 and
-                                    top-16
-Layer density and fill (section     ``make density-global`` and
-10.2)                               ``make density-windows`` on runs ch-18
-                                    and top-16 (run record fill)
+                                    antenna-strict`` on runs ch-22 and top-21
+Layer density (section 10.2)        ``make density-global`` on runs ch-22
+                                    and top-21; windows ``make
+                                    density-windows`` on release 1.2
 =================================== ==========================================
 
 Figures marked as estimates rest on a model rather than on the workload
