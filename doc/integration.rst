@@ -702,8 +702,9 @@ orientations needs the channel's fill to be made again
 (``flow/common/tm2_lanes.tcl`` does so in the build).
 
 The chip's fill must stay outside the block's placement boundary on every
-fill layer. The block's own fill keeps at least the distances below (um)
-from that boundary, which cover the kit's fill spacing rules to fill or
+fill layer. The block's own fill kept at least the distances below (um)
+from that boundary on runs ch-18 and top-16, with the fill rules of the
+delivered layouts, which cover the kit's fill spacing rules to fill or
 metal placed just outside it (0.42 um on Metal1 to Metal5, 3.0 um on the
 top metals, 1.5 um at most for the front-end fill).
 
