@@ -1077,6 +1077,13 @@ is 1,238.40 x 850.50 um, with 17.5 um margins on every side. The channel is
 therefore 1,273.92 x 888.30 um, and its free core of 706,657 um2 gives a
 starting utilization of 53.0%.
 
+Revision 2's mends take the channel to 16,399 cells without those buffers
+(377,740 um2), and its state SRAM stands 60 um from u_tapsum0's back, so
+that their halos overlap by 12,960 um2 and no cell lies between them. On
+the same outline the free core is 715,351 um2, and the starting
+utilization is 52.8% (53.3% in the floorplan check of the placed flow,
+which also counts the cells that the floorplan adds).
+
 The column takes the core's full height, which the two stacked channels
 and the plain channel between them set: 2 x 888.30 + 30 = 1,806.6 um,
 rounded down to 477 rows of 3.78 um (1,803.06 um). Its width is set by
