@@ -4,7 +4,7 @@
 
 # Each check's file includes this one, since the Makefile reads mk/ in name
 # order.
-REVISION          := 2
+REVISION          := 3
 REVISION_DIR      := $(BUILD)
 REVISION_VARIANT  := base
 REVISION_SOURCES  := $(BUILD)/src

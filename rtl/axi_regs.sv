@@ -366,7 +366,7 @@ module axi_regs #(
 
   always_comb begin
     case (reg_index)
-      6'd0:    global_rdata = {16'hBB01, 8'h02, 8'(TAPS)};
+      6'd0:    global_rdata = {16'hBB01, 8'h03, 8'(TAPS)};
       6'd1:    global_rdata = {16'd0, int_period, adj_slot, 1'b0, adj_host, adj_ch, 2'd0, kf_enable, run};
       6'd2:    global_rdata = {28'd0, kf_clamp_s | kf_clamp_floor, adc_run, kf_busy, aligned};
       6'd5:    global_rdata = {16'd0, frame_count};

@@ -125,6 +125,7 @@ module ch_dump #(
   logic        cut_room;
   logic        cut_push;
   logic [7:0]  dump_cut_address;
+  logic [11:0] dump_cut_wait;
 
   // Reads by a 4-bit transmitter number see 0 above transmitter 11
   assign pending_read     = {4'd0, pending};
@@ -133,7 +134,10 @@ module ch_dump #(
   assign cut_read_read    = {4'd0, cut_read};
   assign cut_full_read    = {4'd0, cut_pending & ~(cut_write ^ cut_read)};
 
-  assign profile_wait = pending | cut_pending;
+  // A cut profile waits from the start of the dump that cuts it, since its
+  // header slot is written only at the dump's last step.
+  assign dump_cut_wait = (busy && cut) ? 12'(1) << dump_tx : '0;
+  assign profile_wait  = pending | cut_pending | dump_cut_wait;
   logic        done_next;
 
   assign dump_base = 8'(HALF) * {4'd0, dump_tx};
