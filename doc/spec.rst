@@ -957,9 +957,8 @@ the first synthesis. The macro sizes are those of the kit's LEF files
 pin of a macro lies on one long edge, on Metal2. The two tap-sum macros face
 each other across a band that holds the dump logic and their capture
 registers, and the state macro faces north into the loop and control logic.
-Their halos do not overlap, so the blockage above holds for this
-arrangement. A hard blockage keeps every cell out of the gap behind the
-macros, which opens only at its east end.
+The backs of u_tapsum0 and the state macro face no pins and stand 60 um
+apart, so their halos overlap and no cell lies between them.
 
 The channel's 269 signal pins lie on Metal3 in the northern 320 um of its
 east edge, at an average pitch of 1.19 um. Once the channel is placed, that
