@@ -605,7 +605,7 @@ ci-flow: place-channel report-channel check-flow-channel check-floorplan-channel
 # Own checks that need no sign-off run
 .PHONY: ci-checks
 ci-checks: coverage-channel coverage-top coverage-selftest phys-selftest scan-flush scan-flush-selftest reset-x \
-           antenna-strict-selftest counters counters-selftest
+           antenna-strict-selftest counters counters-selftest port-budgets-selftest port-cells-selftest
 
 # Sources only: lock, design file, bench, mutants and coverage of each level
 ci-signoff: ci-signoff-channel ci-signoff-top
@@ -702,6 +702,7 @@ OWN_CHECKS := scan-flush scan-flush-selftest reset-x flat-timing flat-timing-sel
               equivalence-selftest equivalence-top-synth power power-selftest eco-selftest-channel \
               power-groups cells cells-selftest clock-skew clock-skew-selftest filled-timing filled-timing-selftest \
               views views-selftest cell-origin cell-origin-selftest \
-              density-global density-windows density-selftest counters counters-selftest
+              density-global density-windows density-selftest counters counters-selftest \
+              port-budgets port-budgets-selftest port-cells port-cells-selftest taps-bench taps-bench-selftest
 
 own-checks: $(OWN_CHECKS)

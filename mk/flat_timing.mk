@@ -111,6 +111,7 @@ define flat_session
 $(flat_OUT)/$(1)/$(2).$(3)/verdict.txt: $(if $(filter channel,$(1)),,$(call flat_top_SPEF,$(3))) \
         $(if $(filter top,$(1)),,$(call flat_channel_SPEF,$(3))) \
         $(call flat_DEPEND,$(flat_$(1)_LAYOUTS)) $(FLAT_SCRIPTS)/sta.tcl $(FLAT_SCRIPTS)/waivers.tcl \
+        $(FLAT_SCRIPTS)/ports.tcl \
         $(ROOT)/constraints/$(if $(filter channel,$(1)),bb_channel,bb_top).$(2).sdc
 	mkdir -p $$(@D)
 	-FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$$(@D) \
@@ -120,7 +121,7 @@ $(flat_OUT)/$(1)/$(2).$(3)/verdict.txt: $(if $(filter channel,$(1)),,$(call flat
 	FLAT_BLOCK_SPEF=$(call flat_channel_SPEF,$(3)) \
 	FLAT_SDC=$(ROOT)/constraints/$(if $(filter channel,$(1)),bb_channel,bb_top).$(2).sdc \
 	FLAT_CLOCKS=$(flat_CLOCKS) FLAT_PARASITICS=$(flat_PARASITICS) \
-	FLAT_WAIVERS=$(FLAT_SCRIPTS)/waivers.tcl \
+	FLAT_WAIVERS=$(FLAT_SCRIPTS)/waivers.tcl FLAT_PORTS=$(FLAT_SCRIPTS)/ports.tcl \
 	$(PNR_EXE) -exit -no_splash $(FLAT_SCRIPTS)/sta.tcl > $$(@D)/session.log 2>&1
 endef
 
@@ -181,3 +182,26 @@ flat-timing-selftest: $(flat_OUT)/flat/func.slow/verdict.txt $(call flat_top_SPE
 	    $(PNR_EXE) -exit -no_splash $(FLAT_SCRIPTS)/sta.tcl > $(flat_CASE_DIR)/missing_library.log 2>&1
 	python3 $(FLAT_SCRIPTS)/compare.py --selftest $(FLAT_CASES)/expected_faults.txt --out $(flat_CASE_DIR) \
 	    --base $(flat_OUT)/flat/func.slow
+
+# ===========================================================================
+# Port budgets
+# ===========================================================================
+# The top with its channel views in function mode: setup at the slow
+# corner, hold at the fast corner.
+FLAT_BUDGET_CASES := $(FLAT_CASES)/budgets
+
+.PHONY: port-budgets port-budgets-selftest
+port-budgets: $(flat_OUT)/top/func.slow/verdict.txt $(flat_OUT)/top/func.fast/verdict.txt $(FLAT_SCRIPTS)/budgets.py
+	python3 $(FLAT_SCRIPTS)/budgets.py --sdc $(ROOT)/constraints/bb_top.func.sdc \
+	    --slow $(flat_OUT)/top/func.slow --fast $(flat_OUT)/top/func.fast > $(flat_OUT)/budgets.txt; \
+	    status=$$?; cat $(flat_OUT)/budgets.txt; exit $$status
+
+# Each case must fail: a negative hold slack and a missing group.
+port-budgets-selftest: $(FLAT_SCRIPTS)/budgets.py
+	for case in negative_hold missing_group; do \
+	    if python3 $(FLAT_SCRIPTS)/budgets.py --sdc $(ROOT)/constraints/bb_top.func.sdc \
+	        --slow $(FLAT_BUDGET_CASES)/$$case/slow --fast $(FLAT_BUDGET_CASES)/$$case/fast; then \
+	        echo "port-budgets-selftest: case $$case passed"; exit 1; \
+	    fi; \
+	done
+	@echo "port-budgets-selftest: every case failed as it must"

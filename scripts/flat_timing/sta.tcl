@@ -360,5 +360,15 @@ close $handle
 report_clock_skew > $out_dir/clock_skew.txt
 report_clock_latency > $out_dir/clock_latency.txt
 
+# ===========================================================================
+# Port budgets
+# ===========================================================================
+# The top with its channel views is what the chip sees at the block's pins.
+if {$view eq "top" && $::env(FLAT_MODE) eq "func"} {
+    step ports {
+        source $::env(FLAT_PORTS)
+    }
+}
+
 finish
 exit 0
