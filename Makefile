@@ -142,15 +142,22 @@ channel_FILL_SKIP := TopMetal2
 top_FILL_SKIP     := TopMetal2
 # The top's Metal1 to Metal5 fill keeps the kit's 0.42 um (MnFil.c) from the
 # die's edge (flow/common/fill_edge.tcl), so that the chip's metal may come
-# up to it. The channel's core lies 17.5 um inside its edge.
+# up to it.
 top_FILL_EDGE_SPACE := 0.42
+# The fill command fills the core alone. The channel's core lies 17.5 um
+# inside its edge, and with that ring bare its Metal3 fell short of the
+# kit's 35% global minimum (M3.j), so its Metal1 to Metal5 are filled out to
+# the same 0.42 um from its edge, where the top's wires meet its pins.
+channel_FILL_EDGE_SPACE := 0.42
+channel_FILL_DIE        := 1
 FILL_SETTINGS     := $(BUILD)/fill_settings.txt
 
 .PHONY: fill-settings
 $(FILL_SETTINGS): fill-settings
 	mkdir -p $(dir $@)
 	echo 'USE_FILL=$(USE_FILL) channel_FILL_SKIP=$(channel_FILL_SKIP) top_FILL_SKIP=$(top_FILL_SKIP)' \
-	    'top_FILL_EDGE_SPACE=$(top_FILL_EDGE_SPACE)' > $@.new
+	    'top_FILL_EDGE_SPACE=$(top_FILL_EDGE_SPACE) channel_FILL_EDGE_SPACE=$(channel_FILL_EDGE_SPACE)' \
+	    'channel_FILL_DIE=$(channel_FILL_DIE)' > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Kit's fill runner
@@ -332,9 +339,19 @@ $$($(1)_FILL_RULES): $(PLATFORM_LIST) $(FILL_SETTINGS) flow/common/fill_rules.py
 	python3 flow/common/fill_rules.py $(PLATFORM_DIR)/fill.json $$@.new $$($(1)_FILL_SKIP)
 	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_FILL_RULES) $$(if $$($(1)_FILL_EDGE_SPACE),flow/common/fill_edge.tcl)
+# Rules of the pass out to the die's edge: Metal1 to Metal5 alone
+$(1)_FILL_DIE_RULES := $$(if $$($(1)_FILL_DIE),$(BUILD)/$(2)/fill_rules_die.json)
+
+$(BUILD)/$(2)/fill_rules_die.json: $(PLATFORM_LIST) $(FILL_SETTINGS) flow/common/fill_rules.py
+	mkdir -p $$(dir $$@)
+	python3 flow/common/fill_rules.py $(PLATFORM_DIR)/fill.json $$@.new TopMetal1 TopMetal2
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_FILL_RULES) $$($(1)_FILL_DIE_RULES) \
+        $$(if $$($(1)_FILL_EDGE_SPACE),flow/common/fill_edge.tcl)
 	$$(ORFS_$(1)) USE_FILL=$(USE_FILL) FILL_CONFIG=$$($(1)_FILL_RULES) \
 	    $$(if $$($(1)_FILL_EDGE_SPACE),POST_DENSITY_FILL_TCL=$(ROOT)/flow/common/fill_edge.tcl FILL_EDGE_SPACE=$$($(1)_FILL_EDGE_SPACE)) \
+	    $$(if $$($(1)_FILL_DIE_RULES),FILL_DIE_CONFIG=$$($(1)_FILL_DIE_RULES)) \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_GDS_INPUTS)

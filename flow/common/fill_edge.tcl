@@ -1,5 +1,5 @@
 # ===========================================================================
-# fill_edge.tcl : metal fill kept off the die's edge (after density_fill)
+# fill_edge.tcl : metal fill out to an edge space (after density_fill)
 # ===========================================================================
 # The platform's rules give each layer a space to the outline, but the fill
 # command placed Metal1 to Metal5 fill 0.315 um from the top's edge with it
@@ -11,6 +11,18 @@
 set block [ord::get_db_block]
 set space [expr {round($::env(FILL_EDGE_SPACE) * [$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
+
+# Fill beyond the core
+# The fill command fills the core unless given an area. A second pass over
+# the die with the rules of FILL_DIE_CONFIG adds shapes between the core and
+# the die's edge and keeps those already placed.
+if {[info exists ::env(FILL_DIE_CONFIG)]} {
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    density_fill -rules $::env(FILL_DIE_CONFIG) -area [list [expr {[$die xMin] / $microns}] \
+        [expr {[$die yMin] / $microns}] [expr {[$die xMax] / $microns}] [expr {[$die yMax] / $microns}]]
+}
+
+# Fill near the edge
 set removed 0
 foreach fill [$block getFills] {
     set rect [$fill getRect]
