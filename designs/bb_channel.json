@@ -49,7 +49,8 @@
       "+test=counters",
       "+test=handover",
       "+test=order",
-      "+test=cuts"
+      "+test=cuts",
+      "+test=cut_hold"
     ]
   },
   "spec": "doc/spec.rst",
