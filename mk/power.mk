@@ -118,7 +118,7 @@ power: $(POWER_DIR)/activity.tcl $(POWER_DIR)/bb_channel.spef $(POWER_DIR)/bb_to
 # default activity on their constant nets, so their figure is an upper
 # bound.
 .PHONY: power-groups
-power-groups:
+power-groups: power
 	python3 $(POWER_SCRIPTS)/power_groups.py --instances $(POWER_DIR)/instances.txt \
 	    --top-synth $(top_SYNTH) --channel-synth $(channel_SYNTH) \
 	    --out $(POWER_DIR)/groups.txt
