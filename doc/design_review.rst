@@ -545,12 +545,23 @@ F50  A write whose data was held across a core  major     The dispatch of a stal
      reset was answered OKAY without effect.              transfer's error.
 
 F51  A full run of the earlier RTL on this flow major     The routed repair holds data transitions to  sign-off electrical and
-     failed sign-off's slow-corner transition             0.54 ns, and the gap is a hard placement     clocks checks
-     limit on 9 pins (0.653 ns) and its clock             blockage (design specification, section
-     transition limit on a leaf in the gap                10.2).
-     behind u_tapsum0 (373 ps).
+     failed sign-off's slow-corner transition             0.54 ns, and u_chstate stands 60 um from     clocks checks
+     limit on 9 pins (0.653 ns) and its clock             u_tapsum0's back, so that their halos
+     transition limit on a leaf in the gap                overlap and no cell lies in the gap (design
+     behind u_tapsum0 (373 ps).                           specification, section 10.2).
 
 F52  The skew window of the integration notes   minor     The window is measured on the delivered      make clock-skew
      was measured on an earlier release, and              layouts, and make clock-skew fails when it
      the check failed only on an empty window.            is narrower than the stated one.
+
+F53  A measurement record held behind a profile major     A profile being cut counts as waiting from   channel bench cut_hold,
+     of its transmitter left before that                  the start of the dump that cuts it (design   top bench order_resets
+     profile when a later window cut it: the              specification, section 4.4).
+     hold saw no waiting profile while the
+     cutting dump ran.
+
+F54  The integration notes gave port budgets,   minor     Each figure is measured on the delivered     make port-budgets,
+     port-register arrivals, the reset-pin                layouts and names its run; the port budget   make port-cells,
+     slack, the pin diodes, density windows and           and pin cell tables have checks of their     make density-windows
+     fill distances of earlier layouts.                   own.
 ==== ========================================== ========= ============================================ ==========================

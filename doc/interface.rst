@@ -248,6 +248,7 @@ Revision ID[15:8]   Channel counters CH_MISSED, CH_LOST and CH_ABORTS
 0        0x00       wrap at 16 bits: 0xFFFF plus one event reads 0x0000
 1        0x01       stop at 0xFFFF and hold it under further events until a core reset
 2        0x02       as revision 1
+3        0x03       as revision 1
 ======== ========== ===================================================================
 
 CH_MISSED can count two samples in one cycle: a sample that arrives while no
@@ -257,7 +258,7 @@ revision 1 on, two such events at 0xFFFE give 0xFFFF, and at 0xFFFF the count
 stays 0xFFFF. In revision 0 the same case gives 0x0000 and 0x0001. A read
 returns the count of the cycle in which the channel took the read, so a
 counter that stops between two polls reads 0xFFFF at the second. Everything
-else in this document holds for every revision. Revisions 0 and 1 depart
+else in this document holds for every revision. Revisions 0 to 2 depart
 from it where design specification, section 15.1, lists.
 
 4.1 Global registers (0x0000 to 0x00FF)
@@ -268,7 +269,7 @@ The global registers are listed below.
 ========= ============= ==== =============================================================
 Address   Name          Type Fields
 ========= ============= ==== =============================================================
-0x0000    ID            RO   [31:16] 0xBB01, [15:8] revision (0x00, 0x01 or 0x02), [7:0] TAPS
+0x0000    ID            RO   [31:16] 0xBB01, [15:8] revision (0x00 to 0x03), [7:0] TAPS
 0x0004    CTRL          RW   [0] RUN: count frames and correlate; [1] KF_EN: run the filter;
                              [5:4] ADJ_CH: channel whose request steers the frame;
                              [6] ADJ_HOST: the host steers the frame; [11:8] ADJ_SLOT: slot

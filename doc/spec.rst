@@ -434,7 +434,11 @@ the rules of the interface specification, sections 5.3 and 5.5:
   presented) is dropped whole and counted.
 * A measurement record that arrives while a profile of its transmitter
   waits is held until no profile of that transmitter waits, so a window's
-  profile leaves before its measurement record.
+  profile leaves before its measurement record. A profile waits from the
+  end of the dump that completes it until its header is taken, and a cut
+  profile from the start of the dump that cuts it until its abort word is
+  taken. Once a header is taken, the port stays with that profile until
+  its last word.
 * A profile is read from the tap-sum SRAMs while it is sent. If the
   transmitter's next window ends before the profile has left, its sums are
   about to be reused, so the profile is ended with an abort word and counted.
@@ -1076,8 +1080,8 @@ is 1,238.40 x 850.50 um, with 17.5 um margins on every side. The channel is
 therefore 1,273.92 x 888.30 um, and its free core of 706,657 um2 gives a
 starting utilization of 53.0%.
 
-Revision 2's mends take the channel to 16,399 cells without those buffers
-(377,740 um2), and its state SRAM stands 60 um from u_tapsum0's back, so
+The delivered revision has 16,395 channel cells without those buffers
+(377,441 um2), and its state SRAM stands 60 um from u_tapsum0's back, so
 that their halos overlap by 12,960 um2 and no cell lies between them. On
 the same outline the free core is 715,351 um2, and the starting
 utilization is 52.8% (53.3% in the floorplan check of the placed flow,
@@ -1679,38 +1683,44 @@ Revision ID[15:8]   Change
 0        0x00       first release
 1        0x01       CH_MISSED, CH_LOST and CH_ABORTS stop at 0xFFFF (built as a
                     functional ECO of revision 0's layout)
-2        0x02       the faults of section 15.1 mended, laid out again in full
+2        0x02       the faults of revisions 0 and 1 in section 15.1 mended, laid out
+                    again in full
+3        0x03       the fault of revision 2 in section 15.1 mended, laid out again in
+                    full
 ======== ========== ================================================================
 
-15.1 Faults of revisions 0 and 1
+15.1 Faults of earlier revisions
 --------------------------------
 
-Revisions 0 and 1 depart from the interface specification in the cases
-below, which revision 2 meets.
+Earlier revisions depart from the interface specification in the cases
+that the table below lists, which the delivered revision meets.
 
-======================================== ==========================================
-Case                                     Revisions 0 and 1
-======================================== ==========================================
-A window ended by the next window's      at TAPS above 16 the sample buffer fills
-first sample (TAPS 16 to 32)             during the hand-over and one sample of
-                                         the new window is dropped
-Profiles that wait                       a profile chosen while the port is busy
-                                         leaves ahead of a lower transmitter's
-                                         that completes later
-A window that completes a profile        its measurement record can leave before
-                                         its profile
-Two cuts of one transmitter's profiles   the first cut leaves nothing and is not
-in one stall                             counted
-A profile that ends in the cycle of its  the transmitter's next profile is cut
-cut                                      with the port open
-A dropped measurement                    a waiting time update starts ahead of
-                                         waiting measurements
-An AXI reset during a Kalman access      transfers after the release are answered
-                                         SLVERR unexecuted until the engine's
-                                         operation ends
-A write whose data was held across a     answered OKAY without effect
+==================================== ========= ============================================
+Case                                 Revisions Behaviour
+==================================== ========= ============================================
+A window ended by the next window's  0, 1      at TAPS above 16 the sample buffer fills
+first sample (TAPS 16 to 32)                   during the hand-over and one sample of the
+                                               new window is dropped
+Profiles that wait                   0, 1      a profile chosen while the port is busy
+                                               leaves ahead of a lower transmitter's that
+                                               completes later
+A window that completes a profile    0, 1      its measurement record can leave before its
+                                               profile
+A window whose profile is cut while  2         the record leaves before the cut profile
+its measurement record is held                 when the hold sees no waiting profile during
+                                               the dump that cuts it
+Two cuts of one transmitter's        0, 1      the first cut leaves nothing and is not
+profiles in one stall                          counted
+A profile that ends in the cycle of  0, 1      the transmitter's next profile is cut with
+its cut                                        the port open
+A dropped measurement                0, 1      a waiting time update starts ahead of
+                                               waiting measurements
+An AXI reset during a Kalman access  0, 1      transfers after the release are answered
+                                               SLVERR unexecuted until the engine's
+                                               operation ends
+A write whose data was held across a 0, 1      answered OKAY without effect
 core reset
-======================================== ==========================================
+==================================== ========= ============================================
 
 15.2 Counter check
 ------------------
