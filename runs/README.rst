@@ -147,6 +147,10 @@ ch-21    GDS, sign-off     +0.644  0.000   n/r / +0.097       n/r      0       1
 top-20   GDS, slack        +0.485  0.000   n/r / +0.096       n/r      not run 6,814,248    stopped
 ch-22    GDS, sign-off     +0.488  0.000   +0.258 / +0.081    2        0       1,131,623    PASS
 top-21   GDS, sign-off     +0.423  0.000   +0.255 / +0.092    13       0       6,814,248    PASS
+ch-23    GDS, slack        +0.310  0.000   n/r / +0.093       1        M3.j    1,131,623    density FAIL
+top-22   GDS, slack        +0.451  0.000   n/r / +0.104       n/r      not run 6,814,248    stopped
+ch-24    GDS, sign-off     +0.310  0.000   +0.275 / +0.093    1        0       1,131,623    PASS
+top-23   GDS, sign-off     +0.551  0.000   +0.186 / +0.046    22       0       6,814,248    PASS
 ======== ================= ======= ======= ================== ======== ======= ============ ==============
 
 The changes from one run to the next were:
@@ -277,7 +281,14 @@ The changes from one run to the next were:
   transitions to 0.54 ns and a hard blockage in the gap. The channel passed
   sign-off, but its floorplan check read 54.36% starting utilization.
 - ch-22, top-21: revision 2, with u_chstate 60 um from u_tapsum0's back
-  (run record rev2). The delivered layouts.
+  (run record rev2).
+- ch-23, top-22: revision 3's RTL on revision 2's flow. Sign-off's slack,
+  clocks and electrical checks passed at both levels, but the kit's
+  density deck (``make density-global``) read the channel's Metal3 at
+  34.71% against 35% (M3.j), so no full sign-off was run (run record rev3).
+- ch-24, top-23: revision 3, with the channel's Metal1 to Metal5 fill out
+  to 0.42 um from its edge (run record rev3). The delivered layouts, signed
+  off by ``make signoff SIGNOFF_ARGS=--record``.
 
 The routed runs pinned the router's threads with NUM_CORES: 6 for the
 channel and 8 for the top from ch-10 on (``make final-channel
@@ -334,6 +345,7 @@ The runs that decided something have their own record:
 - ``rev1-eco.rst``: revision 1, the functional ECO on release 1.4, its
   changed cones, layout changes, timing and trials.
 - ``rev2.rst``: revision 2, its mends, tests and runs.
+- ``rev3.rst``: revision 3, its mend, tests and runs.
 - ``signoff-excerpts.rst``: the lines of the sign-off runs of release 1.5,
   of release 1.4 and of revision 1.
 
