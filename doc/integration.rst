@@ -36,12 +36,13 @@ extraction of its final database, which holds the block's Metal1 to Metal5
 fill, and the timing views are written on the same extraction, one session
 a corner. It does not see the fill that only the GDS holds (Activ, GatPoly
 and TopMetal2), and the sign-off command's own extraction sees no fill at
-all, so the signed-off slacks are up to 0.27 ns better than those of the
-delivered views (runs ch-22 and top-21: channel setup +0.488 ns at
-sign-off and +0.222 ns on the filled database, top +0.423 and +0.340 ns). The timing views' arcs are
-nominal, so the chip's timing applies its own derates to them (0.95 early
-and 1.05 late in these notes). On release 1.3 every port of both levels
-reads within 0.034 ns of the netlist on the delivered SPEF. An input whose pin carries a long net of
+all, so the signed-off slacks can be better than those of the delivered
+views (runs ch-24 and top-23: channel setup +0.310 ns at sign-off and
++0.122 ns on the filled database, top +0.551 and +0.480 ns). The timing
+views' arcs are nominal, so the chip's timing applies its own derates to
+them (0.95 early and 1.05 late in these notes). Every port of both levels
+reads within 0.050 ns of the netlist on the delivered SPEF (``make
+views`` on the same runs). An input whose pin carries a long net of
 the block's wire may read worse at setup in the view, by the driver's
 delay into that capacitance, which is safe. The reset inputs (rst_n, axi_rst_n, adc_rst_n) are bounded in the SDC
 by set_max_delay with clock latency ignored, which a Liberty recovery arc
@@ -54,14 +55,12 @@ Ports, registers and records are given in the interface specification. The
 design, its clocking and its floorplan are given in the design
 specification.
 
-The figures of sections 1, 3.1, 9.2 to 9.4, 10.1 and 10.2 come from the
-final layouts of release 1.3, runs ch-18 (bb_channel) and top-16 (bb_top),
-both signed off, or from the project's own checks on them. The other
-figures (the pin table, insertion delays, port slacks, reset timing,
-chain lengths, shift slack and the count of diodes at the pins) were
-measured on runs ch-15 and top-12 and were not measured again. The pins,
-the outline and the chains are unchanged, and the timing figures will
-differ. Section 11 lists the source of each figure.
+The figures of these notes come from the delivered layouts, runs ch-24
+(bb_channel) and top-23 (bb_top), both signed off, from the project's own
+checks on them, or from the views that make builds from them. The
+accuracy of the channel's views against flat timing (section 8.1) was
+measured on release 1.4 and says so. Section 11 lists the source of each
+figure.
 
 2 Outline and pins
 ==================
@@ -83,7 +82,7 @@ no pin lies on the west or east edge.
 The table below gives the pins as built, in order from west to east along
 each edge. First and last are the x coordinates of the first and last pin
 of the row, and across is the distance of the pin centres from the south
-edge. The table is generated from the final DEF of run top-12 by
+edge. The table is generated from the final DEF of run top-23 by
 ``scripts/integration/pin_table.py``.
 
 ===== ===== ================== ====== ==== ========== ========= ===========
@@ -165,15 +164,15 @@ Corner clk to     clk to     axi_clk to axi_clk to Window (ns)
        axi_clk    axi_clk    clk setup  clk hold
        setup (ns) hold (ns)  (ns)       (ns)
 ====== ========== ========== ========== ========== ==================
-slow   3.309      2.549      0.340      1.139      -1.139 to +0.340
-fast   5.642      1.026      4.509      0.414      -0.414 to +1.026
-Both                                               -0.414 to +0.340
+slow   3.393      1.709      0.650      1.273      -1.273 to +0.650
+fast   5.662      0.715      4.641      0.452      -0.452 to +0.715
+Both                                               -0.452 to +0.650
 ====== ========== ========== ========== ========== ==================
 
-The figures are those of the delivered layouts (runs ch-22 and top-21),
+The figures are those of the delivered layouts (runs ch-24 and top-23),
 from ``make clock-skew``, which fails when the measured window is narrower
 than the one stated here. The chip clock generator must therefore deliver
-each axi_clk edge to the block's pin between 0.414 ns before and 0.340 ns
+each axi_clk edge to the block's pin between 0.452 ns before and 0.650 ns
 after the clk edge that it is aligned with. The late edge is set by setup
 from axi_clk to clk at the slow corner, the early edge by hold from axi_clk
 to clk at the fast corner. Sign-off times the crossings at zero skew
@@ -187,10 +186,10 @@ late.
 ========= ==================== ====== ================ ================
 Clock     Sinks                Count  Slow (ns)        Fast (ns)
 ========= ==================== ====== ================ ================
-clk       top registers        4,259  2.120 to 2.511   0.883 to 1.126
-clk       crossing registers   88     2.151 to 2.437   0.911 to 1.040
-axi_clk   top registers        103    0.371 to 0.416   0.162 to 0.186
-axi_clk   crossing registers   43     0.371 to 0.416   0.162 to 0.186
+clk       top registers        4,259  2.332 to 2.725   0.984 to 1.194
+clk       crossing registers   88     2.338 to 2.686   1.005 to 1.177
+axi_clk   top registers        103    1.281 to 1.425   0.503 to 0.568
+axi_clk   crossing registers   43     1.281 to 1.425   0.507 to 0.568
 ========= ==================== ====== ================ ================
 
 Balanced trees, with the axi_clk tree delayed to match clk, were tried and
@@ -205,39 +204,44 @@ Each clock has its own tree, which starts at its pin. The table below gives
 the clock latency from the pin to the clock pins of the registers and SRAMs
 of each level, with propagated clocks in function mode. The slow corner is
 1.08 V and 125 C with maximum RC, and the fast corner 1.32 V and -40 C with
-minimum RC. The channel rows span the four instances. The clk rows come
-from flat timing of the delivered layouts (runs ch-22 and top-21, ``make
-flat-timing``); the axi_clk and adc_clk rows and the port-register table
-below were measured on runs ch-15 and top-12 and not again.
+minimum RC. The channel rows span the four instances. The rows come from
+flat timing of the delivered layouts (runs ch-24 and top-23, ``make
+flat-timing``).
 
 ========= ==================== ====== ======================= =======================
 Clock     Sinks                Count  Slow min / mean / max   Fast min / mean / max
                                       (ns)                    (ns)
 ========= ==================== ====== ======================= =======================
-clk       top registers        4,259  2.231 / 2.301 / 2.392   0.929 / 0.985 / 1.073
-clk       top SRAMs            5      2.238 / 2.305 / 2.359   0.943 / 0.993 / 1.044
-clk       channel registers    4,064  2.116 / 2.196 to 2.200  0.909 / 0.949 to 0.963
-          (each instance)             / 2.277                 / 1.023
-clk       channel SRAMs        3      2.144 / 2.154 to 2.157  0.923 / 0.932 to 0.946
-          (each instance)             / 2.169                 / 0.954
-axi_clk   top registers        103    0.402 / 0.408 / 0.415   0.164 / 0.171 / 0.179
-adc_clk   top registers        301    0.785 / 0.803 / 0.818   0.340 / 0.348 / 0.365
+clk       top registers        4,259  2.455 / 2.509 / 2.596   1.036 / 1.080 / 1.137
+clk       top SRAMs            5      2.457 / 2.491 / 2.536   1.055 / 1.083 / 1.121
+clk       channel registers    4,064  2.374 / 2.451 to 2.454  1.023 / 1.059 to 1.061
+          (each instance)             / 2.538                 / 1.104
+clk       channel SRAMs        3      2.402 / 2.426 to 2.429  1.045 / 1.050 to 1.052
+          (each instance)             / 2.443                 / 1.055
+axi_clk   top registers        103    1.348 / 1.353 / 1.357   0.530 / 0.537 / 0.541
+adc_clk   top registers        301    0.816 / 0.832 / 0.858   0.348 / 0.357 / 0.372
 ========= ==================== ====== ======================= =======================
 
 The channel's SRAM clock pins are not built ahead of its registers
 (SRAM_CLOCK_ADVANCE is 0.0), and hold into the SRAMs is met by delay cells.
 The port budgets of section 4 count
-from the mean arrival at the port registers, which the table below gives
-with the largest deviation from that mean.
+from the mean clock arrival at the registers of the top, which the
+constraints take at the register nearest to it. The table below gives the
+registers on port paths (those that capture from an input port or launch
+to an output port of section 4.1), their mean arrival and the largest
+deviation of one of them from the mean over every register of the top on
+that clock. It comes from the top's function-mode timing with the
+channels' views in flat timing of runs ch-24 and top-23 (``make
+port-budgets``).
 
 ========= ================== ============== ============== =============
 Clock     Port registers     Mean, slow     Mean, fast     Largest
                              (ns)           (ns)           deviation,
                                                            slow
 ========= ================== ============== ============== =============
-clk       72                 2.161          0.886          0.049 ns
-axi_clk   95                 0.404          0.170          0.008 ns
-adc_clk   33                 0.797          0.347          0.015 ns
+clk       68                 2.497          1.080          0.053 ns
+axi_clk   95                 1.353          0.537          0.004 ns
+adc_clk   32                 0.845          0.354          0.016 ns
 ========= ================== ============== ============== =============
 
 4 Port budgets
@@ -273,12 +277,12 @@ its inputs and clocks within these transitions.
 4.2 Use of the budgets
 ----------------------
 
-The table below gives the time that the block took of each budget in
-function mode on runs ch-15 and top-12; it was not measured again on the
-delivered layouts. The available time is the period less the external delay and
-the 0.225 ns setup uncertainty. The worst slack is taken from sign-off's
-timing tables over the registers whose worst path starts at one of the
-ports, or over the output ports themselves, for setup at the slow corner
+The table below gives the time that the block takes of each budget in
+function mode on the delivered layouts (runs ch-24 and top-23, ``make
+port-budgets``). The available time is the period less the external delay
+and the 0.225 ns setup uncertainty. The worst slack is that of the paths
+from the input ports or to the output ports, timed on the top's netlist
+and delivered SPEF with the channels' views, for setup at the slow corner
 and hold at the fast corner. The block uses the available time less the
 worst setup slack.
 
@@ -287,17 +291,18 @@ Ports            Available  Worst      Used by the  Share   Worst hold
                  (ns)       setup      block (ns)   used    slack (ns)
                             slack (ns)
 ================ ========== ========== ============ ======= ============
-ADC inputs       15.612     14.357     1.255        8%      0.165
-AXI4-Lite inputs 7.313      5.565      1.748        24%     0.122
-AXI4-Lite        7.313      6.467      0.846        12%     0.161
+ADC inputs       15.612     14.462     1.150        7%      0.204
+AXI4-Lite inputs 7.313      4.822      2.491        34%     0.110
+AXI4-Lite        7.313      6.498      0.815        11%     0.170
 outputs
-m_axis_tready    3.894      1.303      2.591        67%     0.134
-Stream outputs   3.894      2.832      1.062        27%     0.237
+m_axis_tready    3.894      1.034      2.860        73%     0.299
+Stream outputs   3.894      1.610      2.284        59%     0.345
 ================ ========== ========== ============ ======= ============
 
-The worst paths are s_axi_wvalid into the slave's state register,
-s_axi_rvalid from its output register, m_axis_tready into the record
-merge's output register and m_axis_tdata[17] from that register.
+The worst paths are s_axi_wvalid into the slave's wready register,
+s_axi_rdata[30] from its output register, m_axis_tready into the record
+merge's skid register and m_axis_tdata[13] from the merge's output
+register.
 
 The channel's ports are registered at both ends, so each path between the
 top and a channel holds one register-to-register period less the setup
@@ -319,8 +324,8 @@ rst_n and scan_en   0.30 x 7.519 =        5.038 ns for the buffer tree that
 
 The minimum delays are 0 ns, so hold at the channel's ports is met inside
 the channel. Flat timing of the block with every channel in place, on the delivered
-SPEF with the block's metal fill, reads +0.222 ns setup at the slow corner
-and +0.091 ns hold at the fast corner (runs ch-22 and top-21, ``make
+SPEF with the block's metal fill, reads +0.122 ns setup at the slow corner
+and +0.072 ns hold at the fast corner (runs ch-24 and top-23, ``make
 flat-timing``).
 
 5 ADC front end
@@ -357,11 +362,12 @@ adc_rst_n   adc_clk   u_rst_adc      second rising edge of adc_clk after the
 
 Assertion reaches the registers of a domain without a clock edge. The reset
 pins are not timed against a clock. Each is held to one clk period
-(7.519 ns) from the pin to its synchronizer, and sign-off left at least
-5.757 ns of it at the slow corner (adc_rst_n) on runs ch-15 and top-12, not
-measured again. Recovery and removal of the synchronized resets are met at
-both levels, with at least 1.626 ns of recovery slack in the top and
-0.138 ns of removal slack inside the channel (runs ch-22 and top-21).
+(7.519 ns) from the pin to its synchronizer, and at least 5.195 ns of it is
+left at the slow corner (axi_rst_n, runs ch-24 and top-23, ``make
+port-budgets``). Recovery and removal of the synchronized resets are met at
+both levels, with at least 0.310 ns of recovery slack and 0.192 ns of
+removal slack inside the channel, and 1.768 ns and 0.323 ns in the top
+(sign-off, runs ch-24 and top-23).
 
 The four-state reset check of the final netlists asserts all three resets
 for 18 clk cycles at power-up, and each one alone for 16 clk cycles
@@ -438,9 +444,9 @@ In shift mode the reset synchronizers are bypassed, so the reset pins reach
 the flip-flops directly and must be held high. Clock gates take scan_en as
 their test enable, so every gated register shifts. The three clock ports may
 be driven from one tester clock, and each port has 20 ns in and out of the
-50 ns period. Sign-off meets setup in shift mode with 5.846 ns of slack at
-the slow corner, in the top, and hold with 0.081 ns at the fast corner, in
-the channel (runs ch-22 and top-21).
+50 ns period. Sign-off meets setup in shift mode with 5.913 ns of slack at
+the slow corner and hold with 0.046 ns at the fast corner, both in the top
+(runs ch-24 and top-23).
 A full load of the longest chain takes 1,065 x 50 ns = 53.25 us. While
 scan_en is 0, every scan_out bit is 0.
 
@@ -555,7 +561,7 @@ listed below, because a channel cell sees the top's drop and the channel's
 own. The table gives the worst drop of each level. The project's grid
 check feeds every supply pin ideally and draws a toggle activity of 0.2 on
 every input, so its drops are estimates. Its figures and sign-off's come
-from the final layouts of runs ch-22 and top-21, whose top grid has one
+from the final layouts of runs ch-24 and top-23, whose top grid has one
 TopMetal1 strap every 75.6 um, VDD and VSS in turn, and a VDD and VSS pair
 just inside each edge of the column.
 
@@ -563,9 +569,9 @@ just inside each edge of the column.
 Level       Share  Grid check,       Grid check,       Sign-off,
                    VDD               VSS               VDD / VSS
 =========== ====== ================= ================= =================
-bb_channel  2.0%   0.100% (1.20 mV)  0.115% (1.38 mV)  0.037% / 0.039%
-bb_top      1.0%   0.331% (3.97 mV)  0.478% (5.73 mV)  0.167% / 0.173%   
-Block       3.0%   0.431%            0.593%            0.205% / 0.212%  
+bb_channel  2.0%   0.106% (1.27 mV)  0.146% (1.76 mV)  0.048% / 0.048%
+bb_top      1.0%   0.530% (6.36 mV)  0.628% (7.53 mV)  0.158% / 0.224%
+Block       3.0%   0.636%            0.774%            0.206% / 0.272%
 =========== ====== ================= ================= =================
 
 The edge pairs feed the rails that end at the channels from both ends,
@@ -579,11 +585,12 @@ to those pins is outside this budget. Both analyses hold each strap at the
 supply along its whole length, so the drop along a strap from the edge
 where the chip feeds it is in neither figure. It is estimated from the
 kit's TopMetal2 sheet resistance of 0.0145 ohm a square: a strap of
-3,747.84 x 4.00 um has 13.6 ohm, and with the block's 44.5 mA (section 9.4)
+3,747.84 x 4.00 um has 13.6 ohm, and with the block's 45.3 mA (section 9.4)
 spread evenly over 24 straps and fed from both ends, its centre lies
-1.85 mA x 13.6 ohm / 8 = 3.1 mV (0.26%) below its ends. This estimate
-brings the block to about 0.69% of the 3% on VDD and 0.85% on VSS. A strap fed from one edge
-alone would drop four times as much, so the chip grid must feed both ends.
+1.89 mA x 13.6 ohm / 8 = 3.2 mV (0.27%) below its ends. This estimate
+brings the block to about 0.90% of the 3% on VDD and 1.04% on VSS. A strap
+fed from one edge alone would drop four times as much, so the chip grid
+must feed both ends.
 
 9.3 Electromigration
 --------------------
@@ -591,26 +598,26 @@ alone would drop four times as much, so the chip grid must feed both ends.
 Current density in every strap and via of both grids is held to the kit's
 DC limits (DCCURRENTDENSITY AVERAGE of the technology LEF). The least
 margin of each layer is listed below, over both nets and both levels, as
-the project's grid check measured it on the final layouts of runs ch-22
-and top-21.
+the project's grid check measured it on the final layouts of runs ch-24
+and top-23.
 
 =========== =========== ============ ============
 Layer       Limit       Worst        Margin
 =========== =========== ============ ============
-Metal1      1 mA/um     0.472 mA/um  2.1x
-Via1 to 4   0.4 mA      0.045 mA     8.8x
-Metal4      2 mA/um     0.017 mA/um  118.3x
-Metal5      2 mA/um     0.022 mA/um  90.4x
-TopVia1     1.4 mA      0.068 mA     20.6x
-TopMetal1   15 mA/um    0.259 mA/um  58.0x
-TopVia2     10 mA       0.318 mA     31.5x
+Metal1      1 mA/um     0.734 mA/um  1.4x
+Via1 to 4   0.4 mA      0.062 mA     6.4x
+Metal4      2 mA/um     0.030 mA/um  66.8x
+Metal5      2 mA/um     0.036 mA/um  55.7x
+TopVia1     1.4 mA      0.093 mA     15.0x
+TopMetal1   15 mA/um    0.301 mA/um  49.8x
+TopVia2     10 mA       0.370 mA     27.0x
 =========== =========== ============ ============
 
-The least margin, 2.1x, lies on the top's VSS Metal1 rail at (2,337.95,
-627.48) um, in the column. The
+The least margin, 1.4x, lies on the top's VDD Metal1 rail at (1,506.44,
+760.40) um, in the column. The
 TopMetal2 straps carry no current along their length in the analysis, for
 the reason given in section 9.2. With the estimate above, a strap carries
-at most 1.85 mA / 2 = 0.93 mA from each end, or 0.23 mA/um against its
+at most 1.89 mA / 2 = 0.94 mA from each end, or 0.24 mA/um against its
 16 mA/um.
 
 9.4 Power at the workload
@@ -618,7 +625,7 @@ at most 1.85 mA / 2 = 0.93 mA from each end, or 0.23 mA/um against its
 
 The power below is an estimate for the top bench's workload run, at the
 typical corner (1.20 V, 25 C), computed on the final netlists and
-parasitics of runs ch-22 and top-21 (``make power`` and ``make
+parasitics of runs ch-24 and top-23 (``make power`` and ``make
 power-groups``). Each register, clock gate and input of the netlists takes
 the toggle rate and duty that the run gives its RTL counterpart, the timer
 carries them through the logic between registers, and the nets carry their
@@ -631,14 +638,14 @@ leakage of every cell apart.
 Level                       Clock   Registers Combinational SRAMs  Leakage Total
                             (mW)    (mW)      (mW)          (mW)   (mW)    (mW)
 =========================== ======= ========= ============= ====== ======= =======
-bb_top, own logic           4.394   10.115    2.599         4.538  0.008   21.653
-Each channel (u_ch0 to 3)   2.238   4.215 to  0.206 to      1.263  0.006   7.939 to
-                                    4.234     0.222                        7.956
-Block                       13.346  27.018    3.459         9.589  0.031   53.444
+bb_top, own logic           4.658   10.075    2.731         4.533  0.008   22.005
+Each channel (u_ch0 to 3)   2.405   4.207 to  0.199 to      1.263  0.006   8.090 to
+                                    4.226     0.213                        8.107
+Block                       14.278  26.948    3.558         9.585  0.031   54.400
 =========================== ======= ========= ============= ====== ======= =======
 
-The block draws about 44.5 mA from VDD at this activity. Sign-off's own
-power figure for bb_channel is 10.33 mW at the channel bench's workload
+The block draws about 45.3 mA from VDD at this activity. Sign-off's own
+power figure for bb_channel is 10.48 mW at the channel bench's workload
 run, whose activity is higher than the top bench's.
 
 10 Physical notes
@@ -648,18 +655,18 @@ run, whose activity is higher than the top bench's.
 -------------------------------
 
 Every input pin except scan_mode and four unused address bits
-(s_axi_awaddr[1:0] and s_axi_araddr[1:0]) drives one buffer, and every
-output pin is driven by one. scan_mode drives logic directly. The router's
-antenna repair has placed a diode on 39 input nets: adc_rst_n,
-m_axis_tready, scan_mode, 29 of the 32 ADC data bits (ant*_i, ant*_q) and
-seven scan_in bits. Inside the block, each channel has a diode beside each
-of its input pins, and the top has one beside each gate that a channel
-output drives. Sign-off's antenna check finds no violation at either level,
-and the kit's stricter antenna deck found none on the layouts of runs ch-18
-and top-16, and on runs ch-22 and top-21. The count of diodes at the pins
-was taken on run top-15 and not again. The chip's wire into a pin is not covered by these checks, so
-its antenna ratio must be met at the chip level against the gate area that
-the block's LEF states.
+(s_axi_awaddr[1:0] and s_axi_araddr[1:0]) drives one buffer or inverter,
+and every output pin is driven by one. scan_mode drives logic directly.
+The router's antenna repair has placed a diode on 7 input nets:
+m_axis_tready, scan_mode and scan_in[1], [8], [11], [13] and [16]. Inside
+the block, each channel has a diode beside each of its input pins but
+clk, and the top has one beside each gate that a channel output drives.
+``make port-cells`` checks the pins' cells and counts the diodes on the
+final DEF files of runs ch-24 and top-23. Sign-off's antenna check finds no
+violation at either level, and neither does the kit's stricter antenna
+deck (``make antenna-strict``) on the same layouts. The chip's wire into a
+pin is not covered by these checks, so its antenna ratio must be met at
+the chip level against the gate area that the block's LEF states.
 
 10.2 Density and fill
 ---------------------
@@ -667,33 +674,46 @@ the block's LEF states.
 The block is delivered filled, and each level meets the kit's density
 rules on its own. Each level fills Metal1 to TopMetal1 in its database
 after the routed repair: Metal1 to Metal5 with the kit's least fill shapes
-(1 to 5 um, 0.42 um apart and from metal), TopMetal1 with the platform's
-rules. Activ, GatPoly and TopMetal2 are filled on the GDS: Activ and
+(1 to 5 um, 0.42 um apart and from metal) out to 0.42 um from the level's
+edge, TopMetal1 with the platform's rules inside the core. Activ, GatPoly and TopMetal2 are filled on the GDS: Activ and
 GatPoly by the kit's own fill rules, run from the kit, the top's TopMetal2
 by the kit's runner too, and the channel's TopMetal2 in lanes between the
 top's supply straps, by the kit's TopMetal2 fill rules. The table below
-gives the global density of each layer in the final GDS of runs ch-22 and
-top-21, as a percentage of the layout's extent, against the kit's global
+gives the global density of each layer in the final GDS of runs ch-24 and
+top-23, as a percentage of the layout's extent, against the kit's global
 limits, from ``make density-global``.
 
 =========== ========== ========== ======= =======
 Layer       bb_channel bb_top     Minimum Maximum
 =========== ========== ========== ======= =======
-Activ       38.19      37.65      35      55
-GatPoly     21.51      22.05      15      -
-Metal1      46.38      47.12      35      60
-Metal2      37.32      41.07      35      60
-Metal3      36.19      39.50      35      60
-Metal4      44.10      45.80      35      60
-Metal5      48.38      51.03      35      60
+Activ       38.21      37.68      35      55
+GatPoly     21.44      22.02      15      -
+Metal1      50.74      50.03      35      60
+Metal2      40.86      43.48      35      60
+Metal3      38.78      41.23      35      60
+Metal4      47.41      47.78      35      60
+Metal5      51.38      52.85      35      60
 TopMetal1   35.92      37.53      25      70
 TopMetal2   41.60      44.11      25      70
 =========== ========== ========== ======= =======
 
-The 800 x 800 um windows were measured on release 1.2 (``make
-density-windows``; run record fill, section 10) and not again; sign-off's
-DRC judges the density rules, windows included, and passes on runs ch-22
-and top-21.
+Every 800 x 800 um window of both layouts lies within the kit's window
+limits on Activ and Metal1 to Metal5 (``make density-windows`` on runs
+ch-24 and top-23), as the table below gives in percent. Sign-off's DRC
+judges the density rules, windows included, and passes on the same
+layouts.
+
+=========== ============== ============== ======= =======
+Layer       bb_channel     bb_top         Minimum Maximum
+            (6 windows)    (36 windows)
+=========== ============== ============== ======= =======
+Activ       38.46 to 39.29 35.52 to 39.46 25      65
+Metal1      50.29 to 52.11 47.01 to 52.17 25      75
+Metal2      39.51 to 42.68 39.26 to 51.34 25      75
+Metal3      36.04 to 39.86 35.74 to 50.54 25      75
+Metal4      43.20 to 50.48 40.36 to 54.19 25      75
+Metal5      47.24 to 51.82 42.04 to 63.99 25      75
+=========== ============== ============== ======= =======
 
 The channel's TopMetal2 fill keeps 3.05 um from the top's TopMetal2 straps
 as the top's floorplan places them over the four channel instances. A
@@ -702,11 +722,11 @@ orientations needs the channel's fill to be made again
 (``flow/common/tm2_lanes.tcl`` does so in the build).
 
 The chip's fill must stay outside the block's placement boundary on every
-fill layer. The block's own fill kept at least the distances below (um)
-from that boundary on runs ch-18 and top-16, with the fill rules of the
-delivered layouts, which cover the kit's fill spacing rules to fill or
-metal placed just outside it (0.42 um on Metal1 to Metal5, 3.0 um on the
-top metals, 1.5 um at most for the front-end fill).
+fill layer. The block's own fill keeps at least the distances below (um)
+from that boundary (runs ch-24 and top-23, ``make density-windows``),
+which cover the kit's fill spacing rules to fill or metal placed just
+outside it (0.42 um on Metal1 to Metal5, 3.0 um on the top metals, 1.5 um
+at most for the front-end fill).
 
 =========== ====================================================
 Layer       Least distance of the block's fill from its boundary
@@ -715,9 +735,9 @@ Activ       2.28
 GatPoly     2.84
 Metal1      0.46
 Metal2      0.68
-Metal3      1.04
+Metal3      0.86
 Metal4      0.68
-Metal5      0.82
+Metal5      0.68
 TopMetal1   4.08
 TopMetal2   2.00
 =========== ====================================================
@@ -744,8 +764,8 @@ edges, and the SRAM halos lie inside the outline.
 11 Sources of the figures
 =========================
 
-The figures of these notes come from the sources below, on the layouts
-that the table names.
+The figures of these notes come from the sources below, on the delivered
+layouts of runs ch-24 and top-23 unless the table names other runs.
 
 =================================== ==========================================
 Figures                             Source
@@ -754,34 +774,31 @@ Outline, rows, pins (section 2),    final DEF of each level, the pin table by
 channel places (section 8), supply  ``scripts/integration/pin_table.py``
 straps (section 9.1)
 View read-back (section 1)          ``make views`` and ``make
-                                    filled-timing`` on runs ch-22 and top-21
-Skew window and insertion delay of  ``make clock-skew`` on runs ch-22 and
-the crossings (section 3.1)         top-21
-clk insertion delay (section 3.2),  ``make flat-timing`` on runs ch-22 and
-flat timing (section 4.2)           top-21
-axi_clk and adc_clk insertion,      sign-off of bb_top and bb_channel, clock
-port-register clock arrival         and slack checks, runs ch-15 and top-12
-(section 3.2), port slacks (section
-4.2), reset pin timing (section
-6.1)
-Recovery and removal (section 6.1), sign-off's slack check, runs ch-22 and
-shift-mode slack (section 7.2)      top-21
+                                    filled-timing``
+Skew window and insertion delay of  ``make clock-skew``
+the crossings (section 3.1)
+Insertion delay (section 3.2), flat ``make flat-timing``
+timing (section 4.2)
+Port-register arrival (section      ``make port-budgets``, from the top's
+3.2), port budgets (section 4.2),   sessions of ``make flat-timing``
+reset pin timing (section 6.1)
+Recovery and removal (section 6.1), sign-off's slack check
+shift-mode slack (section 7.2)
 Reset pulse lengths (section 6.1)   four-state reset check (run record
                                     reset-x)
-Chain lengths (section 7.1)         scan shift simulation on runs ch-22 and
-                                    top-21
-IR drop and electromigration        ``make phys`` on runs ch-22 and top-21,
-(sections 9.2, 9.3)                 sign-off's ir check
+Chain lengths (section 7.1)         scan shift simulation (``make
+                                    scan-flush``)
+Accuracy of the channel's views     flat timing of release 1.4 (run record
+(section 8.1)                       views)
+IR drop and electromigration        ``make phys``, sign-off's ir check
+(sections 9.2, 9.3)
 Strap drop and current (sections    estimate from the kit's TopMetal2 sheet
 9.2, 9.3)                           resistance and the power of section 9.4
-Power (section 9.4)                 ``make power`` and ``make power-groups``
-                                    on runs ch-22 and top-21
-Antennas (section 10.1)             final DEF of bb_top (run top-15),
-                                    sign-off's antenna check and ``make
-                                    antenna-strict`` on runs ch-22 and top-21
-Layer density (section 10.2)        ``make density-global`` on runs ch-22
-                                    and top-21; windows ``make
-                                    density-windows`` on release 1.2
+Power (section 9.4)                 ``make power``, ``make power-groups``
+Pin cells and antennas (section     ``make port-cells``, sign-off's antenna
+10.1)                               check and ``make antenna-strict``
+Density, windows and fill distances ``make density-global``,
+(section 10.2)                      ``make density-windows``
 =================================== ==========================================
 
 Figures marked as estimates rest on a model rather than on the workload
